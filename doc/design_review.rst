@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan of record was reviewed before design work by reviewers who had no
+part in it and got only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. A second round of
+cases, found by reading the plan and the requirements, followed later. The
+table keeps each finding, its fix or the reason for none, and the bench run or
+flow run that covers it. Bench runs are named by their ``+test=`` argument
+(see the verification guide).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - After reset the lane gates close two cycles after the synchronized
+       reset releases, because every lane is disabled. A lane then sees its
+       reset at its next gated edge, which clears the first sample of the first
+       interval, and that subband accumulates onto uninitialized memory. With
+       enable registers that reset to 0 no gated register is ever reset.
+     - The enable registers reset to 1, and every gate stays open during reset
+       and for 4 cycles after it.
+     - ``config`` (reset, enable at the first sync, subbands 0 and 511 of the
+       first offload), the four-state simulation
+   * - R2
+     - A lane enabled at an interval start misses its first sample, because
+       the gate lookahead samples ``fb_valid`` with the old enable.
+     - The lookahead uses the active or the committed pending enable.
+     - ``lanes`` (lanes enabled and disabled at boundaries, subbands 0 and 511)
+   * - R3
+     - The offload used the next interval's lane mask and header. The first
+       configuration sends 32 packets of uninitialized memory, and a lane
+       disabled at a boundary either sends zeros for its finished interval or
+       hangs the merge because its gate closed.
+     - The mask and header fields are latched at the interval start and used
+       alone for the offload. An interval with no lane is not sent. A drain
+       request flag in the top keeps the lane's gate open.
+     - ``config`` (first configuration), ``lanes`` (lane disabled during an
+       offload, header fields changed during an offload)
+   * - R4
+     - The RX port accepted 1 to 4 beats after the core side was in reset, and
+       ``tx_axis_tvalid`` stayed high for 2 to 3 beats.
+     - A reset first closes the ports and flushes the other side of each
+       crossing, and reaches the logic behind the port at least 3 core cycles
+       later. The minimum reset lengths allow for it.
+     - ``core_reset``, ``net_reset``, ``resets_random`` (pin-level bounds on
+       ``rx_axis_tready`` and ``tx_axis_tvalid``, an access in the first cycle
+       after each reset)
+   * - R5
+     - A core reset in mid-packet left a frame open without ``tlast``, and a
+       net reset let the packetizer finish a packet whose header was lost.
+     - A core-side flush ends an open frame with one ``tlast`` beat. After a
+       net-side flush the packetizer discards up to the next packet boundary.
+       ``net_rst_n`` also resets the MAC's stream interface, which the
+       integration notes state.
+     - ``core_reset``, ``net_reset`` (every frame after a reset is whole, the
+       short aborted frame is the only malformed one)
+   * - R6
+     - The RX FIFO read side was on a gated clock, so after reset with no lane
+       enabled the block could never be configured.
+     - The RX FIFO read side belongs to the parser on the ungated trunk.
+     - the first configuration after reset in every bench run
+   * - R7
+     - ``tx_axis_tvalid`` dropped after the header of packet 0 for some
+       positions of the idle slot, because the first payload word arrives 10
+       to 14 cycles after the swap.
+     - A 16-word TX FIFO, and the net side starts a frame only with the header
+       and two payload words present.
+     - ``phases`` (all five idle-slot positions), the ``tvalid`` monitor in
+       every run
+   * - R8
+     - The lane spine was counted both as cell area and as the only vertical
+       routing, which put the rows at 79%.
+     - A spine of 100 to 130 um holds only macro-side logic and keeps about
+       200 Metal4 tracks free. No region above 70%. Spine width and band
+       heights come from the first global route.
+     - the lane's first global route and its congestion map, and the
+       floorplan check's density report
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9
+     - ``bf_sync`` was unknown after reset.
+     - S1 and S2 reset their sync bits too.
+     - the four-state simulation, the latency monitor
+   * - R10
+     - Back-to-back one-beat frames fill the RX FIFO.
+     - A frame that cannot be stored whole is dropped whole.
+     - ``rx_traffic``
+   * - R11
+     - The readout muxes had no placement room in the bus channel.
+     - A small placement region at each lane holds its readout mux.
+     - the top floorplan and its check
+   * - R12
+     - ``READOUT_DEPTH`` cannot offset the cells that placement adds.
+     - Cells are counted at synthesis and at the first placement, and the
+       depth is set from the placed count.
+     - the cell-count record of the trial netlist run
+   * - R13
+     - Hold into the memories was understated (1.02 to 1.16 ns at the slow
+       corner).
+     - Plan a 0.3 ns memory clock advance and about 1,100 hold cells.
+     - hold at both corners in sign-off, the clock report's lane skew
+
+Not adopted
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Case
+     - Claim
+     - Reason
+   * - N1
+     - Choosing ``READOUT_DEPTH`` to reach the cell total is padding.
+     - The requirements give the range 2 to 6 for trial synthesis to settle.
+       Every depth in range serves the function, and no logic outside that
+       parameter is added for size.
+   * - N2
+     - The net_clk insertion target of 2.7 ns cannot be spent on the AXI
+       outputs.
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion does not eat into the 3.5 ns output delay. The net tree is
+       still kept compact, and the integration notes state the convention.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The parser accepted any IPv4 UDP packet to the configuration port, which
+       all 24 chips share, so a packet for chip 7 flooded by a switch would
+       reconfigure chip 3.
+     - A configuration packet must match the block's own MAC and IPv4
+       address. Their reset values follow the new ``chip_id`` strap inputs,
+       so each chip can be addressed from the first packet.
+     - ``config`` (packets for another MAC or IP dropped, a new own address
+       answered once committed)
+   * - S2
+     - A drain counted as complete while the readout FIFOs still held the last
+       words. An interval ending then replaced the latched mask, and a lane
+       disabled in it lost its last four words and stayed four subbands late
+       until reset.
+     - An offload is complete only when the packetizer has taken the last
+       word of packet 31 from every lane. Until then the overrun rule applies
+       and the latched mask and header are kept.
+     - ``stalls`` (stall near the end of packet 31 with lane 3 disabled in the
+       next interval)
+   * - S3
+     - A frame aborted by a core reset after 335 accepted beats had the right
+       length and could carry a wrong last beat.
+     - The net side holds the word it serializes through the flush, so an
+       abort beat that is beat 335 carries its true data.
+     - ``core_reset`` (reset swept over the end of a frame)
+   * - S4
+     - An RX frame cut by a reset of one domain left the parser out of step:
+       after a net reset the parser took the next frame as the rest of the
+       old one, and after a core reset it read the rest of a frame as a new
+       header.
+     - A net-side flush returns the parser to the start of a frame. After a
+       core reset the net side discards beats through the open frame's
+       ``tlast``.
+     - ``net_reset``, ``core_reset`` (configuration packet after a cut frame)
+   * - S5
+     - The RX port reopened while the parser was still in reset, because the
+       release also reached the net side first.
+     - Only the start of a reset is delayed toward the logic. At the end the
+       parser and the FIFO read side leave reset first, and the release then
+       passes the synchronizer to open the port.
+     - ``core_reset`` (configuration packet offered in the first cycle that
+       ``rx_axis_tready`` is high)

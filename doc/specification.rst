@@ -1,0 +1,258 @@
+Ullapool-SST specification
+==========================
+
+Ullapool-SST is the subband statistics and offload block of the station
+beamformer chip, built in IHP SG13G2. Each chip serves four dual-polarized
+antennas, so a station of 96 antennas uses 24 chips. The block passes the
+filterbank's subband stream to the beamformer at a fixed latency of two
+cycles. For each antenna it integrates XX*, YY* and the complex XY* of every
+subband over a programmable interval of 16 spectra to 1 s, and sends the
+result to the 10GbE MAC as 32 UDP packets. Configuration arrives as UDP
+packets on the MAC's receive stream.
+
+The block is one top level, ``ullapool_sst``, that holds four copies of one
+hardened lane, ``sst_lane``. What you see at the ports, the packet formats,
+the configuration registers and the reset behaviour are given in the
+interface specification. This document gives the structure behind them, the
+clocking, the floorplan and the budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Work
+   * - ``sst_passthru``
+     - top
+     - S1 at the west pins, S2 at the east pins
+   * - ``sst_interval``
+     - top
+     - spectrum count, interval start, bank and first-spectrum flags, active
+       configuration, offload start, overrun count
+   * - ``sst_lane``
+     - lane
+     - capture, correlator, accumulator with forwarding, bank memory of five
+       macros, drain engine, readout FIFO
+   * - ``sst_offload``
+     - top
+     - drain requests, lane merge, zero fill of disabled lanes
+   * - ``sst_packetizer``
+     - top
+     - Ethernet, IPv4, UDP and statistics headers, IPv4 checksum
+   * - ``sst_async_fifo``
+     - top
+     - TX FIFO (16 words of 64 bits) and RX FIFO (16 words)
+   * - ``sst_tx_stream``, ``sst_rx_stream``
+     - top
+     - 64-to-32 and 32-to-64 bit conversion on net_clk
+   * - ``sst_config``
+     - top
+     - configuration parser and committed registers
+   * - ``sst_clock_ctrl``, ``sst_reset_sync``
+     - top
+     - clock muxes, regional gates and their enables, reset sequencing
+
+A sample set on ``fb_*`` is registered in S1 at the west pins. The sync logic
+sees ``fb_valid`` and ``fb_sync`` at the pins and registers, at the same
+edge, each lane's valid bit, the bank bit and the first-spectrum flag. Each
+lane captures its X and Y samples from the S1 bus where the bus passes it.
+S2 at the east pins drives ``bf_*`` one cycle after S1, so the stream leaves
+two cycles after it arrived.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Each lane keeps its two banks in one memory of 1024 words of 160 bits, built
+from five two-port macros ``RM_IHPSG13_2P_1024x32_c2_bm_bist``. The address is
+``{bank, subband}``. Port A only reads and port B only writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - L0
+     - capture registers at the lane inputs
+   * - L1
+     - port A latches the read address; eight products registered, each as
+       p/16 rounded down and a round-up bit
+   * - L2
+     - read data registered at the macro pins (rd_q); four terms registered,
+       which completes the rounding
+   * - L3
+     - port B writes the sum of rd_q (or a forwarded sum) and the term
+       (the term alone on the first spectrum)
+
+The read of sample n+1 is latched before the write of sample n, and the read
+of sample n+2 coincides with it. The macro has no conflict handling, so the
+lane keeps the last two writes and forwards them when bank and subband match.
+The drain engine reads the other bank in idle slots (no valid sample at L0)
+into the readout FIFO of ``READOUT_DEPTH`` words.
+
+Timing of the lane is set by the macro. At the slow corner its read data
+arrives 7.4 to 7.55 ns after the clock, 7.93 ns with the 5% derate, which
+leaves about 1.5 ns for the wire to rd_q, setup, uncertainty and skew. So
+rd_q is placed at the macro pins and has nothing in front of it. The
+accumulate path (rd_q, forwarding mux, 40-bit add, macro data setup) takes
+about 4.5 ns. The macros' hold requirement is 1.02 to 1.16 ns at the slow
+corner, so their clock pins are planned about 0.3 ns early and about 1,100
+memory inputs get hold cells.
+
+Offload
+~~~~~~~
+
+At an interval start the sync logic latches the lane mask and header fields
+of the finished interval, swaps the banks and raises a drain request for each
+lane of the mask. The drains deliver one 160-bit word a lane every five
+cycles, 128 bits a cycle for four lanes. The packetizer takes 64 bits a cycle
+into the asynchronous TX FIFO, and the net side reads 64 bits every 1.56
+core cycles (5 Gb/s) and sends them as 32-bit beats. An interval is 10,752
+beats, 68.8 us or 6,881 core_clk cycles at full MAC rate. That leaves 1,119
+cycles of the 8,000-cycle target for start-up and gaps, so packets leave back
+to back. The first payload word reaches the TX FIFO 10 to 14 cycles after the
+swap, depending on the phase of the idle slot, so the net side starts a frame
+only when the header and two payload words are in the FIFO.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Tree
+   * - ``core_clk``
+     - 10.0 ns
+     - chip clock generator, middle of the south edge
+     - trunk to a root cluster of five regional gates
+   * - ``net_clk``
+     - 6.4 ns
+     - 10GbE MAC, east edge
+     - compact tree in the east island, under 2 ns
+   * - ``scan_clk``
+     - 40.0 ns
+     - south edge
+     - both trees in scan shift
+
+The modes are ``func`` and ``shift``. A clock mux at each root
+(``sst_clock_mux``) selects ``scan_clk`` when ``test_mode`` is 1.
+``core_clk`` and ``net_clk`` are asynchronous. Only Gray-coded FIFO pointers
+and two-flop synchronizers (``sst_sync``) cross between them.
+
+Regional gating
+~~~~~~~~~~~~~~~
+
+The core trunk runs from the south pin to a root cluster at the middle of
+the south edge. There, five latch-based gates with a test enable
+(``sst_clock_gate``, around ``sg13g2_slgcp_1``) feed one branch to each
+lane's ``clk`` pin and one into the offload region. Their test enable is
+``scan_en``, so every gate is open in shift. The pass-through, the
+configuration parser with the RX FIFO read side, the sync logic, the reset
+logic, the gate-enable registers and every synchronizer stay on the ungated
+trunk, because the beamformer needs the stream whenever the chip runs.
+
+Each enable is computed in the top and registered in a flop beside its gate,
+with nothing after it. The enable registers reset to 1, so every gate is open
+during reset and for 4 cycles after it, which every synchronous reset needs
+to reach the lanes. The lookahead for a lane is ``fb_valid`` at the pin,
+sampled at the same edge as S1. Because an enable is launched at a leaf and
+ends at a gate near the root, its path loses most of the insertion delay.
+It is budgeted at 10 - 3 - 0.3 ns and its logic is kept to one or two
+levels.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``net_rst_n`` are synchronized in their own domains by
+``sst_reset_sync``, and the logic uses them synchronously. A reset of one
+domain first closes the ports and flushes the other side of each crossing.
+Only then, at least 3 core cycles later, does it reach the logic behind the
+port. At its end the logic leaves reset first and the port reopens after the
+release has crossed. Each lane's ``rst_n`` comes from a register of the top.
+
+Partitions
+----------
+
+Every lane input is registered at the lane boundary and every lane output
+comes from a register, so each path between the top and a lane is one cycle
+of wire. Its budget is split in the two SDC files (see the flow guide). The
+lane's ports are all on its south edge, facing the top band.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3 to 1. The first estimate is 3,390 by
+2,530 um, to be recomputed from synthesis (see the flow guide). A top band
+of about 200 um runs along the whole south edge, and the four lanes stand
+above it side by side, lane 0 in the west, each about 810 by 2,300 um, with
+plain channels of 40 um between them.
+
+In each lane the five macros form one column with orientations N and FS
+only, their pin edges facing logic. From south to north: the main logic
+region next to the band, macro 0 (N), macro 1 (FS), logic band 1, macro 2
+(N), macro 3 (FS), logic band 2, macro 4 (N). A spine of 100 to 130 um on one
+side links the bands, because Metal1 to Metal4 are blocked over the macros.
+It carries about 230 vertical signals between the main region and band 1, so
+about 200 Metal4 tracks are kept free. Utilization is 52% of the lane outside
+the macro footprints, and no region is placed above 70%.
+
+The top band holds three logic islands at 58%: the S1 stage at the west
+pins, the root cluster at the middle of the south edge, and the east island
+(S2, both FIFOs, the net side and the parser). Between them the band is a
+bus channel, blocked for placement except for repeaters and a small region at
+each lane for its readout mux. It carries the 203-bit pass-through bus, a
+160-bit readout bus on each side of the root and the 64-bit TX bus.
+
+Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
+grid and stays empty. A lane routes on Metal1 to Metal5 with Metal5 straps
+across its macros. The top's TopMetal1 straps cross the whole die, join the
+lanes' Metal5 straps and are the block's supply pins. The static IR drop of
+3% per rail is split as 2.0% in a lane and 1.0% in the top.
+
+Test
+----
+
+The block has full scan with synchronous resets. Flops are swapped for scan
+flops after the floorplan and stitched by location after the first global
+placement. Each lane has 4 chains and the top 4, one of which holds the
+net_clk registers, 20 in all. Each has at most 650 flops, none mixes the core
+and net trees, and none ends on a synchronizer's first stage.
+
+Targets
+-------
+
+Timing is judged at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Setup uncertainty
+     - 0.3 ns core_clk and scan_clk, 0.2 ns net_clk
+   * - Hold uncertainty
+     - 50 ps
+   * - core_clk insertion delay
+     - at most 5.1 ns to every flop and macro clock pin
+   * - core_clk skew
+     - 0.5 ns within a lane, 0.8 ns across the block
+   * - net_clk insertion delay and skew
+     - 2.7 ns and 0.5 ns
+   * - Gate-enable slack
+     - not negative at both corners
+   * - Idle to full standard-cell power
+     - at most 15%
+   * - Stream latency
+     - constant, at most 5 cycles (2 as built)
+   * - Offload
+     - 32 packets within 8,000 core_clk cycles of the sync
+   * - Cells
+     - about 16,000 a lane and 10,000 in the top (estimates)
+   * - Static IR drop
+     - 2.0% in a lane, 1.0% in the top
