@@ -194,3 +194,84 @@ Second round
        passes the synchronizer to open the port.
      - ``core_reset`` (configuration packet offered in the first cycle that
        ``rx_axis_tready`` is high)
+
+Review of the interface specification
+-------------------------------------
+
+The interface specification adds the ``chip_id`` straps, the address match,
+the ``drain_start`` handshake, the completion rule and the reset bounds to the
+plan. It was reviewed the same way, by a reviewer who got only the
+requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - 15 valid cycles and one idle cycle, repeated during an offload, deliver
+       4 Gb/s against the MAC's 5 Gb/s, so a started frame runs out of data.
+     - The specification states the filterbank's rule (an idle cycle in every
+       five) and that longer runs can open gaps within a frame, with its
+       content unchanged.
+     - ``bypass`` (valid in every cycle during an offload, content checked,
+       gaps allowed only there)
+   * - V2
+     - Whether an interval is sent or lost at an overrun depended on an
+       internal event.
+     - The rule is restated at the ports with a 48-beat window in which
+       either outcome is allowed, and the TX FIFO depth is given.
+     - ``stalls``
+   * - V3
+     - Latching at every interval start overwrote the copy of an offload in
+       progress at an overrun.
+     - The mask and header are latched only when an offload starts.
+     - ``stalls`` (overrun during an offload)
+   * - V4
+     - The commit window and "dropped whole" depended on an unstated RX FIFO
+       depth.
+     - The RX FIFO depth (16 words) is given, and a frame after 32 idle
+       cycles is always stored.
+     - ``rx_traffic``
+   * - V5
+     - The net port close bound of 3 cycles was too tight for a synchronized
+       reset, and other bounds were missing.
+     - 4 cycles, a bound for ``bf_valid`` at reset entry, the first usable
+       sync, and the edge a net reset is counted from.
+     - ``net_reset``, ``core_reset``
+   * - V6
+     - A core reset while beat 335 was presented would add a one-beat frame.
+       The data of an abort beat depended on internal state.
+     - No extra beat after a last beat. The abort beat's data is not
+       specified unless it is beat 335. ``tx_axis_tlast`` is 0 whenever
+       ``tx_axis_tvalid`` is 0.
+     - ``core_reset`` (reset swept over the end of a frame)
+   * - V7
+     - A core reset alone from a random power-up state leaves the net side in
+       an unknown state.
+     - Both resets must be applied after power-up. Either alone is defined
+       from then on.
+     - ``resets_random``
+   * - V8
+     - A flush of one cycle could read a Gray pointer in transit and repeat a
+       committed configuration.
+     - A flushed side stays flushed until the other side has left reset and
+       its pointer has crossed at zero.
+     - ``net_reset`` (configuration kept across a net reset)
+   * - V9
+     - The interval index width and the overflow of the sums were unstated.
+     - 32-bit index and 40-bit sums, both wrapping.
+     - the reference model
+   * - V10
+     - ``chip_id`` had no edge, and the lane gate stays open for a disabled
+       lane that still drains.
+     - ``chip_id`` is on the south edge. The gate rule is deliberate, because
+       a disabled lane must still drain its finished interval.
+     - the pin order check, ``lanes``
+   * - V11
+     - ``bf_data`` cannot follow the input in scan shift.
+     - The rule holds in functional mode.
+     - the latency monitor

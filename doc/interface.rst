@@ -98,7 +98,7 @@ Top-level ports
      - out
      - 1
      - net
-     - high whenever the receive side is out of reset
+     - high whenever neither domain is in reset
    * - ``core_clk``, ``net_clk``, ``scan_clk``
      - in
      - 1 each
@@ -113,7 +113,7 @@ Top-level ports
      - in
      - 5
      - static
-     - chip identifier strap (0 to 31), tied at chip level
+     - chip identifier strap (0 to 31), tied at chip level, south edge
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -138,10 +138,11 @@ Pass-through
 
 Whatever is presented on ``fb_*`` in cycle t appears on ``bf_*`` in cycle t+2,
 all 203 bits, whatever the lanes or the configuration do. The latency is
-exactly 2 core_clk cycles and never changes. While the core logic is in reset
-``bf_valid`` and ``bf_sync`` are 0. ``bf_data`` and ``bf_subband`` are not
-reset and follow the input with the same latency at all times, so they can be
-unknown in the first two cycles after power-up.
+exactly 2 core_clk cycles and never changes. ``bf_valid`` and ``bf_sync`` are
+0 from at most 12 cycles after ``core_rst_n`` falls until 2 cycles after the
+core logic leaves reset. ``bf_data`` and ``bf_subband`` are not reset and, in
+functional mode, follow the input with the same latency at all times, so they
+can be unknown in the first two cycles after power-up.
 
 The filterbank presents a sample set in four cycles of every five. A spectrum
 is 512 sample sets (subbands 0 to 511 in order) and takes 640 cycles. The block
@@ -189,8 +190,9 @@ current interval (see `Intervals`_) and an interval is running. A sample set
 that carries the first-spectrum flag writes its sign-extended terms alone. Any
 other sample set adds its terms to the stored sums of its subband. This holds
 for sample sets of one subband in consecutive cycles too, so a subband that
-repeats within the first spectrum keeps only its last term. With at most 2^18
-spectra in an interval the sums cannot overflow.
+repeats within the first spectrum keeps only its last term. Sums wrap modulo
+2^40. With one sample set per subband and spectrum and at most 2^18 spectra in
+an interval they cannot overflow.
 
 A subband that receives no first-spectrum sample set in an interval reports
 an unspecified value for that interval.
@@ -199,26 +201,32 @@ Intervals
 ~~~~~~~~~
 
 The first ``fb_sync`` (with ``fb_valid``) after core reset starts interval 0.
+A sync in the first 3 cycles after ``core_rst_n`` is sampled high may be
+ignored, so the first sync should come later.
 An interval is N spectra long, where N is taken at its start. The N-th sync
 after the one that started it starts the next interval. The sample sets of the
 first spectrum of every interval carry the first-spectrum flag. Sample sets
 before the first sync after reset are passed through but not integrated.
 
-At each interval start the block does, in this order:
+At each interval start the block looks at the mask of lanes that were enabled
+during the interval that just ended:
 
-1. It latches, for the offload of the interval that just ended, the mask of
-   lanes that were enabled during it and the header fields that were active
-   during it (`Configuration registers`_). The offload uses only this latched
-   copy.
-2. It applies a pending configuration, if one was committed (see
-   `Configuration commit against the interval start`_).
-3. If the mask is not zero and no offload is in progress, the offload of the
-   ended interval starts and the integrating bank is swapped. If the mask is not
-   zero and an offload is still in progress, the ended interval is lost (see
-   `Overrun`_). If the mask is zero, nothing is sent.
+1. If the mask is not zero and no offload is in progress, the block latches
+   the mask and the header fields that were active during the ended interval
+   (`Configuration registers`_), starts its offload and swaps the
+   integrating bank. The offload uses only this latched copy.
+2. If the mask is not zero and an offload is still in progress, the ended
+   interval is lost (see `Overrun`_). Nothing is latched, and the offload in
+   progress keeps its own copy.
+3. If the mask is zero, nothing is sent.
 
-The interval index counts interval starts since core reset, from 0. It
-increments at every start, whether the interval is sent, lost or empty.
+In every case a pending configuration, if one was committed, then becomes
+active for the new interval (see
+`Configuration commit against the interval start`_).
+
+The interval index is a 32-bit count of interval starts since core reset,
+from 0, that wraps. It increments at every start, whether the interval is
+sent, lost or empty.
 
 Offload
 ~~~~~~~
@@ -236,12 +244,21 @@ about 215 cycles to send it. When
 ``tx_axis_tready`` stays high, the last beat of packet 31 is accepted within
 8,000 core_clk cycles of the cycle in which the sync that ended the interval
 was on ``fb_sync``, whichever of the five positions the idle cycle takes
-relative to the sync. If ``fb_valid`` is high in every cycle, no read slot is
-idle and the offload waits until one is.
+relative to the sync. If ``fb_valid`` is high in every cycle, no read slot of
+an enabled lane is idle and the offload waits until one is.
+
+The filterbank leaves ``fb_valid`` low at least once in every five cycles.
+Only then are frames sent without gaps. Under longer runs of valid sample sets
+during an offload, ``tx_axis_tvalid`` can fall within a frame. The frame's
+content is unchanged.
 
 An offload is complete when the packetizer has taken the last word of
 packet 31 from every lane in the mask. Until then the latched mask and header
-fields are kept.
+fields are kept. The TX FIFO holds 16 words of 8 bytes, so completion comes
+shortly before the last beat of packet 31 leaves. Seen at the ports, an
+interval that ends after the last beat of packet 31 was accepted finds the
+offload complete, and one that ends while more than 48 beats of packet 31 are
+still to be accepted finds it in progress. In between, either can happen.
 
 Overrun
 ~~~~~~~
@@ -400,7 +417,8 @@ Transmit stream
 
 A frame is 336 beats. Beat b carries frame bytes 4b to 4b+3, byte 4b in
 ``tx_axis_tdata[7:0]``. ``tx_axis_tkeep`` is 0xF on every beat and
-``tx_axis_tlast`` is high on beat 335 only. Once a frame has started,
+``tx_axis_tlast`` is high on beat 335 only, and 0 whenever
+``tx_axis_tvalid`` is 0. Once a frame has started,
 ``tx_axis_tvalid`` stays high until its last beat has been accepted, except
 when a core reset aborts it (see `Resets`_). Between frames it may be low.
 The AXI4-Stream rules hold: once ``tx_axis_tvalid`` is high, it and the beat
@@ -418,10 +436,11 @@ of any length from one beat. Every beat but the last of a frame must have
 ``rx_axis_tkeep`` 0xF. The last beat's ``rx_axis_tkeep`` has its set bits in
 the low byte lanes. A frame's bytes are numbered as in the transmit stream.
 
-Back-to-back short frames can arrive faster than the core side reads them. A
-frame that cannot be stored whole is dropped whole. Frames that arrive while
-the end marker of such a dropped frame is still waiting for space are dropped
-too.
+The receive FIFO holds 16 words of 8 bytes. Back-to-back short frames can
+arrive faster than the core side reads them. A frame that cannot be stored
+whole is dropped whole. Frames that arrive while the end marker of such a
+dropped frame is still waiting for space are dropped too. A frame that
+follows at least 32 net_clk cycles without beats is always stored.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -610,15 +629,14 @@ port accepts a transfer while the logic behind it is in reset.
 Core reset
   Sets every configuration register to its reset value, disables every lane,
   forgets the interval state, the interval index and the overrun count, and
-  drops any offload in progress. ``bf_valid`` and ``bf_sync`` are 0 while the
-  core logic is in reset. ``rx_axis_tready`` falls, and the net side drops the
-  rest of a receive frame that was open, through its ``tlast``, once
-  ``rx_axis_tready`` is high again. If a transmit frame is open, the net side
-  first completes the beat that it presents, then sends one more beat with
-  ``tx_axis_tlast`` high, and then holds ``tx_axis_tvalid`` low. If that beat
-  is the frame's beat 335, it carries its true data and the frame is
-  complete and correct. Otherwise it carries its true data if the net side
-  still holds it and zeros if not, and the frame is shorter than its IPv4
+  drops any offload in progress. ``rx_axis_tready`` falls, and the net side
+  drops the rest of a receive frame that was open, through its ``tlast``,
+  once ``rx_axis_tready`` is high again. If a transmit frame is open, the net
+  side first completes the beat that it presents. If that beat was not the
+  frame's last, it then sends one more beat with ``tx_axis_tlast`` high, and
+  then holds ``tx_axis_tvalid`` low. If that extra beat is the frame's beat
+  335, it carries its true data and the frame is complete and correct.
+  Otherwise its data is not specified, and the frame is shorter than its IPv4
   length, so receivers drop it. Sample sets on ``fb_*`` from the fourth cycle
   after ``core_rst_n`` is sampled high are passed through and, once the block
   is configured, integrated.
@@ -643,12 +661,21 @@ only later:
    * - ``core_rst_n`` falls
      - ``rx_axis_tready`` low within 60 ns
    * - ``net_rst_n`` falls
-     - ``rx_axis_tready`` and ``tx_axis_tvalid`` low within 3 net_clk cycles
+     - ``rx_axis_tready`` and ``tx_axis_tvalid`` low within 4 net_clk cycles
 
 ``rx_axis_tready`` is high again within 8 net_clk cycles after the later of
-the two resets ends (for a core reset, counted from the core_clk edge that
-samples ``core_rst_n`` high, plus 8 net_clk cycles). A beat offered in the
+the two resets ends. A net reset ends at the net_clk edge that samples
+``net_rst_n`` high. A core reset ends at the core_clk edge that samples
+``core_rst_n`` high, and counts 8 net_clk cycles later. A beat offered in the
 first cycle that ``rx_axis_tready`` is high is taken.
+
+A side of a crossing that is flushed stays flushed until the other side has
+left reset and its pointer has crossed at zero, so a flush never reads a
+pointer in transit.
+
+After power-up the state is unknown, so both resets must be applied, together
+or one after the other, before the block is used. From then on either can be
+applied alone at any time.
 
 Scan
 ----
