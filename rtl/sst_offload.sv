@@ -1,0 +1,155 @@
+// Offload sequencer and lane merge
+
+module sst_offload (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         offload_active,
+    input  logic [3:0]   offload_mask,
+    input  logic         offload_bank,
+    output logic         offload_done,
+    output logic         packet_start,
+    input  logic         final_word,
+    output logic [3:0]   drain_start,
+    output logic         drain_bank,
+    input  logic [3:0]   drain_busy,
+    output logic [3:0]   drain_request,
+    input  logic [3:0]   ro_valid,
+    input  logic [159:0] ro_data0,
+    input  logic [159:0] ro_data1,
+    input  logic [159:0] ro_data2,
+    input  logic [159:0] ro_data3,
+    output logic [3:0]   ro_pop,
+    output logic         merge_valid,
+    output logic [159:0] merge_data,
+    input  logic         merge_take
+);
+
+    logic         running_q;
+    logic         begin_offload;
+    logic [10:0]  word_q;
+    logic         all_taken_q;
+    logic         take_q;
+    logic [3:0]   pop_hold_q;
+    logic [1:0]   lane;
+    logic         lane_in_mask;
+    logic         lane_ready;
+    logic         slot_free;
+    logic         take;
+    logic [3:0]   pop_next;
+    logic [159:0] west_bus;
+    logic [159:0] east_bus;
+    logic [159:0] lane0_bus;
+    logic [159:0] lane3_bus;
+
+    // Start and finish the offload
+    // offload_done stays set until the interval logic drops offload_active, so a finished offload does
+    // not start again.
+    assign begin_offload = offload_active & ~running_q & ~offload_done;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            running_q <= 1'b0;
+            offload_done <= 1'b0;
+            packet_start <= 1'b0;
+        end else begin
+            packet_start <= begin_offload;
+            if (begin_offload) begin
+                running_q <= 1'b1;
+            end else if (final_word) begin
+                running_q <= 1'b0;
+                offload_done <= 1'b1;
+            end
+            if (!offload_active) begin
+                offload_done <= 1'b0;
+            end
+        end
+    end
+
+    // Request the drains
+    // drain_start is held until the lane answers with drain_busy. The request flag keeps the lane clock
+    // running until the merge has popped the last word of the lane.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            drain_start <= '0;
+            drain_request <= '0;
+        end else if (begin_offload) begin
+            drain_start <= offload_mask;
+            drain_request <= offload_mask;
+        end else begin
+            drain_start <= drain_start & ~drain_busy;
+            if (take && lane_in_mask && word_q[10:2] == 9'd511) begin
+                drain_request[lane] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (begin_offload) begin
+            drain_bank <= offload_bank;
+        end
+    end
+
+    // Step through the words
+    // Words go out by packet, then subband, then lane. A lane outside the mask is not popped, so the bus
+    // stays at zero and its word is sent as zeros.
+    assign lane = word_q[1:0];
+    assign lane_in_mask = offload_mask[lane];
+    assign lane_ready = ~lane_in_mask | (ro_valid[lane] & ~ro_pop[lane] & ~pop_hold_q[lane]);
+    assign slot_free = (~merge_valid | merge_take) & ~take_q;
+    assign take = running_q & ~all_taken_q & slot_free & lane_ready;
+
+    always_comb begin
+        pop_next = '0;
+        pop_next[lane] = take & lane_in_mask;
+    end
+
+    // Space the pops
+    // A lane shows its next head two cycles after a pop, so it is popped at most once in three cycles.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ro_pop <= '0;
+            pop_hold_q <= '0;
+            take_q <= 1'b0;
+        end else begin
+            ro_pop <= pop_next;
+            pop_hold_q <= ro_pop;
+            take_q <= take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || begin_offload) begin
+            word_q <= '0;
+            all_taken_q <= 1'b0;
+        end else if (take) begin
+            word_q <= word_q + 11'd1;
+            all_taken_q <= word_q == 11'd2047;
+        end
+    end
+
+    // Merge the readout buses
+    // A mux at each lane passes either the head of that lane or the bus from the lane further out, so
+    // each side of the root carries one 160-bit bus.
+    assign lane0_bus = ro_pop[0] ? ro_data0 : '0;
+    assign west_bus = ro_pop[1] ? ro_data1 : lane0_bus;
+    assign lane3_bus = ro_pop[3] ? ro_data3 : '0;
+    assign east_bus = ro_pop[2] ? ro_data2 : lane3_bus;
+
+    // Register the merged word
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            merge_valid <= 1'b0;
+        end else if (take_q) begin
+            merge_valid <= 1'b1;
+        end else if (merge_take) begin
+            merge_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_q) begin
+            merge_data <= west_bus | east_bus;
+        end
+    end
+
+endmodule
