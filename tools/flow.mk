@@ -1,0 +1,133 @@
+# Synthesis and layout commands of both levels
+
+# The including Makefile sets LEVEL (sst_lane or ullapool_sst) and may set BUILD and THREADS.
+LEVEL ?= sst_lane
+BUILD ?= build/$(LEVEL)
+THREADS ?= 8
+
+SYNTH = gatesyn
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+EQUIV = eqcheck
+
+KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB = $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LEF = $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+# Macro views of each level
+# The top's entries name the lane's own views once the lane is hardened.
+MACRO_LIBS_sst_lane = $(SRAM_SLOW_LIB)
+MACRO_LEFS_sst_lane = $(SRAM_LEF)
+MACRO_LIBS_ullapool_sst ?=
+MACRO_LEFS_ullapool_sst ?=
+
+FLOW_DIR_sst_lane = flow/lane
+FLOW_DIR_ullapool_sst = flow/top
+FLOW_DIR = $(FLOW_DIR_$(LEVEL))
+FILE_LIST = rtl/$(LEVEL).f
+SDC_FUNC = sdc/$(LEVEL).func.sdc
+
+LAYOUT_ENV = FLOW_TOP=$(LEVEL) FLOW_RESULTS=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(SDC_FUNC)
+
+LAYOUT_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail
+
+.PHONY: synth layout gate gate-lane-bad equivalence equivalence-lane-bad ci-flow ci-lane-flow $(LAYOUT_STAGES)
+
+# Synthesis
+$(BUILD)/synth/synth.v: $(FILE_LIST) $(shell sed -e '/^#/d' -e '/^$$/d' $(FILE_LIST) 2>/dev/null) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(LEVEL))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
+	  $(SYNTH) tools/synth.tcl $(LEVEL) $(FILE_LIST) $(SDC_FUNC) $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1; \
+	  status=$$?; grep -E '^(synth:|ERROR|Note: \[FLOW-04)' $(BUILD)/synth/synth.log; exit $$status
+
+synth: $(BUILD)/synth/synth.v
+
+# Layout stages
+# Each stage opens the database of the one before and writes its own, so a stage can run again alone.
+FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON)
+$(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl flow/common/scan.tcl $(FLOW_COMMON)
+$(BUILD)/pdn.odb: $(BUILD)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/place_global.odb: $(BUILD)/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
+$(BUILD)/scan_stitch.odb: $(BUILD)/place_global.odb $(FLOW_DIR)/scan_stitch.tcl flow/common/scan.tcl $(FLOW_COMMON)
+$(BUILD)/place_detail.odb: $(BUILD)/scan_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
+
+$(BUILD)/%.odb:
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/$*.log $(FLOW_DIR)/$*.tcl
+
+$(LAYOUT_STAGES): %: $(BUILD)/%.odb
+
+layout: $(BUILD)/place_detail.odb
+
+# Flow gate
+# The placed design is held to its constraints in each mode, and to legal placement and joined supplies.
+GATE_STAGE ?= place_detail
+SDC_MODES = $(wildcard sdc/$(LEVEL).*.sdc)
+
+gate: $(BUILD)/$(GATE_STAGE).odb
+	for sdc in $(SDC_MODES); do \
+	  $(LAYOUT_ENV) FLOW_SDC=$$sdc FLOW_DIR=$(FLOW_DIR) FLOW_GATE_STAGE=$(GATE_STAGE) \
+	    $(LAYOUT) -log $(BUILD)/gate_$$(basename $$sdc .sdc).log flow/common/gate_checks.tcl || exit 1; \
+	done
+
+# Gate on a damaged lane
+# The case must fail the gate with faults of its own, not with a crash.
+gate-lane-bad:
+	FLOW_TOP=sst_lane FLOW_RESULTS=build/sst_lane/ci FLOW_SDC=sdc/sst_lane.func.sdc FLOW_DIR=flow/lane \
+	  FLOW_GATE_STAGE=$(GATE_STAGE) FLOW_GATE_CASE=tests/cases/lane_gate_bad.tcl \
+	  $(LAYOUT) flow/common/gate_checks.tcl > build/sst_lane/gate_bad.log 2>&1; status=$$?; \
+	  grep -E '^gate:' build/sst_lane/gate_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^gate: FAIL' build/sst_lane/gate_bad.log; then \
+	    echo "gate-lane-bad: the damaged lane fails the gate, as it must"; \
+	  else \
+	    echo "gate-lane-bad: the damaged lane passed the gate"; exit 1; \
+	  fi
+
+# Equivalence of the last netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down.
+EQ_CLOCKS_sst_lane = 'clk'
+EQ_CLOCKS_ullapool_sst = 'core_clk', 'net_clk', 'scan_clk'
+EQ_EXTRA_sst_lane =
+EQ_EXTRA_ullapool_sst = control_rule: off
+EQ_LIBS = $(STDCELL_SLOW_LIB) $(MACRO_LIBS_$(LEVEL))
+EQ_INPUTS = $(BUILD)/eqcheck_inputs
+space := $(subst ,, )
+comma := ,
+
+equivalence: $(BUILD)/$(GATE_STAGE).odb
+	rm -rf $(BUILD)/eqcheck $(EQ_INPUTS) && mkdir -p $(BUILD)/eqcheck $(EQ_INPUTS)
+	$(LAYOUT_ENV) FLOW_DIR=$(FLOW_DIR) FLOW_GATE_STAGE=$(GATE_STAGE) FLOW_EQUIVALENCE_NETLIST=$(EQ_INPUTS)/net.v \
+	  $(LAYOUT) -log $(BUILD)/equivalence_netlist.log flow/common/equivalence_netlist.tcl
+	$(SYNTH) ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_INPUTS)/ref.findings -o $(EQ_INPUTS)/ref.v -f $(FILE_LIST)
+	cp -r $(BUILD)/synth/stages $(EQ_INPUTS)/stages
+	sed -e "s|@TOP@|$(LEVEL)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(LEVEL))|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	  -e "s|@EXTRA@|$(EQ_EXTRA_$(LEVEL))|" tools/eqcheck_job.yaml > $(BUILD)/eqcheck/job.yaml
+	work=$$(realpath $(BUILD)/eqcheck) && mv $(EQ_INPUTS) $$work/in && cd $$work && \
+	  $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E 'Verdict' eqcheck.out; exit $$status
+
+# Equivalence on a damaged netlist
+# One XOR of the placed lane becomes an XNOR, and the checker must find the difference (exit 1).
+equivalence-lane-bad:
+	work=$$(realpath build/sst_lane/ci)/eqcheck_bad && rm -rf $$work && cp -r $$(realpath build/sst_lane/ci/eqcheck) $$work && \
+	  awk '!done && /sg13g2_xor2_1 / { sub(/sg13g2_xor2_1/, "sg13g2_xnor2_1"); open = 1 } \
+	    open && /\.X\(/ { sub(/\.X\(/, ".Y("); open = 0; done = 1 } { print }' $$work/in/net.v > $$work/in/net_bad.v && \
+	  mv $$work/in/net_bad.v $$work/in/net.v && cd $$work && \
+	  $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E 'Verdict' eqcheck.out; \
+	  if [ $$status -eq 1 ]; then echo "equivalence-lane-bad: the damaged netlist is found unequal, as it must"; \
+	  else echo "equivalence-lane-bad: the checker ended with $$status on a damaged netlist"; exit 1; fi
+
+# Flow in CI
+# Synthesis to detailed placement from a clean folder, the gate, the placed DEF for the early sign-off
+# run, and the equivalence check.
+ci-flow:
+	rm -rf $(BUILD)
+	$(MAKE) -f tools/flow.mk LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) layout gate
+	cp $(BUILD)/$(GATE_STAGE).def $(BUILD)/placed.def
+	$(MAKE) -f tools/flow.mk LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) equivalence
+	@echo "ci-flow: $(LEVEL) is placed, gated and proved equal to its RTL, and $(BUILD)/placed.def is ready for the early sign-off"
+
+ci-lane-flow:
+	$(MAKE) -f tools/flow.mk LEVEL=sst_lane BUILD=build/sst_lane/ci THREADS=$(THREADS) ci-flow
