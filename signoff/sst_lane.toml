@@ -6,6 +6,16 @@ synth = "build/sst_lane/synth/synth.v"
 def = "build/sst_lane/final.def"
 gds = "build/sst_lane/final.gds"
 
+# Lane port budgets
+# Every lane port is a register at one end and a top register at the other, so the
+# top keeps 7.0 ns of each 10 ns path for its band wiring and the lane 3.0 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["sdc/sst_lane.func.sdc"]

@@ -1,0 +1,35 @@
+# Lane floorplan settings
+
+# Views
+set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist}
+
+# Outline
+# Heights are in rows of 3.78 um and widths in microns. doc/flow.rst derives them.
+set row_height 3.78
+set edge_margin_x 1.92
+set edge_margin_y 3.78
+set spine_width 120.0
+set main_rows 34
+set band1_rows 32
+set band2_rows 18
+
+# Macro column
+# Each macro takes a slot of 102 rows (385.56 um), so every macro starts on a row boundary.
+set macro_slot_rows 102
+set macro_halo_x 5.0
+set macro_halo_y 3.78
+set macro_orients {R0 MX R0 MX R0}
+
+# Pins
+set pin_pitch 1.44
+set pin_layers {Metal2 Metal4}
+set pin_size {0.2 1.0}
+
+# Power grid
+set rail_width 0.44
+set strap4_width 2.2
+set strap4_pitch 50.4
+set strap4_offset 10.0
+set strap5_width 2.2
+set strap5_pitch 25.2
+set strap5_offset 6.0
