@@ -275,3 +275,38 @@ requirements, the plan and the specification.
      - ``bf_data`` cannot follow the input in scan shift.
      - The rule holds in functional mode.
      - the latency monitor
+
+Changes after the first placement
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - The top holds 4,657 flops (3,185 on core_clk and 1,472 on net_clk), of
+       which the two 16-word asynchronous FIFOs hold about 2,200. Four top
+       chains of at most 650 flops, one of them for net_clk, hold at most
+       1,950 and 650.
+     - The top gets 9 chains (6 core, 3 net), so the block has 25 scan ports
+       each way. The limit of 650 flops a chain stays.
+     - the scan stitch stage's own check, the scan shift simulation
+   * - C2
+     - A top band of 200 um cannot hold the three islands at 58% (they need
+       about 3,840 um of a 3,381 um band at 52 rows), and trial routes
+       overflowed up to 124,299 tracks.
+     - The band is 120 rows (453.6 um) with an 8-row gap under the lanes,
+       which makes the die 3,390.72 by 2,755.62 um (1.23 to 1).
+     - the top's trial global routes (top-r01)
+   * - C3
+     - The lanes synthesize to about 8,300 cells at ``READOUT_DEPTH`` 4,
+       half the estimate, so a lane outline set by its macro column and spine
+       leaves the rows at 38%.
+     - None in the floorplan: the outline is set by the macros and the
+       spine's routing. ``READOUT_DEPTH`` is set from the placed count, and
+       the utilization miss stays open with its figure.
+     - the floorplan check, the cell-count record (lane-r03, top-r03)

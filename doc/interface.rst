@@ -121,7 +121,7 @@ Top-level ports
      - scan controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 25 each
      - scan
      - scan chains, see `Scan`_
 
@@ -681,9 +681,10 @@ Scan
 ----
 
 The block has full scan and synchronous resets. ``scan_in[4a+3:4a]`` and
-``scan_out[4a+3:4a]`` are the four chains of lane a. ``scan_in[19:16]`` and
-``scan_out[19:16]`` are the top's own chains, of which chain 19 holds the
-net_clk registers. In scan shift every clock gate is open, every register is
+``scan_out[4a+3:4a]`` are the four chains of lane a. ``scan_in[24:16]`` and
+``scan_out[24:16]`` are the top's own chains. Chains 16 to 21 hold the top's
+core_clk registers and chains 22 to 24 its net_clk registers. No chain holds
+more than 650 registers or mixes the two clock trees. In scan shift every clock gate is open, every register is
 clocked by ``scan_clk``, and the statistics memories are disabled. While
 ``test_mode`` is 1 the memories are never written.
 

@@ -219,9 +219,11 @@ Test
 
 The block has full scan with synchronous resets. Flops are swapped for scan
 flops after the floorplan and stitched by location after the first global
-placement. Each lane has 4 chains and the top 4, one of which holds the
-net_clk registers, 20 in all. Each has at most 650 flops, none mixes the core
-and net trees, and none ends on a synchronizer's first stage.
+placement. Each lane has 4 chains and the top 9, of which 6 hold core_clk
+registers and 3 net_clk registers, 25 in all. Each has at most 650 flops,
+none mixes the core and net trees, and none ends on a synchronizer's first
+stage. The top holds about 4,700 flops, 2,200 of them in the two
+asynchronous FIFOs, so it needs more chains than the 4 first planned.
 
 Targets
 -------

@@ -9,9 +9,9 @@ module ullapool_sst (
     input  logic         scan_en,
     input  logic         test_mode,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [19:0]  scan_in,
+    input  logic [24:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [19:0]  scan_out,
+    output logic [24:0]  scan_out,
     input  logic [4:0]   chip_id,
     input  logic         fb_valid,
     input  logic         fb_sync,
@@ -116,8 +116,8 @@ module ullapool_sst (
     logic         rx_rd_empty;
 
     // Tie off the top chains
-    // The flow stitches chains 16 to 19 after placement and replaces this tie.
-    assign scan_out[19:16] = 4'h0;
+    // The flow stitches chains 16 to 24 after placement and replaces this tie.
+    assign scan_out[24:16] = 9'h0;
 
     // Build the clocks
     sst_clock_ctrl u_clock_ctrl (
