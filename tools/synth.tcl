@@ -15,8 +15,8 @@ file mkdir $out_dir
 # SYNTH_MACRO_LIBS and SYNTH_MACRO_LEFS name them.
 read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
-read_lef -tech $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef {*}$::env(SYNTH_MACRO_LEFS)
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef {*}$::env(SYNTH_MACRO_LEFS)
 set_thread_count $threads
 
 # Barred cells
