@@ -5,3 +5,12 @@ lane-r02,2026-12-25,sst_lane,place,0.313,0.000,,,,,201955,slice registers fenced
 lane-r02,2026-12-25,sst_lane,global_route,-1.665,,,205161,,,201955,trial route; fences dropped
 lane-r03,2026-12-25,sst_lane,place,0.631,0.000,0.10,,,11555,186245,spine 120 um; rows 34/32/18; adjustments 0.2/0.3/0.1/0.15; setup margin 0.7 ns; utilization 38.1%
 lane-r03,2026-12-25,sst_lane,global_route,0.163,0.000,0.06,18,,11555,186245,trial route; hold at the fast corner
+top-r01,2026-12-25,ullapool_sst,floorplan,,,,,,19981,363586,first top netlist; band of 52 rows (200 um) needs 3845 um of islands on a 3381 um band; 80 rows leaves the root no room at the middle
+top-r01,2026-12-25,ullapool_sst,place,2.05,0.000,0.08,,,23988,466760,band 90 rows; lane halo 1 row; adjustments 0.3/0.15/0.1/0.1/0.1; net_clk +0.15; chain limit lifted in a copy
+top-r01,2026-12-25,ullapool_sst,global_route,-2.28,-15.610,,124299,,23988,466760,trial route; net_clk -1.06; overflow over the root and the east island and at the lanes' pin rows
+top-r01,2026-12-25,ullapool_sst,global_route,1.34,0.000,,20063,,24127,461137,band 110 rows; lane halo 8 rows; trial route; net_clk -0.24
+top-r01,2026-12-25,ullapool_sst,place,2.21,0.000,0.09,,,24186,465691,band 120 rows; lane halo 8 rows; net_clk +0.25 (hold +0.16 fast); chain limit lifted in a copy
+top-r01,2026-12-25,ullapool_sst,global_route,1.68,0.000,,5840,,24186,465691,trial route; net_clk +0.25; overflow mostly Metal3 and Metal5 over the east island
+top-r02,2026-12-25,ullapool_sst,scan_stitch,,,,,,,,3185 core_clk and 1472 net_clk flops for 3 and 1 chains of at most 650; stitch stops
+top-r03,2026-12-25,ullapool_sst,place,2.64,0.000,0.06,,,23631,456487,adopted outline (120 rows; halo 8 rows); lane views from the routed lane; net_clk +0.22 (hold +0.16 fast); chain limit lifted in a copy
+top-r03,2026-12-25,ullapool_sst,global_route,2.79,0.000,,2158,,23631,456487,trial route; net_clk +0.20

@@ -17,8 +17,8 @@ source flow/lane/pin_order.tcl
 # Placed lane
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_lef $stdcell_dir/lef/sg13g2_tech.lef
-read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach master $macro_masters { read_lef $sram_dir/lef/$master.lef }
 read_def $::env(CHECK_DEF)
 puts "check: [file tail $::env(CHECK_DEF)]"

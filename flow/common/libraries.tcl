@@ -21,10 +21,12 @@ if {[info exists block_libs]} {
 }
 
 # Physical views
+# The technology and cell LEFs are the flow platform's, which sign-off reads too. The kit's
+# own technology LEF names its via rules differently, so a DEF written with it cannot be read there.
 # A stage that opens a database takes the LEF from it.
 if {![info exists open_database]} {
-    read_lef -tech $stdcell_dir/lef/sg13g2_tech.lef
-    read_lef -library $stdcell_dir/lef/sg13g2_stdcell.lef
+    read_lef -tech $platform_dir/lef/sg13g2_tech.lef
+    read_lef -library $platform_dir/lef/sg13g2_stdcell.lef
     foreach master $macro_masters {
         read_lef -library $sram_dir/lef/$master.lef
     }

@@ -1,0 +1,49 @@
+# Ullapool-SST build
+
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all
+all: lane-layout top-layout
+
+include tools/flow.mk
+include tools/flow_top.mk
+include tools/sim.mk
+include tests/floorplan.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+LEVELS = sst_lane ullapool_sst
+
+# Levels
+.PHONY: lane-layout top-layout
+
+lane-layout:
+	$(MAKE) LEVEL=sst_lane layout
+
+top-layout: lane-layout
+	$(MAKE) top_layout
+
+# Continuous integration
+# Sources and bench at both levels, the lane's flow through placement with its gate and
+# equivalence check, the early sign-off of each level, and the floorplan check.
+.PHONY: ci ci-signoff ci-early ci-top-synth
+
+ci: ci-signoff ci-lane-flow ci-early check-lane-floorplan check-lane-floorplan-bad gate-lane-bad equivalence-lane-bad
+	@echo "ci: every step passed"
+
+ci-signoff:
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off of sources and bench for $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
+	done
+
+ci-top-synth: ci-lane-flow
+	$(MAKE) LANE_BUILD=build/sst_lane/ci TOP_BUILD=build/ullapool_sst/ci top_synth
+
+ci-early: ci-lane-flow ci-top-synth
+	@echo "ci: early sign-off of the placed lane"
+	$(SIGNOFF) run signoff/sst_lane.toml --early build/sst_lane/ci/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-sst_lane.early
+	@echo "ci: early sign-off of the synthesized top"
+	$(SIGNOFF) run signoff/ullapool_sst.toml --early build/ullapool_sst/ci/synth/synth.v -j $(SIGNOFF_JOBS) -D lane_views=build/ullapool_sst/ci/lane_abstract --out build/signoff/ci-ullapool_sst.early

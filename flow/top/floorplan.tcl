@@ -1,0 +1,428 @@
+# Top floorplan
+
+source flow/top/floorplan_settings.tcl
+source flow/top/pin_order.tcl
+source flow/common/libraries.tcl
+source flow/top/lane_views.tcl
+set results $::env(FLOW_RESULTS)
+
+# Netlist and constraints
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_TOP)
+source flow/common/timing_setup.tcl
+
+# Find the lanes
+# Lanes are found by master and ordered by instance name, so u_lane0 stands furthest west.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+        lappend lanes [list [$inst getName] $inst]
+    }
+}
+set lanes [lmap pair [lsort -dictionary -index 0 $lanes] {lindex $pair 1}]
+if {[llength $lanes] != $lane_count} {
+    error "floorplan: found [llength $lanes] instances of $lane_master, the top holds $lane_count"
+}
+set lane_view [$db findMaster $lane_master]
+set lane_width [expr {[$lane_view getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_view getHeight] / double($dbu)}]
+
+# Outline
+# Lane origins and the die width stay on the 0.48 um site grid, so the lanes' Metal2 pins land on tracks.
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+set lane_left [snap_up $edge_margin $site_width]
+set lane_pitch [snap_up [expr {$lane_width + $lane_channel}] $site_width]
+set die_width [snap_up [expr {2 * $lane_left + ($lane_count - 1) * $lane_pitch + $lane_width}] $site_width]
+set core_left [expr {10 * $site_width}]
+set core_right [expr {$die_width - 10 * $site_width}]
+set core_bottom $row_height
+set band_top [expr {$core_bottom + $band_rows * $row_height}]
+set lane_bottom [expr {$band_top + $lane_halo_rows * $row_height}]
+set die_height [snap_up [expr {$lane_bottom + $lane_height + $edge_margin}] $row_height]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right [expr {$die_height - $row_height}]]
+puts [format "floorplan: die %.2f x %.2f um, band %.2f um high, lanes from y %.2f" $die_width $die_height $band_top $lane_bottom]
+
+# Keep rows in the band only
+# The lanes and their channels hold no cells of the top, so every row above the band goes.
+set removed 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= round($band_top * $dbu)} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: [llength [$block getRows]] rows in the band, $removed removed above it"
+
+# Routing tracks
+# Metal1 to Metal5 take the cells' own grid of 0.48 um across and 0.42 um along the rows.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the lanes
+# The lanes are LOCKED, because the global placer counts a FIRM block among the cells it has to place.
+foreach inst $lanes index [lsearch -all $lanes *] {
+    set x [expr {$lane_left + $index * $lane_pitch}]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($lane_bottom * $dbu)}]
+    $inst setPlacementStatus LOCKED
+    puts [format "floorplan: lane %d %s at %.2f %.2f" $index [$inst getName] $x $lane_bottom]
+}
+
+# Readout nets
+# Each net that a lane's ro_data pin drives is marked with the lane's index.
+set readout_lane [dict create]
+foreach inst $lanes index [lsearch -all $lanes *] {
+    foreach iterm [$inst getITerms] {
+        if {[string match "ro_data*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            dict set readout_lane [[$iterm getNet] getName] $index
+        }
+    }
+}
+
+# Sort the cells into islands
+# The S1 stage stands at the west pins and S2 at the bf pins. A cell that reads the readout of lanes on one
+# side of the root joins the mux region of the lane nearest the root. The net-side clock mux belongs to the
+# east island. Everything else of the stream, FIFO and parser modules goes east, and the rest to the root.
+set east_modules {u_tx_fifo u_rx_fifo u_tx_stream u_rx_stream u_config}
+set half_lane [expr {($lane_count - 1) / 2.0}]
+proc port_on_net {net pattern} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { return 1 }
+    }
+    return 0
+}
+proc is_flop {inst} { expr {[[$inst getMaster] isSequential]} }
+set island [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} continue
+    set name [$inst getName]
+    set module [lindex [split $name /.] 0]
+    set read_lanes {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $readout_lane [$net getName]]} {
+            lappend read_lanes [dict get $readout_lane [$net getName]]
+        }
+    }
+    set read_lanes [lsort -unique -integer $read_lanes]
+    if {$module eq "u_passthru"} {
+        set place west
+        if {[is_flop $inst] && [port_on_net [[$inst findITerm Q] getNet] "bf_*"]} { set place east }
+    } elseif {[llength $read_lanes] && [lindex $read_lanes end] < $half_lane} {
+        set place mux[lindex $read_lanes end]
+    } elseif {[llength $read_lanes] && [lindex $read_lanes 0] > $half_lane} {
+        set place mux[lindex $read_lanes 0]
+    } elseif {$module in $east_modules} {
+        set place east
+    } elseif {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
+        set place east
+    } else {
+        set place root
+    }
+    dict set island $name $place
+}
+
+# Pass-through logic follows the S2 flop that it loads
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_passthru[/.]} $name] || [is_flop $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set load_name [[$load getInst] getName]
+            if {[dict exists $island $load_name] && [dict get $island $load_name] eq "east"} {
+                dict set island $name east
+            }
+        }
+    }
+}
+
+# Size the islands
+# Each flop is counted at the area of its scan twin, which replaces it in the next stage.
+set band_height [expr {$band_rows * $row_height}]
+set island_area [dict create west 0 root 0 east 0]
+set island_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $island $name]} continue
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> plain]} {
+        set master [$db findMaster sg13g2_s$plain]
+    }
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set place [dict get $island $name]
+    dict incr island_cells $place
+    if {![dict exists $island_area $place]} { dict set island_area $place 0 }
+    dict set island_area $place [expr {[dict get $island_area $place] + $area}]
+}
+set island_width [dict create]
+dict for {place area} $island_area {
+    set utilization [expr {[string match mux* $place] ? $mux_utilization : $island_utilization}]
+    set width [snap_up [expr {$area / $utilization / $band_height}] $site_width]
+    if {[string match mux* $place]} { set width [expr {max($width, [snap_up $mux_min_width $site_width])}] }
+    dict set island_width $place $width
+}
+
+# Lay out the islands along the band
+# The west and east islands stand at their pins. The root island keeps the middle of the south edge for the
+# clock cluster and gives way westwards where the east island and its mux regions need the room.
+set middle [expr {round($die_width / 2.0 / $site_width) * $site_width}]
+set east_left [expr {$core_right - [dict get $island_width east]}]
+set east_muxes 0.0
+foreach place [dict keys $island_width mux*] {
+    if {[string range $place 3 end] > $half_lane} { set east_muxes [expr {$east_muxes + [dict get $island_width $place]}] }
+}
+set root_right [expr {min($middle + [dict get $island_width root] / 2.0, $east_left - $east_muxes)}]
+set root_right [expr {floor($root_right / $site_width + 1e-9) * $site_width}]
+set root_left [expr {$root_right - [dict get $island_width root]}]
+set needed [tcl::mathop::+ {*}[dict values $island_width]]
+puts [format "floorplan: the islands take %.0f um of the band's %.0f um" $needed [expr {$core_right - $core_left}]]
+if {$root_right < $middle + $clock_cluster_room / 2.0 || $root_left < $core_left + [dict get $island_width west]} {
+    error [format "floorplan: the root island (%.1f to %.1f um) leaves no room for the clock cluster or the west island, the band of %d rows is too short" $root_left $root_right $band_rows]
+}
+set spans [dict create \
+    west [list $core_left [expr {$core_left + [dict get $island_width west]}]] \
+    root [list $root_left $root_right] \
+    east [list $east_left $core_right]]
+
+# Mux regions are laid out from the root outwards, each as near its lane's readout pins as the regions
+# already placed and the room left for those further out allow.
+set west_bound [lindex [dict get $spans root] 0]
+set east_bound [lindex [dict get $spans root] 1]
+set outwards [lsort -real -index 0 [lmap index [lsearch -all $lanes *] {list [expr {abs($index - $half_lane)}] $index}]]
+set outwards [lmap pair $outwards {lindex $pair 1}]
+foreach index $outwards {
+    set inst [lindex $lanes $index]
+    set place mux$index
+    if {![dict exists $island_width $place]} continue
+    set outer 0.0
+    foreach other $outwards {
+        set side [expr {($other < $half_lane) == ($index < $half_lane)}]
+        if {$side && abs($other - $half_lane) > abs($index - $half_lane) && [dict exists $island_width mux$other]} {
+            set outer [expr {$outer + [dict get $island_width mux$other]}]
+        }
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match "ro_data*" [[$iterm getMTerm] getName]]} {
+            lappend pins [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+        }
+    }
+    set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set width [dict get $island_width $place]
+    set left [expr {round(($centre - $width / 2.0) / $site_width) * $site_width}]
+    if {$index < $half_lane} {
+        set lowest [expr {[lindex [dict get $spans west] 1] + $outer}]
+        set left [expr {max(min($left, $west_bound - $width), $lowest)}]
+        set west_bound $left
+    } else {
+        set highest [expr {[lindex [dict get $spans east] 0] - $outer - $width}]
+        set left [expr {min(max($left, $east_bound), $highest)}]
+        set east_bound [expr {$left + $width}]
+    }
+    dict set spans $place [list $left [expr {$left + $width}]]
+}
+set order [lsort -real -index 1 [lmap {place span} $spans {list $place [lindex $span 0] [lindex $span 1]}]]
+set previous_right $core_left
+set previous west
+foreach entry $order {
+    lassign $entry place left right
+    if {$place ne "west" && $left < $previous_right - 1e-6} {
+        error [format "floorplan: %s (%.1f to %.1f um) overlaps %s, the band of %d rows is too short" $place $left $right $previous $band_rows]
+    }
+    set previous_right $right
+    set previous $place
+    puts [format "floorplan: %-5s from x %8.2f to %8.2f um, %5d cells, %9.0f um2, %.0f%% of its rows" $place $left $right \
+        [dict get $island_cells $place] [dict get $island_area $place] \
+        [expr {100.0 * [dict get $island_area $place] / (($right - $left) * $band_height)}]]
+}
+
+# Fence the islands
+# Every cell of the top belongs to one island, so the placer keeps the islands apart and the channels free.
+set groups [dict create]
+dict for {place span} $spans {
+    lassign $span left right
+    set region [odb::dbRegion_create $block $place]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($band_top * $dbu)}]
+    $region setRegionType INCLUSIVE
+    dict set groups $place [odb::dbGroup_create $region $place]
+}
+dict for {name place} $island {
+    [dict get $groups $place] addInst [$block findInst $name]
+}
+
+# Block the bus channels
+# Soft blockages keep the placer out of the band between the islands, while repair may still put repeaters there.
+set channels 0
+set previous_right $core_left
+foreach entry $order {
+    lassign $entry place left right
+    if {$left > $previous_right} {
+        set blockage [odb::dbBlockage_create $block [expr {round($previous_right * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+            [expr {round($left * $dbu)}] [expr {round($band_top * $dbu)}]]
+        $blockage setSoft
+        incr channels
+    }
+    set previous_right $right
+}
+puts "floorplan: $channels bus channels blocked"
+
+# Place the clock cluster
+# The five regional gates stand in one row at the middle of the south edge, each with its enable register
+# beside it, and the core_clk mux stands one row below them. The gates are ordered by the x of the branch
+# they drive.
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == $y} { return $row }
+    }
+    error "floorplan: no row at y $y"
+}
+proc place_firm {inst x y} {
+    set row [row_at $y]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+set cluster_y [expr {round(($core_bottom + $clock_cluster_row * $row_height) * $dbu)}]
+set gates {}
+set core_mux NULL
+set net_mux NULL
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+        set target $middle
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq $lane_master} {
+                set target [expr {[lindex [$load getAvgXY] 1] / double($dbu)}]
+            }
+        }
+        lappend gates [list $target $inst]
+    } elseif {[string match sg13g2_mux2* $master] && [port_on_net [[$inst findITerm A0] getNet] core_clk]} {
+        set core_mux $inst
+    } elseif {[string match sg13g2_mux2* $master] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
+        set net_mux $inst
+    }
+}
+if {$core_mux eq "NULL" || $net_mux eq "NULL" || [llength $gates] != $lane_count + 1} {
+    error "floorplan: the clock cluster needs two root muxes and [expr {$lane_count + 1}] gates"
+}
+set gates [lmap pair [lsort -real -index 0 $gates] {lindex $pair 1}]
+set cluster {}
+foreach gate $gates {
+    set driver NULL
+    foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "NULL" && [is_flop $driver]} { lappend cluster $driver }
+    lappend cluster $gate
+}
+
+# Each enable register is given the width of its scan twin, which replaces it in the next stage.
+proc slot_width {inst} {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> plain]} {
+        set master [[ord::get_db] findMaster sg13g2_s$plain]
+    }
+    $master getWidth
+}
+set cluster_width 0
+foreach inst $cluster { incr cluster_width [slot_width $inst] }
+set x [expr {round($middle * $dbu) - $cluster_width / 2}]
+set x [expr {$x - $x % round($site_width * $dbu)}]
+foreach inst $cluster {
+    place_firm $inst $x $cluster_y
+    incr x [slot_width $inst]
+}
+set mux_x [expr {round($middle * $dbu) - [[$core_mux getMaster] getWidth] / 2}]
+place_firm $core_mux [expr {$mux_x - $mux_x % round($site_width * $dbu)}] [expr {$cluster_y - round($row_height * $dbu)}]
+puts "floorplan: clock cluster of [llength $cluster] cells at the middle of the south edge"
+
+# Place the pins
+proc expand_pins {names} {
+    set pins {}
+    foreach name $names {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus msb lsb]} {
+            set step [expr {$msb > $lsb ? -1 : 1}]
+            for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} { lappend pins "$bus\[$bit\]" }
+        } else {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+set west [expand_pins $west_pins]
+set east [expand_pins $east_pins]
+set south_root [expand_pins $south_root_pins]
+
+# West and east edges
+# Both edges start at the same height, so fb and bf bits line up across the die.
+set edge_first [expr {round(($core_bottom + ($band_height - [llength $east] * $edge_pin_pitch) / 2) / 0.42) * 0.42}]
+foreach {edge names x} [list west $west 0.5 east $east [expr {$die_width - 0.5}]] {
+    foreach name $names index [lsearch -all $names *] {
+        set y [expr {$edge_first + $index * $edge_pin_pitch}]
+        set layer [lindex $edge_pin_layers [expr {$index % [llength $edge_pin_layers]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $edge_pin_size
+    }
+    puts [format "floorplan: %d pins on the %s edge from y %.2f to %.2f um" [llength $names] $edge $edge_first \
+        [expr {$edge_first + ([llength $names] - 1) * $edge_pin_pitch}]]
+}
+
+# South edge: lane chains under each lane's scan pins
+set south {}
+foreach inst $lanes index [lsearch -all $lanes *] {
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^scan_(in|out)\[(\d)\]$} [[$iterm getMTerm] getName] -> side bit]} {
+            set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+            lappend south [list "scan_$side\[[expr {$lane_chain_count * $index + $bit}]\]" $x]
+        }
+    }
+}
+
+# South edge: root group around core_clk, net_clk chain at the east end
+set anchor [lsearch -exact $south_root $south_anchor]
+foreach name $south_root index [lsearch -all $south_root *] {
+    lappend south [list $name [expr {$middle + ($index - $anchor) * $south_pin_pitch}]]
+}
+set net_chain_right [expr {round(($core_right - $net_chain_offset) / $site_width) * $site_width}]
+foreach name [lreverse $net_chain_pins] index [lsearch -all $net_chain_pins *] {
+    lappend south [list $name [expr {$net_chain_right - $index * $south_pin_pitch}]]
+}
+set south [lsort -real -index 1 $south]
+set previous_x -1e9
+foreach entry $south index [lsearch -all $south *] {
+    lassign $entry name x
+    if {$x - $previous_x < $south_pin_pitch - 1e-6} {
+        error [format "floorplan: south pin %s at %.2f um is closer than %.2f um to its neighbour" $name $x $south_pin_pitch]
+    }
+    set previous_x $x
+    set layer [lindex $south_pin_layers [expr {$index % [llength $south_pin_layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x 0.5] -pin_size $south_pin_size
+}
+puts "floorplan: [llength $south] pins on the south edge"
+
+# Check that every port has a place
+set placed [lsort [concat $west $east [lmap entry $south {lindex $entry 0}]]]
+set ports [lsort [lmap term [$block getBTerms] {$term getName}]]
+if {$placed ne $ports} {
+    error "floorplan: pin_order.tcl and the netlist's ports differ"
+}
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Save
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
+puts "floorplan: wrote $results/floorplan.odb"

@@ -1,0 +1,44 @@
+# Top floorplan settings
+
+# Views
+set macro_masters {}
+set lane_master sst_lane
+set lane_count 4
+set lane_chain_count 4
+
+# Outline
+# Heights are in rows of 3.78 um and widths in microns. doc/flow_top.rst derives them.
+set row_height 3.78
+set site_width 0.48
+set edge_margin 15.0
+set band_rows 120
+set lane_halo_rows 8
+set lane_channel 40.0
+
+# Islands
+# Each island is sized from the synthesized cells, with every flop counted at the area of its scan twin.
+set island_utilization 0.58
+set mux_utilization 0.58
+set mux_min_width 30.0
+
+# Clock cluster
+# The regional gates sit on this row, counted from the south edge of the band, and the root island keeps
+# this much of the band centred on the middle of the die.
+set clock_cluster_row 4
+set clock_cluster_room 120.0
+
+# Pins
+set edge_pin_pitch 0.42
+set edge_pin_layers {Metal3 Metal5}
+set edge_pin_size {1.0 0.2}
+set south_pin_pitch 1.44
+set south_pin_layers {Metal2 Metal4}
+set south_pin_size {0.2 1.0}
+set net_chain_offset 20.0
+
+# Power grid
+# TopMetal1 straps run north over the band and the lanes, one VDD and one VSS in every strap pitch.
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 50.4
+set strap_offset 12.6

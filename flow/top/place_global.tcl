@@ -1,0 +1,35 @@
+# Top global placement
+
+source flow/top/floorplan_settings.tcl
+source flow/top/place_settings.tcl
+set open_database $::env(FLOW_RESULTS)/pdn.odb
+source flow/common/libraries.tcl
+source flow/top/lane_views.tcl
+source flow/common/timing_setup.tcl
+source flow/top/islands.tcl
+set results $::env(FLOW_RESULTS)
+
+# Routing layers
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Buffer the ports
+# buffer_ports passes over test_mode, which stays under case analysis, so it gets its buffer by hand.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm test_mode] getNet] getName] \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+puts "place_global: [join_islands] port buffers joined their islands"
+
+# Place
+# Timing weights the nets but leaves the netlist alone, because buffers that the placer adds join no island
+# and would have no rows of their own.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
+report_design_area
+
+# Save
+write_db $results/place_global.odb
+write_def $results/place_global.def
+puts "place_global: wrote $results/place_global.odb"
