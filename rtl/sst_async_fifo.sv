@@ -68,7 +68,7 @@ module sst_async_fifo #(
 
     assign rd_bin_seen = from_gray(rd_gray_seen);
 
-    // Report an empty FIFO from the first flush cycle on
+    // Report a drained FIFO from the first flush cycle on
     assign wr_full = wr_full_q & ~wr_flush;
     assign wr_count = wr_flush ? '0 : wr_count_q;
     assign wr_take = wr_en & ~wr_full & ~wr_flush;
@@ -95,6 +95,7 @@ module sst_async_fifo #(
         end
     end
 
+    // Write the storage in the write domain
     always_ff @(posedge wr_clk) begin
         if (wr_take) begin
             storage[wr_bin[ADDR-1:0]] <= wr_data;
@@ -121,6 +122,7 @@ module sst_async_fifo #(
     assign rd_count = rd_flush ? '0 : rd_count_q;
     assign rd_take = rd_en & ~rd_empty;
 
+    // Precompute both counts so that rd_en only selects
     assign rd_bin_step = rd_bin + 1'b1;
     assign rd_count_hold = wr_bin_seen - rd_bin;
     assign rd_count_step = wr_bin_seen - rd_bin_step;

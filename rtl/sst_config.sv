@@ -41,8 +41,9 @@ module sst_config (
     logic        word_pass;
     logic        commit;
 
-    logic [19:0] checksum_sum;
     logic [17:0] checksum_word;
+    logic [17:0] checksum_part;
+    logic [19:0] checksum_sum;
     logic [16:0] checksum_folded;
 
     logic [1:0]  interval_high;
@@ -102,22 +103,33 @@ module sst_config (
         end
     end
 
+    // Fold the header sum once
+    // A second end-around carry can only give a sum of 15 or less, so one fold decides whether it is 0xffff.
+    assign checksum_folded = {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
+
     // Check the fields of each word
     assign interval_value = {interval_high, word_byte[0], word_byte[1]};
-    assign checksum_folded = {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
 
     always_comb begin
         case (word_index)
+            // destination MAC
             4'd0: field_pass = {word_byte[0], word_byte[1], word_byte[2], word_byte[3], word_byte[4], word_byte[5]}
                                == cfg_own_mac;
+            // EtherType, version and header length
             4'd1: field_pass = (word_byte[4] == 8'h08) & (word_byte[5] == 8'h00) & (word_byte[6] == 8'h45);
+            // protocol
             4'd2: field_pass = word_byte[7] == 8'd17;
+            // destination IP
             4'd3: field_pass = {word_byte[6], word_byte[7]} == cfg_own_ip[31:16];
+            // destination IP and UDP port
             4'd4: field_pass = ({word_byte[0], word_byte[1]} == cfg_own_ip[15:0]) & (word_byte[4] == 8'h53)
                                & (word_byte[5] == 8'h53);
+            // payload marker, version and upper interval length
             4'd5: field_pass = (word_byte[2] == 8'h43) & (word_byte[3] == 8'h01) & (word_byte[6] == 8'h00)
-                               & (word_byte[7][7:2] == 6'h00) & (checksum_folded == 17'h0ffff);
-            4'd6: field_pass = (interval_value >= INTERVAL_MIN) & (interval_value <= INTERVAL_MAX);
+                               & (word_byte[7][7:2] == 6'h00);
+            // interval length range and header checksum
+            4'd6: field_pass = (interval_value >= INTERVAL_MIN) & (interval_value <= INTERVAL_MAX)
+                               & (checksum_folded == 17'h0ffff);
             default: field_pass = 1'b1;
         endcase
     end
@@ -153,6 +165,7 @@ module sst_config (
     end
 
     // Sum the IPv4 header, bytes 14 to 33
+    // Each word's share is registered before it is added, so the total is complete by word 6.
     always_comb begin
         case (word_index)
             4'd1: checksum_word = {2'b00, word_byte[6], word_byte[7]};
@@ -165,11 +178,17 @@ module sst_config (
 
     always_ff @(posedge clk) begin
         if (word_valid) begin
-            if (word_index == 4'd0) begin
-                checksum_sum <= '0;
-            end else begin
-                checksum_sum <= checksum_sum + {2'b00, checksum_word};
-            end
+            checksum_part <= checksum_word;
+        end else begin
+            checksum_part <= '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (word_valid & (word_index == 4'd0)) begin
+            checksum_sum <= '0;
+        end else begin
+            checksum_sum <= checksum_sum + {2'b00, checksum_part};
         end
     end
 
@@ -207,12 +226,13 @@ module sst_config (
         end
     end
 
-    // Take the fields of word 9 straight from the word when it ends the frame
+    // Take the fields of word 9 from the word itself when it ends the frame
+    // The commit then lands with the last word, and a frame right behind it is matched against the new address.
     assign next_own_ip_low = (word_index == 4'd9) ? {word_byte[0], word_byte[1]} : staged_own_ip[15:0];
     assign next_src_port = (word_index == 4'd9) ? {word_byte[2], word_byte[3]} : staged_src_port;
     assign next_dst_port = (word_index == 4'd9) ? {word_byte[4], word_byte[5]} : staged_dst_port;
 
-    // Committed set
+    // Commit the staged set
     always_ff @(posedge clk) begin
         if (rst) begin
             cfg_interval_length <= INTERVAL_MAX;

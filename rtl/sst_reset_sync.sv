@@ -36,7 +36,10 @@ module sst_reset_sync (
 
     assign core_req = ~core_pin_high;
 
-    // Count the request in a shift register, not a counter, so the reset resolves from an unknown power-up state.
+    // Age the request
+    // A shift register rather than a counter lets the reset resolve from an unknown power-up state. Its first
+    // stage is core_down, which falls with core_rst, one edge earlier than core_req | core_rst would, to keep
+    // the reopening of the net ports within 8 net_clk cycles with a metastable cycle.
     always_ff @(posedge core_clk) begin
         core_down <= core_req;
         core_down_older <= {core_down_older[0], core_down};
@@ -66,6 +69,7 @@ module sst_reset_sync (
 
     assign net_req = ~net_pin_high;
 
+    // Age the request, first stage to the core side
     always_ff @(posedge net_clk) begin
         net_down <= net_req;
         net_down_older <= {net_down_older[8:0], net_down};

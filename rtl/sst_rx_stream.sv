@@ -14,7 +14,7 @@ module sst_rx_stream (
     output logic [73:0] wr_data
 );
 
-    localparam logic [73:0] BAD_END = {1'b1, 1'b1, 8'h00, 64'h0};
+    localparam logic [72:0] BAD_END = {1'b1, 8'h00, 64'h0};
 
     logic        port_frame_open;
     logic        beat_valid;
@@ -30,16 +30,17 @@ module sst_rx_stream (
     logic        marker_pending;
 
     logic        word_valid;
-    logic [73:0] word;
+    logic [72:0] word;
+    logic        word_last;
 
     logic        accept;
     logic        meets_full;
     logic        discard;
     logic        emit;
-    logic [73:0] emit_word;
+    logic [72:0] emit_word;
 
     // Drive tready from the close register through one inverter
-    // A register of its own would close the port one cycle later than the specified 3 net_clk cycles.
+    // A register of its own would close the port four net_clk cycles after net_rst_n falls, one more than allowed.
     assign rx_axis_tready = ~close;
     assign accept = rx_axis_tvalid & rx_axis_tready;
 
@@ -64,13 +65,14 @@ module sst_rx_stream (
 
     // Drop a frame whose word meets a full FIFO
     // A frame that starts in the same cycle, or while the bad end marker waits for space, is dropped too.
+    assign word_last = word[72];
     assign meets_full = word_valid & wr_full;
     assign discard = (frame_open ? skip : marker_pending) | meets_full;
 
     // Pack beat pairs, first beat in the low half
     assign emit = beat_valid & ~close & ~discard & (high_half | beat_last);
-    assign emit_word = high_half ? {1'b0, beat_last, beat_keep, low_keep, beat_data, low_data}
-                                 : {1'b0, 1'b1, 4'h0, beat_keep, 32'h0, beat_data};
+    assign emit_word = high_half ? {beat_last, beat_keep, low_keep, beat_data, low_data}
+                                 : {1'b1, 4'h0, beat_keep, 32'h0, beat_data};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -89,7 +91,7 @@ module sst_rx_stream (
                 frame_open <= ~beat_last;
                 skip <= discard & ~beat_last;
                 high_half <= ~high_half & ~beat_last & ~discard;
-            end else if (meets_full & ~word[72]) begin
+            end else if (meets_full & ~word_last) begin
                 skip <= 1'b1;
             end
             if (meets_full) begin
@@ -100,6 +102,7 @@ module sst_rx_stream (
         end
     end
 
+    // Keep the first beat of a pair
     always_ff @(posedge clk) begin
         if (beat_valid & ~high_half) begin
             low_data <= beat_data;
@@ -107,6 +110,7 @@ module sst_rx_stream (
         end
     end
 
+    // Register the packed word
     always_ff @(posedge clk) begin
         if (rst | close) begin
             word_valid <= 1'b0;
@@ -123,6 +127,6 @@ module sst_rx_stream (
 
     // Write the word, or the bad end marker when space appears
     assign wr_en = (word_valid | marker_pending) & ~wr_full;
-    assign wr_data = marker_pending ? BAD_END : word;
+    assign wr_data = {marker_pending, marker_pending ? BAD_END : word};
 
 endmodule

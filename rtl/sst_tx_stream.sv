@@ -15,8 +15,11 @@ module sst_tx_stream (
     input  logic        tx_axis_tready
 );
 
-    localparam logic [4:0] START_WORDS = 5'd10;
+    // The prefetched word is the tenth of a frame start
+    localparam logic [4:0] START_COUNT = 5'd9;
 
+    logic        next_valid;
+    logic [64:0] next_word;
     logic        beat_valid;
     logic        beat_high;
     logic        beat_last;
@@ -29,32 +32,59 @@ module sst_tx_stream (
     logic        drop;
     logic        accept;
     logic        abort;
-    logic        start;
-    logic        need_word;
-    logic        pop;
+    logic        frame_ready;
+    logic        load_on_accept;
+    logic        load_on_wait;
+    logic        zero_on_accept;
+    logic        zero_on_wait;
+    logic        take_next;
+    logic [31:0] beat_data_on_accept;
+    logic [31:0] beat_data_on_wait;
 
-    // Tell a net reset from a core reset
-    // Both raise close, but only a core reset flushes this side of the FIFO, which then reads empty. With the
-    // FIFO still live the close comes from a net reset, so tvalid falls at once, since the MAC is reset too.
+    // Prefetch one word
+    // The FIFO is read from registered state alone to keep tready out of its pointer logic.
+    assign rd_en = ~rst & ~close & ~next_valid & ~rd_empty;
+
+    always_ff @(posedge clk) begin
+        if (rst | close) begin
+            next_valid <= 1'b0;
+        end else if (rd_en) begin
+            next_valid <= 1'b1;
+        end else if (take_next) begin
+            next_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rd_en) begin
+            next_word <= rd_data;
+        end
+    end
+
+    // Drop tvalid at once on a net reset
+    // Both resets raise close, but only a core reset flushes this side of the FIFO, which then reads empty.
+    // A close with the FIFO still live comes from a net reset, which resets the MAC and its open frame too.
     assign drop = close & ~rd_empty;
 
     assign tx_axis_tvalid = beat_valid & ~drop;
     assign tx_axis_tdata = beat_data;
-    assign tx_axis_tlast = beat_last;
+    assign tx_axis_tlast = beat_last & ~drop;
     assign tx_axis_tkeep = 4'hf;
 
     assign accept = tx_axis_tvalid & tx_axis_tready;
     assign abort = close | aborting;
 
     // Start a frame only with the header and two payload words at hand
-    assign start = ~frame_open & ~close & (rd_count >= START_WORDS);
+    assign frame_ready = ~close & next_valid & (rd_count >= START_COUNT);
 
-    // Fetch the next word after a high half, or after a gap
-    assign need_word = frame_open & ~abort & (beat_valid ? (accept & beat_high & ~beat_last) : 1'b1);
+    // Choose the next beat for either answer of tready
+    // Both choices come from registers, so the late tready only selects between them.
+    assign load_on_accept = beat_high & (beat_last ? frame_ready : (~abort & next_valid));
+    assign load_on_wait = ~beat_valid & (frame_open ? (~abort & next_valid) : frame_ready);
+    assign zero_on_accept = beat_high & ~beat_last & abort;
+    assign zero_on_wait = ~beat_valid & frame_open & ~beat_last & abort;
 
-    assign pop = ~rst & ~drop & (start | (need_word & ~rd_empty)
-        | (accept & beat_high & beat_last & ~close & (rd_count >= START_WORDS)));
-    assign rd_en = pop;
+    assign take_next = accept ? load_on_accept : (~drop & load_on_wait);
 
     always_ff @(posedge clk) begin
         if (rst | drop) begin
@@ -63,49 +93,69 @@ module sst_tx_stream (
             beat_last <= 1'b0;
             frame_open <= 1'b0;
             aborting <= 1'b0;
-        end else if (pop) begin
-            // Present the low half of a new word
+        end else if (accept) begin
+            if (!beat_high) begin
+                // Present the high half, as the last beat on a close
+                beat_high <= 1'b1;
+                beat_last <= upper_last | abort;
+                aborting <= abort;
+            end else if (load_on_accept) begin
+                // Present the low half of the next word
+                beat_high <= 1'b0;
+                beat_last <= 1'b0;
+                aborting <= 1'b0;
+            end else if (beat_last) begin
+                // End the frame
+                beat_valid <= 1'b0;
+                beat_last <= 1'b0;
+                frame_open <= 1'b0;
+                aborting <= 1'b0;
+            end else if (zero_on_accept) begin
+                // End an aborted frame with a zero beat
+                beat_last <= 1'b1;
+                aborting <= 1'b1;
+            end else begin
+                // Wait for the next word
+                beat_valid <= 1'b0;
+            end
+        end else if (load_on_wait) begin
+            // Start a frame, or resume one after a wait
             beat_valid <= 1'b1;
             beat_high <= 1'b0;
             beat_last <= 1'b0;
             frame_open <= 1'b1;
             aborting <= 1'b0;
-        end else if (accept & ~beat_high) begin
-            // Present the high half, ending the frame early on a close
-            beat_high <= 1'b1;
-            beat_last <= upper_last | abort;
-            aborting <= abort;
-        end else if (accept & beat_last) begin
-            // End the frame
-            beat_valid <= 1'b0;
-            frame_open <= 1'b0;
-            aborting <= 1'b0;
-        end else if (frame_open & abort & (accept | ~beat_valid)) begin
-            // Close a frame that is between words with a zero beat
+        end else if (zero_on_wait) begin
+            // End an aborted frame with a zero beat
             beat_valid <= 1'b1;
             beat_high <= 1'b1;
             beat_last <= 1'b1;
             aborting <= 1'b1;
-        end else begin
-            if (accept) begin
-                beat_valid <= 1'b0;
-            end
-            if (frame_open & close) begin
-                aborting <= 1'b1;
-            end
+        end else if (frame_open & close) begin
+            // Abort once the presented beat is taken
+            aborting <= 1'b1;
         end
     end
 
+    // Hold the high half of the word in flight
     always_ff @(posedge clk) begin
-        if (pop) begin
-            beat_data <= rd_data[31:0];
-            upper_data <= rd_data[63:32];
-            upper_last <= rd_data[64];
-        end else if (accept & ~beat_high) begin
-            beat_data <= upper_data;
-        end else if (frame_open & abort & (accept | ~beat_valid)) begin
-            beat_data <= '0;
+        if (take_next) begin
+            upper_data <= next_word[63:32];
+            upper_last <= next_word[64];
         end
+    end
+
+    // Hold the beat data until it is taken
+    assign beat_data_on_accept = ~beat_high ? upper_data
+                               : load_on_accept ? next_word[31:0]
+                               : zero_on_accept ? 32'h0
+                               : beat_data;
+    assign beat_data_on_wait = load_on_wait ? next_word[31:0]
+                             : zero_on_wait ? 32'h0
+                             : beat_data;
+
+    always_ff @(posedge clk) begin
+        beat_data <= accept ? beat_data_on_accept : beat_data_on_wait;
     end
 
 endmodule
