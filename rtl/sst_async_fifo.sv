@@ -2,8 +2,10 @@
 
 module sst_async_fifo #(
     parameter int WIDTH = 65,
-    parameter int DEPTH = 16
+    parameter int DEPTH = 16,
+    parameter bit GATED_ROWS = 1'b0
 ) (
+    input  logic                   test_enable,
     input  logic                   wr_clk,
     input  logic                   wr_flush,
     input  logic                   wr_en,
@@ -96,9 +98,31 @@ module sst_async_fifo #(
     end
 
     // Write the storage in the write domain
-    always_ff @(posedge wr_clk) begin
-        if (wr_take) begin
-            storage[wr_bin[ADDR-1:0]] <= wr_data;
+    // With gated rows each row gets its own clock gate, so an idle FIFO on a free-running clock
+    // clocks none of its storage. The gates open for every row in scan shift.
+    if (GATED_ROWS) begin : g_gated_rows
+        logic [DEPTH-1:0] row_enable;
+        logic [DEPTH-1:0] row_clk;
+
+        for (genvar row = 0; row < DEPTH; row++) begin : g_row
+            assign row_enable[row] = wr_take & (wr_bin[ADDR-1:0] == ADDR'(row));
+
+            sst_clock_gate u_gate (
+                .clk(wr_clk),
+                .enable(row_enable[row]),
+                .test_enable(test_enable),
+                .gated_clk(row_clk[row])
+            );
+
+            always_ff @(posedge row_clk[row]) begin
+                storage[row] <= wr_data;
+            end
+        end
+    end else begin : g_plain_rows
+        always_ff @(posedge wr_clk) begin
+            if (wr_take) begin
+                storage[wr_bin[ADDR-1:0]] <= wr_data;
+            end
         end
     end
 

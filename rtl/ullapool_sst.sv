@@ -363,6 +363,7 @@ module ullapool_sst (
         .WIDTH(65),
         .DEPTH(16)
     ) u_tx_fifo (
+        .test_enable(scan_en),
         .wr_clk(offload_clk),
         .wr_flush(core_flush),
         .wr_en(tx_wr_en),
@@ -413,8 +414,10 @@ module ullapool_sst (
     // gate may be closed while the block waits for its first configuration.
     sst_async_fifo #(
         .WIDTH(74),
-        .DEPTH(16)
+        .DEPTH(16),
+        .GATED_ROWS(1'b1)
     ) u_rx_fifo (
+        .test_enable(scan_en),
         .wr_clk(net_root_clk),
         .wr_flush(net_flush),
         .wr_en(rx_wr_en),
