@@ -1,0 +1,80 @@
+# Timing view of one corner
+
+proc check_fail {message} {
+    puts "$::check_name: FAIL $message"
+    exit 1
+}
+
+proc check_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { check_fail "$name is not set" }
+    return $::env($name)
+}
+
+proc check_file {path} {
+    if {![file isfile $path]} { check_fail "missing input $path" }
+    return $path
+}
+
+set corner [check_env CHECK_CORNER]
+set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macro_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set corner_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+
+# Check the inputs
+set lane_netlist [check_file [check_env CHECK_LANE_NETLIST]]
+set lane_spef [check_file [check_env CHECK_LANE_SPEF]]
+set sdc [check_file [check_env CHECK_SDC]]
+set flat [expr {[info exists ::env(CHECK_TOP_NETLIST)] && $::env(CHECK_TOP_NETLIST) ne ""}]
+if {$flat} {
+    set top_netlist [check_file $::env(CHECK_TOP_NETLIST)]
+    set top_spef [check_file [check_env CHECK_TOP_SPEF]]
+}
+
+# Read the cells of the corner
+read_liberty [check_file $stdcell_lib/sg13g2_stdcell_$corner_suffix.lib]
+read_liberty [check_file $sram_lib/${macro_master}_$macro_suffix.lib]
+
+# Link the levels
+read_verilog $lane_netlist
+if {$flat} {
+    read_verilog $top_netlist
+    if {![link_design ullapool_sst -no_black_boxes]} { check_fail "the top and lane netlists do not link" }
+    set lanes [lsort [lmap inst [get_cells -filter "ref_name == sst_lane" *] { get_full_name $inst }]]
+    if {[llength $lanes] == 0} { check_fail "the top netlist holds no sst_lane instance" }
+} else {
+    if {![link_design sst_lane -no_black_boxes]} { check_fail "the lane netlist does not link" }
+    set lanes {}
+}
+puts "$check_name: $corner corner, [llength [get_cells -hierarchical *]] instances, [expr {$flat ? "lanes $lanes" : "lane alone"}]"
+puts "$check_name: constraints $sdc"
+
+# Read the parasitics
+# The lane is hardened once, so every lane instance takes the same file.
+if {$flat} {
+    read_spef $top_spef
+    foreach lane $lanes { read_spef -path $lane $lane_spef }
+} else {
+    read_spef $lane_spef
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+puts "$check_name: parasitics [string map {\n { }} [string trim $annotation]]"
+
+# Refuse parasitics that miss the netlist
+# Unused macro outputs are never routed, so a few drivers stay bare. A file of another netlist leaves most.
+set instances [llength [get_cells -hierarchical *]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { check_fail "unreadable parasitic annotation report" }
+if {$bare > 0.05 * $instances} { check_fail "$bare drivers have no parasitics, over 5% of $instances instances" }
+
+# Read the constraints
+# The tree is built, so the port budgets count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Apply a damaging case
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "$check_name: applying case $::env(CHECK_CASE)"
+    source [check_file $::env(CHECK_CASE)]
+}
