@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/sim.mk
 include tests/floorplan.mk
+include tests/own_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
