@@ -27,14 +27,33 @@ FLOW_DIR = $(FLOW_DIR_$(LEVEL))
 FILE_LIST = rtl/$(LEVEL).f
 SDC_FUNC = sdc/$(LEVEL).func.sdc
 
-LAYOUT_ENV = FLOW_TOP=$(LEVEL) FLOW_RESULTS=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(SDC_FUNC)
+LAYOUT_ENV = FLOW_TOP=$(LEVEL) FLOW_RESULTS=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(SDC_FUNC) \
+  FLOW_HOOKS=tools/layout_hooks.tcl
 
 LAYOUT_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail
+ROUTE_STAGES = cts route_global fill route_detail eco final
 
-.PHONY: synth layout gate gate-lane-bad equivalence equivalence-lane-bad ci-flow ci-lane-flow $(LAYOUT_STAGES)
+.PHONY: synth layout lane lane-picture check-lane-clock gate gate-lane-bad equivalence equivalence-lane-bad ci-flow ci-lane-flow \
+  $(LAYOUT_STAGES) $(ROUTE_STAGES) FORCE
+
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates. Each stage has a stamp that
+# holds the checksums of its inputs. The stamp is checked on every call and rewritten only when they
+# differ, and the stage depends on the stamp alone.
+STAMPS = $(BUILD)/stamps
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+FORCE:
 
 # Synthesis
-$(BUILD)/synth/synth.v: $(FILE_LIST) $(shell sed -e '/^#/d' -e '/^$$/d' $(FILE_LIST) 2>/dev/null) $(SDC_FUNC) tools/synth.tcl
+SOURCES = $(shell sed -e '/^#/d' -e '/^$$/d' $(FILE_LIST) 2>/dev/null)
+$(STAMPS)/synth.sha256: $(FILE_LIST) $(SOURCES) $(SDC_FUNC) tools/synth.tcl
+
+$(BUILD)/synth/synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(LEVEL))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
 	  $(SYNTH) tools/synth.tcl $(LEVEL) $(FILE_LIST) $(SDC_FUNC) $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1; \
@@ -44,20 +63,79 @@ synth: $(BUILD)/synth/synth.v
 
 # Layout stages
 # Each stage opens the database of the one before and writes its own, so a stage can run again alone.
-FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl
-$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON)
-$(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl flow/common/scan.tcl $(FLOW_COMMON)
-$(BUILD)/pdn.odb: $(BUILD)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON)
-$(BUILD)/place_global.odb: $(BUILD)/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
-$(BUILD)/scan_stitch.odb: $(BUILD)/place_global.odb $(FLOW_DIR)/scan_stitch.tcl flow/common/scan.tcl $(FLOW_COMMON)
-$(BUILD)/place_detail.odb: $(BUILD)/scan_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
+FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl $(SDC_FUNC)
+ROUTE_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/place_settings.tcl $(FLOW_DIR)/cts_settings.tcl \
+  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/route_helpers.tcl tools/layout_hooks.tcl
+$(STAMPS)/floorplan.sha256: $(BUILD)/synth/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON)
+$(STAMPS)/scan_swap.sha256: $(BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl flow/common/scan.tcl $(FLOW_COMMON)
+$(STAMPS)/pdn.sha256: $(BUILD)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/place_global.sha256: $(BUILD)/pdn.odb $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
+$(STAMPS)/scan_stitch.sha256: $(BUILD)/place_global.odb $(FLOW_DIR)/scan_stitch.tcl flow/common/scan.tcl \
+  $(FLOW_DIR)/place_settings.tcl $(FLOW_COMMON)
+$(STAMPS)/place_detail.sha256: $(BUILD)/scan_stitch.odb $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/place_settings.tcl \
+  $(FLOW_COMMON)
+$(STAMPS)/cts.sha256: $(BUILD)/place_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_latency.tcl $(ROUTE_COMMON)
+$(STAMPS)/route_global.sha256: $(BUILD)/cts.odb $(FLOW_DIR)/route_global.tcl $(ROUTE_COMMON)
+$(STAMPS)/fill.sha256: $(BUILD)/route_global.odb $(FLOW_DIR)/fill.tcl $(ROUTE_COMMON)
+$(STAMPS)/route_detail.sha256: $(BUILD)/fill.odb $(FLOW_DIR)/route_detail.tcl $(ROUTE_COMMON)
+$(STAMPS)/eco.sha256: $(BUILD)/route_detail.odb $(FLOW_DIR)/eco.tcl $(ROUTE_COMMON)
+$(STAMPS)/final.sha256: $(BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_latency.tcl $(ROUTE_COMMON)
+
+$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(eval $(BUILD)/$(stage).odb: $(STAMPS)/$(stage).sha256))
 
 $(BUILD)/%.odb:
 	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/$*.log $(FLOW_DIR)/$*.tcl
 
-$(LAYOUT_STAGES): %: $(BUILD)/%.odb
+$(LAYOUT_STAGES) $(ROUTE_STAGES): %: $(BUILD)/%.odb
 
 layout: $(BUILD)/place_detail.odb
+
+# Final views
+# The final stage writes its DEF, netlist, constraints and parasitics beside its database.
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# GDS
+# KLayout streams the DEF with the LEFs that the layout was made with, and puts in the layouts of the kit's
+# cells and macros, read from the kit at run time.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STDCELL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+GDS_LEFS = $(STDCELL_LEF_DIR)/sg13g2_tech.lef $(STDCELL_LEF_DIR)/sg13g2_stdcell.lef $(MACRO_LEFS_$(LEVEL))
+GDS_CELLS = $(KIT_LIB)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(patsubst $(KIT_LIB)/sg13g2_sram/lef/%.lef,$(KIT_LIB)/sg13g2_sram/gds/%.gds,$(MACRO_LEFS_$(LEVEL)))
+$(STAMPS)/gds.sha256: $(BUILD)/final.def flow/common/gds_merge.py
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sha256
+	$(PYTHON) flow/common/gds_merge.py --def $(BUILD)/final.def $(addprefix --lef ,$(GDS_LEFS)) --map $(KIT_MAP) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --out $@ 2> $(BUILD)/gds_merge.log
+
+# Whole lane
+lane:
+	$(MAKE) -f tools/flow.mk LEVEL=sst_lane BUILD=$(BUILD) THREADS=$(THREADS) \
+	  $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v
+	@echo "lane: $(BUILD)/final.def, final.gds and final.v are up to date"
+
+# Clock targets of the lane
+# Each line of the final stage's report holds a key, a corner, a verdict, the figure and its limit. A miss
+# whose key stands in signoff/pending is reported as open.
+CLOCK_TARGETS ?= $(BUILD)/reports/clock_targets.txt
+check-lane-clock:
+	@test -s $(CLOCK_TARGETS) || { echo "check-lane-clock: no report $(CLOCK_TARGETS)"; exit 1; }
+	@status=0; while read key corner verdict value limit; do \
+	  if [ "$$verdict" = PASS ]; then echo "check-lane-clock: $$key at the $$corner corner $$value ns, limit $$limit ns"; \
+	  elif grep -qs "^$$key " signoff/pending; then \
+	    echo "check-lane-clock: open $$key at the $$corner corner $$value ns, limit $$limit ns"; \
+	  else echo "check-lane-clock: FAIL $$key at the $$corner corner $$value ns, limit $$limit ns"; status=1; fi; \
+	done < $(CLOCK_TARGETS); exit $$status
+
+# Layout picture
+# OpenROAD draws the final DEF, at a width that keeps the file small for the repository.
+LANE_PICTURE ?= doc/images/sst_lane.png
+lane-picture: $(BUILD)/final.def
+	mkdir -p $(dir $(LANE_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(LANE_PICTURE) PICTURE_WIDTH=340 \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "lane-picture: wrote $(LANE_PICTURE) ($$(stat -c %s $(LANE_PICTURE)) bytes)"
 
 # Flow gate
 # The placed design is held to its constraints in each mode, and to legal placement and joined supplies.
