@@ -9,7 +9,7 @@ between macros 1 and 2, and band 2 between macros 3 and 4. All lane pins lie
 on the south edge, where the top band carries the S1 bus and the readout bus.
 
 This guide tells you how the outline was sized, how the flow builds the lane
-from synthesis to detailed placement, and what the flow checks on the way. The
+from synthesis to GDS, and what the flow checks on the way. The
 tools that run each step are listed in ``tools/README.rst``.
 
 Floorplan
@@ -282,6 +282,258 @@ count from the mean clock arrival at the lane's registers (``at_mean_arrival``),
 so the lane's own insertion delay takes nothing from either share. Every input
 is driven by ``sg13g2_buf_4`` and every output sees 10 fF.
 
+Clock tree
+----------
+
+The clock enters at pin ``clk`` in the middle of the south edge. From there
+the lane has two trees. The register tree clocks the 1,654 flops, and the
+macro branch clocks the ten clock pins (``A_CLK`` and ``B_CLK``) of the five
+macros. The macro branch starts at its own buffer (``sg13g2_buf_8``) two rows
+above the clock pin, on the net of the pin itself, so it never passes through
+the register tree.
+
+The tree builder takes the root of the macro branch for one more sink and
+hangs it on a leaf of the register tree. The script therefore builds both
+trees first and then moves the root's input back to the clock pin's net.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Insertion, top's share
+     - 3.3 ns
+     - the 5.1 ns from the top's ``core_clk`` pin less the lane's share
+   * - Insertion, lane's share
+     - 1.8 ns
+     - the placed register tree takes about 1.45 ns at the slow corner, which
+       leaves room for one pad buffer and the routed wire
+   * - Register skew
+     - 0.2 ns
+     - the bound given to the tree builder, which covers what routing adds
+   * - Macro advance
+     - 0.3 ns, within 0.06 ns
+     - chosen so that the advance and the register skew together stay inside
+       the lane skew
+   * - Lane skew
+     - 0.5 ns
+     - register skew plus the macro advance
+
+A macro's read data reaches its ``rd_q`` register 7.4 to 7.55 ns after the
+macro's clock, and that register sits at the macro's pins. A macro that is
+clocked early therefore gains time on the read path instead of losing it. The
+paths into the macros lose the advance, but their address and data have several
+nanoseconds to spare. The same advance covers 0.3 ns of the 1.02 to 1.16 ns of
+hold that the macro inputs need at the slow corner.
+
+Every cluster of sinks holds at most 8 pins, because the kit's fanout limit
+of 8 applies to clock nets too. The clock nets get no non-default rule. The
+double spacing of the upper levels took vertical tracks in the spine, and
+without it the global route overflow fell from 110 to 30 tracks
+(runs/lane-r04.rst).
+
+Setting the macro advance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After both trees are built, the script measures the mean clock latency of the
+registers and of the macros at the slow corner. It then adds one buffer at a
+time until the advance lies within 0.06 ns of 0.3 ns:
+
+- a buffer after the macro branch root (``sg13g2_buf_1``) if the macros are
+  too early,
+- a buffer ahead of the register tree (``sg13g2_buf_4``) if they are not
+  early enough.
+
+At most six buffers are added. An advance that is still off is reported as a
+warning in ``build/sst_lane/cts.log``.
+
+After the tree
+~~~~~~~~~~~~~~
+
+The stage sets ``::clock_tree_built`` and reads the constraints again, so the
+port delays count from the mean clock arrival of the built tree. Setup is then
+repaired with 0.5 ns in hand, because the global route reads about 0.4 ns
+worse than the placed tree. Hold is repaired with 0.1 ns in hand at the slow
+and fast corners together.
+
+Sign-off wants a buffer at every port that switches. Repair at placement can
+take an input buffer out, and the scan stitch drives each ``scan_out`` port
+straight from the last flop of its chain. The clock tree, global route and ECO
+stages therefore give every port that meets logic a ``sg13g2_buf_2`` again
+(``flow/lane/route_helpers.tcl``). On the present lane the clock tree stage
+buffers ``ro_pop``, ``test_mode`` and three scan outputs. The buffers are not
+kept under ``dont_touch``. With fixed port buffers, repair could not size the
+last buffer of the readout outputs, and sign-off read setup at +0.19 ns.
+
+.. list-table:: Clock tree at the slow corner, on the placed tree
+   :header-rows: 1
+
+   * - Figure
+     - Registers
+     - Macros
+   * - Mean latency
+     - 1.425 ns
+     - 1.095 ns
+   * - Range
+     - 1.406 to 1.455 ns
+     - 1.091 to 1.098 ns
+   * - Macro advance
+     - 0.330 ns
+     -
+   * - Skew over all sinks
+     - 0.364 ns
+     -
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 and reach the cell pins on Metal1. Nothing
+is routed above Metal5, where the top's TopMetal1 passes. The global route
+uses the layer adjustments of placement (0.2, 0.3, 0.1 and 0.15 on Metal2 to
+Metal5), so that it meets the congestion that placement was judged by.
+
+The blockages over the macros cover the pins along each macro's pin edge.
+Before the global route, the stage cuts each blockage back by 1.0 um from that
+edge. Without the cut, the router counted 414 shorts at the macro pins
+(runs/lane-r04.rst). The 1.0 um covers the 0.26 um deep pins and the Metal2
+spacing of 0.21 um with room to spare.
+
+Global route
+~~~~~~~~~~~~
+
+The global route fails on any overflow that has no free tracks left, which
+stops the flow before detailed routing. After the route, slew and load are
+repaired with 20% of each limit in hand, because sign-off reads the slow
+corner with 12% more wire capacitance than the extraction rules give. Setup is
+repaired with 0.2 ns in hand and hold with 0.1 ns, the touched nets are routed
+again, and antennas are repaired with ``sg13g2_antennanp`` diodes and a margin
+of 30% on the antenna ratios.
+
+You judge a route at this stage. Detailed routing should start only with
+timing nearly met and no overflow. The lane does not reach zero overflow yet.
+On 112 gcell edges in the spine beside macros 0 and 1, one track more is used
+than the layer adjustments leave, while every such edge still has free tracks.
+Detailed routing clears them in six iterations. The same overflow stands in the
+trial route of placement, so a fix belongs to the spine's cell density or to
+the adjustments there.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router runs on 8 threads, fixed in ``route_settings.tcl`` because its
+result depends on the thread count, for at most 64 iterations. The stage stops
+if any marker that the router leaves involves a routed net. Markers between
+two macros, which no route can mend, are counted and reported. On the present
+lane these are the 166 markers of the macro pairs (see Sign-off below).
+Antennas are checked after the route.
+
+Fill, ECO and final views
+-------------------------
+
+Fill
+~~~~
+
+The rows are filled with ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1`` before
+detailed routing, so the router sees every cell. The kit's decap cells are not
+used, because they break rule M1.b next to routed Metal1.
+
+ECO
+~~~
+
+The ECO stage extracts the routed lane with the platform's rules and times it
+at both corners. The rules hold one model, so setup and hold keep 0.05 ns in
+hand. If setup, hold, slew, capacitance or fanout fail, or a port has lost
+its buffer, the stage takes out the fill, repairs, routes the touched nets
+again and fills anew. Otherwise it passes the database on unchanged.
+
+Note that the extracted lane reads up to 0.2 ns better than sign-off on the
+readout outputs (``ro_data``). Their last buffer drives several hundred
+microns to the pin with a slow edge, which the 12% of added capacitance at
+sign-off's slow corner slows further. The 0.05 ns in hand does not cover this,
+so you must read setup from sign-off, not from the ECO stage.
+
+Final views
+~~~~~~~~~~~
+
+The final stage writes ``final.odb``, ``final.def``, the netlist ``final.v``
+(without fill) and ``final.sdc`` before extraction, and then the parasitics
+``final.spef``. KLayout streams ``final.def`` with the platform's LEFs and the
+kit's layer map, and replaces every cell and macro abstract with its layout
+from ``$PDK_ROOT``. The merge fails if a placed master has no layout. Pin
+shapes go to datatype 2 and their labels to datatype 25, as the layer map
+gives them.
+
+.. list-table:: Routed lane
+   :header-rows: 1
+
+   * - Figure
+     - Flow, extracted
+     - Sign-off
+   * - Setup, slow corner
+     - +0.549 ns, TNS 0
+     - +0.360 ns
+   * - Hold
+     - +0.091 ns
+     - +0.116 ns
+   * - Register latency, slow corner
+     - 1.373 to 1.490 ns, mean 1.409 ns
+     -
+   * - Macro latency, slow corner
+     - 1.127 ns, an advance of 0.281 ns
+     -
+   * - Lane skew, slow corner
+     - 0.373 ns
+     -
+   * - Cells (macros and fill aside)
+     - 13,070, 210,587 um2
+     -
+   * - Use of the area outside the macros
+     - 43.1%
+     -
+   * - Fill cells
+     - 24,892
+     -
+   * - Antenna violations
+     - 0
+     -
+   * - Signal wire
+     - 1,100 mm
+     -
+
+Sign-off
+~~~~~~~~
+
+You run the lane's sign-off on the final views with::
+
+    signoff run signoff/sst_lane.toml -j 8 --out build/signoff/sst_lane
+
+It takes about 9 minutes on 8 threads, most of it in the drc decks. Between
+layouts, ``--only slack,electrical`` with an ``--out`` of its own takes under
+half a minute. The present lane is OPEN. Every check passes except these two,
+which stand in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - drc, rules M4.b and NW.b1
+     - 160 and 264 markers
+     - macros 0 and 1, and macros 2 and 3, stand back to back 0.19 um apart,
+       where their Metal4 needs 0.21 um and their n-wells 1.8 um
+   * - mutants
+     - 83.3% caught, 85% needed
+     - the testbench
+
+A gap of one row between the macros of each pair cleared both drc rules in a
+trial (runs/lane-r05.rst). The static IR drop is 0.11% of the supply, against
+the lane's 2.0%.
+
 Run sequence
 ------------
 
@@ -316,13 +568,52 @@ DEF beside it, so you can run a stage again alone.
      - ``flow/lane/place_detail.tcl``
      - tie cells, repair, setup repair with 0.7 ns in hand, hold repair with
        0.1 ns, legal placement, reports, a trial global route
+   * - cts
+     - ``flow/lane/cts.tcl``
+     - register tree and macro branch, macro advance, scan output buffers,
+       constraints read again, setup repair with 0.5 ns and hold repair with
+       0.1 ns in hand
+   * - route_global
+     - ``flow/lane/route_global.tcl``
+     - blockages cut back at the macro pins, global route, repair on the
+       routes, antenna diodes
+   * - fill
+     - ``flow/lane/fill.tcl``
+     - plain fill cells
+   * - route_detail
+     - ``flow/lane/route_detail.tcl``
+     - detailed route on 8 threads, antenna check
+   * - eco
+     - ``flow/lane/eco.tcl``
+     - extraction, and repair in place where the extracted lane fails
+   * - final
+     - ``flow/lane/final.tcl``
+     - database, DEF, netlist and constraints, then extraction, timing,
+       clock and cell reports
 
-The settings live in ``flow/lane/floorplan_settings.tcl`` and
-``flow/lane/place_settings.tcl``. The stages write to ``build/sst_lane/``.
+The settings live in ``flow/lane/floorplan_settings.tcl``,
+``flow/lane/place_settings.tcl``, ``flow/lane/cts_settings.tcl`` and
+``flow/lane/route_settings.tcl``. The stages write to ``build/sst_lane/``.
 
-To run the lane, you type::
+To place the lane and run the gate, you type::
 
     make -f tools/flow.mk LEVEL=sst_lane layout gate
+
+To build the whole lane, with ``final.def``, ``final.gds`` and ``final.v``,
+check its clock targets and draw its picture, you type::
+
+    make -f tools/flow.mk lane check-lane-clock lane-picture
+
+A stage runs again only when the content of one of its inputs changes: its
+script, its settings, the constraints or the database of the stage before.
+Touching a file rebuilds nothing. A change of the RTL, for example of
+``READOUT_DEPTH``, rebuilds the lane from synthesis. The whole lane takes
+about 35 s on 8 threads.
+
+``check-lane-clock`` reads ``build/sst_lane/reports/clock_targets.txt`` and
+fails when the lane's insertion is over 1.8 ns or its skew over 0.5 ns at
+either corner, unless the key of the miss (``lane_clock_insertion`` or
+``lane_clock_skew``) stands in ``signoff/pending``.
 
 The CI flow starts from an empty ``build/sst_lane/ci``::
 

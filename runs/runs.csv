@@ -14,3 +14,12 @@ top-r01,2026-12-25,ullapool_sst,global_route,1.68,0.000,,5840,,24186,465691,tria
 top-r02,2026-12-25,ullapool_sst,scan_stitch,,,,,,,,3185 core_clk and 1472 net_clk flops for 3 and 1 chains of at most 650; stitch stops
 top-r03,2026-12-25,ullapool_sst,place,2.64,0.000,0.06,,,23631,456487,adopted outline (120 rows; halo 8 rows); lane views from the routed lane; net_clk +0.22 (hold +0.16 fast); chain limit lifted in a copy
 top-r03,2026-12-25,ullapool_sst,global_route,2.79,0.000,,2158,,23631,456487,trial route; net_clk +0.20
+lane-r04,2026-12-25,sst_lane,cts,0.369,0.000,0.10,,,,,depth 4; macro branch tapped at the clock pin; macro advance 0.312 ns; skew 0.350 ns (placed estimate)
+lane-r04,2026-12-25,sst_lane,global_route,0.592,0.000,0.10,17,,,,clock nets without non-default rule (110 tracks with it); blockages cut back 1.0 um at the macro pin edges
+lane-r04,2026-12-25,sst_lane,route,0.676,0.000,0.08,,166,11914,192105,extracted; 166 router markers between the back-to-back macros (580 before the blockage cut)
+lane-r04,2026-12-25,sst_lane,signoff,0.593,,0.097,,424,11914,192050,FAIL: drc M4.b 160 and NW.b1 264 at the macro pairs; 3 scan_out ports without buffer; mutants 83.3%
+lane-r05,2026-12-25,sst_lane,cts,0.384,0.000,0.10,,,,,depth 5; macro advance 0.330 ns; skew 0.364 ns (placed estimate); ro_pop test_mode and 3 scan_out ports buffered again
+lane-r05,2026-12-25,sst_lane,global_route,0.477,0.000,0.10,112,,,,slew and load repaired with 20% in hand; overflow within free tracks in the spine beside macros 0 and 1
+lane-r05,2026-12-25,sst_lane,route,0.549,0.000,0.09,,166,13070,210587,extracted; ECO found nothing to repair; lane skew 0.373 ns; insertion 1.490 ns at the slow corner
+lane-r05,2026-12-25,sst_lane,signoff,0.360,,0.116,,424,13062,210528,OPEN: drc M4.b 160 and NW.b1 264 at the macro pairs and mutants 83.3% pending; IR drop 0.11%
+lane-r05,2026-12-25,sst_lane,route,0.611,0.000,0.10,51,0,12952,210225,trial in a copy: one row between the macros of each pair; sign-off drc and routing pass

@@ -32,7 +32,7 @@ set core_left $edge_margin_x
 set core_bottom $edge_margin_y
 set core_sites [expr {int(ceil(($macro_width + $spine_width) / 0.48))}]
 set core_right [expr {$core_left + $core_sites * 0.48}]
-set core_top [expr {$core_bottom + ($main_rows + $band1_rows + $band2_rows + 5 * $macro_slot_rows) * $row_height}]
+set core_top [expr {$core_bottom + ($main_rows + $band1_rows + $band2_rows + 5 * $macro_slot_rows + 2 * $macro_pair_gap_rows) * $row_height}]
 set die_width [expr {$core_right + $edge_margin_x}]
 set die_height [expr {$core_top + $edge_margin_y}]
 initialize_floorplan -site CoreSite \
@@ -57,6 +57,7 @@ foreach inst $macros orient $macro_orients index {0 1 2 3 4} {
     $inst setPlacementStatus FIRM
     puts [format "floorplan: macro %d %s %s at %.2f %.2f" $index [$inst getName] $orient $core_left $y]
     incr row $macro_slot_rows
+    if {$index == 0 || $index == 2} { incr row $macro_pair_gap_rows }
     if {$index == 1} { incr row $band1_rows }
     if {$index == 3} { incr row $band2_rows }
 }

@@ -20,6 +20,11 @@ set macro_halo_x 5.0
 set macro_halo_y 3.78
 set macro_orients {R0 MX R0 MX R0}
 
+# Back-to-back pairs
+# Macros 0 and 1, and 2 and 3, face away from each other. Their Metal4 needs 0.21 um and their
+# n-wells 1.8 um of space, so one row stands between the two of each pair.
+set macro_pair_gap_rows 1
+
 # Pins
 set pin_pitch 1.44
 set pin_layers {Metal2 Metal4}

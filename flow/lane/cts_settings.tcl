@@ -1,0 +1,31 @@
+# Lane clock tree settings
+
+# Tree
+# The kit's fanout limit of 8 binds the clock nets as well, so no leaf cluster is larger. The upper levels
+# get no double spacing, which took vertical tracks from the spine.
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set cts_apply_ndr none
+
+# Macro branch
+# The macros are clocked 0.3 ns ahead of the registers. Their read data goes to rd_q registers at their
+# pins, so the advance costs the read path nothing and adds to the hold margin of every macro input.
+set macro_clock_pin_names {A_CLK B_CLK}
+set macro_root_cell sg13g2_buf_8
+set macro_pad_cell sg13g2_buf_1
+set register_pad_cell sg13g2_buf_4
+set macro_pad_limit 6
+set macro_advance 0.3
+set macro_advance_tolerance 0.06
+
+# Insertion budget
+# The top may take 3.3 ns of the 5.1 ns from its clock pin, so the lane keeps 1.8 ns from its own.
+set lane_insertion_limit 1.8
+set lane_skew_limit 0.5
+
+# Ports
+set port_buffer_cell sg13g2_buf_2
+
+# Repair after the tree
+set cts_setup_margin 0.5
+set cts_hold_margin 0.1

@@ -1,0 +1,83 @@
+# Lane timing ECO
+
+source flow/lane/floorplan_settings.tcl
+source flow/lane/place_settings.tcl
+source flow/lane/route_settings.tcl
+source flow/lane/cts_settings.tcl
+set open_database $::env(FLOW_RESULTS)/route_detail.odb
+source flow/common/libraries.tcl
+set ::clock_tree_built 1
+source flow/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
+source flow/lane/route_helpers.tcl
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+set work $results/eco
+file mkdir $reports $work
+set_thread_count $route_threads
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract the routed wires
+# The platform's rules hold one model, so both corners read the same file.
+proc extract_routed {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Faults left on the extracted wires
+proc timing_faults {setup_margin hold_margin} {
+    set faults {}
+    set setup [sta::format_time [sta::worst_slack_cmd max] 4]
+    set hold [sta::format_time [sta::worst_slack_cmd min] 4]
+    if {$setup < $setup_margin} { lappend faults [format "setup %.3f ns" $setup] }
+    if {$hold < $hold_margin} { lappend faults [format "hold %.3f ns" $hold] }
+    foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+            fanout [sta::max_fanout_violation_count]] {
+        if {$count > 0} { lappend faults "$count $kind" }
+    }
+    set ports [llength [unbuffered_ports]]
+    if {$ports > 0} { lappend faults "$ports ports without a buffer" }
+    puts [format "eco: setup wns %.3f ns, hold wns %.3f ns, faults: %s" $setup $hold \
+        [expr {[llength $faults] ? [join $faults {, }] : "none"}]]
+    return $faults
+}
+
+extract_routed $work/before.spef
+set faults [timing_faults $eco_setup_margin $eco_hold_margin]
+
+# Repair in place
+# Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
+if {[llength $faults]} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    restore_port_buffers eco $port_buffer_cell
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $reports/eco_drc.rpt -verbose 1
+    lassign [net_markers $reports/eco_drc.rpt] on_nets markers
+    if {$on_nets > 0} { error "eco: $on_nets router markers on routed nets" }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    extract_routed $work/after.spef
+    set faults [timing_faults $eco_setup_margin $eco_hold_margin]
+} else {
+    puts "eco: nothing to repair"
+}
+
+# Check antennas
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $antennas antenna violations"
+
+# Save
+write_db $results/eco.odb
+write_def $results/eco.def
+puts "eco: wrote $results/eco.odb"
