@@ -1,0 +1,347 @@
+Verification guide
+==================
+
+The top ``ullapool_sst`` is verified at its ports by one self-checking
+testbench, ``tb_ullapool_sst``, against a reference model written from the
+interface specification alone. The bench drives the filterbank stream, the
+MAC's receive stream and both resets, plays the MAC on the transmit stream, and
+judges every output in every cycle. Each run is chosen by a plusarg and ends
+with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and a count of the
+errors it printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/sst_model_pkg.sv``
+     - reference model, candidate histories, frame comparison, packet builder
+   * - ``tb/tb_ullapool_sst.sv``
+     - clocks, drivers, monitors and the twelve runs
+   * - ``tools/sim.mk``
+     - simulator command lines and the targets that run the bench
+
+The bench reads no file at run time and writes none. Stimulus is generated in
+code, so ``tests/cases/`` holds nothing for it.
+
+Running the bench
+-----------------
+
+You run every run in Verilator with::
+
+   make sim-verilator
+
+and one run with ``make sim-run RUN=config``. The same
+include has a target that runs all runs in the four-state simulator, and
+``SIMULATOR=`` selects it for a single run. ``tools/README.rst`` lists the
+simulators. Every target prints one line per run with its verdict and wall
+time, keeps each log in ``build/bench/``, and fails if any run fails.
+
+The runs take these plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Use
+   * - ``+test=NAME``
+     - selects the run (default ``workload``)
+   * - ``+period_ns=10``
+     - core_clk period, appended by sign-off
+   * - ``+seed=N``
+     - seeds the stimulus and the phase of net_clk against core_clk
+   * - ``+verilator+rand+reset+2``
+     - random start state in Verilator, used by ``resets_random``
+
+In the four-state simulator ``resets_random`` starts the design from a random
+two-state image instead. The make include passes the right option to each
+simulator.
+
+The memories use the PDK's models ``RM_IHPSG13_2P_1024x32_c2_bm_bist.v`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` with ``FUNCTIONAL`` defined.
+The clock gate and clock mux cells come from the PDK's ``sg13g2_stdcell.v``
+and ``sg13g2_udp.v``, which both simulators take, so the bench keeps no cell
+models of its own. All of them are read from ``$PDK_ROOT`` when the bench is
+built.
+
+Clocks and drive
+----------------
+
+core_clk takes its period from ``+period_ns`` and net_clk runs at 6.4 ns.
+scan_clk, ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. net_clk starts at an odd multiple of 0.1 ns, so
+its edges never meet a core_clk edge and both sides sample cleanly. The bench
+drives every input on the falling edge of its clock and samples every output
+there too.
+
+Both resets are low from time 0. At power-up the bench judges outputs only
+once both resets have been low for their minimum length, because the state
+before that is unknown. After power-up every reset is applied at an exact
+number of edges, so a reset of the minimum length is sampled low by exactly 20
+core_clk or 32 net_clk edges.
+
+The filterbank stream has three modes. Before the first sync and after a core
+reset it carries random sample sets in about four cycles of five, without a
+sync. In normal use it sends spectra of 640 cycles, each with 512 sample sets
+and an idle cycle in every five. The idle position (0 to 4) counts from the
+first cycle of the 640-cycle slot, and with position 0 the sync falls on the
+second cycle. The ``bypass`` run also sends spectra that are valid in every
+cycle, and spectra whose subband index repeats. ``fb_sync`` is random in idle
+cycles, so a block that reads it without ``fb_valid`` fails.
+
+chip_id is fixed for each run. ``resets_random`` draws it from the seed.
+
+Reference model
+---------------
+
+The model follows the specification, section Statistics, sample set by sample
+set. It rounds each product to nearest with ties to even, forms the four
+terms, and keeps two banks of 40-bit sums for each lane. A sample set with
+the first-spectrum flag writes its terms, and any other adds them. The model
+starts intervals at the syncs, swaps banks, counts overruns and interval
+indices, and builds the 32 frames of an offload when the offload starts, with
+the Ethernet, IPv4, UDP and statistics headers and the IPv4 checksum. A
+subband that had no first-spectrum sample set in the interval is marked
+unspecified, and its 20 bytes are not compared.
+
+Configuration packets are checked as the specification, section
+Configuration packets, lists. The model keeps the committed, active and
+latched copies of every field, with the reset values of ``own_mac`` and
+``own_ip`` taken from chip_id.
+
+Where the specification allows two outcomes, the model follows both. It keeps
+a list of candidate histories, and a frame that one history does not expect
+removes that history. A run fails when a frame matches no history, or when
+none is left with an empty queue at the end. The model keeps both outcomes in
+these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcomes
+     - Specification section
+   * - configuration packet taken within 64 core_clk cycles of a starting sync
+     - applies whole at this start or at the next one
+     - Configuration commit against the interval start
+   * - interval that ends with 1 to 48 beats of packet 31 still to be accepted
+     - offload complete (new offload starts) or in progress (interval lost)
+     - Offload
+   * - configuration packet that follows a frame of fewer than 4 beats by less
+       than 64 net_clk cycles, with fewer than 32 cycles without beats before it
+     - committed or dropped at a full FIFO
+     - Receive stream
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Specification section
+   * - latency
+     - ``bf_data`` and ``bf_subband`` equal ``fb_*`` of two cycles before in
+       every cycle, and ``bf_valid`` and ``bf_sync`` too whenever the sample
+       set was presented four or more cycles after core reset
+     - Pass-through
+   * - latency in reset
+     - ``bf_valid`` and ``bf_sync`` are 0 from 12 cycles after
+       ``core_rst_n`` falls until it rises, and are 0 or the input of two
+       cycles before around that window
+     - Pass-through
+   * - transmit frames
+     - 336 beats, ``tx_axis_tkeep`` 0xF, ``tx_axis_tlast`` on beat 335 only,
+       every byte as the model expects, and no frame the model does not expect
+     - Frame layout, Transmit stream
+   * - transmit stream rules
+     - a beat and ``tx_axis_tvalid`` hold until taken, ``tx_axis_tvalid``
+       stays high within a frame, ``tx_axis_tlast`` is 0 while
+       ``tx_axis_tvalid`` is 0
+     - Transmit stream
+   * - receive port
+     - ``rx_axis_tready`` is low from 60 ns after ``core_rst_n`` falls and
+       from 4 net_clk cycles after ``net_rst_n`` falls until the reset ends,
+       and high again 8 net_clk cycles after the later reset ends, where a
+       core reset ends 8 net_clk cycles after the core_clk edge that samples
+       ``core_rst_n`` high
+     - Resets
+   * - transmit port in net reset
+     - ``tx_axis_tvalid`` low from 4 net_clk cycles after ``net_rst_n`` falls
+       until it rises
+     - Resets
+   * - unknown values
+     - ``bf_valid``, ``bf_sync``, ``tx_axis_tvalid``, ``tx_axis_tlast`` and
+       ``rx_axis_tready`` are never X after power-up reset, and an accepted
+       transmit beat has no X in ``tx_axis_tdata`` or ``tx_axis_tkeep``
+     - Pass-through, Transmit stream
+   * - offload time
+     - 8,000 core_clk cycles at most, counted from the cycle of the ending
+       sync, which counts as one, to the core_clk edge after the last beat of
+       packet 31 is taken, printed as
+       ``FIGURE offload_cycles N``, in the runs where ``tx_axis_tready`` stays
+       high and an idle cycle comes in every five
+     - Offload
+   * - watchdog
+     - the run fails after 900 us of simulated time
+     -
+
+The X checks matter only in the four-state simulator, which is why every run
+also runs there.
+
+A frame cut short by a core reset is checked against the frame it replaces,
+except for its last beat, whose data the specification leaves open. Only one
+such frame may follow each core reset, and no frame may start after it until
+the receive port has opened again. After a net reset the bench, acting as the
+MAC, drops the frame it was taking. The next whole frame must be one that the
+model expects, and the frames before it in the queue are counted as lost. In
+the ``bypass`` run, once five valid sample sets come in a row during an
+offload, ``tx_axis_tvalid`` may fall within the frames of that offload, as the
+specification, section Offload, allows. Every other run fails if its stream
+ever does that.
+
+Runs
+----
+
+Every run applies both resets and then configures the block over the receive
+stream, which design review R6 asks for, and every run but ``idle`` checks the
+offload that follows. In the four-state simulator every run also checks that
+no control output is unknown after reset (R1, R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 12
+
+   * - Run
+     - Drives and checks
+     - Specification section
+     - Design review
+   * - ``workload``
+     - One interval of 16 spectra with all four lanes enabled and random
+       samples, then its offload with ``tx_axis_tready`` high, while the next
+       interval keeps every lane busy. All 32 packets are compared byte for
+       byte, and ``FIGURE offload_cycles`` is printed. The configuration is
+       committed before the first sync, so subbands 0 and 511 of the first
+       offload show a clean first interval. This run gives the full-load
+       activity for power.
+     - Statistics, Offload, Packets
+     - R1, R6
+   * - ``idle``
+     - Reset, a configuration that enables all lanes, then 2,500 cycles with
+       ``fb_valid`` low, ``fb_data`` and ``fb_subband`` constant and no
+       receive traffic. Checks the pass-through and that no frame is sent.
+       This run gives the idle activity for power.
+     - Pass-through
+     - R6
+   * - ``config``
+     - Packets with a wrong MAC, a wrong IP, both for another chip, a wrong
+       port, a bad checksum, 77 bytes, a wrong marker or version, interval
+       lengths 15, 156,251 and 0x1000010, a wrong EtherType, IHL or protocol,
+       a tkeep hole and a cut frame, all dropped. Each carries a new own
+       address, so a wrong acceptance also drops every later packet. A packet
+       that moves the address is followed at once by one to the new address,
+       which is taken, and by one to the old address, which is dropped. Two
+       packets commit before the first start and the second, padded to 101
+       bytes, applies. A last packet lands inside the commit window of the
+       first sync and must apply whole at that start or at the next one. All
+       lanes are enabled at the first sync.
+     - Configuration packets, Configuration registers, Configuration commit
+       against the interval start
+     - R1, R3
+   * - ``lanes``
+     - Interval 0 runs with no lane and sends nothing. Lanes 0 and 1 are
+       enabled at the next start and checked in subbands 0 to 511. At the
+       following start lanes 0 and 1 are disabled while their interval is
+       drained, lanes 2 and 3 are enabled, and every header field changes.
+       Another set of header fields is committed during that offload.
+     - Intervals, Offload
+     - R2, R3
+   * - ``bypass``
+     - Interval 0 repeats subbands: runs of one subband in every cycle,
+       repeats one, two and three sample sets back, within the first spectrum
+       and after it, alternating spectra with an idle cycle and spectra valid
+       in every cycle. The first spectrum of the offload has no idle cycle, so
+       the offload waits and completes once idle cycles return. Every sum is
+       compared.
+     - Accumulation, Where requests meet, Offload
+     - 
+   * - ``stalls``
+     - Short random stalls of ``tx_axis_tready`` throughout. Lane 3 is
+       disabled for interval 1, and the MAC stalls with 40 beats of packet 31
+       taken until interval 1 ends, so interval 1 is lost while the readout
+       FIFOs still hold words. The offload then completes with lane 3's data.
+       Lane 3 is enabled again for interval 2, whose offload carries overrun
+       count 1 and must be aligned.
+     - Overrun, Offload
+     - 
+   * - ``overrun``
+     - Short random stalls, and a long stall at beat 200 of packet 8, so
+       interval 1 ends during the drain and is lost. Header fields change for
+       interval 2. Later interval 3 ends with 36 beats of packet 31 still to
+       go, where either outcome is allowed, and the next offload shows which
+       one the design took.
+     - Overrun, Offload
+     - 
+   * - ``phases``
+     - Five offloads with ``tx_axis_tready`` high, one for each idle
+       position, stepped down from 4 to 0 so that no change of position makes
+       five valid cycles in a row. Prints ``FIGURE offload_cycles`` for each
+       and checks that ``tx_axis_tvalid`` stays high within every frame.
+     - Offload, Transmit stream
+     - R7
+   * - ``rx_traffic``
+     - Beamlet frames at full rate, some to the block's own address on
+       another port, then a packet that moves the address and must be taken.
+       64 runt frames back to back and a packet straight after them that may
+       be dropped. Short, cut and malformed frames, 256 more runts, a long
+       frame with idle cycles that meets a full FIFO, and a packet after 32
+       cycles without beats that must be taken. Random traffic continues
+       through the interval and its offload.
+     - Receive stream, Configuration packets
+     - R10
+   * - ``core_reset``
+     - A core reset of 20 cycles in mid-stream and in the middle of a receive
+       frame, whose rest is a configuration packet to a new address that must
+       be discarded. A packet after it must be taken. A core reset at beat
+       100 of packet 1, with a packet offered during it that must be taken in
+       the first cycle of ``rx_axis_tready``. A core reset while the MAC holds
+       beat 335 of packet 2, so the frame ends whole. The first sample set
+       allowed after each reset passes through.
+     - Resets
+     - R4, R5
+   * - ``net_reset``
+     - A net reset of 32 cycles in the middle of a receive frame, then a
+       packet offered as the port opens, which must be taken and applies to
+       the next interval. Six net resets during one offload: with beat 0,
+       beat 100, 335 and 334 beats of a frame taken, right after a frame and
+       after its first beat. Every frame after each reset must be whole and
+       expected, and the next offload must be complete.
+     - Resets
+     - R4, R5
+   * - ``resets_random``
+     - Starts from a random state with both resets at their minimum length.
+       Both resets together in mid-packet. Core resets while the MAC holds a
+       frame with 333 and with 334 beats taken, which end the frame one beat
+       short and whole. A configuration after each reset must be taken.
+     - Resets
+     - R4, R5, R9
+
+Limits of the bench
+-------------------
+
+The bench sees only the ports, so it cannot tell which internal event set an
+outcome that the specification leaves open. Where two outcomes are allowed the
+run passes with either.
+
+The idle position is counted within the 640-cycle slot. Relative to the sync,
+positions 0 and 4 give the same steady pattern, so the five offloads of
+``phases`` cover four distinct patterns after the sync and differ only where
+the position changes.
+
+Frames lost to a net reset are not counted against a limit. A design that
+drops more frames than it must after a net reset still passes, as long as the
+frames that follow are whole and expected.
+
+The bench does not exercise scan shift, ``test_mode`` or the 32-bit wrap of
+the interval index, and it runs intervals of 16 spectra only, so the upper
+bits of the 40-bit sums are always the sign.
