@@ -46,7 +46,18 @@
     "instance": "dut.u_lane0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=config",
+      "+test=lanes",
+      "+test=bypass",
+      "+test=overrun",
+      "+test=stalls",
+      "+test=phases",
+      "+test=rx_traffic",
+      "+test=core_reset",
+      "+test=net_reset",
+      "+test=resets_random +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,13 +62,25 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=config",
+      "+test=lanes",
+      "+test=bypass",
+      "+test=overrun",
+      "+test=stalls",
+      "+test=phases",
+      "+test=rx_traffic",
+      "+test=core_reset",
+      "+test=net_reset",
+      "+test=resets_random +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sst_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "sst_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
