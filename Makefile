@@ -27,7 +27,7 @@ top-layout: lane-layout
 	$(MAKE) top_layout
 
 # Continuous integration
-# Sources and bench at both levels, the lane's flow through placement with its gate and
+# Sources, bench and mutants at both levels, the lane's flow through placement with its gate and
 # equivalence check, the early sign-off of each level, and the floorplan check.
 .PHONY: ci ci-signoff ci-early ci-top-synth
 
@@ -36,12 +36,12 @@ ci: ci-signoff ci-lane-flow ci-early check-lane-floorplan check-lane-floorplan-b
 
 ci-signoff:
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off of sources and bench for $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
+	  echo "ci: sign-off of sources, bench and mutants for $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
 	done
 
 ci-top-synth: ci-lane-flow
-	$(MAKE) LANE_BUILD=build/sst_lane/ci TOP_BUILD=build/ullapool_sst/ci top_synth
+	$(MAKE) LANE_BUILD=build/sst_lane/ci TOP_BUILD=build/ullapool_sst/ci lane_abstract top_synth
 
 ci-early: ci-lane-flow ci-top-synth
 	@echo "ci: early sign-off of the placed lane"
