@@ -183,7 +183,7 @@ Checks in every run
        high and an idle cycle comes in every five
      - Offload
    * - watchdog
-     - the run fails after 900 us of simulated time
+     - the run fails after 1.5 ms of simulated time
      -
 
 The X checks matter only in the four-state simulator, which is why every run
@@ -304,8 +304,11 @@ no control output is unknown after reset (R1, R9).
        frame, whose rest is a configuration packet to a new address that must
        be discarded. A packet after it must be taken. A core reset at beat
        100 of packet 1, with a packet offered during it that must be taken in
-       the first cycle of ``rx_axis_tready``. A core reset while the MAC holds
-       beat 335 of packet 2, so the frame ends whole. The first sample set
+       the first cycle of ``rx_axis_tready``. Then a sweep over the end and
+       the start of a frame, with a new interval and offload after each
+       reset: the MAC holds beat 335 of packet 2, so the frame ends whole,
+       the reset falls freely at beats 331 and 333, and the MAC holds beat 1
+       and beat 5. The last offload must be complete. The first sample set
        allowed after each reset passes through.
      - Resets
      - R4, R5
@@ -321,8 +324,9 @@ no control output is unknown after reset (R1, R9).
    * - ``resets_random``
      - Starts from a random state with both resets at their minimum length.
        Both resets together in mid-packet. Core resets while the MAC holds a
-       frame with 333 and with 334 beats taken, which end the frame one beat
-       short and whole. A configuration after each reset must be taken.
+       frame with 333, 334 and 0 beats taken, which end the frame one beat
+       short, whole, and after its first beat. A configuration after each
+       reset must be taken, and the last offload must be complete.
      - Resets
      - R4, R5, R9
 

@@ -154,7 +154,6 @@ module tb_ullapool_sst;
   longint net_cycle;
   int net_reset_hold;
   bit net_pin_low;
-  real net_fall_ns;
   int net_edges_since_fall;
   real net_release_edge_ns;
   real reopen_from_ns;
@@ -233,7 +232,7 @@ module tb_ullapool_sst;
     core_period = 10.0;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
-    watchdog_ns = 900000.0;
+    watchdog_ns = 1500000.0;
 
     // Net clock edges never meet core clock edges, so both sides sample cleanly
     net_offset = 0.1 * (2 * (seed % 16) + 1);
@@ -286,7 +285,6 @@ module tb_ullapool_sst;
     net_cycle = 0;
     net_reset_hold = 0;
     net_pin_low = 1'b1;
-    net_fall_ns = 0.0;
     net_edges_since_fall = 0;
     net_release_edge_ns = 0.0;
     reopen_from_ns = 0.0;
@@ -868,7 +866,6 @@ module tb_ullapool_sst;
     if (net_reset_hold > 0) begin
       if (!net_pin_low) begin
         net_pin_low = 1'b1;
-        net_fall_ns = $realtime;
         net_edges_since_fall = 0;
         net_reset_begins();
       end
@@ -938,7 +935,7 @@ module tb_ullapool_sst;
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -1144,8 +1141,12 @@ module tb_ullapool_sst;
       note("every expected frame received");
   endtask
 
+  function automatic int stall_target(int frame_offset);
+    return tx_frames_total + frame_offset;
+  endfunction
+
   task automatic stall_at(int frame_offset, int beat);
-    tx_stall_frame = tx_frames_total + frame_offset;
+    tx_stall_frame = stall_target(frame_offset);
     tx_stall_beat = beat;
   endtask
 
@@ -1452,6 +1453,28 @@ module tb_ullapool_sst;
     rx_background = 1'b0;
   endtask
 
+  // Core reset at a beat of a frame of the running offload, then a new interval and its offload.
+  // A held beat waits at the port through the reset, a free one lets the frame run on.
+  task automatic core_reset_at(int frame_offset, int beat, bit held, bit [15:0] station);
+    int target;
+    target = stall_target(frame_offset);
+    if (held) begin
+      stall_at(frame_offset, beat);
+      wait_stalled(4000);
+    end else
+      while (tx_frames_total < target || tx_beats < beat) @(posedge net_clk);
+    core_reset_hold = CORE_RESET_CYCLES;
+    core_cycles(12);
+    tx_hold = 1'b0;
+    while (core_reset_hold > 0) @(negedge core_clk);
+    default_address();
+    wait_port_open();
+    configure(make_config(4'hf, station), $sformatf("after the reset at beat %0d", beat));
+    start_spectra($urandom_range(4));
+    wait_sync(interval_sync(1));
+    note($sformatf("interval 0 ended after the reset at beat %0d, offload running", beat));
+  endtask
+
   task automatic run_core_reset();
     sst_config_t moved;
     sst_rx_frame item;
@@ -1492,18 +1515,17 @@ module tb_ullapool_sst;
       fail("the packet offered during the reset was not taken in the first cycle of rx_axis_tready");
     core_cycles(80);
 
-    // Reset while 335 beats are taken and the last one waits
     start_spectra(2);
     wait_sync(interval_sync(1));
     note("interval 0 ended, offload running");
-    stall_at(2, 335);
-    wait_stalled(4000);
-    core_reset_hold = CORE_RESET_CYCLES;
-    core_cycles(12);
-    tx_hold = 1'b0;
-    while (core_reset_hold > 0) @(negedge core_clk);
-    wait_port_open();
-    core_cycles(200);
+
+    // Resets swept over the end of a frame and over its first beats
+    core_reset_at(2, 335, 1'b1, 16'h0103);
+    core_reset_at(1, 331, 1'b0, 16'h0104);
+    core_reset_at(1, 333, 1'b0, 16'h0105);
+    core_reset_at(1, 1, 1'b1, 16'h0106);
+    core_reset_at(1, 5, 1'b1, 16'h0107);
+    wait_frames_done(9000);
   endtask
 
   task automatic run_net_reset();
@@ -1599,31 +1621,14 @@ module tb_ullapool_sst;
     configure(make_config(4'hf, 16'h1f02), "after both resets");
     core_cycles(80);
 
-    // Core reset with 333 beats taken, so the frame ends one beat short
     start_spectra($urandom_range(4));
     wait_sync(interval_sync(1));
-    stall_at(1, 333);
-    wait_stalled(4000);
-    core_reset_hold = CORE_RESET_CYCLES;
-    core_cycles(12);
-    tx_hold = 1'b0;
-    while (core_reset_hold > 0) @(negedge core_clk);
-    default_address();
-    wait_port_open();
-    configure(make_config(4'hf, 16'h1f03), "after the short frame");
-    core_cycles(80);
 
-    // Core reset with 334 beats taken, so the last beat completes the frame
-    start_spectra($urandom_range(4));
-    wait_sync(interval_sync(1));
-    stall_at(1, 334);
-    wait_stalled(4000);
-    core_reset_hold = CORE_RESET_CYCLES;
-    core_cycles(12);
-    tx_hold = 1'b0;
-    while (core_reset_hold > 0) @(negedge core_clk);
-    wait_port_open();
-    core_cycles(200);
+    // With 333 beats taken the frame ends one beat short, with 334 the last beat completes it
+    core_reset_at(1, 333, 1'b1, 16'h1f03);
+    core_reset_at(1, 334, 1'b1, 16'h1f04);
+    core_reset_at(1, 0, 1'b1, 16'h1f05);
+    wait_frames_done(9000);
   endtask
 
   initial begin
