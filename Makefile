@@ -5,13 +5,14 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all
-all: lane-layout top-layout
+all: handoff
 
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/sim.mk
 include tests/floorplan.mk
 include tests/own_checks.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
