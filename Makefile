@@ -18,14 +18,21 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = sst_lane ullapool_sst
 
-# Levels
-.PHONY: lane-layout top-layout
+# Sign-off
+# Every level from the sources to GDS, the sign-off command at each level, the own checks and the
+# hand-off views. A failing step does not stop the ones after it, and the target fails at the end.
+.PHONY: signoff
 
-lane-layout:
-	$(MAKE) LEVEL=sst_lane layout
-
-top-layout: lane-layout
-	$(MAKE) top_layout
+signoff:
+	@status=0; \
+	echo "signoff: lane layout"; $(MAKE) lane || status=1; \
+	echo "signoff: lane sign-off"; $(SIGNOFF) run signoff/sst_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: top layout"; $(MAKE) top || status=1; \
+	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: own checks"; $(MAKE) own-checks || status=1; \
+	echo "signoff: hand-off views"; $(MAKE) handoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some step failed"; fi; \
+	exit $$status
 
 # Continuous integration
 # Sources, bench and mutants at both levels, the lane's flow through placement with its gate and
