@@ -35,7 +35,7 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# Sources, bench and mutants at both levels, the lane's flow through placement with its gate and
+# Sources, bench, coverage and mutants at both levels, the lane's flow through placement with its gate and
 # equivalence check, the early sign-off of each level, and the floorplan check.
 .PHONY: ci ci-signoff ci-early ci-top-synth
 
@@ -44,8 +44,8 @@ ci: ci-signoff ci-lane-flow ci-early check-lane-floorplan check-lane-floorplan-b
 
 ci-signoff:
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off of sources, bench and mutants for $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
+	  echo "ci: sign-off of sources, bench, coverage and mutants for $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
 	done
 
 ci-top-synth: ci-lane-flow

@@ -214,6 +214,42 @@ across its macros. The top's TopMetal1 straps cross the whole die, join the
 lanes' Metal5 straps and are the block's supply pins. The static IR drop of
 3% per rail is split as 2.0% in a lane and 1.0% in the top.
 
+Outline
+~~~~~~~
+
+The outline below was derived from the first synthesis and placement and
+frozen with the RTL. The flow guides give every size in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Lane
+     - 809.76 x 2,260.44 um
+     - macro width 685.49 um, 5 um halos, a 120 um spine and 1.92 um edges
+       across; five macro slots of 102 rows, one row between each
+       back-to-back pair, 34 rows of main region, 32 of band 1 and 18 of
+       band 2, in rows of 3.78 um
+   * - Top band
+     - 120 rows (453.6 um)
+     - three islands at 58% of their rows, counted with scan flops, and the
+       trial global routes
+   * - Die
+     - 3,390.72 x 2,763.18 um (1.23 to 1)
+     - four lanes at a pitch of 850.08 um (40.32 um channels) and 15.36 um
+       edges across; band, an 8-row halo under the lanes, the lane and a
+       15 um margin up
+
+At 52% the lane's 210,000 um2 of placed cells would need about 404,000 um2 of
+rows outside the macros, about 90,000 um2 less than the outline gives. The
+macro column fixes the lane's height and the spine's routing fixes its width,
+so the lane is placed at 42% and the miss stays open. It follows from the
+lane's cell count, which is about 13,000 placed cells against the estimated
+16,000, while the top holds about 24,000 against 10,000. The block as a whole
+places about 76,000 cells, near the planned 74,000.
+
 Test
 ----
 

@@ -88,6 +88,35 @@ second cycle. The ``bypass`` run also sends spectra that are valid in every
 cycle, and spectra whose subband index repeats. ``fb_sync`` is random in idle
 cycles, so a block that reads it without ``fb_valid`` fails.
 
+Two variations serve the runs that look for pipeline hazards. A spectrum can
+have an idle cycle in every four instead of every five. Its slot is then 684
+cycles, which would hold 513 sample sets, so the last valid cycle of the slot
+stays idle. A spectrum can also present its subbands in another order, always
+with subband 0 first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Subband at position k
+     - Purpose
+   * - ascending
+     - k
+     - the default
+   * - Gray
+     - k xor (k / 2)
+     - consecutive subbands differ in exactly one bit
+   * - paired
+     - Gray code of k / 2, plus 256 for odd k
+     - subbands two positions apart differ in one bit
+   * - descending
+     - 0, then 511 down to 1
+     - the spectrum ends on the low subbands
+
+A spectrum valid in every cycle has 128 slots beyond its 512 subbands. They
+carry random subbands, or, with the low tail, subbands 2, 1 and 0 in turn, so
+that the last sample set of the spectrum adds to subband 0.
+
 chip_id is fixed for each run. ``resets_random`` draws it from the seed.
 
 Reference model
@@ -197,8 +226,8 @@ MAC, drops the frame it was taking. The next whole frame must be one that the
 model expects, and the frames before it in the queue are counted as lost. In
 the ``bypass`` run, once five valid sample sets come in a row during an
 offload, ``tx_axis_tvalid`` may fall within the frames of that offload, as the
-specification, section Offload, allows. Every other run fails if its stream
-ever does that.
+specification, section Offload, allows. This includes a frame of that offload
+cut short by a core reset. Every other run fails if its stream ever does that.
 
 Runs
 ----
@@ -253,17 +282,28 @@ no control output is unknown after reset (R1, R9).
        enabled at the next start and checked in subbands 0 to 511. At the
        following start lanes 0 and 1 are disabled while their interval is
        drained, lanes 2 and 3 are enabled, and every header field changes.
-       Another set of header fields is committed during that offload.
-     - Intervals, Offload
+       Another set of header fields, with all lanes, is committed during that
+       offload, so an offload without lane 0 is followed by one with every
+       lane. Every configuration packet is longer than 78 bytes (1,514, 81,
+       96 and 157 bytes), so fields are taken from packets that end in
+       different words.
+     - Intervals, Offload, Configuration packets
      - R2, R3
    * - ``bypass``
      - Interval 0 repeats subbands: runs of one subband in every cycle,
        repeats one, two and three sample sets back, within the first spectrum
        and after it, alternating spectra with an idle cycle and spectra valid
-       in every cycle. The first spectrum of the offload has no idle cycle, so
-       the offload waits and completes once idle cycles return. Every sum is
-       compared.
-     - Accumulation, Where requests meet, Offload
+       in every cycle. The order of new subbands steps through Gray, paired,
+       descending and ascending every two spectra, so repeats meet subbands
+       that differ in one address bit. The first spectrum of the offload has
+       no idle cycle, so the offload waits and completes once idle cycles
+       return. Every sum is compared. Interval 1 ends with a spectrum valid
+       in every cycle whose last sample sets add to subbands 2, 1 and 0, and
+       the next idle cycle comes three cycles after the ending sync, so the
+       drain reads subband 0 as early as it may. A spectrum valid in every
+       cycle then starves a frame of that offload, and a core reset falls
+       into the gap.
+     - Accumulation, Where requests meet, Offload, Resets
      - 
    * - ``stalls``
      - Short random stalls of ``tx_axis_tready`` throughout. Lane 3 is
@@ -286,7 +326,11 @@ no control output is unknown after reset (R1, R9).
      - Five offloads with ``tx_axis_tready`` high, one for each idle
        position, stepped down from 4 to 0 so that no change of position makes
        five valid cycles in a row. Prints ``FIGURE offload_cycles`` for each
-       and checks that ``tx_axis_tvalid`` stays high within every frame.
+       and checks that ``tx_axis_tvalid`` stays high within every frame. Two
+       more offloads run beside spectra with an idle cycle in every four,
+       three and then two cycles after the sync, so the idle read slots of
+       the drain fall on odd and then on even cycles. Their times are printed
+       but not judged, because the limit is stated for one idle cycle in five.
      - Offload, Transmit stream
      - R7
    * - ``rx_traffic``
@@ -295,8 +339,11 @@ no control output is unknown after reset (R1, R9).
        64 runt frames back to back and a packet straight after them that may
        be dropped. Short, cut and malformed frames, 256 more runts, a long
        frame with idle cycles that meets a full FIFO, and a packet after 32
-       cycles without beats that must be taken. Random traffic continues
-       through the interval and its offload.
+       cycles without beats that must be taken. Eight runt bursts, each
+       followed by a frame that arrives at the full FIFO and pauses after its
+       first word until the FIFO has drained. The rest of that frame is a
+       configuration packet to the block, which must not be taken. Random
+       traffic continues through the interval and its offload.
      - Receive stream, Configuration packets
      - R10
    * - ``core_reset``
@@ -348,4 +395,22 @@ frames that follow are whole and expected.
 
 The bench does not exercise scan shift, ``test_mode`` or the 32-bit wrap of
 the interval index, and it runs intervals of 16 spectra only, so the upper
-bits of the 40-bit sums are always the sign.
+bits of the 40-bit sums are always the sign. Because ``test_mode`` stays 0, a
+fault that lets the memories be written in test mode cannot show.
+
+Faults that change only speed or power pass as long as the ports stay within
+the specification. A drain that keeps fewer reads in flight, a transmit FIFO
+that is filled less deep, a first drain read one cycle earlier than planned
+but still after the last write, or a clock gate that stays open are all
+invisible while every offload completes within 8,000 cycles and every frame
+is sent without gaps.
+
+Two lane port rules are only exercised as far as the top uses them. The top
+keeps ``drain_bank`` stable for the whole drain, not only while
+``drain_start`` is high, and it never reads ``ro_data`` while ``ro_valid`` is
+low. A lane that relied on either would still pass.
+
+A receive frame word that is not the last of its frame and meets a full FIFO
+with no beat behind it is not reached. Only one-beat frames arrive faster
+than the core side reads, and in the runs so far a word that needs two beats
+has always found a place freed in the meantime.

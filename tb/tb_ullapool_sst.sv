@@ -7,6 +7,7 @@ module tb_ullapool_sst;
 
   localparam real NET_PERIOD = 6.4;
   localparam int SPECTRUM_CYCLES = 640;
+  localparam int SLOT_OF_FOUR_CYCLES = 684;
   localparam int OFFLOAD_LIMIT = 8000;
   localparam int CORE_RESET_CYCLES = 20;
   localparam int NET_RESET_CYCLES = 32;
@@ -18,6 +19,10 @@ module tb_ullapool_sst;
   localparam int STREAM_OFF = 0;
   localparam int STREAM_NOSYNC = 1;
   localparam int STREAM_SPECTRA = 2;
+  localparam int ORDER_ASCENDING = 0;
+  localparam int ORDER_GRAY = 1;
+  localparam int ORDER_DESCENDING = 2;
+  localparam int ORDER_PAIRED = 3;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -132,6 +137,13 @@ module tb_ullapool_sst;
   bit stream_next_full;
   bit stream_repeat;
   bit stream_next_repeat;
+  int stream_period;
+  int stream_next_period;
+  int stream_order;
+  int stream_next_order;
+  bit stream_low_tail;
+  bit stream_next_low_tail;
+  int spectrum_slot;
   int spectrum_cycle;
   int spectrum_valid;
   int next_new_subband;
@@ -221,6 +233,7 @@ module tb_ullapool_sst;
   bit [47:0] target_mac;
   bit [31:0] target_ip;
   int label_seed;
+  int config_bytes;
 
   // Set-up and clocks
 
@@ -267,6 +280,13 @@ module tb_ullapool_sst;
     stream_next_full = 1'b0;
     stream_repeat = 1'b0;
     stream_next_repeat = 1'b0;
+    stream_period = 5;
+    stream_next_period = 5;
+    stream_order = ORDER_ASCENDING;
+    stream_next_order = ORDER_ASCENDING;
+    stream_low_tail = 1'b0;
+    stream_next_low_tail = 1'b0;
+    spectrum_slot = SPECTRUM_CYCLES;
     spectrum_cycle = 0;
     spectrum_valid = 0;
     next_new_subband = 0;
@@ -342,6 +362,7 @@ module tb_ullapool_sst;
     commit_unsure = 1'b0;
     commit_item = null;
     label_seed = 1;
+    config_bytes = CONFIG_MIN_BYTES;
 
     // Pins at power-up: both resets asserted, scan idle
     scan_en = 1'b0;
@@ -405,6 +426,19 @@ module tb_ullapool_sst;
     return value;
   endfunction
 
+  // Subband at a position of the spectrum, subband 0 always first. Gray order makes consecutive
+  // subbands differ in one bit, and paired order does the same for subbands two apart.
+  function automatic logic [8:0] ordered_subband(int order, int position);
+    int half;
+    half = position / 2;
+    case (order)
+      ORDER_GRAY: return 9'(position ^ (position >> 1));
+      ORDER_DESCENDING: return position == 0 ? 9'd0 : 9'(SUBBANDS - position);
+      ORDER_PAIRED: return 9'(position % 2 * 256 + (half ^ (half >> 1)));
+      default: return 9'(position);
+    endcase
+  endfunction
+
   function automatic logic [8:0] pick_subband();
     int total;
     int slots_left;
@@ -420,9 +454,11 @@ module tb_ullapool_sst;
       run_left = stream_repeat ? 4 : 0;
     end else if (!stream_repeat) begin
       if (next_new_subband < SUBBANDS) begin
-        value = 9'(next_new_subband);
+        value = ordered_subband(stream_order, next_new_subband);
         next_new_subband++;
-      end else
+      end else if (stream_low_tail)
+        value = 9'((total - 1 - spectrum_valid) % 3);
+      else
         value = 9'($urandom_range(SUBBANDS - 1));
     end else begin
       // Repeats: runs of one subband, and hits one, two or three sample sets back
@@ -440,7 +476,7 @@ module tb_ullapool_sst;
           distance = $urandom_range(9) < 5 ? 1 : ($urandom_range(4) < 3 ? 2 : 3);
         value = recent_subband[distance - 1];
       end else begin
-        value = 9'(next_new_subband);
+        value = ordered_subband(stream_order, next_new_subband);
         next_new_subband++;
         if (value == 9'd255 || value == 9'd511 || $urandom_range(63) == 0)
           run_left = $urandom_range(6, 2);
@@ -484,9 +520,16 @@ module tb_ullapool_sst;
           stream_phase = stream_next_phase;
           stream_full = stream_next_full;
           stream_repeat = stream_next_repeat;
+          stream_period = stream_next_period;
+          stream_order = stream_next_order;
+          stream_low_tail = stream_next_low_tail;
           spectrum_valid = 0;
+          spectrum_slot = (stream_period == 4 && !stream_full) ? SLOT_OF_FOUR_CYCLES : SPECTRUM_CYCLES;
         end
-        valid = stream_full || (spectrum_cycle % 5 != stream_phase);
+
+        // With an idle cycle in every four the slot has room for 513 sample sets, so its last
+        // valid cycle stays idle
+        valid = stream_full || (spectrum_cycle % stream_period != stream_phase && spectrum_valid < SUBBANDS);
         if (valid) begin
           sync = (spectrum_valid == 0);
           subband = pick_subband();
@@ -494,7 +537,7 @@ module tb_ullapool_sst;
           if (sync) syncs_sent++;
         end else
           sync = 1'($urandom);
-        spectrum_cycle = (spectrum_cycle + 1) % SPECTRUM_CYCLES;
+        spectrum_cycle = (spectrum_cycle + 1) % spectrum_slot;
       end
     endcase
 
@@ -575,8 +618,9 @@ module tb_ullapool_sst;
 
     // Five valid cycles in a row during an offload let frames open gaps, with their content unchanged
     valid_run = fb_valid ? valid_run + 1 : 0;
-    if (scoreboard.frames_pending_most() == 0) tx_gaps_allowed = 1'b0;
-    else if (valid_run >= 5 && !tx_gaps_allowed) begin
+    if (scoreboard.frames_pending_most() == 0) begin
+      if (!abort_window) tx_gaps_allowed = 1'b0;
+    end else if (valid_run >= 5 && !tx_gaps_allowed) begin
       tx_gaps_allowed = 1'b1;
       note("five valid cycles in a row during the offload, gaps within frames allowed until it ends");
       if (test_name != "bypass") fail("bench: five valid cycles in a row during an offload outside the bypass run");
@@ -604,7 +648,7 @@ module tb_ullapool_sst;
         if (cycles > OFFLOAD_LIMIT)
           fail($sformatf("offload took %0d core_clk cycles, more than %0d", cycles, OFFLOAD_LIMIT));
       end else
-        note($sformatf("offload took %0d core_clk cycles (stalls or a full spectrum, not judged)", cycles));
+        note($sformatf("offload took %0d core_clk cycles, not judged", cycles));
     end
   end
 
@@ -770,7 +814,8 @@ module tb_ullapool_sst;
       if (rx_beat == rx_current.beats()) begin
         rx_current = null;
         rx_has_frame = 1'b0;
-      end
+      end else if (rx_beat == rx_current.gap_beat)
+        rx_wait = rx_current.gap_cycles;
     end
     rx_accepted = 1'b0;
 
@@ -969,6 +1014,12 @@ module tb_ullapool_sst;
 
     // A dynamic array handed from a call straight into new() arrives empty in Verilator 5.046
     frame = config_frame(fields, mac, ip, 32'(fields.interval_length), label_seed);
+
+    // Pad past byte 77 when the run asks for longer packets
+    if (config_bytes > CONFIG_MIN_BYTES) begin
+      frame = new[config_bytes](frame);
+      for (int i = CONFIG_MIN_BYTES; i < config_bytes; i++) frame[i] = 8'($urandom);
+    end
     item = new(frame, label, expectation);
     return item;
   endfunction
@@ -1039,6 +1090,26 @@ module tb_ullapool_sst;
       fix_checksum(frame);
     end
     item = new(frame, "beamlet", 0);
+    return item;
+  endfunction
+
+  // Frame whose first word is junk and whose rest is a configuration packet to the block. It pauses after
+  // its first word for long enough that the FIFO has drained when the packet part arrives, so only a
+  // block that forgets the drop of the first word can take the packet part as a frame of its own.
+  function automatic sst_rx_frame split_item(sst_config_t fields, string label);
+    byte_array_t frame;
+    byte_array_t image;
+    sst_rx_frame item;
+    label_seed++;
+    image = config_frame(fields, target_mac, target_ip, 32'(fields.interval_length), label_seed);
+    frame = new[8 + image.size()];
+    foreach (frame[i]) frame[i] = (i < 8) ? 8'($urandom) : image[i - 8];
+
+    // Start with a group address, which is never the block's own
+    frame[0] = 8'h01;
+    item = new(frame, label, 0);
+    item.gap_beat = 2;
+    item.gap_cycles = 40;
     return item;
   endfunction
 
@@ -1119,7 +1190,7 @@ module tb_ullapool_sst;
   // Returns one edge after the given sync, once the model has seen it
   task automatic wait_sync(int count);
     int limit;
-    limit = count * SPECTRUM_CYCLES + 4 * SPECTRUM_CYCLES;
+    limit = (count + 4) * SLOT_OF_FOUR_CYCLES;
     while (syncs_sent < count && limit > 0) begin
       @(posedge core_clk);
       limit--;
@@ -1278,46 +1349,91 @@ module tb_ullapool_sst;
 
   task automatic run_lanes();
     begin_run(5'd5, 30, 40, STREAM_NOSYNC);
-    configure(make_config(4'h0, 16'h0500), "no lanes");
+
+    // Every packet is longer than 78 bytes, and the packet lengths end in different words
+    config_bytes = 1514;
+    configure(make_config(4'h0, 16'h0500), "no lanes, 1514 bytes");
     figure_enabled = 1'b1;
     start_spectra(1);
     wait_sync(4);
-    send(config_item(make_config(4'h3, 16'h0511), "lanes 0 and 1", 1));
+    config_bytes = 81;
+    send(config_item(make_config(4'h3, 16'h0511), "lanes 0 and 1, 81 bytes", 1));
     wait_sync(interval_sync(1));
     note("interval 0 ended with no lane, nothing may be sent");
     wait_sync(interval_sync(1) + 4);
-    send(config_item(make_config(4'hc, 16'h0522), "lanes 2 and 3", 1));
+    config_bytes = 96;
+    send(config_item(make_config(4'hc, 16'h0522), "lanes 2 and 3, 96 bytes", 1));
     wait_sync(interval_sync(2));
     note("interval 1 ended, lanes 0 and 1 stop while they are drained");
     core_cycles(2000);
-    send(config_item(make_config(4'hf, 16'h0533), "new header during the offload", 1));
+    config_bytes = 157;
+    send(config_item(make_config(4'hf, 16'h0533), "new header during the offload, 157 bytes", 1));
     wait_sync(interval_sync(3));
-    note("interval 2 ended");
+    note("interval 2 ended, its offload sends zeros for lanes 0 and 1");
+
+    // An offload of all lanes straight after one without lane 0
+    wait_sync(interval_sync(4));
+    note("interval 3 ended");
     wait_frames_done(9000);
   endtask
 
   task automatic run_bypass();
+    int limit;
     begin_run(5'd9, 30, 40, STREAM_NOSYNC);
     configure(make_config(4'hf, 16'h0901), "all lanes");
 
-    // Repeated subbands, every cycle valid in the first spectrum and in every other one
+    // Repeated subbands, every cycle valid in the first spectrum and in every other one. The order of new
+    // subbands changes every two spectra, so hits one and two sample sets back meet subbands that differ
+    // in one bit, in the first spectrum and after it.
     stream_next_full = 1'b1;
     stream_next_repeat = 1'b1;
+    stream_next_order = ORDER_GRAY;
     start_spectra(3);
     for (int spectrum = 1; spectrum < 16; spectrum++) begin
       stream_next_full = spectrum[0];
+      stream_next_order = spectrum / 2 % 4;
       wait_sync(spectrum + 1);
     end
 
     // A whole spectrum without an idle slot at the start of the offload
     stream_next_full = 1'b1;
     stream_next_repeat = 1'b0;
+    stream_next_order = ORDER_ASCENDING;
     wait_sync(interval_sync(1));
     note("interval 0 ended, this spectrum is valid in every cycle");
     stream_next_full = 1'b0;
     wait_sync(interval_sync(1) + 1);
     note("idle slots again");
     wait_frames_done(9000);
+
+    // Interval 1 ends with a spectrum valid in every cycle whose last sample sets add to subbands 2, 1
+    // and 0. The next idle cycle comes three cycles after the ending sync, so the drain reads subband 0
+    // as early as it may.
+    wait_sync(interval_sync(2) - 2);
+    stream_next_full = 1'b1;
+    stream_next_order = ORDER_DESCENDING;
+    stream_next_low_tail = 1'b1;
+    wait_sync(interval_sync(2) - 1);
+    stream_next_full = 1'b0;
+    stream_next_order = ORDER_ASCENDING;
+    stream_next_low_tail = 1'b0;
+    stream_next_phase = 3;
+    wait_sync(interval_sync(2));
+    note("interval 1 ended right after writes to subbands 2, 1 and 0");
+
+    // A spectrum valid in every cycle starves the frame in flight, and a core reset falls into its gap
+    while (tx_frames_total < 4) @(posedge net_clk);
+    stream_next_full = 1'b1;
+    limit = 4 * SPECTRUM_CYCLES;
+    while (!(tx_in_frame && tx_axis_tvalid === 1'b0) && limit > 0) begin
+      @(posedge net_clk);
+      limit--;
+    end
+    if (limit == 0) fail("bench: the frame in flight never waited for data");
+    note($sformatf("frame waits for data after %0d beats, core reset", tx_beats));
+    core_reset(CORE_RESET_CYCLES);
+    wait_port_open();
+    core_cycles(100);
   endtask
 
   task automatic run_stalls();
@@ -1398,7 +1514,20 @@ module tb_ullapool_sst;
       wait_sync(interval_sync(interval + 1));
       note($sformatf("interval %0d ended, idle slot now at position %0d", interval, 4 - interval));
     end
-    wait_frames_done(9000);
+
+    // Two more offloads beside an idle cycle in every four, which falls an odd and then an even number
+    // of cycles after the sync. Their times are not judged, because the limit is stated for one in five.
+    wait_sync(interval_sync(6) - 1);
+    stream_next_period = 4;
+    stream_next_phase = 0;
+    wait_sync(interval_sync(6));
+    figure_enabled = 1'b0;
+    note("interval 5 ended, idle cycle now in every four, three cycles after the sync");
+    wait_sync(interval_sync(7) - 1);
+    stream_next_phase = 2;
+    wait_sync(interval_sync(7));
+    note("interval 6 ended, idle cycle now in every four, two cycles after the sync");
+    wait_frames_done(12000);
   endtask
 
   task automatic run_rx_traffic();
@@ -1434,6 +1563,18 @@ module tb_ullapool_sst;
     item.stutter = 1'b1;
     send(item);
     send(beamlet_item(600, 1'b0));
+
+    // Runt bursts, each followed by a split frame that arrives while the FIFO is full or a dropped runt's
+    // end marker still waits. The packet inside each frame moves the address, so a block that takes the
+    // packet part changes every later result.
+    fields = make_config(4'h6, 16'h1ebe);
+    fields.own_mac = 48'h02_53_53_54_0b_1e;
+    fields.own_ip = 32'h0a_53_5b_3e;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int i = 0; i < 40 + 5 * attempt; i++) send(runt_item());
+      send(split_item(fields, "split after a full FIFO"));
+    end
+
     item = config_item(make_config(4'hf, 16'h1e03), "after 32 cycles without beats", 1);
     item.gap = STORED_GAP_CYCLES;
     send(item);
