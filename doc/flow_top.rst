@@ -7,12 +7,8 @@ west, and every lane pin lies on the lane's south edge. The top's own logic
 fills a band along the whole south edge of the die, under those pins. The
 filterbank stream enters the band on the west edge. The beamformer stream,
 both AXI4-Stream ports and ``net_clk`` are on the east edge, and ``core_clk``
-enters at the middle of the south edge.
-
-This guide tells you how the outline was sized, where the band's logic and
-pins are, how the cycle is shared between the top and the lanes, and how to
-run the flow from synthesis to detailed placement. The tools that run each
-step are listed in ``tools/README.rst``.
+enters at the middle of the south edge. The tools that run each step are
+listed in ``tools/README.rst``.
 
 Floorplan
 ---------
@@ -27,14 +23,14 @@ Outline
      - Size
      - Derivation
    * - Lane
-     - 809.76 x 2252.88 um
+     - 809.76 x 2260.44 um
      - the lane's own outline, read from its abstract
    * - Lane pitch
      - 850.08 um
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3390.72 x 2755.62 um
+     - 3390.72 x 2763.18 um
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
@@ -49,22 +45,22 @@ Outline
 
 Only the band has rows. The lanes and their channels hold no cell of the top,
 so the floorplan removes every row above the band. The lanes are found by
-their master, ordered by instance name and placed in orientation N. The die is
-1.23 times as wide as it is tall.
+their master, ordered by instance name and placed in orientation N. The die
+height follows the lane's outline, so it moves when the lane is sized again.
 
 Band height
 ~~~~~~~~~~~
 
 The band's logic stands in three islands, which are sized from the
 synthesized netlist at 58% of their rows. Each flop is counted at the area of
-its scan twin, because the scan swap replaces it before placement. The present
-netlist needs 429,698 um2 of cells and so 740,859 um2 of rows. At the planned
-200 um the islands would need about 3,840 um of a band only 3,381 um long.
+its scan twin, because the scan swap replaces it before placement. The
+present netlist fills 1,658 um of the band's 3,381 um. At the planned 200 um
+the first netlist would have needed about 3,840 um.
 
 The root island must keep the middle of the south edge for the clock cluster,
-and the east island alone holds 303,431 um2 (both FIFOs, the net side and the
-parser). Below 90 rows the east island and its mux regions reach past the
-middle. The trial global routes of runs/top-r01.rst then set the height:
+and the east island alone holds about 290,000 um2 (both FIFOs, the net side
+and the parser). Below 90 rows the east island and its mux regions reach past
+the middle. The trial global routes of runs/top-r01.rst then set the height:
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +95,7 @@ Islands
 
 The floorplan script puts every cell of the top into one island, by its module
 and by what it connects to, and fences each island with an inclusive region.
+The figures below are those of the present netlist.
 
 .. list-table::
    :header-rows: 1
@@ -114,40 +111,40 @@ and by what it connects to, and fences each island with an inclusive region.
      - 4.80 to 54.24
      - 205
      - 12,909
-     - 65.6%
+     - 66.6%
    * - Mux 1
      - readout mux of lanes 0 and 1
      - 1373.76 to 1404.00
-     - 159
-     - 1,731
-     - 12.8%
+     - 160
+     - 1,742
+     - 16.4%
    * - Root
      - clock muxes, regional gates and their enable registers, sync logic,
-       resets, lane reset registers, offload sequencer, lane merge,
+       core-side resets, lane reset registers, offload sequencer, lane merge,
        packetizer
-     - 1486.08 to 1904.16
-     - 5,381
-     - 109,882
-     - 59.1%
+     - 1489.92 to 1900.32
+     - 5,205
+     - 107,921
+     - 60.5%
    * - Mux 2
      - readout mux of lanes 2 and 3
-     - 2172.00 to 2202.24
-     - 159
-     - 1,727
-     - 11.8%
+     - 2217.60 to 2247.84
+     - 160
+     - 1,738
+     - 15.4%
    * - Mux 3
      - readout gating of lane 3
-     - 2202.24 to 2232.48
+     - 2247.84 to 2278.08
      - 2
      - 18
-     - 0.2%
+     - 2.3%
    * - East
      - S2 stage, TX and RX FIFOs, TX and RX stream, configuration parser,
-       net_clk root mux
-     - 2232.48 to 3385.92
-     - 13,957
-     - 303,431
-     - 59.7%
+       net-side resets, net_clk root mux
+     - 2278.08 to 3385.92
+     - 11,709
+     - 291,438
+     - 60.8%
 
 Every island spans the full height of the band. The sorting follows these
 rules:
@@ -160,25 +157,28 @@ rules:
   region of lane 3 holds two cells and lane 0 gets none.
 - The mux whose functional input is ``net_clk`` goes east, and so do the
   stream, FIFO and parser modules.
+- A flop on the ``net_clk`` root goes east, and so does any cell of the root
+  modules whose loads are all east. This moves the net side of
+  ``u_reset_sync`` (127 cells) onto the compact net tree.
 - Everything else goes to the root.
 
 A mux region is centred under its lane's readout pins, as far as the islands
 between it and the root allow, and is at least 30 um wide. The band between
 the islands is a bus channel, covered by a soft placement blockage. The placer
-keeps logic out of it, and repair may still put repeaters there. With 120
-rows the channels run from 54.24 to 1373.76 um, from 1404.00 to 1486.08 um
-and from 1904.16 to 2172.00 um. The S1 bus
+keeps logic out of it, and repair may still put repeaters there. The S1 bus
 therefore crosses the root and the east island over their logic on its way to
 S2.
 
 Clock cluster
 ~~~~~~~~~~~~~
 
-The five regional gates stand in one row, four rows above the south edge of
-the band, centred on ``core_clk``. They are ordered by the x of the branch that
-each drives, and each has its enable register directly west of it. The
-``core_clk`` root mux stands one row below them. These cells are placed FIRM
-by the floorplan. The ``net_clk`` root mux is placed freely in the east island.
+The five regional gates are the clock gates on the ``core_clk`` root. They
+stand in one row, four rows above the south edge of the band, centred on
+``core_clk``. They are ordered by the x of the branch that each drives, and
+each has its enable register directly west of it. The ``core_clk`` root mux
+stands one row below them. These cells are placed FIRM by the floorplan. The
+``net_clk`` root mux and the RX FIFO's 16 row gates, which hang on the
+``net_clk`` root, are placed freely in the east island.
 
 Pins
 ~~~~
@@ -230,19 +230,19 @@ lie right under the lane's own scan pins, so their wires run straight up.
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - 1175.04 to 1179.36, 1506.24 to 1510.56
    * - Root
-     - ``scan_in[16]``, ``scan_out[16]``, ``scan_in[17]``, ``scan_out[17]``,
-       ``scan_in[18]``, ``scan_out[18]``, ``core_rst_n``, ``scan_en``,
-       ``test_mode``, ``core_clk``, ``scan_clk``, ``chip_id[4:0]``
-     - 1682.40 to 1704.00, ``core_clk`` at 1695.36 (the middle of the edge)
+     - ``scan_in[16]``, ``scan_out[16]`` and so on to ``scan_in[21]``,
+       ``scan_out[21]``, then ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``core_clk``, ``scan_clk``, ``chip_id[4:0]``
+     - 1673.76 to 1704.00, ``core_clk`` at 1695.36 (the middle of the edge)
    * - Lane 2
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - 2025.12 to 2029.44, 2356.32 to 2360.64
    * - Lane 3
      - ``scan_in[15:12]``, ``scan_out[15:12]``
      - 2875.20 to 2879.52, 3206.40 to 3210.72
-   * - Net chain
-     - ``scan_in[19]``, ``scan_out[19]``
-     - 3364.32, 3365.76
+   * - Net chains
+     - ``scan_in[22]``, ``scan_out[22]`` to ``scan_in[24]``, ``scan_out[24]``
+     - 3358.56 to 3365.76
 
 Nothing lies on the north edge.
 
@@ -268,11 +268,16 @@ The top has one supply, VDD, with return VSS.
      - 50.4 um
 
 The TopMetal1 straps are the block's supply pins, where the chip grid lands
-from TopMetal2. They join the band's rails through via stacks and cross the
-lanes' Metal5 straps, which are the lanes' supply pins, with a via at every
-crossing. TopMetal2 stays empty, so no TopMetal2 spacing applies. The grid
-passes the floorplanning check of both nets. Its static drop has not been
-measured yet.
+from TopMetal2. They cross the lanes' Metal5 straps, which are the lanes'
+supply pins, with a via at every crossing. TopMetal2 stays empty, so no
+TopMetal2 spacing applies.
+
+A via stack from a strap to a rail covers Metal2 to Metal5 at every row, and
+the global route overflowed at the strap columns, where the band's buses run
+east and west on Metal3 and Metal5. Every second strap pair therefore keeps
+its stacks on one row in four only (5,940 shapes go). A rail then carries its
+row's current at most 50 um between two full stacks. The grid passes the
+floorplanning check of both nets, and sign-off measures its drop.
 
 Constraints
 -----------
@@ -338,11 +343,11 @@ All minimum delays are 0.
      - func
      - net_clk
      - input and output 3.5 ns
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
      - func
      - core_clk
      - input 4.5 ns, output 4.0 ns
-   * - ``scan_in[19]``, ``scan_out[19]``
+   * - ``scan_in[24:22]``, ``scan_out[24:22]``
      - func
      - net_clk
      - input and output 3.5 ns
@@ -358,15 +363,18 @@ All minimum delays are 0.
 ``chip_id`` is a static strap and gets the west-edge budget. The idle clock
 pins of each mode (``scan_clk`` in func, ``core_clk`` and ``net_clk`` in shift)
 reach only the root muxes, which case analysis holds on the other input. Their
-delays time nothing and keep every input under a clock.
+delays time nothing and keep every input under a clock. The sign-off
+configuration holds every budget of this table.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` and ``net_rst_n`` are asynchronous and reach only the first
 stage of their reset synchronizers. Each gets the clock of its synchronizer
-with a delay of 0, a ``set_max_delay`` of 5.0 ns that ignores clock latency,
-and no hold check.
+(``scan_clk`` in shift) with a delay of 0 from the clock's source, a
+``set_max_delay`` of 5.0 ns that ignores clock latency, and no hold check.
+The delay must not count from the mean arrival. In shift that arrival lies
+about 3 ns after the source, and the 5.0 ns bound then failed by 0.25 ns.
 
 core_clk and net_clk cross only through Gray-coded FIFO pointers, two-flop
 synchronizers and the FIFO read data that the pointers release. Each direction
@@ -406,10 +414,10 @@ Gate enables
 Each enable register sits beside its gate at the root and is clocked from the
 ungated trunk. Once the tree is built the register's clock carries the full
 insertion delay, while the gate's clock pin, near the root, does not. The enable
-path therefore loses most of the insertion delay. With about 3 ns of insertion
-it keeps 10 - 3 - 0.3 = 6.7 ns. The flow reports these paths on their own
-(``reports/place_gate_enables.rpt``). With ideal clocks after placement the
-worst has 9.16 ns of slack.
+path therefore loses most of the insertion delay. With the 3.1 ns of the
+present tree it keeps about 10 - 3.1 - 0.3 = 6.6 ns, less its own logic. The
+RX FIFO's row gates are enabled on the net tree, whose 6.4 ns period leaves
+them less, and they set the worst enable slack of the report.
 
 Scan
 ----
@@ -418,19 +426,37 @@ Synthesis uses no scan flop. After the floorplan every flop is swapped for its
 scan twin and joined to ``scan_en``, keeping its island and, for an enable
 register, its fixed place. After global placement the flops are sorted by the
 clock port behind their tree, through buffers, gates and the functional input
-of the root mux. The core_clk flops form chains 16 to 18, cut by x into strips
-of equal count, and the net_clk flops form chain 19. No chain holds more than
-650 flops or mixes the trees. A flop that loads straight from a register of
-the other tree, or from ``core_rst_n`` or ``net_rst_n``, is a synchronizer's
-first stage and is moved off the end of its chain. The stitch keeps the port
-buffers and removes the tie cells that held ``scan_out[19:16]`` low in the RTL.
-Lane a's chains run from ``scan_in[4a+k]`` through the lane to
-``scan_out[4a+k]``, as the RTL already connects them.
+of the root mux. The core_clk flops form chains 16 to 21 and the net_clk flops
+chains 22 to 24, each set cut by x into strips of equal count.
 
-The present RTL holds 3,185 core_clk flops and 1,472 net_clk flops, which need
-5 and 3 chains of 650. The stitch therefore stops (runs/top-r02.rst), and the
-flow does not reach detailed placement until the flop count or the chain plan
-changes.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops
+     - Flops a chain
+   * - 16 to 21
+     - core_clk
+     - 3,203
+     - 533 to 534
+   * - 22 to 24
+     - net_clk
+     - 1,538
+     - 512 to 513
+
+No chain holds more than 650 flops or mixes the trees. A flop that loads
+straight from a register of the other tree, or from ``core_rst_n`` or
+``net_rst_n``, is a synchronizer's first stage and is moved off the end of its
+chain. The stitch checks every chain end again and stops if one is still such
+a stage. The present netlist has 24 of them.
+
+The scan ports carry nothing before the stitch, so the port buffers of
+placement pass them by. The stitch gives each scan port that has none a
+``sg13g2_buf_2`` at its pin and removes the tie cells that held
+``scan_out[24:16]`` low in the RTL. Lane a's chains run from
+``scan_in[4a+k]`` through the lane to ``scan_out[4a+k]``, as the RTL already
+connects them.
 
 Placement
 ---------
@@ -439,7 +465,9 @@ Global placement is driven by timing and routability at a target density of
 0.65, inside the island fences. It leaves the netlist alone, because a buffer
 that it added would join no island. Port buffers are added before it, and
 each joins the island nearest the pins it connects to. ``test_mode``, which
-stays under case analysis, gets its buffer by hand.
+stays under case analysis, gets its buffer by hand. The port buffers are then
+kept from later repair, which would otherwise rebuffer a port net and at last
+remove its buffer.
 
 The top routes on Metal2 to TopMetal1. The band's buses run east and west on
 Metal3 and Metal5 alone, so the routing adjustments are 0.3 on Metal2, 0.15 on
@@ -448,42 +476,256 @@ Metal3 and 0.1 on Metal4, Metal5 and TopMetal1.
 Repair follows global placement and the stitch: slew, load, fanout and wires
 over 600 um first, which also gives ``scan_en`` its buffer tree, then setup with
 no margin and hold with 0.05 ns in hand at both corners, and legal placement.
-The scan enable is timed as a free input at the functional period, so hold
-repair covers the shift paths too.
+A repair cell that lands inside an island joins it before legalization,
+because the legalizer would otherwise push it out of the fence. The scan enable
+is timed as a free input at the functional period, so hold repair covers the
+shift paths too.
 
-Results
+Clock trees
+-----------
+
+The plan of record is a trunk with taps. ``flow/top/cts.tcl`` builds the
+trunk by script and leaves only the leaf trees under the taps to the tree
+builder, which gets the tap nets in ``-clk_nets`` and so never buffers the
+trunk again.
+
+Trunk
+~~~~~
+
+Each clock pin first gets a ``sg13g2_buf_8`` at the pin. A ``sg13g2_buf_16``
+beside the ``core_clk`` mux drives the five regional gates and the first cell
+of each ungated branch, eight loads in all. A branch leaves its source on row 2
+of the band, runs east or west along it and climbs to its tap, with
+``sg13g2_buf_8`` repeaters evenly spaced no more than 300 um apart. That keeps
+every trunk wire below 300 um, or about 45 fF. The tap is a ``sg13g2_buf_8`` at
+the centre of its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Source
+     - Sinks
+     - Length
+   * - ``core_root``
+     - core trunk
+     - ungated root registers (enable registers, sync logic, resets), 633
+     - 227 um
+   * - ``core_east``
+     - core trunk
+     - S2, parser, RX FIFO read side, synchronizers, 821
+     - 1,027 um
+   * - ``core_west``
+     - core trunk
+     - S1, 203
+     - 1,887 um
+   * - ``offload_root``
+     - offload gate
+     - offload sequencer, lane merge, packetizer, 480
+     - 372 um
+   * - ``offload_east``
+     - offload gate
+     - TX FIFO write side, 1,066
+     - 1,244 um
+   * - ``u_lane0`` to ``u_lane3``
+     - lane gate
+     - the lane's clk pin
+     - 834 to 1,676 um
+   * - ``net_east``
+     - net trunk
+     - net-side registers outside the RX FIFO's rows, 354
+     - 568 um
+   * - ``net_rows``
+     - net trunk
+     - the RX FIFO's 16 row gates, split into two clusters of 8, and the
+       1,184 registers behind them
+     - 918 um
+
+A lane branch ends in a buffer two rows under the top of the band, right
+under the lane's clk pin. The net trunk is a ``sg13g2_buf_16`` beside the
+``net_clk`` mux. The trunk cells are fixed and kept from repair. In a trial without that,
+repair buffered the root net for fanout and moved three of the groups 0.56 ns
+later.
+
+Leaf trees
+~~~~~~~~~~
+
+The tree builder works on the tap nets and on the nets behind the RX FIFO's
+row gates, with clusters of 8 sinks at most, no non-default rule and a skew
+bound of 0.15 ns. It may still hang more than 8 leaf buffers on a tap, so any
+tap above the kit's fanout limit of 8 is split by place into clusters of 8
+behind buffers of its own.
+
+Balance
 ~~~~~~~
 
-These figures come from the latest trial, with the chain limit lifted in a
-copy of the flow as in runs/top-r01.rst. Clocks are ideal at the top, and the
-lanes are timed by views of their routed database, with the lane's clock
-tree and extracted wires. The top's own wires are estimated, so every figure
-is an estimate.
+Every tap and lane branch is a group. A lane's latency is its clk pin's
+arrival plus the middle of the minimum and maximum clock tree latency that its
+slow view gives (0.95 and 1.38 ns). The middle keeps the lane's own spread of
+about 0.43 ns centred on the top's registers. Each group that comes early gets
+delay cells ahead of its branch, ``sg13g2_dlygate4sd3_1`` while the gap is
+larger than one of them and ``sg13g2_buf_2`` after that, until it is within
+0.04 ns of the latest group of its tree at the slow corner. A tap is padded at
+its own place and a lane branch beside its gate. The core tree lands at about
+3.1 ns after ``core_clk`` and the net tree at about 2.1 ns after ``net_clk``.
+
+In shift both trees carry ``scan_clk``, and the paths between them keep
+their hold checks. Before the balance the net tree reached its registers up to
+1.25 ns before the core tree did, and the Gray pointer bits into the
+synchronizers missed hold by up to 0.98 ns. The script therefore measures
+both trees from ``scan_clk`` at the fast corner and puts delay cells ahead of
+the ``scan_clk`` input of the earlier tree's mux, until both are equally late.
+The functional trees are not touched. With 5% derates on each tree, the
+balance alone left those paths 0.13 ns short at the fast corner. The first
+stage of every synchronizer therefore takes its data through a
+``sg13g2_dlygate4sd1_1`` (21 in the present netlist), which its 5.0 ns bound
+in the functional mode does not notice.
+
+After the balance every cell and net of the clock network, from the root muxes
+down to the registers and lane pins, is kept from repair. Then
+``::clock_tree_built`` is set, the constraints are read again so that the
+port budgets follow the tree, and repair runs for slew and load, setup with
+0.1 ns in hand and hold with 0.1 ns in hand at both corners, which covers the
+lane inputs at the fast corner.
+
+Routing
+-------
+
+Global route
+~~~~~~~~~~~~
+
+The island fences are removed before routing, because repair keeps its buffers
+out of every fence, even where the best place lies inside one. The island
+boxes stay on the block as a property, so the reports still name the islands.
+
+The lanes' abstracts carry no antenna values, so the router cannot see what a
+long wire does to the gates behind a lane pin. Each lane input gets an
+``sg13g2_antennanp`` two rows under its pin, and each gate that a lane drives
+gets one beside it (280 and 667 diodes).
+
+The first route ignores timing, which lets the band's buses leave the crowded
+upper rows. The timed route had left 7 to 9 tracks of overflow next to the mux
+regions, and the untimed one 1 track. Repair of slew, load, setup with 0.1 ns
+in hand and hold with 0.08 ns in hand follows on the global routes, and the
+touched nets are routed again. The stage then counts the overflow in the
+congestion report and stops the flow, keeping the layout as
+``route_global_overflow.odb``, if any track is left. Antenna repair on the
+global routes, with 30% kept below the allowed ratios, ends the stage.
+
+Fill, detailed route and ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill comes before detailed routing, so the router sees every cell's Metal1.
+It uses plain fill cells only, because the kit's decap cells break rule M1.b.
+The detailed route runs on 4 threads, which are pinned because the route
+depends on them.
+
+``flow/top/eco.tcl`` extracts the routed wires and looks for setup slack under
+0.05 ns, hold slack under 0.03 ns and any slew, load or fanout violation, and
+reads the router's violations. Where it finds any it takes the fill out,
+repairs in place, routes the touched nets again and fills anew. The present
+layout needs nothing.
+
+Final views
+~~~~~~~~~~~
+
+``flow/top/final.tcl`` writes ``final.odb``, ``final.def``, the final netlist
+without fill cells and ``final.sdc``, and then the extracted ``final.spef``. It
+reports timing, the clock trees at both corners and the cells. KLayout merges
+the GDS from the DEF, the kit's cell layouts and the lane's own GDS
+(``build/sst_lane/final.gds``), which already holds the macros. OpenROAD draws
+``doc/images/ullapool_sst.png`` from the DEF.
+
+Results
+-------
+
+These figures come from the present layout. The lanes are timed by views of
+their routed database, with the lane's clock tree and extracted wires, so every
+figure that crosses a lane pin rests on an abstract. The flow extracts with the
+kit's nominal rules at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup (slow)
+     - net_clk setup (slow)
+     - Hold (fast)
+     - Other
+   * - Placement, ideal clocks
+     - +2.06 ns
+     - +0.83 ns
+     - +0.09 ns
+     - 21,837 cells, 446,573 um2
+   * - Clock trees
+     - +1.67 ns
+     - +0.65 ns
+     - +0.10 ns
+     - 23,069 cells, 467,988 um2
+   * - Global route
+     - +1.70 ns
+     - +0.77 ns
+     - +0.09 ns
+     - overflow 0
+   * - Detailed route
+     -
+     -
+     -
+     - 0 router violations, 0 antenna violations
+   * - Final, extracted
+     - +1.71 ns
+     - +0.80 ns
+     - +0.09 ns
+     - 24,377 cells, 476,441 um2, TNS 0
+
+Every stage ends with no slew, load or fanout violation. The crossings have
++2.23 ns against their 5.0 ns bound. At the final layout the islands use 83.0%
+(west), 62.6% (root) and 63.9% (east) of their rows, and the mux regions 4% to
+22%.
+
+The clock report of the final layout, with lanes counted by their views:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Cells of the top after synthesis (lanes aside)
-     - 19,863, of them 4,657 registers, 361,904 um2
-   * - Cells of the top after placement
-     - 23,631, 456,487 um2
-   * - Setup at placement, slow corner
-     - core_clk +2.64 ns, net_clk +0.22 ns, crossings +1.78 ns, TNS 0
-   * - Hold at placement, fast corner
-     - core_clk +0.06 ns, net_clk +0.16 ns
-   * - Setup at trial route, slow corner
-     - core_clk +2.79 ns, net_clk +0.20 ns
-   * - Trial route overflow
-     - 2,158 tracks, nearly all on Metal3 and Metal5
+     - Slow
+     - Fast
+     - Target
+   * - core_clk insertion, lanes included
+     - 3.17 ns
+     - 1.41 ns
+     - at most 5.1 ns
+   * - core_clk skew across the block
+     - 0.64 ns
+     - 0.29 ns
+     - at most 0.8 ns
+   * - skew within a lane, from its view
+     - 0.41 ns
+     - 0.19 ns
+     - at most 0.5 ns
+   * - net_clk insertion
+     - 1.94 ns
+     - 0.83 ns
+     - at most 2.7 ns
+   * - net_clk skew
+     - 0.13 ns
+     - 0.05 ns
+     - at most 0.5 ns
+   * - gate-enable setup slack
+     - +2.42 ns
+     - +4.60 ns
+     - not negative
+   * - gate-enable hold slack
+     - +1.29 ns
+     - +0.51 ns
+     - not negative
 
-The worst core_clk paths run from ``fb_sync`` at the west pins to the interval
-and offload state of ``u_interval`` at the root, about 1,500 um away. The
-worst net_clk paths run from ``tx_axis_tready`` through the ready logic of
-``u_tx_stream`` to the read count of the TX FIFO, after 3.5 ns of input delay.
-The worst crossings are the TX FIFO's read data into ``u_tx_stream``. The
-worst hold path at the fast corner, +0.06 ns, is the start of chain 16.
+The groups are balanced on placement estimates, and routing moves them apart.
+The skew across the block was 0.45 ns after the tree and is 0.64 ns at the
+final layout, because the routed lane branches of lanes 0 and 3 come out about
+0.3 ns faster than estimated. The net tree lands near 1.9 ns, close to the 2 ns
+planned, because the RX FIFO's rows sit behind their own gates.
 
 Lane abstract
 -------------
@@ -498,8 +740,12 @@ and frees ``scan_en`` so that the views also hold the scan paths. A lane with a
 built tree is timed with propagated clocks, and a routed lane is extracted.
 The latest database is the last of the lane's stages that exists, in the
 order floorplan, scan_swap, pdn, place_global, scan_stitch, place_detail, cts,
-route_global, fill, route_detail, eco and final. The present views come from
-the routed lane.
+route_global, fill, route_detail, eco and final.
+
+The flow reads the slow and the fast view, and sign-off reads the typical one
+too. Where the typical view holds a lane output to a lower load than the other
+two, the clock tree stage puts a buffer right under that pin. The present
+views agree, so none is added.
 
 Run sequence
 ------------
@@ -529,34 +775,68 @@ DEF beside it, into ``build/ullapool_sst/``.
      - scan twins
    * - pdn
      - ``flow/top/pdn.tcl``
-     - power grid
+     - power grid, thinned stacks
    * - place_global
      - ``flow/top/place_global.tcl``
      - port buffers, global placement
    * - scan_stitch
      - ``flow/top/scan_stitch.tcl``
-     - chains 16 to 19, lane chains
+     - chains 16 to 24, scan port buffers, lane chains
    * - place_detail
      - ``flow/top/place_detail.tcl``
      - repair, legal placement, reports, a trial global route
+   * - cts
+     - ``flow/top/cts.tcl``
+     - trunk, leaf trees, balance, shift balance, repair, clock report
+   * - route_global
+     - ``flow/top/route_global.tcl``
+     - lane diodes, global route, repair, overflow gate, antenna repair
+   * - fill
+     - ``flow/top/fill.tcl``
+     - fill cells
+   * - route_detail
+     - ``flow/top/route_detail.tcl``
+     - detailed route
+   * - eco
+     - ``flow/top/eco.tcl``
+     - extraction and repair in place where needed
+   * - final
+     - ``flow/top/final.tcl``
+     - final database, DEF, netlist, constraints, parasitics, reports
 
-The settings live in ``flow/top/floorplan_settings.tcl`` and
-``flow/top/place_settings.tcl``. To build the lane's views and run the top,
-you type::
+The settings live in ``flow/top/floorplan_settings.tcl``,
+``flow/top/place_settings.tcl``, ``flow/top/cts_settings.tcl`` and
+``flow/top/route_settings.tcl``. To build the lane's views and the whole top,
+with its GDS and picture, you type::
 
-    make -f tools/flow_top.mk lane_abstract top_layout
+    make -f tools/flow_top.mk top top_picture
 
-You can name a single stage as ``top_floorplan``, ``top_place_global`` and so
-on. ``LANE_ODB`` names the lane database that the views are taken from (by
+A stage runs again when the content of its inputs changes, not their dates.
+Each stage has a checksum stamp of its inputs in ``build/ullapool_sst/stamps``,
+which is rewritten only when one of them differs. A new lane database or a new
+RTL file therefore redoes exactly the stages behind it. The whole top takes
+about a minute from synthesis to the final views on 4 threads.
+
+You can name a single stage as ``top_floorplan``, ``top_cts`` and so on, or
+``top_layout`` for the stages up to placement and ``top_routed`` for all of
+them. ``LANE_ODB`` names the lane database that the views are taken from (by
 default the last stage that exists under ``build/sst_lane``), ``LANE_ABSTRACT``
-the folder of the views, and ``TOP_THREADS`` the threads of each tool, 4 by
-default. ``place_detail`` writes its reports to ``build/ullapool_sst/reports``
-and prints the cells, the use of each island, and setup and hold for each
-clock, for the crossings and for the gate enables.
+the folder of the views, ``LANE_GDS`` the lane's GDS and ``TOP_THREADS`` the
+threads of each tool, 4 by default. Each stage writes its reports to
+``build/ullapool_sst/reports`` and prints cells, island use, and setup and hold
+for each clock and for the crossings. The clock tree and final stages also
+write ``cts_clocks.rpt`` and ``final_clocks.rpt``.
+
+Sign-off runs on the final DEF and GDS::
+
+    signoff run signoff/ullapool_sst.toml -j 6 --out build/signoff/ullapool_sst
+
+Between layouts, ``--only slack,electrical`` with its own ``--out`` takes a
+few minutes. The open items of the last run stand in ``signoff/pending`` and
+in runs/top-r06.rst.
 
 Not yet done
 ------------
 
-Clock tree, routing, extraction, the static drop of the grid and sign-off
-have not been run on the top. The trial global route still overflows by
-2,158 tracks, and detailed routing will show whether that closes.
+The static drop of the grid is measured only by sign-off. The clock groups are
+balanced on placement estimates and not again after routing.

@@ -23,3 +23,9 @@ lane-r05,2026-12-25,sst_lane,global_route,0.477,0.000,0.10,112,,,,slew and load 
 lane-r05,2026-12-25,sst_lane,route,0.549,0.000,0.09,,166,13070,210587,extracted; ECO found nothing to repair; lane skew 0.373 ns; insertion 1.490 ns at the slow corner
 lane-r05,2026-12-25,sst_lane,signoff,0.360,,0.116,,424,13062,210528,OPEN: drc M4.b 160 and NW.b1 264 at the macro pairs and mutants 83.3% pending; IR drop 0.11%
 lane-r05,2026-12-25,sst_lane,route,0.611,0.000,0.10,51,0,12952,210225,trial in a copy: one row between the macros of each pair; sign-off drc and routing pass
+top-r04,2026-12-25,ullapool_sst,scan_stitch,,,,,,,,9 top chains: 16-21 of 533-534 core_clk flops and 22-24 of 512-513 net_clk flops; chain ends checked; 10 scan ports given buffers
+top-r05,2026-12-25,ullapool_sst,place,2.06,0.000,0.09,,,21837,446573,net_clk +0.83; repair cells join their islands
+top-r05,2026-12-25,ullapool_sst,cts,1.67,0.000,0.10,,,23069,467988,trunk and taps; core insertion 3.34 ns; block skew 0.45 ns; net skew 0.11 ns (slow)
+top-r05,2026-12-25,ullapool_sst,global_route,1.70,0.000,0.09,0,,24377,476441,untimed first route; thinned strap stacks; net_clk +0.77
+top-r05,2026-12-25,ullapool_sst,detailed_route,,,,,0,,,0 antenna violations; ECO found nothing to repair
+top-r05,2026-12-25,ullapool_sst,final,1.71,0.000,0.09,,0,24377,476441,extracted; net_clk +0.80; block skew 0.64 ns (slow)

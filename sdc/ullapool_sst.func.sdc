@@ -61,21 +61,22 @@ set_output_delay {*}$net_outside -min 0.0 [get_ports rx_axis_tready]
 
 # Scan ports, south edge
 # The chains stay wired in this mode and carry nothing, so they get the stream budgets of their own domain.
-# Chain 19 holds the net_clk registers.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
-    scan_in[16] scan_in[17] scan_in[18]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
-    scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core_outside -max 4.5 $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 4.0 $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$net_outside -max 3.5 [get_ports {scan_in[19]}]
-set_input_delay {*}$net_outside -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$net_outside -max 3.5 [get_ports {scan_out[19]}]
-set_output_delay {*}$net_outside -min 0.0 [get_ports {scan_out[19]}]
+# Chains 0 to 21 hold core_clk registers (the lanes' chains and the top's 16 to 21), and chains 22 to 24
+# the net_clk registers.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain <= 21} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 4.5 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 4.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+set_input_delay {*}$net_outside -max 3.5 [get_ports {scan_in[22] scan_in[23] scan_in[24]}]
+set_input_delay {*}$net_outside -min 0.0 [get_ports {scan_in[22] scan_in[23] scan_in[24]}]
+set_output_delay {*}$net_outside -max 3.5 [get_ports {scan_out[22] scan_out[23] scan_out[24]}]
+set_output_delay {*}$net_outside -min 0.0 [get_ports {scan_out[22] scan_out[23] scan_out[24]}]
 
 # Scan clock pin
 # scan_clk reaches only the root muxes, which hold the functional clocks here, so this budget times nothing
@@ -84,9 +85,10 @@ set_input_delay {*}$core_outside -max 4.5 [get_ports scan_clk]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_clk]
 
 # Asynchronous resets
-# Each reset gets the clock of its synchronizer, so that its path is timed at all.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$net_outside 0.0 [get_ports net_rst_n]
+# Each reset gets the clock of its synchronizer, so that its path is timed at all. The delay counts from the
+# clock's source, not from the mean arrival, because the bound below leaves clock latency out.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock net_clk 0.0 [get_ports net_rst_n]
 # core_rst_n and net_rst_n reach only the first stage of their two-flop reset synchronizers. Bound the
 # pin-to-flop wire so that a release reaches its synchronizer within one cycle of either clock.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n net_rst_n}]

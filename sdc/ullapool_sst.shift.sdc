@@ -49,7 +49,9 @@ set_input_delay {*}$scan_outside -max 10.0 [get_ports {core_clk net_clk}]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports {core_clk net_clk}]
 
 # Asynchronous resets
-set_input_delay {*}$scan_outside 0.0 [get_ports {core_rst_n net_rst_n}]
+# The delay counts from the clock's source, as in the functional mode, because the bound leaves clock
+# latency out.
+set_input_delay -clock scan_clk 0.0 [get_ports {core_rst_n net_rst_n}]
 # The tester holds both resets released during shift. Keep the functional bound on their wires, which reach
 # only the first synchronizer stage.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n net_rst_n}]

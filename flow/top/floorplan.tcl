@@ -146,6 +146,46 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Net-side registers of the root modules go east
+# The reset logic keeps its net_clk registers beside the core ones, but they belong on the compact net tree
+# in the east island. Logic that loads only east cells follows them.
+set net_root NULL
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
+        set net_root [[$inst findITerm X] getNet]
+    }
+}
+set moved 0
+foreach iterm [expr {$net_root eq "NULL" ? {} : [$net_root getITerms]}] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $island $name] && [dict get $island $name] ne "east" && [is_flop [$iterm getInst]]} {
+        dict set island $name east
+        incr moved
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $island $name] || [dict get $island $name] ne "root" || [is_flop $inst]} continue
+        set loads 0
+        set east_loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                incr loads
+                set load_name [[$load getInst] getName]
+                if {[dict exists $island $load_name] && [dict get $island $load_name] eq "east"} { incr east_loads }
+            }
+        }
+        if {$loads > 0 && $loads == $east_loads} {
+            dict set island $name east
+            incr moved
+        }
+    }
+}
+puts "floorplan: $moved net-side cells of the root modules moved east"
+
 # Size the islands
 # Each flop is counted at the area of its scan twin, which replaces it in the next stage.
 set band_height [expr {$band_rows * $row_height}]
@@ -280,7 +320,8 @@ puts "floorplan: $channels bus channels blocked"
 # Place the clock cluster
 # The five regional gates stand in one row at the middle of the south edge, each with its enable register
 # beside it, and the core_clk mux stands one row below them. The gates are ordered by the x of the branch
-# they drive.
+# they drive. Only the gates on the core_clk root are regional. Others, such as the RX FIFO's row gates on
+# net_clk, stay in their island.
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
         if {[[$row getBBox] yMin] == $y} { return $row }
@@ -299,19 +340,22 @@ set core_mux NULL
 set net_mux NULL
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-        set target $middle
-        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[[[$load getInst] getMaster] getName] eq $lane_master} {
-                set target [expr {[lindex [$load getAvgXY] 1] / double($dbu)}]
-            }
-        }
-        lappend gates [list $target $inst]
-    } elseif {[string match sg13g2_mux2* $master] && [port_on_net [[$inst findITerm A0] getNet] core_clk]} {
+    if {[string match sg13g2_mux2* $master] && [port_on_net [[$inst findITerm A0] getNet] core_clk]} {
         set core_mux $inst
     } elseif {[string match sg13g2_mux2* $master] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
         set net_mux $inst
     }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $core_mux eq "NULL"} continue
+    if {[[$inst findITerm CLK] getNet] ne [[$core_mux findITerm X] getNet]} continue
+    set target $middle
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $lane_master} {
+            set target [expr {[lindex [$load getAvgXY] 1] / double($dbu)}]
+        }
+    }
+    lappend gates [list $target $inst]
 }
 if {$core_mux eq "NULL" || $net_mux eq "NULL" || [llength $gates] != $lane_count + 1} {
     error "floorplan: the clock cluster needs two root muxes and [expr {$lane_count + 1}] gates"

@@ -42,3 +42,4 @@ set rail_width 0.44
 set strap_width 4.0
 set strap_pitch 50.4
 set strap_offset 12.6
+set thin_stack_rows 4

@@ -39,3 +39,71 @@ proc join_islands {} {
     }
     return $joined
 }
+
+# Put every loose cell that stands inside an island into that island
+# Clock tree and repair cells are placed where they serve. One inside an island would be pushed out of its
+# fence by legalization, while one in a bus channel stays there.
+proc join_islands_in_place {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        lappend boxes [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set inst_box [$inst getBBox]
+        set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+        set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+        foreach {box group} $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+# Island boxes in database units
+# Once routing starts the fences are gone, and the boxes live on as a property of the block.
+proc island_boxes {} {
+    set block [ord::get_db_block]
+    set boxes [dict create]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        dict set boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![dict size $boxes]} {
+        set property [odb::dbStringProperty_find $block islands]
+        if {$property ne "NULL"} { set boxes [$property getValue] }
+    }
+    return $boxes
+}
+
+# Island that holds a point, or channel
+proc island_at {x y} {
+    dict for {name box} [island_boxes] {
+        lassign $box x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} { return $name }
+    }
+    return channel
+}
+
+# Open the fences
+# Placement no longer needs them, and repair keeps its buffers out of every fence, even where the best place
+# lies inside one. The boxes are kept as a property for the reports.
+proc open_islands {} {
+    set block [ord::get_db_block]
+    set boxes [island_boxes]
+    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+    set property [odb::dbStringProperty_find $block islands]
+    if {$property eq "NULL"} {
+        odb::dbStringProperty_create $block islands $boxes
+    } else {
+        $property setValue $boxes
+    }
+    return [dict size $boxes]
+}

@@ -24,6 +24,46 @@ add_pdn_connect -grid lane_grid -layers {Metal5 TopMetal1}
 
 # Build
 pdngen
+
+# Thin the band's via stacks
+# A stack from a TopMetal1 strap to a rail blocks Metal3 and Metal5 at every row, right where the band's
+# buses run east and west, and the global route overflows at those columns. Every second strap pair keeps
+# its stacks on one row in four only, which still joins it to the rails. A rail then carries its row's
+# current at most 50 um between full stacks, which drops well under 1 mV.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_bottom [[$block getCoreArea] yMin]
+set band_top [expr {$core_bottom + round($band_rows * $row_height * $dbu)}]
+set stack_layers {Metal2 Metal3 Metal4 Metal5}
+# A strap whose kept rows hold no stack at all keeps every stack.
+set doomed [dict create]
+set kept [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yCenter] > $band_top} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] ni $stack_layers} continue
+            set pair [expr {int(floor(([$box xCenter] / double($dbu) - $strap_offset) / $strap_pitch))}]
+            if {$pair % 2 == 0} continue
+            set strap "$net_name $pair"
+            set row [expr {int(floor(([$box yCenter] - $core_bottom) / ($row_height * $dbu)))}]
+            if {$row % $thin_stack_rows != 0} {
+                dict lappend doomed $strap $box
+            } elseif {[$box isVia]} {
+                dict incr kept $strap
+            }
+        }
+    }
+}
+set removed 0
+dict for {strap boxes} $doomed {
+    if {![dict exists $kept $strap]} continue
+    foreach box $boxes {
+        odb::dbSBox_destroy $box
+        incr removed
+    }
+}
+puts "pdn: $removed shapes of the band's stacks removed"
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -6,6 +6,7 @@ set open_database $::env(FLOW_RESULTS)/scan_stitch.odb
 source flow/common/libraries.tcl
 source flow/top/lane_views.tcl
 source flow/common/timing_setup.tcl
+source flow/top/islands.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports
@@ -18,9 +19,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Repair slew, load and fanout
-# The bus channels take the repeaters of the long band nets, and scan_en gets its buffer tree here.
+# Repeaters that land inside an island join it and the rest stay in the bus channels. scan_en gets its
+# buffer tree here.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+puts "place_detail: [join_islands_in_place] repair cells joined their islands"
 detailed_placement
 
 # Repair setup
@@ -29,6 +32,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold
 repair_timing -hold -hold_margin $hold_margin
+puts "place_detail: [join_islands_in_place] repair cells joined their islands"
 detailed_placement
 check_placement -verbose
 

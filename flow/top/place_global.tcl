@@ -23,6 +23,22 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm test_mode] getN
     -buffer_name test_mode_buffer -net_name test_mode_buffered
 puts "place_global: [join_islands] port buffers joined their islands"
 
+# Keep the port buffers
+# Later repair may rebuffer a port net and then remove its last buffer, which leaves a port with no buffer.
+set kept 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "place_global: $kept port buffers kept from repair"
+
 # Place
 # Timing weights the nets but leaves the netlist alone, because buffers that the placer adds join no island
 # and would have no rows of their own.

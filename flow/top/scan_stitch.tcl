@@ -83,12 +83,35 @@ foreach inst [scan_flops] {
     if {$driver ne "NULL" && [dict exists $domain [[$driver getInst] getName]]} {
         if {[dict get $domain [[$driver getInst] getName]] ne [dict get $domain [$inst getName]]} { set first 1 }
     }
-    if {$first} { lappend first_stages [string map {\[ \\\[ \] \\\] * \\* ? \\?} [$inst getName]] }
+    if {$first} { lappend first_stages [string map {\\ {}} [$inst getName]] }
 }
+# The chain ends are compared with these names as glob patterns, once the escapes of the database are gone.
+set first_stage_patterns [lmap name $first_stages {string map {[ \\[ ] \\] * \\* ? \\?} $name}]
 puts "scan_stitch: [llength $first_stages] synchronizer first stages kept off the chain ends"
 
+# Port buffer of a scan port
+# Scan ports carry nothing until the stitch, so the port buffers of placement passed them over. Each gets
+# one here, at the pin, between the port's net and a new net that the buffer drives. It is kept from
+# repair, which would otherwise take it out again.
+proc add_port_buffer {port input_net} {
+    global scan_port_buffer_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer_cell] ${name}_port_buffer]
+    set output [odb::dbNet_create $block ${name}_buffered]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output
+    set box [[$block findBTerm $port] getBBox]
+    set y [expr {max([$box yMax], [[$block getCoreArea] yMin])}]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $output
+}
+
 # Net behind a scan input port
-# A port buffer is kept, and the chain starts on the net it drives.
+# The chain starts on the net that the port buffer drives.
 proc scan_in_net {port} {
     set block [ord::get_db_block]
     set term [$block findBTerm $port]
@@ -102,11 +125,17 @@ proc scan_in_net {port} {
         set inst [[lindex $loads 0] getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [[$inst findITerm X] getNet] }
     }
-    return $net
+    set buffered [add_port_buffer $port $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    return $buffered
 }
 
 # Drive a scan output port from a net
-# A port buffer is kept and takes the net at its input. The tie cell that held the port low goes.
+# A port buffer is kept and takes the net at its input, or a new one is added. The tie cell that held the
+# port low goes.
 proc drive_scan_out {port net} {
     set block [ord::get_db_block]
     set term [$block findBTerm $port]
@@ -119,7 +148,7 @@ proc drive_scan_out {port net} {
         $input connect $net
     } else {
         $term disconnect
-        $term connect $net
+        $term connect [add_port_buffer $port $net]
     }
     if {$old eq "NULL"} return
     if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
@@ -145,7 +174,10 @@ proc stitch_top_chain {chain in_port out_port} {
 set chain_sets [list [dict get $tree core_clk] $scan_core_chains [dict get $tree net_clk] $scan_net_chains]
 foreach {flops indexes} $chain_sets {
     foreach chain [order_scan_chains $flops [llength $indexes]] index $indexes {
-        set chain [move_sync_off_end $chain $first_stages]
+        set chain [move_sync_off_end $chain $first_stage_patterns]
+        if {[string map {\\ {}} [[lindex $chain end] getName]] in $first_stages} {
+            error "scan_stitch: chain $index still ends on the synchronizer stage [[lindex $chain end] getName]"
+        }
         if {[llength $chain] > $scan_chain_limit} {
             error "scan_stitch: chain $index holds [llength $chain] flops, over $scan_chain_limit"
         }

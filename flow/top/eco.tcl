@@ -1,0 +1,94 @@
+# Top timing ECO
+
+source flow/top/floorplan_settings.tcl
+source flow/top/place_settings.tcl
+source flow/top/route_settings.tcl
+set open_database $::env(FLOW_RESULTS)/route_detail.odb
+source flow/common/libraries.tcl
+source flow/top/lane_views.tcl
+set ::clock_tree_built 1
+source flow/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
+source flow/top/timing_report.tcl
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+set work $results/eco
+file mkdir $reports $work
+set_thread_count $route_threads
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract the routed wires
+# The kit's rules hold one model, so both corners read the same file and the margins cover the spread.
+proc extract_routed {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Faults left on the extracted wires
+proc timing_faults {setup_margin hold_margin} {
+    set faults {}
+    set setup [sta::format_time [sta::worst_slack_cmd max] 4]
+    set hold [sta::format_time [sta::worst_slack_cmd min] 4]
+    if {$setup < $setup_margin} { lappend faults [format "setup %.3f ns" $setup] }
+    if {$hold < $hold_margin} { lappend faults [format "hold %.3f ns" $hold] }
+    foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+            fanout [sta::max_fanout_violation_count]] {
+        if {$count > 0} { lappend faults "$count $kind" }
+    }
+    puts [format "eco: setup wns %.3f ns, hold wns %.3f ns, faults: %s" $setup $hold \
+        [expr {[llength $faults] ? [join $faults {, }] : "none"}]]
+    return $faults
+}
+
+# Router violations of a report
+proc router_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set handle [open $report]
+    set count [regexp -all {violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+extract_routed $work/before.spef
+timing_summary eco_before $reports
+set faults [timing_faults $eco_setup_margin $eco_hold_margin]
+set violations [router_violations $reports/route_drc.rpt]
+puts "eco: $violations router violations from the detailed route"
+
+# Repair in place
+# Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
+# A route that left violations is routed again too, even where timing is met.
+if {[llength $faults] || $violations > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    file delete -force $reports/eco_drc.rpt
+    detailed_route -droute_end_iter $route_iterations -output_drc $reports/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set violations [router_violations $reports/eco_drc.rpt]
+    puts "eco: $violations router violations after the repair"
+    extract_routed $work/after.spef
+    set faults [timing_faults $eco_setup_margin $eco_hold_margin]
+} else {
+    puts "eco: nothing to repair"
+}
+
+# Check antennas
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $antennas antenna violations"
+
+# Save
+write_db $results/eco.odb
+write_def $results/eco.def
+puts "eco: wrote $results/eco.odb"

@@ -1,0 +1,46 @@
+# Top final views
+
+source flow/top/floorplan_settings.tcl
+source flow/top/place_settings.tcl
+source flow/top/route_settings.tcl
+source flow/top/cts_settings.tcl
+set open_database $::env(FLOW_RESULTS)/eco.odb
+source flow/common/libraries.tcl
+source flow/top/lane_views.tcl
+set ::clock_tree_built 1
+source flow/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
+source flow/top/islands.tcl
+source flow/top/clock_report.tcl
+source flow/top/timing_report.tcl
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+# Save the layout
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells $fill_cells $results/final.v
+write_sdc $results/final.sdc
+puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
+
+# Extract
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+
+# Report timing and the clock trees
+timing_summary final $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+set misses [clock_report final $lane_master [dict create slow $::env(LANE_LIB_SLOW) fast $::env(LANE_LIB_FAST)] \
+    $reports/final_clocks.rpt]
+foreach miss $misses { puts "final: WARNING clock target missed: $miss" }
+
+# Report the cells and islands
+cell_summary final $fill_cells
+island_summary final $fill_cells
+report_design_area
+set antennas [check_antennas -report_file $reports/final_antennas.rpt]
+puts "final: $antennas antenna violations"
