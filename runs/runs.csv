@@ -29,3 +29,4 @@ top-r05,2026-12-25,ullapool_sst,cts,1.67,0.000,0.10,,,23069,467988,trunk and tap
 top-r05,2026-12-25,ullapool_sst,global_route,1.70,0.000,0.09,0,,24377,476441,untimed first route; thinned strap stacks; net_clk +0.77
 top-r05,2026-12-25,ullapool_sst,detailed_route,,,,,0,,,0 antenna violations; ECO found nothing to repair
 top-r05,2026-12-25,ullapool_sst,final,1.71,0.000,0.09,,0,24377,476441,extracted; net_clk +0.80; block skew 0.64 ns (slow)
+lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,OPEN: mutants 83.3% pending; one row between each back-to-back macro pair; DRC and LVS clean; IR drop 0.05%
