@@ -35,7 +35,7 @@ module sst_async_fifo #(
         return binary;
     endfunction
 
-    logic [WIDTH-1:0] storage [DEPTH];
+    wire [WIDTH-1:0] storage [DEPTH];
 
     logic [ADDR:0] wr_bin;
     logic [ADDR:0] wr_gray;
@@ -98,30 +98,34 @@ module sst_async_fifo #(
     end
 
     // Write the storage in the write domain
-    // With gated rows each row gets its own clock gate, so an idle FIFO on a free-running clock
+    // Each row is a register of its own rather than an array, so that no tool infers a memory from it.
+    // With gated rows each row also gets its own clock gate, so an idle FIFO on a free-running clock
     // clocks none of its storage. The gates open for every row in scan shift.
-    if (GATED_ROWS) begin : g_gated_rows
-        logic [DEPTH-1:0] row_enable;
-        logic [DEPTH-1:0] row_clk;
+    for (genvar row = 0; row < DEPTH; row++) begin : g_row
+        logic             row_write;
+        logic [WIDTH-1:0] row_q;
 
-        for (genvar row = 0; row < DEPTH; row++) begin : g_row
-            assign row_enable[row] = wr_take & (wr_bin[ADDR-1:0] == ADDR'(row));
+        assign row_write = wr_take & (wr_bin[ADDR-1:0] == ADDR'(row));
+        assign storage[row] = row_q;
+
+        if (GATED_ROWS) begin : g_gated
+            logic row_clk;
 
             sst_clock_gate u_gate (
                 .clk(wr_clk),
-                .enable(row_enable[row]),
+                .enable(row_write),
                 .test_enable(test_enable),
-                .gated_clk(row_clk[row])
+                .gated_clk(row_clk)
             );
 
-            always_ff @(posedge row_clk[row]) begin
-                storage[row] <= wr_data;
+            always_ff @(posedge row_clk) begin
+                row_q <= wr_data;
             end
-        end
-    end else begin : g_plain_rows
-        always_ff @(posedge wr_clk) begin
-            if (wr_take) begin
-                storage[wr_bin[ADDR-1:0]] <= wr_data;
+        end else begin : g_plain
+            always_ff @(posedge wr_clk) begin
+                if (row_write) begin
+                    row_q <= wr_data;
+                end
             end
         end
     end
