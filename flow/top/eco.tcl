@@ -60,12 +60,36 @@ set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 set violations [router_violations $reports/route_drc.rpt]
 puts "eco: $violations router violations from the detailed route"
 
+# Net chains' scan outputs
+# In shift both trees carry scan_clk, and the net chains end on registers that the compact net tree clocks
+# about 1 ns before the mean arrival that the scan port budget counts from. Output hold in shift then
+# misses at the fast corner (-0.12 ns in the flat timing of top-r07), and the flow's repair, which times
+# func alone, does not see it. A delay cell ahead of each of their port buffers keeps it.
+set scan_delay_cell sg13g2_dlygate4sd3_1
+set scan_delay_ports {scan_out[22] scan_out[23] scan_out[24]}
+
 # Repair in place
 # Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
 # A route that left violations is routed again too, even where timing is met.
-if {[llength $faults] || $violations > 0} {
+if {[llength $faults] || $violations > 0 || [llength $scan_delay_ports]} {
     remove_fillers
     global_route -start_incremental
+    foreach port $scan_delay_ports {
+        set port_buffer ""
+        foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+        }
+        if {$port_buffer eq ""} { error "eco: no buffer drives $port" }
+        foreach iterm [$port_buffer getITerms] {
+            if {[$iterm isInputSignal]} { set buffer_input "[$port_buffer getName]/[[$iterm getMTerm] getName]" }
+        }
+        # Free the port buffer for the one new connection, then hold it again
+        unset_dont_touch [get_cells [$port_buffer getName]]
+        insert_buffer -buffer_cell $scan_delay_cell -load_pins [list $buffer_input] \
+            -buffer_name scan_delay -net_name scan_delay
+        set_dont_touch [get_cells [$port_buffer getName]]
+        puts "eco: $scan_delay_cell ahead of $buffer_input for $port"
+    }
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
