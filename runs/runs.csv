@@ -31,3 +31,4 @@ top-r05,2026-12-25,ullapool_sst,detailed_route,,,,,0,,,0 antenna violations; ECO
 top-r05,2026-12-25,ullapool_sst,final,1.71,0.000,0.09,,0,24377,476441,extracted; net_clk +0.80; block skew 0.64 ns (slow)
 lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,OPEN: mutants 83.3% pending; one row between each back-to-back macro pair; DRC and LVS clean; IR drop 0.05%
 top-r07,2026-12-25,ullapool_sst,final,0.63,0.000,0.08,0,0,24315,476189,FIFO rows as registers (17445 cells at synthesis); place density 0.62 clears 1 track of overflow at the root island; core +1.76 ns; block skew 0.65 ns (slow)
+lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,PASS: 28 checks passed after the bench caught 29 of 30 lane mutants
