@@ -116,13 +116,13 @@ reason = "level flags that tell the other domain a reset is held, each through a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tx_fifo.storage"]
+from = ["u_tx_fifo.g_row*.row_q"]
 to = ["u_tx_stream.next_word"]
 reason = "TX FIFO words are read on net_clk only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.storage"]
+from = ["u_rx_fifo.g_row*.row_q"]
 to = ["u_config.word"]
 reason = "RX FIFO words are read on core_clk only once the synchronized write pointer shows them written"
 
