@@ -32,3 +32,5 @@ top-r05,2026-12-25,ullapool_sst,final,1.71,0.000,0.09,,0,24377,476441,extracted;
 lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,OPEN: mutants 83.3% pending; one row between each back-to-back macro pair; DRC and LVS clean; IR drop 0.05%
 top-r07,2026-12-25,ullapool_sst,final,0.63,0.000,0.08,0,0,24315,476189,FIFO rows as registers (17445 cells at synthesis); place density 0.62 clears 1 track of overflow at the root island; core +1.76 ns; block skew 0.65 ns (slow)
 lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,PASS: 28 checks passed after the bench caught 29 of 30 lane mutants
+top-r06,2026-12-25,ullapool_sst,signoff,0.86,,0.05,,,24377,476441,whole run on the top-r05 layout stopped in drc; design rtl mutants and lvs failed and were mended later; IR drop 0.05%
+top-r07,2026-12-25,ullapool_sst,signoff,0.794,,0.006,0,0,24315,476630,PASS: 30 checks passed, the kit's extra DRC rules left out as at a release; the lane's PASS run counted for levels and LVS

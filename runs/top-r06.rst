@@ -67,12 +67,12 @@ Fix
 Whole run
 ---------
 
-The whole run on the final layout passed lock, size, structure, bench,
-coverage, gatesim, equiv, crossings, placement, macros, grid, routing,
+The first whole run, on the layout of top-r05, passed lock, size, structure,
+bench, coverage, gatesim, equiv, crossings, placement, macros, grid, routing,
 antenna, power, ir, corners, parasitics, slack, clocks, electrical, sdc,
-constrained and exceptions. Setup slack is +0.86 ns and hold slack +0.05 ns
-over both modes and all corners, and the static drop is 0.05% on VDD and
-0.04% on VSS, against 1.0%.
+constrained and exceptions. Setup slack was +0.86 ns and hold slack +0.05 ns
+over both modes and all corners, and the static drop 0.05% on VDD and 0.04%
+on VSS, against 1.0%.
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +82,33 @@ over both modes and all corners, and the static drop is 0.05% on VDD and
      - Cause
    * - design
      - fail: ``sst_lane`` is missing from the design's ``macros``
-     - the design description lists only the SRAM
+     - the design description listed only the SRAM
    * - rtl
-     - error: the checker read the lane's RTL and found ``$mem_v2`` and a
-       syntax error in ``rtl/sst_correlator.sv``
-     - the same omission, so the lane is read as RTL and not as a macro
+     - error: ``$mem_v2`` in no Liberty file
+     - the RX FIFO's storage array, written under sixteen row clocks, read as
+       one memory (top-r07)
    * - mutants
      - fail: 56.7% caught (17 of 30), 85% needed
-     - the survivors lie in the offload gate's enable, the row gates' test
-       enable, the packetizer and the configuration parser, and want
-       testbench checks
+     - survivors in the offload gate's enable, the row gates' test enable, the
+       packetizer and the configuration parser
    * - lvs
      - error: ``inside/sst_lane``, nothing shows that the lane is clean
-     - the lane's GDS has no passing sign-off of its own yet
+     - the lane's own sign-off was running again and had no report yet
    * - drc
-     - see below
-     -
+     - not ended
+     - the wells deck, the main back-end rules and two of the six extra decks
+       ended with no marker; the run was stopped after almost three hours with
+       the other extra decks still running
+
+Each of these was then mended outside the layout: the design description names
+the lane, the FIFO rows became registers of their own, the bench grew, and the
+lane's sign-off passed on the same GDS. The run that followed on the layout of
+top-r07, with all checks but drc, passed every check but crossings, whose two
+FIFO entries still named the old storage array. The entries now name the rows.
+The kit's extra DRC rules are left out since, as at a release.
 
 Not checked
 -----------
 
-The lane's sign-off ran again during this run, so its verdict on this lane GDS
-was not yet known to the levels check. The trees are balanced on placement
-estimates and not again after routing.
+No whole run on one layout has yet ended with drc. The trees are balanced on
+placement estimates and not again after routing.

@@ -41,5 +41,21 @@ then had none.
      - 0.64 ns
      - 0.65 ns
 
-The figures are the flow's own, from extracted parasitics. The whole
-sign-off of this layout had not run when it was recorded.
+The figures are the flow's own, from extracted parasitics. The qualified
+crossings of the sign-off configuration still named the old storage array and
+matched nothing, so its crossings check failed until they named the rows.
+
+The scan outputs of the three net chains then got a delay cell each in the
+ECO stage (output hold in shift, see the flat-timing record in
+``signoff/pending``). The whole sign-off of that layout passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is
+            false in a design of over 10,000 cells
+    PASS  lvs          10 of 10 items passed
+    SIGNOFF PASS ullapool_sst: 30 passed; not applicable: frozen, rebuilt,
+    faults, record
+
+Its worst setup slack was +0.794 ns and its worst hold slack +0.006 ns. The
+kit's extra DRC rules were not run on this layout.
