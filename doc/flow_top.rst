@@ -462,7 +462,7 @@ Placement
 ---------
 
 Global placement is driven by timing and routability at a target density of
-0.65, inside the island fences. It leaves the netlist alone, because a buffer
+0.62, inside the island fences (runs/top-r07.rst). It leaves the netlist alone, because a buffer
 that it added would join no island. Port buffers are added before it, and
 each joins the island nearest the pins it connects to. ``test_mode``, which
 stays under case analysis, gets its buffer by hand. The port buffers are then
@@ -578,7 +578,7 @@ the ``scan_clk`` input of the earlier tree's mux, until both are equally late.
 The functional trees are not touched. With 5% derates on each tree, the
 balance alone left those paths 0.13 ns short at the fast corner. The first
 stage of every synchronizer therefore takes its data through a
-``sg13g2_dlygate4sd1_1`` (21 in the present netlist), which its 5.0 ns bound
+``sg13g2_dlygate4sd1_1`` (22 in the present netlist), which its 5.0 ns bound
 in the functional mode does not notice.
 
 After the balance every cell and net of the clock network, from the root muxes
@@ -623,8 +623,12 @@ depends on them.
 ``flow/top/eco.tcl`` extracts the routed wires and looks for setup slack under
 0.05 ns, hold slack under 0.03 ns and any slew, load or fanout violation, and
 reads the router's violations. Where it finds any it takes the fill out,
-repairs in place, routes the touched nets again and fills anew. The present
-layout needs nothing.
+repairs in place, routes the touched nets again and fills anew. It always puts
+a ``sg13g2_dlygate4sd3_1`` ahead of the port buffers of ``scan_out[24:22]``.
+In shift the net chains end on registers that reach ``scan_clk`` about 1 ns
+before the mean arrival that the scan port budget counts from, and flat timing
+found their output hold 0.12 ns short at the fast corner. The present layout
+needs nothing else.
 
 Final views
 ~~~~~~~~~~~
@@ -639,7 +643,8 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-These figures come from the present layout. The lanes are timed by views of
+These figures come from the present layout (runs/top-r07.rst and the delay
+cells of the ECO stage). The lanes are timed by views of
 their routed database, with the lane's clock tree and extracted wires, so every
 figure that crosses a lane pin rests on an abstract. The flow extracts with the
 kit's nominal rules at both corners.
@@ -653,34 +658,34 @@ kit's nominal rules at both corners.
      - Hold (fast)
      - Other
    * - Placement, ideal clocks
-     - +2.06 ns
-     - +0.83 ns
+     - +1.74 ns
+     - +0.64 ns
      - +0.09 ns
-     - 21,837 cells, 446,573 um2
+     - 22,002 cells, 447,520 um2
    * - Clock trees
-     - +1.67 ns
-     - +0.65 ns
+     - +1.53 ns
+     - +0.61 ns
      - +0.10 ns
-     - 23,069 cells, 467,988 um2
+     - 22,823 cells, 466,727 um2
    * - Global route
-     - +1.70 ns
-     - +0.77 ns
+     - +1.74 ns
+     - +0.60 ns
      - +0.09 ns
-     - overflow 0
+     - overflow 0, 24,313 cells
    * - Detailed route
      -
      -
      -
      - 0 router violations, 0 antenna violations
    * - Final, extracted
-     - +1.71 ns
-     - +0.80 ns
+     - +1.65 ns
+     - +0.63 ns
      - +0.09 ns
-     - 24,377 cells, 476,441 um2, TNS 0
+     - 24,371 cells, 476,630 um2, TNS 0
 
 Every stage ends with no slew, load or fanout violation. The crossings have
-+2.23 ns against their 5.0 ns bound. At the final layout the islands use 83.0%
-(west), 62.6% (root) and 63.9% (east) of their rows, and the mux regions 4% to
++2.12 ns against their 5.0 ns bound. At the final layout the islands use 83.6%
+(west), 63.2% (root) and 64.4% (east) of their rows, and the mux regions 4% to
 22%.
 
 The clock report of the final layout, with lanes counted by their views:
@@ -693,11 +698,11 @@ The clock report of the final layout, with lanes counted by their views:
      - Fast
      - Target
    * - core_clk insertion, lanes included
-     - 3.17 ns
-     - 1.41 ns
+     - 3.20 ns
+     - 1.42 ns
      - at most 5.1 ns
    * - core_clk skew across the block
-     - 0.64 ns
+     - 0.65 ns
      - 0.29 ns
      - at most 0.8 ns
    * - skew within a lane, from its view
@@ -705,26 +710,30 @@ The clock report of the final layout, with lanes counted by their views:
      - 0.19 ns
      - at most 0.5 ns
    * - net_clk insertion
-     - 1.94 ns
-     - 0.83 ns
+     - 1.98 ns
+     - 0.85 ns
      - at most 2.7 ns
    * - net_clk skew
-     - 0.13 ns
-     - 0.05 ns
+     - 0.16 ns
+     - 0.06 ns
      - at most 0.5 ns
    * - gate-enable setup slack
-     - +2.42 ns
-     - +4.60 ns
+     - +2.13 ns
+     - +4.49 ns
      - not negative
    * - gate-enable hold slack
-     - +1.29 ns
-     - +0.51 ns
+     - +1.33 ns
+     - +0.53 ns
      - not negative
 
+Sign-off of the present layout passes every check. It reads +0.79 ns of setup
+slack and +0.006 ns of hold slack over both modes and all corners, the latter
+in shift at the fast corner, and a static drop of 0.05%.
+
 The groups are balanced on placement estimates, and routing moves them apart.
-The skew across the block was 0.45 ns after the tree and is 0.64 ns at the
+The skew across the block was 0.45 ns after the tree and is 0.65 ns at the
 final layout, because the routed lane branches of lanes 0 and 3 come out about
-0.3 ns faster than estimated. The net tree lands near 1.9 ns, close to the 2 ns
+0.2 ns faster than estimated. The net tree lands near 2.0 ns, at the 2 ns
 planned, because the RX FIFO's rows sit behind their own gates.
 
 Lane abstract
@@ -832,11 +841,15 @@ Sign-off runs on the final DEF and GDS::
     signoff run signoff/ullapool_sst.toml -j 6 --out build/signoff/ullapool_sst
 
 Between layouts, ``--only slack,electrical`` with its own ``--out`` takes a
-few minutes. The open items of the last run stand in ``signoff/pending`` and
-in runs/top-r06.rst.
+few minutes. The kit's extra DRC rules are left out, as a release of over
+10,000 cells does, because on this die they had not ended after two hours.
+The open items of the last run stand in ``signoff/pending`` and in
+runs/top-r06.rst.
 
 Not yet done
 ------------
 
-The static drop of the grid is measured only by sign-off. The clock groups are
-balanced on placement estimates and not again after routing.
+The static drop was measured with the grid fed over all its TopMetal1 straps,
+because the chip's bump positions are not known yet. The clock groups are
+balanced on placement estimates and not again after routing, and the kit's
+extra DRC rules have not ended on this die.

@@ -105,10 +105,12 @@ the lane, the FIFO rows became registers of their own, the bench grew, and the
 lane's sign-off passed on the same GDS. The run that followed on the layout of
 top-r07, with all checks but drc, passed every check but crossings, whose two
 FIFO entries still named the old storage array. The entries now name the rows.
-The kit's extra DRC rules are left out since, as at a release.
+Since then the kit's extra DRC rules are left out, as at a release. The whole
+run on the layout of top-r07 then passed every check
+(runs/excerpts/ullapool_sst_signoff.txt).
 
 Not checked
 -----------
 
-No whole run on one layout has yet ended with drc. The trees are balanced on
+The kit's extra DRC rules have not ended on this die. The trees are balanced on
 placement estimates and not again after routing.
