@@ -364,7 +364,7 @@ Sign-off wants a buffer at every port that switches. Repair at placement can
 take an input buffer out, and the scan stitch drives each ``scan_out`` port
 straight from the last flop of its chain. The clock tree, global route and ECO
 stages therefore give every port that meets logic a ``sg13g2_buf_2`` again
-(``flow/lane/route_helpers.tcl``). On the present lane the clock tree stage
+(``flow/lane/route_procs.tcl``). On the present lane the clock tree stage
 buffers ``ro_pop``, ``test_mode`` and three scan outputs. The buffers are not
 kept under ``dont_touch``. With fixed port buffers, repair could not size the
 last buffer of the readout outputs, and sign-off read setup at +0.19 ns.

@@ -8,7 +8,7 @@ source flow/common/libraries.tcl
 source flow/common/timing_setup.tcl
 source $::env(FLOW_HOOKS)
 source flow/lane/clock_latency.tcl
-source flow/lane/route_helpers.tcl
+source flow/lane/route_procs.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports

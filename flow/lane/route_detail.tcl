@@ -8,7 +8,7 @@ source flow/common/libraries.tcl
 set ::clock_tree_built 1
 source flow/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
-source flow/lane/route_helpers.tcl
+source flow/lane/route_procs.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports

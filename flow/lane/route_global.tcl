@@ -10,7 +10,7 @@ source flow/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOOKS)
 source flow/lane/cts_settings.tcl
-source flow/lane/route_helpers.tcl
+source flow/lane/route_procs.tcl
 tool_extraction_rules $platform_dir/rcx_patterns.rules
 set results $::env(FLOW_RESULTS)
 set reports $results/reports

@@ -1,4 +1,4 @@
-# Routing helpers
+# Routing procedures
 
 # Buffer on a port's net
 # Returns the buffer or delay cell that a port meets alone, or nothing.
