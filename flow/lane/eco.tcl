@@ -6,6 +6,7 @@ source flow/lane/route_settings.tcl
 source flow/lane/cts_settings.tcl
 set open_database $::env(FLOW_RESULTS)/route_detail.odb
 source flow/common/libraries.tcl
+source flow/common/rc_corners.tcl
 set ::clock_tree_built 1
 source flow/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
@@ -21,12 +22,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Extract the routed wires
-# The platform's rules hold one model, so both corners read the same file.
+# The nominal file stays beside the copies that each corner reads.
 proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_rc_corners $spef
 }
 
 # Faults left on the extracted wires
@@ -55,7 +56,7 @@ set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 if {[llength $faults]} {
     remove_fillers
     global_route -start_incremental
-    repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin
+    repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     restore_port_buffers eco $port_buffer_cell

@@ -6,6 +6,7 @@ source flow/lane/route_settings.tcl
 source flow/lane/cts_settings.tcl
 set open_database $::env(FLOW_RESULTS)/eco.odb
 source flow/common/libraries.tcl
+source flow/common/rc_corners.tcl
 set ::clock_tree_built 1
 source flow/common/timing_setup.tcl
 source flow/lane/clock_latency.tcl
@@ -23,10 +24,11 @@ write_sdc $results/final.sdc
 puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
 
 # Extract
+# The nominal file is the hand-off view, and the reports read its copies of the slow and fast corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_rc_corners $results/final.spef
 
 # Report timing
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} > $reports/final_setup.rpt

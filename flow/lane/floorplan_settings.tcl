@@ -8,8 +8,8 @@ set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set row_height 3.78
 set edge_margin_x 1.92
 set edge_margin_y 3.78
-set spine_width 120.0
-set main_rows 34
+set spine_width 100
+set main_rows 28
 set band1_rows 32
 set band2_rows 18
 

@@ -60,8 +60,11 @@ puts "route_global: routed setup wns [sta::format_time [sta::worst_slack_cmd max
 
 # Repair on the routes
 # Slew and load keep a margin, because sign-off reads the slow corner with 12% more wire capacitance.
+# Setup repair at placement can leave a buffer driving a net of over a millimetre, whose far end sign-off
+# reads slower than the flow does (ro_data[141] of lane-r07: 2.02 ns against 1.12 ns), so long nets are
+# split again here.
 global_route -start_incremental
-repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin
+repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 restore_port_buffers route_global $port_buffer_cell

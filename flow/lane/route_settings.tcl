@@ -25,5 +25,5 @@ set route_threads 8
 set route_iterations 64
 
 # Repair on extracted wires
-set eco_setup_margin 0.05
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
