@@ -65,7 +65,8 @@ synth: $(BUILD)/synth/synth.v
 # Each stage opens the database of the one before and writes its own, so a stage can run again alone.
 FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl $(SDC_FUNC)
 ROUTE_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/place_settings.tcl $(FLOW_DIR)/cts_settings.tcl \
-  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/route_procs.tcl tools/layout_hooks.tcl
+  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/route_procs.tcl tools/layout_hooks.tcl flow/common/rc_corners.tcl \
+  scripts/spef_corner.py
 $(STAMPS)/floorplan.sha256: $(BUILD)/synth/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON)
 $(STAMPS)/scan_swap.sha256: $(BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl flow/common/scan.tcl $(FLOW_COMMON)
 $(STAMPS)/pdn.sha256: $(BUILD)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON)

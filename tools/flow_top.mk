@@ -106,7 +106,7 @@ TOP_LAYOUT_ENV = FLOW_TOP=$(TOP_LEVEL) FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(
 TOP_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl flow/top/lane_views.tcl \
   flow/top/floorplan_settings.tcl $(TOP_SDC_FUNC) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST)
 TOP_ROUTE_COMMON = $(TOP_COMMON) flow/top/place_settings.tcl flow/top/route_settings.tcl flow/top/clock_report.tcl \
-  flow/top/timing_report.tcl tools/layout_hooks.tcl
+  flow/top/timing_report.tcl tools/layout_hooks.tcl flow/common/rc_corners.tcl scripts/spef_corner.py
 
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_BUILD)/synth/synth.v $(LANE_LEF) flow/top/floorplan.tcl flow/top/pin_order.tcl \
   $(TOP_COMMON)
@@ -124,7 +124,7 @@ $(TOP_STAMPS)/route_global.sha256: $(TOP_BUILD)/cts.odb flow/top/route_global.tc
   $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/fill.sha256: $(TOP_BUILD)/route_global.odb flow/top/fill.tcl $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/route_detail.sha256: $(TOP_BUILD)/fill.odb flow/top/route_detail.tcl $(TOP_ROUTE_COMMON)
-$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/route_detail.odb flow/top/eco.tcl $(TOP_ROUTE_COMMON)
+$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/route_detail.odb flow/top/eco.tcl sdc/ullapool_sst.shift.sdc $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/final.sha256: $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/cts_settings.tcl $(TOP_ROUTE_COMMON)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(TOP_STAMPS)/$(stage).sha256))
