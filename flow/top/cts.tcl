@@ -381,57 +381,6 @@ puts "cts: [join_islands_in_place] pad cells joined their islands"
 detailed_placement
 foreach inst [trunk_cells] { $inst setPlacementStatus FIRM }
 
-# Balance the trees for scan shift
-# In shift both trees carry scan_clk, and the paths between them keep their hold checks, the crossings and
-# the net-side scan ports among them. scan_clk therefore reaches the earlier tree's mux through delay cells
-# beside it, until both trees are equally late at the fast corner, where hold is tightest. The functional
-# trees stay as they are.
-proc shift_gap {corner} {
-    global taps group_pins core_mux net_mux net_pins
-    set scan_arrival [pin_latency $corner [get_ports scan_clk]]
-    set core_latencies [lmap entry $taps {
-        if {[string match net_* [lindex $entry 0]]} continue
-        group_latency $corner [dict get $group_pins [lindex $entry 0]]
-    }]
-    set core_shift [expr {[tcl::mathop::+ {*}$core_latencies] / double([llength $core_latencies]) \
-        - [pin_latency $corner [get_pins [$core_mux getName]/A0]] \
-        + [pin_latency $corner [get_pins [$core_mux getName]/A1]] - $scan_arrival}]
-    set net_shift [expr {[group_latency $corner $net_pins] - [pin_latency $corner [get_pins [$net_mux getName]/A0]] \
-        + [pin_latency $corner [get_pins [$net_mux getName]/A1]] - $scan_arrival}]
-    expr {$core_shift - $net_shift}
-}
-estimate_parasitics -placement
-set gap [shift_gap fast]
-puts [format "cts: in shift the core tree is %.3f ns later than the net tree at the fast corner, %.3f ns at the slow one" \
-    $gap [shift_gap slow]]
-set early_mux [expr {$gap > 0 ? $net_mux : $core_mux}]
-set sign [expr {$gap > 0 ? 1.0 : -1.0}]
-set head [get_pins [$early_mux getName]/A1]
-set place [inst_xy $early_mux]
-set count 0
-set coarse_delay 0.25
-set scan_clk_pads {}
-while {$count < $pad_limit && $sign * $gap > $balance_tolerance / 2.0} {
-    set coarse [expr {$sign * $gap > 0.9 * $coarse_delay}]
-    set pad [insert_buffer -load_pins $head -buffer_cell [expr {$coarse ? $pad_coarse_cell : $pad_fine_cell}] \
-        -location $place -buffer_name scan_clk_pad -net_name scan_clk_pad]
-    set head [buffer_input $pad]
-    lappend scan_clk_pads $pad
-    incr count
-    estimate_parasitics -placement
-    set before $gap
-    set gap [shift_gap fast]
-    if {$coarse} { set coarse_delay [expr {$sign * ($before - $gap)}] }
-}
-foreach pad $scan_clk_pads {
-    set_dont_touch $pad
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
-}
-puts [format "cts: %d delay cells ahead of %s, the core tree now %.3f ns later at the fast corner, %.3f ns at the slow one" \
-    $count [$early_mux getName] $gap [shift_gap slow]]
-puts "cts: [join_islands_in_place] delay cells joined their islands"
-detailed_placement
-
 # Pad the synchronizer inputs
 # In shift the crossings become paths of one clock, with 5% derates on each tree that the balance cannot
 # cover. Each synchronizer's first stage therefore takes its data through a delay cell, which its bound of
@@ -524,10 +473,93 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_summary cts_before_repair $reports
 
-# Repair slew, load, setup and hold
+# Repair slew and load
+repair_design -max_wire_length $max_wire_length
+
+# Balance the trees for scan shift
+# In shift both trees carry scan_clk, and the paths between them keep their hold checks, the crossings and
+# the net-side scan ports among them. scan_clk therefore reaches the earlier tree's mux through delay cells
+# beside it, until both trees are equally late at the fast corner, where hold is tightest. The functional
+# trees stay as they are. In func scan_clk is a plain input, so the balance follows the repair that buffers
+# its wires, and those wires are then kept from later repair. Measured before that repair, the balance was
+# off by 0.6 ns at the slow corner on the routed top (top-r08).
+proc shift_gap {corner} {
+    global taps group_pins core_mux net_mux net_pins
+    set scan_arrival [pin_latency $corner [get_ports scan_clk]]
+    set core_latencies [lmap entry $taps {
+        if {[string match net_* [lindex $entry 0]]} continue
+        group_latency $corner [dict get $group_pins [lindex $entry 0]]
+    }]
+    set core_shift [expr {[tcl::mathop::+ {*}$core_latencies] / double([llength $core_latencies]) \
+        - [pin_latency $corner [get_pins [$core_mux getName]/A0]] \
+        + [pin_latency $corner [get_pins [$core_mux getName]/A1]] - $scan_arrival}]
+    set net_shift [expr {[group_latency $corner $net_pins] - [pin_latency $corner [get_pins [$net_mux getName]/A0]] \
+        + [pin_latency $corner [get_pins [$net_mux getName]/A1]] - $scan_arrival}]
+    expr {$core_shift - $net_shift}
+}
+estimate_parasitics -placement
+set gap [shift_gap fast]
+puts [format "cts: in shift the core tree is %.3f ns later than the net tree at the fast corner, %.3f ns at the slow one" \
+    $gap [shift_gap slow]]
+set early_mux [expr {$gap > 0 ? $net_mux : $core_mux}]
+set sign [expr {$gap > 0 ? 1.0 : -1.0}]
+set head [get_pins [$early_mux getName]/A1]
+set place [inst_xy $early_mux]
+set count 0
+set coarse_delay 0.25
+set scan_clk_pads {}
+# The mux is kept from repair by now, and is freed for the new connections alone
+unset_dont_touch [get_cells [$early_mux getName]]
+while {$count < $pad_limit && $sign * $gap > $balance_tolerance / 2.0} {
+    set coarse [expr {$sign * $gap > 0.9 * $coarse_delay}]
+    set pad [insert_buffer -load_pins $head -buffer_cell [expr {$coarse ? $pad_coarse_cell : $pad_fine_cell}] \
+        -location $place -buffer_name scan_clk_pad -net_name scan_clk_pad]
+    set head [buffer_input $pad]
+    lappend scan_clk_pads $pad
+    incr count
+    estimate_parasitics -placement
+    set before $gap
+    set gap [shift_gap fast]
+    if {$coarse} { set coarse_delay [expr {$sign * ($before - $gap)}] }
+}
+set_dont_touch [get_cells [$early_mux getName]]
+foreach pad $scan_clk_pads {
+    set_dont_touch $pad
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
+}
+puts [format "cts: %d delay cells ahead of %s, the core tree now %.3f ns later at the fast corner, %.3f ns at the slow one" \
+    $count [$early_mux getName] $gap [shift_gap slow]]
+puts "cts: [join_islands_in_place] delay cells joined their islands"
+detailed_placement
+
+# Keep the scan clock's wires from repair
+proc scan_clk_path {} {
+    set cells {}
+    set nets {}
+    set front [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd3_1}} continue
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+            }
+        }
+    }
+    list $cells $nets
+}
+lassign [scan_clk_path] scan_cells scan_nets
+foreach inst $scan_cells { set_dont_touch [get_cells [$inst getName]] }
+foreach net $scan_nets { set_dont_touch [get_nets [$net getName]] }
+puts "cts: [llength $scan_cells] cells and [llength $scan_nets] nets of scan_clk kept from repair"
+
+# Repair setup and hold
 # Both corners are loaded, so hold is repaired at the fast and the slow corner together, which covers the
 # lane inputs at the fast corner.
-repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 puts "cts: [join_islands_in_place] repair cells joined their islands"

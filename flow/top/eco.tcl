@@ -5,10 +5,24 @@ source flow/top/place_settings.tcl
 source flow/top/route_settings.tcl
 set open_database $::env(FLOW_RESULTS)/route_detail.odb
 source flow/common/libraries.tcl
+source flow/common/rc_corners.tcl
 source flow/top/lane_views.tcl
 set ::clock_tree_built 1
+set_mode func
 source flow/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
+
+# Time scan shift beside func
+# In shift both trees carry scan_clk, so the crossings and the net-side ports become paths of one clock
+# whose hold the functional constraints leave unchecked. A second mode with its own two corners lets the
+# repair below keep their hold while it keeps func setup.
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list sg13g2_stdcell_slow_1p08V_125C sst_lane_slow]
+define_scene shift_fast -mode shift -liberty [list sg13g2_stdcell_fast_1p32V_m40C sst_lane_fast]
+read_sdc sdc/ullapool_sst.shift.sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_mode func
 source flow/top/timing_report.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
@@ -21,19 +35,30 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Extract the routed wires
-# The kit's rules hold one model, so both corners read the same file and the margins cover the spread.
+# The nominal file stays beside the copies that each corner reads.
 proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_rc_corners $spef
 }
 
 # Faults left on the extracted wires
+# Setup and hold are the worst of every scene, the shift ones among them.
 proc timing_faults {setup_margin hold_margin} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set worst {}
+        foreach side {max min} {
+            set slacks [lmap path [find_timing_paths -path_delay $side -scenes $scene] { get_property $path slack }]
+            lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}]
+        }
+        puts [format "eco: scene %-10s setup wns %.3f ns, hold wns %.3f ns" $scene {*}$worst]
+        set setup [expr {min($setup, [lindex $worst 0])}]
+        set hold [expr {min($hold, [lindex $worst 1])}]
+    }
     set faults {}
-    set setup [sta::format_time [sta::worst_slack_cmd max] 4]
-    set hold [sta::format_time [sta::worst_slack_cmd min] 4]
     if {$setup < $setup_margin} { lappend faults [format "setup %.3f ns" $setup] }
     if {$hold < $hold_margin} { lappend faults [format "hold %.3f ns" $hold] }
     foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
@@ -60,21 +85,25 @@ set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 set violations [router_violations $reports/route_drc.rpt]
 puts "eco: $violations router violations from the detailed route"
 
-# Net chains' scan outputs
-# In shift both trees carry scan_clk, and the net chains end on registers that the compact net tree clocks
-# about 1 ns before the mean arrival that the scan port budget counts from. Output hold in shift then
-# misses at the fast corner (-0.12 ns in the flat timing of top-r07), and the flow's repair, which times
-# func alone, does not see it. A delay cell ahead of each of their port buffers keeps it.
-set scan_delay_cell sg13g2_dlygate4sd3_1
-set scan_delay_ports {scan_out[22] scan_out[23] scan_out[24]}
+# Net-domain outputs in shift
+# In shift the scan port budget counts from the mean arrival at the registers. The layout reads the lanes
+# as blocks and leaves their registers out of that mean, while flat timing across the levels counts them,
+# and its reference then lands later. The net chains' scan outputs and the transmit data outputs, on the
+# compact net tree, missed output hold in shift by up to 0.12 ns there (flat timing of top-r07), with
+# slack left in the layout's own view. A delay cell ahead of each of their port buffers keeps it. The
+# transmit data outputs have 1.39 ns of setup in func at the slow corner, of which the cell takes about
+# 0.6 ns.
+set shift_delay_cell sg13g2_dlygate4sd3_1
+set shift_delay_ports {scan_out[22] scan_out[23] scan_out[24]}
+for {set bit 0} {$bit < 32} {incr bit} { lappend shift_delay_ports "tx_axis_tdata\[$bit\]" }
 
 # Repair in place
 # Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
 # A route that left violations is routed again too, even where timing is met.
-if {[llength $faults] || $violations > 0 || [llength $scan_delay_ports]} {
+if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
     remove_fillers
     global_route -start_incremental
-    foreach port $scan_delay_ports {
+    foreach port $shift_delay_ports {
         set port_buffer ""
         foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
@@ -85,10 +114,10 @@ if {[llength $faults] || $violations > 0 || [llength $scan_delay_ports]} {
         }
         # Free the port buffer for the one new connection, then hold it again
         unset_dont_touch [get_cells [$port_buffer getName]]
-        insert_buffer -buffer_cell $scan_delay_cell -load_pins [list $buffer_input] \
-            -buffer_name scan_delay -net_name scan_delay
+        insert_buffer -buffer_cell $shift_delay_cell -load_pins [list $buffer_input] \
+            -buffer_name shift_delay -net_name shift_delay
         set_dont_touch [get_cells [$port_buffer getName]]
-        puts "eco: $scan_delay_cell ahead of $buffer_input for $port"
+        puts "eco: $shift_delay_cell ahead of $buffer_input for $port"
     }
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin

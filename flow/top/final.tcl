@@ -6,6 +6,7 @@ source flow/top/route_settings.tcl
 source flow/top/cts_settings.tcl
 set open_database $::env(FLOW_RESULTS)/eco.odb
 source flow/common/libraries.tcl
+source flow/common/rc_corners.tcl
 source flow/top/lane_views.tcl
 set ::clock_tree_built 1
 source flow/common/timing_setup.tcl
@@ -26,10 +27,11 @@ write_sdc $results/final.sdc
 puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
 
 # Extract
+# The nominal file is the hand-off view, and the reports read its copies of the slow and fast corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_rc_corners $results/final.spef
 
 # Report timing and the clock trees
 timing_summary final $reports

@@ -204,11 +204,28 @@ foreach inst [$block getInsts] {
     if {![dict exists $island_area $place]} { dict set island_area $place 0 }
     dict set island_area $place [expr {[dict get $island_area $place] + $area}]
 }
+
+# A mux region is as wide as the part of its lane's readout pins that its cells read, one cell to a bit, so
+# that the readout bus drops straight into it. At 30 um wide, the 160 wires of lane 2 turned east under the
+# lane and overflowed the band's top rows (top-r08).
+set readout_x {}
+set readout_bits 0
+foreach mterm [$lane_view getMTerms] {
+    if {![string match "ro_data*" [$mterm getName]]} continue
+    incr readout_bits
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] { lappend readout_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+    }
+}
+set readout_span [expr {[tcl::mathfunc::max {*}$readout_x] - [tcl::mathfunc::min {*}$readout_x]}]
 set island_width [dict create]
 dict for {place area} $island_area {
     set utilization [expr {[string match mux* $place] ? $mux_utilization : $island_utilization}]
     set width [snap_up [expr {$area / $utilization / $band_height}] $site_width]
-    if {[string match mux* $place]} { set width [expr {max($width, [snap_up $mux_min_width $site_width])}] }
+    if {[string match mux* $place]} {
+        set read_span [expr {$readout_span * min(1.0, [dict get $island_cells $place] / double($readout_bits))}]
+        set width [expr {max($width, [snap_up $mux_min_width $site_width], [snap_up $read_span $site_width])}]
+    }
     dict set island_width $place $width
 }
 

@@ -99,6 +99,18 @@ proc route_overflow {report} {
     return $overflow
 }
 set overflow [route_overflow $reports/route_congestion_repaired.rpt]
+
+# Route again in full
+# The incremental route after repair reroutes only round the touched nets, in a few passes, and can keep a
+# track of overflow that a full route clears (top-r08: one gcell edge at the west side of island mux2).
+if {$overflow > 0} {
+    puts "route_global: overflow $overflow tracks after the incremental route, routing again in full"
+    file delete -force $reports/route_congestion_repaired.rpt
+    global_route -congestion_report_file $reports/route_congestion_repaired.rpt \
+        -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    set overflow [route_overflow $reports/route_congestion_repaired.rpt]
+}
 puts "route_global: overflow $overflow tracks after repair"
 if {$overflow > 0} {
     write_db $results/route_global_overflow.odb
