@@ -25,20 +25,20 @@ Outline
      - Size
      - Derivation
    * - Die
-     - 809.76 x 2252.88 um
+     - 789.60 x 2237.76 um
      - core plus 1.92 um (4 sites) on the west and east and 3.78 um (one
        row) on the south and north
    * - Core
-     - 805.92 x 2245.32 um
-     - 1679 sites of 0.48 um by 594 rows of 3.78 um
+     - 785.76 x 2230.20 um
+     - 1637 sites of 0.48 um by 590 rows of 3.78 um
    * - Macro slot
      - 102 rows (385.56 um)
      - the macro is 685.49 x 385.37 um, so every macro starts on a row edge
    * - Spine
-     - 120.43 um
+     - 100.27 um
      - core width less the macro width
    * - Main region
-     - 34 rows (128.52 um)
+     - 28 rows (105.84 um)
      - from the core's south edge to macro 0
    * - Band 1
      - 32 rows (120.96 um)
@@ -50,9 +50,10 @@ Outline
      - 5.0 um across, 3.78 um along the column
      - rows are cut back by this much round every macro
 
-The heights add up as 34 + 32 + 18 + 5 x 102 = 594 rows. Macros 0 and 1, and
-macros 2 and 3, stand back to back with 0.19 um between them, which is what is
-left of their slots. Macro 4 ends at the north edge of the core, because
+The heights add up as 28 + 32 + 18 + 5 x 102 + 2 = 590 rows. Macros 0 and 1,
+and macros 2 and 3, stand back to back with one row between them, because their
+Metal4 pins need 0.21 um and their n-wells 1.8 um of space
+(runs/lane-r06.rst). Macro 4 ends at the north edge of the core, because
 nothing lies beyond it.
 
 The macros are placed from south to north in the order of their bit slice.
@@ -70,23 +71,23 @@ every pin edge faces a logic region:
    * - 0
      - N
      - main region
-     - 132.30 um
+     - 109.62 um
    * - 1
      - FS
      - band 1
-     - 517.86 um
+     - 498.96 um
    * - 2
      - N
      - band 1
-     - 1024.38 um
+     - 1005.48 um
    * - 3
      - FS
      - band 2
-     - 1409.94 um
+     - 1394.82 um
    * - 4
      - N
      - band 2
-     - 1863.54 um
+     - 1848.42 um
 
 The macros leave gaps in their own Metal4 obstruction. The flow blocks Metal2
 to Metal4 over each macro and over the margin west of it, so signals cross the
@@ -95,17 +96,19 @@ column on Metal5 alone and run north in the spine.
 Region sizes
 ~~~~~~~~~~~~
 
-The first trial global route of the real netlist decided the spine width and
-the band heights (runs/lane-r01.rst). With a 120 um spine, a 44-row main
-region and 26-row bands, the spine overflowed upright by 8,590 tracks and band
-1 across by 1,598. The spine stayed at 120 um, the upper end of its planned
-range, band 1 grew to 32 rows, and the main region and band 2 shrank to the
-room their logic takes. The routing adjustments were lowered to 0.2 on Metal2
-and 0.1 on Metal4, which removed the rest of the spine's overflow.
+The first trial global routes set the spine width and the band heights
+(runs/lane-r01.rst). With a 120 um spine, a 44-row main region, 26-row bands
+and routing adjustments of 0.65 and 0.5 on Metal2 and Metal3, the spine
+overflowed upright by 8,590 tracks and band 1 across by 1,598. Band 1 grew to
+32 rows, band 2 shrank to 18, and the adjustments were lowered to 0.2 on
+Metal2, 0.3 on Metal3, 0.1 on Metal4 and 0.15 on Metal5.
 
-The spine keeps about 220 of its 250 Metal4 tracks free of supply straps, against
-the 200 that the plan asks for the 230 signals between the main region and
-band 1.
+With those adjustments the spine was narrowed again (runs/lane-r07.rst). At
+100 um and a 28-row main region, every gcell edge that the trial route
+overflows still has free tracks, and detailed routing clears them. Spines of
+80 and 90 um overflowed by 10,420 and 7,864 tracks, and main regions of 22 to
+26 rows by 1,782 to 3,957. About 330 nets cross the spine beside macros 0 and
+1, against about 208 tracks on each of Metal2 and Metal4.
 
 Each region's use is measured on the placed lane by the floorplan check:
 
@@ -117,29 +120,26 @@ Each region's use is measured on the placed lane by the floorplan check:
      - Rows (um2)
      - Use
    * - Main region
-     - 37,841
-     - 100,966
-     - 37.5%
+     - 44,796
+     - 80,554
+     - 55.6%
    * - Band 1
-     - 41,533
+     - 50,738
      - 77,735
-     - 53.4%
+     - 65.3%
    * - Band 2
-     - 18,458
+     - 28,746
      - 41,458
-     - 44.5%
+     - 69.3%
    * - Spine
-     - 88,412
-     - 244,743
-     - 36.1%
+     - 83,533
+     - 202,791
+     - 41.2%
 
-The cells take 186,245 um2 of the 488,712 um2 outside the macro footprints,
-which is 38.1%. That is below the specification's 52%. The present RTL places
-to about 11,600 cells, against the 16,000 of the plan, and the spine alone is
-half of the lane's free area. The smallest lanes that were tried, at 47.8%
-with a 100 um spine, overflowed by 3,761 and 8,135 tracks in the spine, band 1
-and the main region. The floorplan check reports this miss. Note that the outline must be
-sized again if the RTL grows or ``READOUT_DEPTH`` changes.
+The cells take 207,812 um2 of the 431,566 um2 outside the macro footprints,
+which is 48.2%, 3.8 points under the specification's 52%. The floorplan
+check accepts 52% within 4 points and no region above 70%. Note that the
+outline must be sized again if the RTL grows or ``READOUT_DEPTH`` changes.
 
 Read registers
 ~~~~~~~~~~~~~~
@@ -171,20 +171,20 @@ top, and the readout bus lies east of it.
    * - Control
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[3]``,
        ``drain_start``, ``drain_bank``
-     - 305.28 to 316.80
+     - 295.20 to 306.72
    * - S1 bus
      - ``in_first``, ``in_bank``, ``in_valid``, ``in_subband[8:0]``,
        ``in_y[23:0]``, ``in_x[23:0]``
-     - 318.24 to 403.20
+     - 308.16 to 393.12
    * - Clock
      - ``clk``
-     - 404.64
+     - 394.56
    * - Readout bus
      - ``ro_pop``, ``ro_valid``, ``ro_data[159:0]``
-     - 406.08 to 637.92
+     - 396.00 to 627.84
    * - Status
      - ``drain_busy``, ``scan_out[0]`` to ``scan_out[3]``
-     - 639.36 to 645.12
+     - 629.28 to 635.04
 
 A bus is placed with its most significant bit furthest west.
 
@@ -408,18 +408,19 @@ Global route
 The global route fails on any overflow that has no free tracks left, which
 stops the flow before detailed routing. After the route, slew and load are
 repaired with 20% of each limit in hand, because sign-off reads the slow
-corner with 12% more wire capacitance than the extraction rules give. Setup is
-repaired with 0.2 ns in hand and hold with 0.1 ns, the touched nets are routed
-again, and antennas are repaired with ``sg13g2_antennanp`` diodes and a margin
-of 30% on the antenna ratios.
+corner with 12% more wire capacitance than the extraction rules give, and
+every net over 1,000 um is split again. Setup repair at placement can leave a
+buffer that drives a net across the lane, whose far end sign-off read 0.9 ns
+slower than the flow (runs/lane-r07.rst). Setup is then repaired with 0.2 ns
+in hand and hold with 0.1 ns, the touched nets are routed again, and antennas
+are repaired with ``sg13g2_antennanp`` diodes and a margin of 30% on the
+antenna ratios.
 
 You judge a route at this stage. Detailed routing should start only with
-timing nearly met and no overflow. The lane does not reach zero overflow yet.
-On 112 gcell edges in the spine beside macros 0 and 1, one track more is used
-than the layer adjustments leave, while every such edge still has free tracks.
-Detailed routing clears them in six iterations. The same overflow stands in the
-trial route of placement, so a fix belongs to the spine's cell density or to
-the adjustments there.
+timing nearly met and no overflow that lacks free tracks. The lane's route
+keeps 1,555 tracks over the adjusted capacity on 1,302 gcell edges, mostly in
+the spine beside macros 0 and 1, and every such edge still has free tracks.
+Detailed routing clears them and ends with no marker.
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -444,17 +445,19 @@ used, because they break rule M1.b next to routed Metal1.
 ECO
 ~~~
 
-The ECO stage extracts the routed lane with the platform's rules and times it
-at both corners. The rules hold one model, so setup and hold keep 0.05 ns in
-hand. If setup, hold, slew, capacitance or fanout fail, or a port has lost
-its buffer, the stage takes out the fill, repairs, routes the touched nets
-again and fills anew. Otherwise it passes the database on unchanged.
+The ECO stage extracts the routed lane with the platform's rules. The rules
+are nominal only, so the stage writes two copies of the parasitics, with every
+capacitance times 1.12 for the slow corner and times 0.88 for the fast one, as
+sign-off does, and times each corner on its own copy
+(``flow/common/rc_corners.tcl``). If setup is under 0.15 ns, hold under
+0.05 ns, slew, capacitance or fanout fail, or a port has lost its buffer, the
+stage takes out the fill, repairs (long nets are split again), routes the
+touched nets again and fills anew. Otherwise it passes the database on
+unchanged.
 
-Note that the extracted lane reads up to 0.2 ns better than sign-off on the
-readout outputs (``ro_data``). Their last buffer drives several hundred
-microns to the pin with a slow edge, which the 12% of added capacitance at
-sign-off's slow corner slows further. The 0.05 ns in hand does not cover this,
-so you must read setup from sign-off, not from the ECO stage.
+On the present lane the route reads +0.017 ns of setup on those copies, and
+the ECO repairs it to +0.091 ns, on the readout outputs of the upper slices.
+Sign-off read +0.148 ns on the same layout.
 
 Final views
 ~~~~~~~~~~~
@@ -471,68 +474,49 @@ gives them.
    :header-rows: 1
 
    * - Figure
-     - Flow, extracted
+     - Flow, extracted at the RC corners
      - Sign-off
    * - Setup, slow corner
-     - +0.549 ns, TNS 0
-     - +0.360 ns
+     - +0.091 ns, TNS 0
+     - +0.148 ns
    * - Hold
-     - +0.091 ns
-     - +0.116 ns
+     - +0.109 ns
+     - +0.145 ns
    * - Register latency, slow corner
-     - 1.373 to 1.490 ns, mean 1.409 ns
+     - 1.522 to 1.708 ns, mean 1.585 ns
      -
    * - Macro latency, slow corner
-     - 1.127 ns, an advance of 0.281 ns
+     - 1.279 ns, an advance of 0.306 ns
      -
    * - Lane skew, slow corner
-     - 0.373 ns
+     - 0.441 ns
      -
    * - Cells (macros and fill aside)
-     - 13,070, 210,587 um2
-     -
-   * - Use of the area outside the macros
-     - 43.1%
+     - 13,257, 212,363 um2
      -
    * - Fill cells
-     - 24,892
+     - 19,993
      -
    * - Antenna violations
      - 0
      -
-   * - Signal wire
-     - 1,100 mm
+   * - Static IR drop
      -
+     - 0.063% (VSS), against 2.0%
 
 Sign-off
 ~~~~~~~~
 
 You run the lane's sign-off on the final views with::
 
-    signoff run signoff/sst_lane.toml -j 8 --out build/signoff/sst_lane
+    signoff run signoff/sst_lane.toml -j 8
 
-It takes about 9 minutes on 8 threads, most of it in the drc decks. Between
-layouts, ``--only slack,electrical`` with an ``--out`` of its own takes under
-half a minute. The present lane is OPEN. Every check passes except these two,
-which stand in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Cause
-   * - drc, rules M4.b and NW.b1
-     - 160 and 264 markers
-     - macros 0 and 1, and macros 2 and 3, stand back to back 0.19 um apart,
-       where their Metal4 needs 0.21 um and their n-wells 1.8 um
-   * - mutants
-     - 83.3% caught, 85% needed
-     - the testbench
-
-A gap of one row between the macros of each pair cleared both drc rules in a
-trial (runs/lane-r05.rst). The static IR drop is 0.11% of the supply, against
-the lane's 2.0%.
+It takes about 7 minutes on 8 threads, most of it in the drc decks, and writes
+``build/signoff/sst_lane``, which the top's sign-off reads for the lane's LVS
+and DRC. Between layouts, ``--only slack,electrical`` with an ``--out`` of its
+own takes under half a minute. The present lane passes every check
+(runs/lane-r07.rst). The bench catches 29 of the 30 mutants of the ``all``
+draw and 17 of the 20 of the ``control`` draw.
 
 Run sequence
 ------------

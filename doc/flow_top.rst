@@ -23,14 +23,14 @@ Outline
      - Size
      - Derivation
    * - Lane
-     - 809.76 x 2260.44 um
+     - 789.60 x 2237.76 um
      - the lane's own outline, read from its abstract
    * - Lane pitch
-     - 850.08 um
+     - 829.92 um
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3390.72 x 2763.18 um
+     - 3310.08 x 2740.50 um
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
@@ -40,7 +40,7 @@ Outline
      - 8 rows (30.24 um)
      - room for the 237 wires that leave each lane's pins
    * - Lanes
-     - lower edge at y 487.62 um, x at 15.36, 865.44, 1715.52 and 2565.60 um
+     - lower edge at y 487.62 um, x at 15.36, 845.28, 1675.20 and 2505.12 um
      - placed by the floorplan script
 
 Only the band has rows. The lanes and their channels hold no cell of the top,
@@ -54,7 +54,8 @@ Band height
 The band's logic stands in three islands, which are sized from the
 synthesized netlist at 58% of their rows. Each flop is counted at the area of
 its scan twin, because the scan swap replaces it before placement. The
-present netlist fills 1,658 um of the band's 3,381 um. At the planned 200 um
+present netlist fills 2,054 um of the band's 3,300 um, with the mux regions
+at the width of the readout pins that they read. At the planned 200 um
 the first netlist would have needed about 3,840 um.
 
 The root island must keep the middle of the south edge for the clock cluster,
@@ -111,40 +112,40 @@ The figures below are those of the present netlist.
      - 4.80 to 54.24
      - 205
      - 12,909
-     - 66.6%
+     - 66.3%
+   * - Mux 0
+     - readout gating of lane 0
+     - 513.60 to 543.84
+     - 1
+     - 7
+     - 1.2%
    * - Mux 1
      - readout mux of lanes 0 and 1
-     - 1373.76 to 1404.00
-     - 160
-     - 1,742
-     - 16.4%
+     - 1221.60 to 1449.60
+     - 159
+     - 1,729
+     - 3.0%
    * - Root
      - clock muxes, regional gates and their enable registers, sync logic,
        core-side resets, lane reset registers, offload sequencer, lane merge,
        packetizer
-     - 1489.92 to 1900.32
-     - 5,205
-     - 107,921
-     - 60.5%
+     - 1449.60 to 1860.00
+     - 5,226
+     - 107,950
+     - 60.3%
    * - Mux 2
      - readout mux of lanes 2 and 3
-     - 2217.60 to 2247.84
-     - 160
-     - 1,738
-     - 15.4%
-   * - Mux 3
-     - readout gating of lane 3
-     - 2247.84 to 2278.08
-     - 2
-     - 18
-     - 2.3%
+     - 1969.44 to 2197.44
+     - 159
+     - 1,731
+     - 3.2%
    * - East
      - S2 stage, TX and RX FIFOs, TX and RX stream, configuration parser,
        net-side resets, net_clk root mux
-     - 2278.08 to 3385.92
-     - 11,709
-     - 291,438
-     - 60.8%
+     - 2197.44 to 3305.28
+     - 11,635
+     - 291,393
+     - 61.0%
 
 Every island spans the full height of the band. The sorting follows these
 rules:
@@ -154,7 +155,7 @@ rules:
 - A cell that reads the ``ro_data`` pins of lanes on one side of the root goes
   to the mux region of the lane nearest the root. Synthesis folds nearly all
   of the gating of lanes 0 and 3 into the mux cells of lanes 1 and 2, so the
-  region of lane 3 holds two cells and lane 0 gets none.
+  region of lane 0 holds one cell and lane 3 gets none.
 - The mux whose functional input is ``net_clk`` goes east, and so do the
   stream, FIFO and parser modules.
 - A flop on the ``net_clk`` root goes east, and so does any cell of the root
@@ -163,7 +164,10 @@ rules:
 - Everything else goes to the root.
 
 A mux region is centred under its lane's readout pins, as far as the islands
-between it and the root allow, and is at least 30 um wide. The band between
+between it and the root allow. It is at least 30 um wide, and as wide as the
+share of the 232 um of readout pins that its cells read, one cell to a bit.
+At 30 um, the 160 readout wires of lane 2 turned east under the lane and kept
+a track of overflow in the band's top rows (runs/top-r08.rst). The band between
 the islands is a bus channel, covered by a soft placement blockage. The placer
 keeps logic out of it, and repair may still put repeaters there. The S1 bus
 therefore crosses the root and the east island over their logic on its way to
@@ -225,24 +229,24 @@ lie right under the lane's own scan pins, so their wires run straight up.
      - x (um)
    * - Lane 0
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 324.96 to 329.28, 656.16 to 660.48
+     - 314.88 to 319.20, 646.08 to 650.40
    * - Lane 1
      - ``scan_in[7:4]``, ``scan_out[7:4]``
-     - 1175.04 to 1179.36, 1506.24 to 1510.56
+     - 1144.80 to 1149.12, 1476.00 to 1480.32
    * - Root
      - ``scan_in[16]``, ``scan_out[16]`` and so on to ``scan_in[21]``,
        ``scan_out[21]``, then ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``core_clk``, ``scan_clk``, ``chip_id[4:0]``
-     - 1673.76 to 1704.00, ``core_clk`` at 1695.36 (the middle of the edge)
+     - 1633.44 to 1663.68, ``core_clk`` at 1655.04 (the middle of the edge)
    * - Lane 2
      - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - 2025.12 to 2029.44, 2356.32 to 2360.64
+     - 1974.72 to 1979.04, 2305.92 to 2310.24
    * - Lane 3
      - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - 2875.20 to 2879.52, 3206.40 to 3210.72
+     - 2804.64 to 2808.96, 3135.84 to 3140.16
    * - Net chains
      - ``scan_in[22]``, ``scan_out[22]`` to ``scan_in[24]``, ``scan_out[24]``
-     - 3358.56 to 3365.76
+     - 3277.92 to 3285.12
 
 Nothing lies on the north edge.
 
@@ -569,24 +573,29 @@ larger than one of them and ``sg13g2_buf_2`` after that, until it is within
 its own place and a lane branch beside its gate. The core tree lands at about
 3.1 ns after ``core_clk`` and the net tree at about 2.1 ns after ``net_clk``.
 
+After the balance every cell and net of the clock network, from the root muxes
+down to the registers and lane pins, is kept from repair. Then
+``::clock_tree_built`` is set, the constraints are read again so that the
+port budgets follow the tree, and slew and load are repaired.
+
 In shift both trees carry ``scan_clk``, and the paths between them keep
 their hold checks. Before the balance the net tree reached its registers up to
 1.25 ns before the core tree did, and the Gray pointer bits into the
 synchronizers missed hold by up to 0.98 ns. The script therefore measures
 both trees from ``scan_clk`` at the fast corner and puts delay cells ahead of
 the ``scan_clk`` input of the earlier tree's mux, until both are equally late.
-The functional trees are not touched. With 5% derates on each tree, the
-balance alone left those paths 0.13 ns short at the fast corner. The first
-stage of every synchronizer therefore takes its data through a
-``sg13g2_dlygate4sd1_1`` (22 in the present netlist), which its 5.0 ns bound
-in the functional mode does not notice.
+The functional trees are not touched. In func ``scan_clk`` is a plain input,
+so repair buffers its 1.1 mm wire to the net mux. The shift balance therefore
+follows that repair, and the cells and nets of ``scan_clk`` up to both muxes
+are then kept from repair. Measured before the repair, the balance was off by
+0.6 ns at the slow corner on the routed top (runs/top-r08.rst). With 5%
+derates on each tree, the balance alone left those paths 0.13 ns short at the
+fast corner. The first stage of every synchronizer therefore takes its data
+through a ``sg13g2_dlygate4sd1_1`` (22 in the present netlist), which its
+5.0 ns bound in the functional mode does not notice.
 
-After the balance every cell and net of the clock network, from the root muxes
-down to the registers and lane pins, is kept from repair. Then
-``::clock_tree_built`` is set, the constraints are read again so that the
-port budgets follow the tree, and repair runs for slew and load, setup with
-0.1 ns in hand and hold with 0.1 ns in hand at both corners, which covers the
-lane inputs at the fast corner.
+Setup is then repaired with 0.1 ns in hand, and hold with 0.1 ns in hand at
+both corners, which covers the lane inputs at the fast corner.
 
 Routing
 -------
@@ -607,8 +616,9 @@ The first route ignores timing, which lets the band's buses leave the crowded
 upper rows. The timed route had left 7 to 9 tracks of overflow next to the mux
 regions, and the untimed one 1 track. Repair of slew, load, setup with 0.1 ns
 in hand and hold with 0.08 ns in hand follows on the global routes, and the
-touched nets are routed again. The stage then counts the overflow in the
-congestion report and stops the flow, keeping the layout as
+touched nets are routed again. If that incremental route keeps overflow, the
+whole top is routed again in the same way. The stage then counts the overflow
+in the congestion report and stops the flow, keeping the layout as
 ``route_global_overflow.odb``, if any track is left. Antenna repair on the
 global routes, with 30% kept below the allowed ratios, ends the stage.
 
@@ -620,15 +630,29 @@ It uses plain fill cells only, because the kit's decap cells break rule M1.b.
 The detailed route runs on 4 threads, which are pinned because the route
 depends on them.
 
-``flow/top/eco.tcl`` extracts the routed wires and looks for setup slack under
-0.05 ns, hold slack under 0.03 ns and any slew, load or fanout violation, and
-reads the router's violations. Where it finds any it takes the fill out,
-repairs in place, routes the touched nets again and fills anew. It always puts
-a ``sg13g2_dlygate4sd3_1`` ahead of the port buffers of ``scan_out[24:22]``.
-In shift the net chains end on registers that reach ``scan_clk`` about 1 ns
-before the mean arrival that the scan port budget counts from, and flat timing
-found their output hold 0.12 ns short at the fast corner. The present layout
-needs nothing else.
+``flow/top/eco.tcl`` extracts the routed wires and times them in both modes.
+Beside the functional constraints it loads ``sdc/ullapool_sst.shift.sdc`` as a
+second mode, with a slow and a fast corner of its own, because the flow's
+other stages time func alone and leave the shift paths between the two trees
+unchecked. Each corner reads the extracted wires scaled as sign-off scales
+them, by 1.12 at the slow corner and 0.88 at the fast one
+(``flow/common/rc_corners.tcl``). The stage looks for setup slack under
+0.05 ns, hold slack under 0.05 ns in any mode and any slew, load or fanout
+violation, and reads the router's violations. Where it finds any it takes the
+fill out, repairs in place, routes the touched nets again and fills anew.
+
+It always puts a ``sg13g2_dlygate4sd3_1`` ahead of the port buffers of
+``scan_out[24:22]`` and ``tx_axis_tdata[31:0]``. In shift the scan port budget
+counts from the mean arrival at the registers. The layout reads the lanes as
+blocks, whose registers the mean leaves out, while flat timing across the
+levels counts them, and its reference lands later. The net chains and the
+transmit data registers sit on the compact net tree, and flat timing found
+their output hold up to 0.12 ns short at the fast corner. The transmit data
+outputs have 1.39 ns of setup in func, of which the cell takes about 0.6 ns.
+
+On the present layout the ECO found shift hold -0.108 ns at the fast corner
+ahead of its delay cells, and 44 endpoints under the margin. It added 740 hold
+buffers and ended at +0.101 ns.
 
 Final views
 ~~~~~~~~~~~
@@ -643,11 +667,11 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-These figures come from the present layout (runs/top-r07.rst and the delay
-cells of the ECO stage). The lanes are timed by views of
-their routed database, with the lane's clock tree and extracted wires, so every
-figure that crosses a lane pin rests on an abstract. The flow extracts with the
-kit's nominal rules at both corners.
+These figures come from the present layout (runs/top-r08.rst). The lanes are
+timed by views of their routed database, with the lane's clock tree and
+extracted wires, so every figure that crosses a lane pin rests on an abstract.
+The ECO and final stages read the extracted wires scaled to the slow and fast
+RC corners.
 
 .. list-table::
    :header-rows: 1
@@ -658,35 +682,41 @@ kit's nominal rules at both corners.
      - Hold (fast)
      - Other
    * - Placement, ideal clocks
-     - +1.74 ns
-     - +0.64 ns
+     - +2.01 ns
+     - +0.70 ns
      - +0.09 ns
-     - 22,002 cells, 447,520 um2
+     - 21,902 cells, 446,422 um2
    * - Clock trees
-     - +1.53 ns
+     - +1.62 ns
      - +0.61 ns
      - +0.10 ns
-     - 22,823 cells, 466,727 um2
+     - 22,844 cells, 467,970 um2
    * - Global route
-     - +1.74 ns
-     - +0.60 ns
-     - +0.09 ns
-     - overflow 0, 24,313 cells
+     - +1.62 ns
+     - +0.68 ns
+     - +0.08 ns
+     - overflow 0, 24,183 cells
    * - Detailed route
      -
      -
      -
      - 0 router violations, 0 antenna violations
+   * - ECO, both modes
+     - +0.695 ns (worst of all)
+     -
+     - +0.101 ns (worst of all)
+     - 740 hold buffers, 44 endpoints under 0.05 ns before
    * - Final, extracted
-     - +1.65 ns
-     - +0.63 ns
-     - +0.09 ns
-     - 24,371 cells, 476,630 um2, TNS 0
+     - +1.19 ns
+     - +0.70 ns
+     - +0.10 ns
+     - 24,959 cells, 483,568 um2, TNS 0
 
 Every stage ends with no slew, load or fanout violation. The crossings have
-+2.12 ns against their 5.0 ns bound. At the final layout the islands use 83.6%
-(west), 63.2% (root) and 64.4% (east) of their rows, and the mux regions 4% to
-22%.
++1.85 ns against their 5.0 ns bound. At the final layout the islands use 92.2%
+(west), 64.1% (root) and 64.9% (east) of their rows, and the mux regions 1% to
+5%. The west island holds the S1 stage, whose inputs take hold cells for the
+fast corner, which fill it beyond its planned 58%.
 
 The clock report of the final layout, with lanes counted by their views:
 
@@ -698,43 +728,42 @@ The clock report of the final layout, with lanes counted by their views:
      - Fast
      - Target
    * - core_clk insertion, lanes included
-     - 3.20 ns
-     - 1.42 ns
+     - 3.34 ns
+     - 1.44 ns
      - at most 5.1 ns
    * - core_clk skew across the block
-     - 0.65 ns
-     - 0.29 ns
+     - 0.68 ns
+     - 0.31 ns
      - at most 0.8 ns
    * - skew within a lane, from its view
-     - 0.41 ns
-     - 0.19 ns
+     - 0.48 ns
+     - 0.21 ns
      - at most 0.5 ns
    * - net_clk insertion
-     - 1.98 ns
-     - 0.85 ns
+     - 1.65 ns
+     - 0.67 ns
      - at most 2.7 ns
    * - net_clk skew
-     - 0.16 ns
+     - 0.17 ns
      - 0.06 ns
      - at most 0.5 ns
    * - gate-enable setup slack
-     - +2.13 ns
-     - +4.49 ns
+     - +2.03 ns
+     - +4.57 ns
      - not negative
    * - gate-enable hold slack
-     - +1.33 ns
-     - +0.53 ns
+     - +1.31 ns
+     - +0.49 ns
      - not negative
 
-Sign-off of the present layout passes every check. It reads +0.79 ns of setup
-slack and +0.006 ns of hold slack over both modes and all corners, the latter
-in shift at the fast corner, and a static drop of 0.05%.
+The project's clock report (``make clock-report``), which reads the lanes'
+own routed netlists, gives 3.60 ns of insertion, 0.436 ns of skew in a lane
+and 0.645 ns across the block at the slow corner. The lane skew from the views
+counts the full spread of the view's clock arcs and so lies above it.
 
-The groups are balanced on placement estimates, and routing moves them apart.
-The skew across the block was 0.45 ns after the tree and is 0.65 ns at the
-final layout, because the routed lane branches of lanes 0 and 3 come out about
-0.2 ns faster than estimated. The net tree lands near 2.0 ns, at the 2 ns
-planned, because the RX FIFO's rows sit behind their own gates.
+Sign-off of the present layout passes every check but record, which was
+written again afterwards. It reads +0.785 ns of setup slack and +0.118 ns of
+hold slack over both modes and all corners.
 
 Lane abstract
 -------------

@@ -289,7 +289,9 @@ What the checks leave out
   ``set_max_transition -clock_path``, so there is no clock-slew script.
   Sign-off holds the clock pins to its own slew limit.
 - Insertion and skew are read in the functional mode only. In the shift mode
-  both trees carry scan_clk, and only ``flat-timing`` looks at them.
+  both trees carry scan_clk. The paths between the trees are timed by
+  ``flat-timing`` and by the top's ECO stage, but no figure of the shift
+  trees themselves is reported.
 - The scan testbench checks shifting alone. Capture, the chain limit of 650
   flops and the synchronizer rule are checked by the flow.
 - The four-state run ends before the first offload, so ``drain_busy`` and

@@ -197,9 +197,9 @@ only, their pin edges facing logic. From south to north: the main logic
 region next to the band, macro 0 (N), macro 1 (FS), logic band 1, macro 2
 (N), macro 3 (FS), logic band 2, macro 4 (N). A spine of 100 to 130 um on one
 side links the bands, because Metal1 to Metal4 are blocked over the macros.
-It carries about 230 vertical signals between the main region and band 1, so
-about 200 Metal4 tracks are kept free. Utilization is 52% of the lane outside
-the macro footprints, and no region is placed above 70%.
+It carries the vertical signals between the main region and the bands, about
+330 of them beside macros 0 and 1 on the routed lane. Utilization is 52% of the
+lane outside the macro footprints, and no region is placed above 70%.
 
 The top band holds three logic islands at 58%: the S1 stage at the west
 pins, the root cluster at the middle of the south edge, and the east island
@@ -218,7 +218,10 @@ Outline
 ~~~~~~~
 
 The outline below was derived from the first synthesis and placement and
-frozen with the RTL. The flow guides give every size in detail.
+frozen with the RTL. The lane's spine was narrowed from 120 to 100 um and its
+main region from 34 to 28 rows after the first sign-off, once the routing
+adjustments had been lowered (runs/lane-r07.rst). The flow guides give every
+size in detail.
 
 .. list-table::
    :header-rows: 1
@@ -227,28 +230,33 @@ frozen with the RTL. The flow guides give every size in detail.
      - Size
      - Derivation
    * - Lane
-     - 809.76 x 2,260.44 um
-     - macro width 685.49 um, 5 um halos, a 120 um spine and 1.92 um edges
+     - 789.60 x 2,237.76 um
+     - macro width 685.49 um, 5 um halos, a 100 um spine and 1.92 um edges
        across; five macro slots of 102 rows, one row between each
-       back-to-back pair, 34 rows of main region, 32 of band 1 and 18 of
+       back-to-back pair, 28 rows of main region, 32 of band 1 and 18 of
        band 2, in rows of 3.78 um
    * - Top band
      - 120 rows (453.6 um)
      - three islands at 58% of their rows, counted with scan flops, and the
        trial global routes
    * - Die
-     - 3,390.72 x 2,763.18 um (1.23 to 1)
-     - four lanes at a pitch of 850.08 um (40.32 um channels) and 15.36 um
+     - 3,310.08 x 2,740.50 um (1.21 to 1)
+     - four lanes at a pitch of 829.92 um (40.32 um channels) and 15.36 um
        edges across; band, an 8-row halo under the lanes, the lane and a
        15 um margin up
 
-At 52% the lane's 210,000 um2 of placed cells would need about 404,000 um2 of
-rows outside the macros, about 90,000 um2 less than the outline gives. The
-macro column fixes the lane's height and the spine's routing fixes its width,
-so the lane is placed at 42% and the miss stays open. It follows from the
-lane's cell count, which is about 13,000 placed cells against the estimated
-16,000, while the top holds about 24,000 against 10,000. The block as a whole
-places about 76,000 cells, near the planned 74,000.
+At 52% the lane's 208,000 um2 of placed cells would need about 400,000 um2 of
+rows outside the macros. The outline gives 431,600 um2, so the lane is placed
+at 48.2%, 3.8 points under the target. The macro column fixes the lane's
+height, and the spine's width is set by the signals between the regions: about
+330 nets cross the spine beside macros 0 and 1, against about 208 tracks on
+each of Metal2 and Metal4 in a 100 um spine. Spines of 80 and 90 um, a main
+region of 22 to 26 rows and a higher placement density all overflowed the
+trial global route. The lane holds about 13,000 placed cells against the
+estimated 16,000, while the top holds about 25,000 against 10,000. The block
+as a whole places about 78,000 cells, near the planned 74,000. The die is
+1.21 to 1 instead of about 1.3 to 1, because the lane's height follows the
+macro column and the lanes set the width.
 
 Test
 ----

@@ -34,3 +34,14 @@ top-r07,2026-12-25,ullapool_sst,final,0.63,0.000,0.08,0,0,24315,476189,FIFO rows
 lane-r06,2026-12-25,sst_lane,signoff,0.552,,0.117,,0,12910,210062,PASS: 28 checks passed after the bench caught 29 of 30 lane mutants
 top-r06,2026-12-25,ullapool_sst,signoff,0.86,,0.05,,,24377,476441,whole run on the top-r05 layout stopped in drc; design rtl mutants and lvs failed and were mended later; IR drop 0.05%
 top-r07,2026-12-25,ullapool_sst,signoff,0.794,,0.006,0,0,24315,476630,PASS: 30 checks passed, the kit's extra DRC rules left out as at a release; the lane's PASS run counted for levels and LVS
+clean-r01,2026-12-25,both,signoff,,,,,,,,make signoff from a clean checkout of 71f2fbf: both levels SIGNOFF PASS; own checks pass but flat-timing (-0.055 ns in shift); hand-off views written
+lane-r07,2026-12-25,sst_lane,global_route,-0.539,-1.543,,1072,,,207812,trial route of placement; spine 100 um; rows 28/32/18; use 48.2%; spines of 80 and 90 um overflowed by 10420 and 7864
+lane-r07,2026-12-25,sst_lane,final,0.387,0.000,0.099,,0,13062,210993,flow read at nominal RC
+lane-r07,2026-12-25,sst_lane,signoff,-0.150,,0.132,,0,13062,210950,FAIL: output setup and slew on ro_data[141] behind a 1700 um net
+lane-r07,2026-12-25,sst_lane,final,0.091,0.000,0.109,,0,13257,212363,ECO and final on RC corner copies; long nets split again; ECO setup margin 0.15 ns
+lane-r07,2026-12-25,sst_lane,final,-0.227,-3.936,0.101,3358,0,13439,214462,trial dropped: readout head registers fixed at their pins
+lane-r07,2026-12-25,sst_lane,signoff,0.148,,0.145,,0,13257,212360,PASS: 28 checks; record written again
+top-r08,2026-12-25,ullapool_sst,global_route,,,,1,,,,stopped: one track of overflow at the west side of mux2 under lane 2
+top-r08,2026-12-25,ullapool_sst,eco,0.084,,0.106,0,0,26068,491485,shift mode in the ECO; shift balance before repair; about 1500 hold cells
+top-r08,2026-12-25,ullapool_sst,final,1.19,0.000,0.10,0,0,24959,483568,mux regions at readout width; shift balance after repair; ECO hold margin 0.05 ns in both modes
+top-r08,2026-12-25,ullapool_sst,signoff,0.785,,0.118,0,0,24959,483570,every check passed but record: die area, and an antenna diode on the net_rst_n wire that the four reset-pin exceptions now count
