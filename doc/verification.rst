@@ -68,7 +68,8 @@ Clocks and drive
 ----------------
 
 core_clk takes its period from ``+period_ns`` and net_clk runs at 6.4 ns.
-scan_clk, ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. net_clk starts at an odd multiple of 0.1 ns, so
+``scan_en`` and ``scan_in`` stay 0, and so do scan_clk and ``test_mode`` except
+in the scan capture of the ``config`` run. net_clk starts at an odd multiple of 0.1 ns, so
 its edges never meet a core_clk edge and both sides sample cleanly. The bench
 drives every input on the falling edge of its clock and samples every output
 there too.
@@ -78,6 +79,20 @@ once both resets have been low for their minimum length, because the state
 before that is unknown. After power-up every reset is applied at an exact
 number of edges, so a reset of the minimum length is sampled low by exactly 20
 core_clk or 32 net_clk edges.
+
+The scan capture checks that the memories are never written while
+``test_mode`` is 1 (interface specification, section Scan). The stream first
+pauses for 8 cycles, so that every lane pipeline is empty. ``test_mode`` then
+rises at a moment when core_clk, net_clk and scan_clk are all low, so that no
+clock root sees a cut pulse. With ``scan_en`` still 0, scan_clk runs at 40 ns
+for 24 sample sets (subbands 170, 341 and 510, eight in a row each) and six
+idle cycles, and ``test_mode`` falls again with every clock low. The model is
+not given these sample sets, so the offload that follows must show the sums
+without them. Each one carries full-scale samples whose Re XY has the opposite
+sign to the sum that the model holds for that lane and subband. A write in
+test mode would therefore carry the stored sum across zero and change its top
+bits. The pass-through is not judged while ``test_mode`` is 1 and for 4 cycles
+after it.
 
 The filterbank stream has three modes. Before the first sync and after a core
 reset it carries random sample sets in about four cycles of five, without a
@@ -273,9 +288,11 @@ no control output is unknown after reset (R1, R9).
        packets commit before the first start and the second, padded to 101
        bytes, applies. A last packet lands inside the commit window of the
        first sync and must apply whole at that start or at the next one. All
-       lanes are enabled at the first sync.
+       lanes are enabled at the first sync. In the fifth spectrum of the
+       interval a scan capture with ``test_mode`` high presents 24 sample
+       sets, which must leave the sums unchanged.
      - Configuration packets, Configuration registers, Configuration commit
-       against the interval start
+       against the interval start, Scan
      - R1, R3
    * - ``lanes``
      - Interval 0 runs with no lane and sends nothing. Lanes 0 and 1 are
@@ -393,10 +410,12 @@ Frames lost to a net reset are not counted against a limit. A design that
 drops more frames than it must after a net reset still passes, as long as the
 frames that follow are whole and expected.
 
-The bench does not exercise scan shift, ``test_mode`` or the 32-bit wrap of
-the interval index, and it runs intervals of 16 spectra only, so the upper
-bits of the 40-bit sums are always the sign. Because ``test_mode`` stays 0, a
-fault that lets the memories be written in test mode cannot show.
+The bench does not exercise scan shift or the 32-bit wrap of the interval
+index, and it runs intervals of 16 spectra only, so the upper bits of the
+40-bit sums are always the sign. ``test_mode`` is 1 only in the scan capture
+of ``config``, and ``scan_en`` is never 1. A memory that is enabled in scan
+shift but neither read nor written changes no port, so the bench cannot check
+that the memories are disabled in shift.
 
 Faults that change only speed or power pass as long as the ports stay within
 the specification. A drain that keeps fewer reads in flight, a transmit FIFO

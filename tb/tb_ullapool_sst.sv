@@ -6,6 +6,7 @@ module tb_ullapool_sst;
   import sst_model_pkg::*;
 
   localparam real NET_PERIOD = 6.4;
+  localparam real SCAN_PERIOD = 40.0;
   localparam int SPECTRUM_CYCLES = 640;
   localparam int SLOT_OF_FOUR_CYCLES = 684;
   localparam int OFFLOAD_LIMIT = 8000;
@@ -153,6 +154,9 @@ module tb_ullapool_sst;
   logic [8:0] recent_subband [3];
   logic [8:0] idle_subband;
   logic [191:0] idle_data;
+  bit stream_paused;
+  bit stream_held;
+  int passthrough_skip;
 
   // Offload measurement
   bit figure_enabled;
@@ -296,6 +300,9 @@ module tb_ullapool_sst;
     for (int i = 0; i < 3; i++) recent_subband[i] = '0;
     idle_subband = 9'h0a5;
     idle_data = {8{24'h5a3c96}};
+    stream_paused = 1'b0;
+    stream_held = 1'b0;
+    passthrough_skip = 0;
     figure_enabled = 1'b0;
     measure_pending = 1'b0;
     measure_accept_ns = 0.0;
@@ -501,10 +508,23 @@ module tb_ullapool_sst;
       syncs_sent = 0;
     end
 
+    // Leave the pins to the scan capture
+    if (stream_held) return;
+
     valid = 1'b0;
     sync = 1'b0;
     subband = 9'($urandom);
     data = random_samples();
+
+    // Pause the spectrum with idle cycles
+    if (stream_paused) begin
+      fb_valid = 1'b0;
+      fb_sync = 1'($urandom);
+      fb_subband = subband;
+      fb_data = data;
+      return;
+    end
+
     case (stream_mode)
       STREAM_OFF: begin
         subband = idle_subband;
@@ -582,7 +602,8 @@ module tb_ullapool_sst;
 
   always @(negedge core_clk) if ($realtime > 0.0) begin
     core_cycle++;
-    if (core_cycle >= 4) check_passthrough();
+    if (passthrough_skip > 0) passthrough_skip--;
+    else if (core_cycle >= 4) check_passthrough();
 
     // Reset pin
     if (core_reset_hold > 0) begin
@@ -614,7 +635,7 @@ module tb_ullapool_sst;
     history_subband[core_cycle % 4] = fb_subband;
     history_data[core_cycle % 4] = fb_data;
     history_strict[core_cycle % 4] = !core_pin_low && since_release >= 4;
-    feed_pending = !core_pin_low && since_release >= 4;
+    feed_pending = !core_pin_low && since_release >= 4 && !stream_held;
 
     // Five valid cycles in a row during an offload let frames open gaps, with their content unchanged
     valid_run = fb_valid ? valid_run + 1 : 0;
@@ -1229,6 +1250,64 @@ module tb_ullapool_sst;
     if (limit == 0) fail("transmit never reached the planned stall");
   endtask
 
+  // Switch the clock roots only while core_clk, net_clk and scan_clk are all low, so that no root
+  // sees a cut pulse
+  task automatic set_test_mode(bit value);
+    @(negedge net_clk);
+    while (core_clk !== 1'b0) @(negedge net_clk);
+    test_mode = value;
+  endtask
+
+  task automatic scan_cycle(bit valid, logic [8:0] subband, logic [191:0] data);
+    fb_valid = valid;
+    fb_sync = 1'b0;
+    fb_subband = subband;
+    fb_data = data;
+    #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+  endtask
+
+  // Capture on scan_clk with scan_en low, so that every lane takes valid sample sets while test_mode is
+  // high and none of them may reach a memory. Each one is repeated with the sign of Re XY against the
+  // stored sum, so a word that did get written would carry that sum across zero and flip its top bits.
+  task automatic capture_in_test_mode(int repeats);
+    sst_model model;
+    logic [8:0] targets [3];
+    logic [191:0] data;
+    int index;
+    targets = '{9'h0aa, 9'h155, 9'h1fe};
+    model = scoreboard.primary();
+    if (scoreboard.frames_pending_most() > 0 || !rx_idle || tx_in_frame)
+      fail("bench: scan capture needs quiet transmit and receive streams");
+
+    // Empty the lane pipelines
+    stream_paused = 1'b1;
+    core_cycles(8);
+    stream_held = 1'b1;
+    passthrough_skip = 1 << 30;
+    set_test_mode(1'b1);
+    note($sformatf("test_mode high, %0d sample sets on scan_clk", repeats * 3));
+
+    // Present the sample sets
+    foreach (targets[k]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = (lane * 2 + (model.bank ? 1 : 0)) * SUBBANDS + int'(targets[k]);
+        data[48 * lane +: 24] = 24'h7ff7ff;
+        data[48 * lane + 24 +: 24] = model.acc[index * 4 + 2] < 0 ? 24'h7ff7ff : 24'h800800;
+      end
+      repeat (repeats) scan_cycle(1'b1, targets[k], data);
+    end
+
+    // Flush the pipelines and return to core_clk
+    repeat (6) scan_cycle(1'b0, idle_subband, idle_data);
+    set_test_mode(1'b0);
+    passthrough_skip = 4;
+    stream_held = 1'b0;
+    core_cycles(6);
+    stream_paused = 1'b0;
+    note("test_mode low, spectrum resumes");
+  endtask
+
   task automatic begin_run(bit [4:0] chip_value, int core_hold, int net_hold, int stream);
     chip = chip_value;
     chip_id = chip_value;
@@ -1342,6 +1421,10 @@ module tb_ullapool_sst;
     core_cycles($urandom_range(50));
     figure_enabled = 1'b1;
     start_spectra(1);
+
+    // Enter test mode in mid-interval, which must leave the sums alone
+    wait_sync(5);
+    capture_in_test_mode(8);
     wait_sync(interval_sync(1));
     note("interval 0 ended, offload running");
     wait_frames_done(9000);
