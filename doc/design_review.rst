@@ -306,7 +306,10 @@ Changes after the first placement
      - The lanes synthesize to about 8,300 cells at ``READOUT_DEPTH`` 4,
        half the estimate, so a lane outline set by its macro column and spine
        leaves the rows at 38%.
-     - None in the floorplan: the outline is set by the macros and the
-       spine's routing. ``READOUT_DEPTH`` is set from the placed count, and
-       the utilization miss stays open with its figure.
-     - the floorplan check, the cell-count record (lane-r03, top-r03)
+     - ``READOUT_DEPTH`` is set from the placed count. Once the routing
+       adjustments were lowered, the spine was narrowed to 100 um and the
+       main region to 28 rows, which places the lane at 48.2%. Narrower
+       spines and shorter regions overflowed the trial route. The die
+       becomes 3,310.08 by 2,740.50 um (1.21 to 1).
+     - the floorplan check, the cell-count record, the trial routes
+       (lane-r03, top-r03, lane-r07)

@@ -515,7 +515,7 @@ It takes about 7 minutes on 8 threads, most of it in the drc decks, and writes
 ``build/signoff/sst_lane``, which the top's sign-off reads for the lane's LVS
 and DRC. Between layouts, ``--only slack,electrical`` with an ``--out`` of its
 own takes under half a minute. The present lane passes every check
-(runs/lane-r07.rst). The bench catches 29 of the 30 mutants of the ``all``
+(runs/lane-r07.rst). The bench catches 30 of the 30 mutants of the ``all``
 draw and 17 of the 20 of the ``control`` draw.
 
 Run sequence
