@@ -45,3 +45,4 @@ top-r08,2026-12-25,ullapool_sst,global_route,,,,1,,,,stopped: one track of overf
 top-r08,2026-12-25,ullapool_sst,eco,0.084,,0.106,0,0,26068,491485,shift mode in the ECO; shift balance before repair; about 1500 hold cells
 top-r08,2026-12-25,ullapool_sst,final,1.19,0.000,0.10,0,0,24959,483568,mux regions at readout width; shift balance after repair; ECO hold margin 0.05 ns in both modes
 top-r08,2026-12-25,ullapool_sst,signoff,0.785,,0.118,0,0,24959,483570,every check passed but record: die area, and an antenna diode on the net_rst_n wire that the four reset-pin exceptions now count
+clean-r02,2026-12-25,both,signoff,,,,,,,,make signoff from a clean checkout of c5e05fa in 21 min 42 s: both levels SIGNOFF PASS with record; every own check passes; hand-off views written
