@@ -853,7 +853,7 @@ A stage runs again when the content of its inputs changes, not their dates.
 Each stage has a checksum stamp of its inputs in ``build/ullapool_sst/stamps``,
 which is rewritten only when one of them differs. A new lane database or a new
 RTL file therefore redoes exactly the stages behind it. The whole top takes
-about a minute from synthesis to the final views on 4 threads.
+a few minutes from synthesis to the final views on 4 threads.
 
 You can name a single stage as ``top_floorplan``, ``top_cts`` and so on, or
 ``top_layout`` for the stages up to placement and ``top_routed`` for all of
