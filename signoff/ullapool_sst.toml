@@ -134,10 +134,3 @@ reason = "every transmit beat carries four bytes, so tkeep is 0xF by the interfa
 [power]
 mode = "func"
 workload = "+test=workload"
-
-# Decks
-# The kit's extra rules ran for over two hours on the 9.4 mm2 top of top-r05 without ending.
-# There the main and well rules and the two extra decks that did end found nothing. The main
-# rules run on every sign-off, and a release leaves the extra ones out above 10,000 cells too.
-[decks]
-extra_rules = false
