@@ -870,14 +870,13 @@ Sign-off runs on the final DEF and GDS::
     signoff run signoff/ullapool_sst.toml -j 6 --out build/signoff/ullapool_sst
 
 Between layouts, ``--only slack,electrical`` with its own ``--out`` takes a
-few minutes. The kit's extra DRC rules are left out, as a release of over
-10,000 cells does, because on this die they had not ended after two hours.
-The last run passed every check (runs/top-r08.rst).
+few minutes. The drc check runs the kit's main and extra rules, which take
+about 23 minutes of the run on this die. The last run passed every check
+(runs/clean-r03.rst).
 
 Not yet done
 ------------
 
 The static drop was measured with the grid fed over all its TopMetal1 straps,
 because the chip's bump positions are not known yet. The clock groups are
-balanced on placement estimates and not again after routing, and the kit's
-extra DRC rules have not ended on this die.
+balanced on placement estimates and not again after routing.

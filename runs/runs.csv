@@ -46,3 +46,5 @@ top-r08,2026-12-25,ullapool_sst,eco,0.084,,0.106,0,0,26068,491485,shift mode in 
 top-r08,2026-12-25,ullapool_sst,final,1.19,0.000,0.10,0,0,24959,483568,mux regions at readout width; shift balance after repair; ECO hold margin 0.05 ns in both modes
 top-r08,2026-12-25,ullapool_sst,signoff,0.785,,0.118,0,0,24959,483570,every check passed but record: die area, and an antenna diode on the net_rst_n wire that the four reset-pin exceptions now count
 clean-r02,2026-12-25,both,signoff,,,,,,,,make signoff from a clean checkout of c5e05fa in 21 min 42 s: both levels SIGNOFF PASS with record; every own check passes; hand-off views written
+top-r08,2026-12-25,ullapool_sst,signoff,,,,,0,,,drc alone with the kit's extra rules: passed in 1358 s; the top's sign-off now runs them
+clean-r03,2026-12-25,both,signoff,,,,,0,,,make signoff from a clean checkout of d1ef94d in 33 min 30 s with the kit's extra DRC rules at the top: both levels SIGNOFF PASS; every own check passes

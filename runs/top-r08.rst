@@ -117,3 +117,10 @@ The exceptions cover four more endpoints because repair put an antenna diode
 mode names in a ``set_max_delay`` and a ``set_false_path -hold``. It read
 +0.785 ns of setup and +0.118 ns of hold over both modes and all corners. The
 record was written again by a later whole run on the same layout.
+
+The kit's extra DRC rules, which earlier top sign-offs had left out, then ran
+on this layout in a drc run of their own::
+
+    PASS  drc          3 of 3 items passed, 1358 s
+
+The top's sign-off configuration no longer leaves them out.
