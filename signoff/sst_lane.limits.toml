@@ -22,3 +22,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"        # the frozen lane's placed cells (207,800 um2) at 52% beside its five macros, and its edge ring
+max = 1740000

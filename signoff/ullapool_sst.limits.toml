@@ -54,3 +54,7 @@ output_ns = [0.0, 3.5]
 [[goal]]
 figure = "bench_offload_cycles"   # FIGURE offload_cycles: core_clk cycles from the sync that ends an interval to the last beat of its 32nd packet
 max = 8000
+
+[[goal]]
+figure = "die_area_um2"        # four lanes at their goal, the top's placed cells (456,500 um2) at 58% in the band, 40 um channels, halo and edges: 3,310 x 2,491 um, 1.33 to 1
+max = 8250000
