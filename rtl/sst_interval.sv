@@ -5,17 +5,8 @@ module sst_interval (
     input  logic        rst,
     input  logic        fb_valid,
     input  logic        fb_sync,
-    input  logic [4:0]  chip_id,
     input  logic [17:0] cfg_interval_length,
     input  logic [3:0]  cfg_lane_enable,
-    input  logic [7:0]  cfg_ttl,
-    input  logic [15:0] cfg_station_id,
-    input  logic [47:0] cfg_dst_mac,
-    input  logic [47:0] cfg_own_mac,
-    input  logic [31:0] cfg_dst_ip,
-    input  logic [31:0] cfg_own_ip,
-    input  logic [15:0] cfg_src_port,
-    input  logic [15:0] cfg_dst_port,
     input  logic        cfg_pending,
     output logic        cfg_apply,
     output logic [3:0]  lane_valid,
@@ -24,40 +15,18 @@ module sst_interval (
     output logic [3:0]  lane_enable_any,
     output logic        offload_active,
     input  logic        offload_done,
-    output logic [3:0]  offload_mask,
-    output logic        offload_bank,
-    output logic [31:0] offload_index,
-    output logic [17:0] offload_length,
-    output logic [15:0] offload_overrun,
-    output logic [7:0]  offload_ttl,
-    output logic [15:0] offload_station_id,
-    output logic [47:0] offload_dst_mac,
-    output logic [47:0] offload_own_mac,
-    output logic [31:0] offload_dst_ip,
-    output logic [31:0] offload_own_ip,
-    output logic [15:0] offload_src_port,
-    output logic [15:0] offload_dst_port
+    output logic [17:0] active_length,
+    output logic [3:0]  active_enable,
+    output logic        advance_index,
+    output logic        count_overrun
 );
 
     logic        running_q;
     logic        start_armed_q;
     logic [17:0] spectrum_count_q;
     logic [17:0] spectrum_count_next;
-    logic [31:0] index_q;
-    logic [15:0] overrun_q;
-    logic        advance_index_q;
-    logic        count_overrun_q;
-
     logic [17:0] active_length_q;
     logic [3:0]  active_enable_q;
-    logic [7:0]  active_ttl_q;
-    logic [15:0] active_station_id_q;
-    logic [47:0] active_dst_mac_q;
-    logic [47:0] active_own_mac_q;
-    logic [31:0] active_dst_ip_q;
-    logic [31:0] active_own_ip_q;
-    logic [15:0] active_src_port_q;
-    logic [15:0] active_dst_port_q;
 
     logic        sync_seen;
     logic        start;
@@ -123,24 +92,17 @@ module sst_interval (
         end
     end
 
-    // Count intervals and overruns
-    // Both counters step one cycle after the start to keep the pins off their carry chains. The offload
-    // copy has taken the old values at the start, and the next start is at least 16 syncs away.
+    // Signal the interval and overrun counts
+    // Both counters sit with the header copies beside the packetizer and step one cycle after the start,
+    // which keeps the pins off their carry chains. The offload copy has taken the old values at the start,
+    // and the next start is at least 16 syncs away.
     always_ff @(posedge clk) begin
         if (rst) begin
-            advance_index_q <= 1'b0;
-            count_overrun_q <= 1'b0;
-            index_q <= '0;
-            overrun_q <= '0;
+            advance_index <= 1'b0;
+            count_overrun <= 1'b0;
         end else begin
-            advance_index_q <= start & running_q;
-            count_overrun_q <= offload_lost;
-            if (advance_index_q) begin
-                index_q <= index_q + 32'd1;
-            end
-            if (count_overrun_q) begin
-                overrun_q <= overrun_q + 16'd1;
-            end
+            advance_index <= start & running_q;
+            count_overrun <= offload_lost;
         end
     end
 
@@ -155,53 +117,19 @@ module sst_interval (
         end
     end
 
-    // Load the active configuration
+    // Load the active length and enables
+    // The rest of the active configuration is loaded beside the packetizer at the same edge.
     always_ff @(posedge clk) begin
         if (rst) begin
             active_length_q <= 18'd156250;
             active_enable_q <= '0;
-            active_ttl_q <= 8'd64;
-            active_station_id_q <= '0;
-            active_dst_mac_q <= '1;
-            active_own_mac_q <= {40'h02_53_53_54_00, 3'b000, chip_id};
-            active_dst_ip_q <= '1;
-            active_own_ip_q <= {24'h0A_53_54, 8'd32 + {3'b000, chip_id}};
-            active_src_port_q <= 16'h5354;
-            active_dst_port_q <= 16'h5354;
         end else if (cfg_apply) begin
             active_length_q <= cfg_interval_length;
             active_enable_q <= cfg_lane_enable;
-            active_ttl_q <= cfg_ttl;
-            active_station_id_q <= cfg_station_id;
-            active_dst_mac_q <= cfg_dst_mac;
-            active_own_mac_q <= cfg_own_mac;
-            active_dst_ip_q <= cfg_dst_ip;
-            active_own_ip_q <= cfg_own_ip;
-            active_src_port_q <= cfg_src_port;
-            active_dst_port_q <= cfg_dst_port;
         end
     end
 
-    // Keep the offload copy
-    // While no offload is in progress the copy follows the active values, so at a start it takes those
-    // of the interval that just ended. It is then frozen until the offload is complete. Its load enable
-    // is a register rather than the start, so the pins do not reach it.
-    always_ff @(posedge clk) begin
-        if (!offload_active) begin
-            offload_mask <= active_enable_q;
-            offload_bank <= lane_bank;
-            offload_index <= index_q;
-            offload_length <= active_length_q;
-            offload_overrun <= overrun_q;
-            offload_ttl <= active_ttl_q;
-            offload_station_id <= active_station_id_q;
-            offload_dst_mac <= active_dst_mac_q;
-            offload_own_mac <= active_own_mac_q;
-            offload_dst_ip <= active_dst_ip_q;
-            offload_own_ip <= active_own_ip_q;
-            offload_src_port <= active_src_port_q;
-            offload_dst_port <= active_dst_port_q;
-        end
-    end
+    assign active_length = active_length_q;
+    assign active_enable = active_enable_q;
 
 endmodule

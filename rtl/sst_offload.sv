@@ -36,9 +36,9 @@ module sst_offload (
     logic         slot_free;
     logic         take;
     logic [3:0]   pop_next;
-    logic [159:0] west_bus;
-    logic [159:0] east_bus;
     logic [159:0] lane0_bus;
+    logic [159:0] lane1_bus;
+    logic [159:0] lane2_bus;
     logic [159:0] lane3_bus;
 
     // Start and finish the offload
@@ -128,12 +128,12 @@ module sst_offload (
     end
 
     // Merge the readout buses
-    // A mux at each lane passes either the head of that lane or the bus from the lane further out, so
-    // each side of the root carries one 160-bit bus.
+    // A mux at each lane passes either the head of that lane or the bus from the lane to its west, so one
+    // 160-bit bus flows east under the lanes. At most one lane is popped in a cycle.
     assign lane0_bus = ro_pop[0] ? ro_data0 : '0;
-    assign west_bus = ro_pop[1] ? ro_data1 : lane0_bus;
-    assign lane3_bus = ro_pop[3] ? ro_data3 : '0;
-    assign east_bus = ro_pop[2] ? ro_data2 : lane3_bus;
+    assign lane1_bus = ro_pop[1] ? ro_data1 : lane0_bus;
+    assign lane2_bus = ro_pop[2] ? ro_data2 : lane1_bus;
+    assign lane3_bus = ro_pop[3] ? ro_data3 : lane2_bus;
 
     // Register the merged word
     always_ff @(posedge clk) begin
@@ -148,7 +148,7 @@ module sst_offload (
 
     always_ff @(posedge clk) begin
         if (take_q) begin
-            merge_data <= west_bus | east_bus;
+            merge_data <= lane3_bus;
         end
     end
 

@@ -64,6 +64,10 @@ module ullapool_sst (
     logic [15:0]  cfg_dst_port;
     logic         cfg_pending;
     logic         cfg_apply;
+    logic [17:0]  active_length;
+    logic [3:0]   active_enable;
+    logic         advance_index;
+    logic         count_overrun;
 
     logic         offload_active;
     logic         offload_done;
@@ -108,8 +112,8 @@ module ullapool_sst (
     logic [73:0]  rx_wr_data;
     logic         rx_wr_full;
     // verilator lint_off UNUSEDSIGNAL
-    logic [4:0]   rx_wr_count;
-    logic [4:0]   rx_rd_count;
+    logic [3:0]   rx_wr_count;
+    logic [3:0]   rx_rd_count;
     // verilator lint_on UNUSEDSIGNAL
     logic         rx_rd_en;
     logic [73:0]  rx_rd_data;
@@ -185,17 +189,8 @@ module ullapool_sst (
         .rst(core_rst),
         .fb_valid(fb_valid),
         .fb_sync(fb_sync),
-        .chip_id(chip_id),
         .cfg_interval_length(cfg_interval_length),
         .cfg_lane_enable(cfg_lane_enable),
-        .cfg_ttl(cfg_ttl),
-        .cfg_station_id(cfg_station_id),
-        .cfg_dst_mac(cfg_dst_mac),
-        .cfg_own_mac(cfg_own_mac),
-        .cfg_dst_ip(cfg_dst_ip),
-        .cfg_own_ip(cfg_own_ip),
-        .cfg_src_port(cfg_src_port),
-        .cfg_dst_port(cfg_dst_port),
         .cfg_pending(cfg_pending),
         .cfg_apply(cfg_apply),
         .lane_valid(lane_valid),
@@ -204,6 +199,34 @@ module ullapool_sst (
         .lane_enable_any(lane_enable_any),
         .offload_active(offload_active),
         .offload_done(offload_done),
+        .active_length(active_length),
+        .active_enable(active_enable),
+        .advance_index(advance_index),
+        .count_overrun(count_overrun)
+    );
+
+    // Keep the header of the offload
+    // The header copies and both counts stand beside the packetizer, so only the interval length, the lane
+    // enables, the bank and two events cross from the interval logic.
+    sst_header u_header (
+        .clk(core_root_clk),
+        .rst(core_rst),
+        .chip_id(chip_id),
+        .cfg_ttl(cfg_ttl),
+        .cfg_station_id(cfg_station_id),
+        .cfg_dst_mac(cfg_dst_mac),
+        .cfg_own_mac(cfg_own_mac),
+        .cfg_dst_ip(cfg_dst_ip),
+        .cfg_own_ip(cfg_own_ip),
+        .cfg_src_port(cfg_src_port),
+        .cfg_dst_port(cfg_dst_port),
+        .cfg_apply(cfg_apply),
+        .active_length(active_length),
+        .active_enable(active_enable),
+        .lane_bank(lane_bank),
+        .advance_index(advance_index),
+        .count_overrun(count_overrun),
+        .offload_active(offload_active),
         .offload_mask(offload_mask),
         .offload_bank(offload_bank),
         .offload_index(offload_index),
@@ -410,11 +433,12 @@ module ullapool_sst (
     );
 
     // Cross from the MAC
+    // Eight words hold two full configuration frames and a margin, and a frame that finds it full is dropped.
     // The read side belongs to the configuration parser and stays on the ungated trunk, because every
     // gate may be closed while the block waits for its first configuration.
     sst_async_fifo #(
         .WIDTH(74),
-        .DEPTH(16),
+        .DEPTH(8),
         .GATED_ROWS(1'b1)
     ) u_rx_fifo (
         .test_enable(scan_en),
