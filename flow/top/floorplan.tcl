@@ -79,20 +79,24 @@ foreach inst $lanes index [lsearch -all $lanes *] {
 # Readout nets
 # Each net that a lane's ro_data pin drives is marked with the lane's index.
 set readout_lane [dict create]
+set readout_pin_x [dict create]
 foreach inst $lanes index [lsearch -all $lanes *] {
     foreach iterm [$inst getITerms] {
         if {[string match "ro_data*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
             dict set readout_lane [[$iterm getNet] getName] $index
+            dict set readout_pin_x [[$iterm getNet] getName] [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
         }
     }
 }
 
 # Sort the cells into islands
-# The S1 stage stands at the west pins and S2 at the bf pins. A cell that reads the readout of lanes on one
-# side of the root joins the mux region of the lane nearest the root. The net-side clock mux belongs to the
-# east island. Everything else of the stream, FIFO and parser modules goes east, and the rest to the root.
-set east_modules {u_tx_fifo u_rx_fifo u_tx_stream u_rx_stream u_config}
-set half_lane [expr {($lane_count - 1) / 2.0}]
+# The S1 stage stands at the west pins. S2, the stream modules, the RX FIFO, whose storage runs on net_clk,
+# and the net-side clock mux form the net island at the east pins, on a compact net_clk tree. The readout
+# flows east, so a cell that reads the readout of a lane joins the mux region of the easternmost lane that it
+# reads. The offload goes east with the data, beside the parser and the TX FIFO. The rest of the interval,
+# clock and reset logic forms the root.
+set net_modules {u_rx_fifo u_tx_stream u_rx_stream}
+set east_modules {u_tx_fifo u_config u_header u_offload u_packetizer}
 proc port_on_net {net pattern} {
     if {$net eq "NULL"} { return 0 }
     foreach bterm [$net getBTerms] {
@@ -102,6 +106,7 @@ proc port_on_net {net pattern} {
 }
 proc is_flop {inst} { expr {[[$inst getMaster] isSequential]} }
 set island [dict create]
+set readout_target [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $lane_master} continue
     set name [$inst getName]
@@ -114,17 +119,28 @@ foreach inst [$block getInsts] {
         }
     }
     set read_lanes [lsort -unique -integer $read_lanes]
+    if {[llength $read_lanes]} {
+        set xs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $readout_lane [$net getName]] &&
+                [dict get $readout_lane [$net getName]] == [lindex $read_lanes end]} {
+                lappend xs [dict get $readout_pin_x [$net getName]]
+            }
+        }
+        dict set readout_target $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    }
     if {$module eq "u_passthru"} {
         set place west
-        if {[is_flop $inst] && [port_on_net [[$inst findITerm Q] getNet] "bf_*"]} { set place east }
-    } elseif {[llength $read_lanes] && [lindex $read_lanes end] < $half_lane} {
+        if {[is_flop $inst] && [port_on_net [[$inst findITerm Q] getNet] "bf_*"]} { set place net }
+    } elseif {[llength $read_lanes]} {
         set place mux[lindex $read_lanes end]
-    } elseif {[llength $read_lanes] && [lindex $read_lanes 0] > $half_lane} {
-        set place mux[lindex $read_lanes 0]
+    } elseif {$module in $net_modules} {
+        set place net
     } elseif {$module in $east_modules} {
         set place east
     } elseif {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
-        set place east
+        set place net
     } else {
         set place root
     }
@@ -139,14 +155,14 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set load_name [[$load getInst] getName]
-            if {[dict exists $island $load_name] && [dict get $island $load_name] eq "east"} {
-                dict set island $name east
+            if {[dict exists $island $load_name] && [dict get $island $load_name] eq "net"} {
+                dict set island $name net
             }
         }
     }
 }
 
-# Net-side registers of the root modules go east
+# Net-side registers of the root modules go to the net island
 # The reset logic keeps its net_clk registers beside the core ones, but they belong on the compact net tree
 # in the east island. Logic that loads only east cells follows them.
 set net_root NULL
@@ -158,8 +174,8 @@ foreach inst [$block getInsts] {
 set moved 0
 foreach iterm [expr {$net_root eq "NULL" ? {} : [$net_root getITerms]}] {
     set name [[$iterm getInst] getName]
-    if {[dict exists $island $name] && [dict get $island $name] ne "east" && [is_flop [$iterm getInst]]} {
-        dict set island $name east
+    if {[dict exists $island $name] && [dict get $island $name] ni {east net} && [is_flop [$iterm getInst]]} {
+        dict set island $name net
         incr moved
     }
 }
@@ -175,21 +191,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 if {[$load isOutputSignal]} continue
                 incr loads
                 set load_name [[$load getInst] getName]
-                if {[dict exists $island $load_name] && [dict get $island $load_name] eq "east"} { incr east_loads }
+                if {[dict exists $island $load_name] && [dict get $island $load_name] eq "net"} { incr east_loads }
             }
         }
         if {$loads > 0 && $loads == $east_loads} {
-            dict set island $name east
+            dict set island $name net
             incr moved
         }
     }
 }
-puts "floorplan: $moved net-side cells of the root modules moved east"
+puts "floorplan: $moved net-side cells of the root modules moved to the net island"
 
 # Size the islands
 # Each flop is counted at the area of its scan twin, which replaces it in the next stage.
 set band_height [expr {$band_rows * $row_height}]
-set island_area [dict create west 0 root 0 east 0]
+set island_area [dict create west 0 root 0 east 0 net 0]
 set island_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -230,44 +246,22 @@ dict for {place area} $island_area {
 }
 
 # Lay out the islands along the band
-# The west and east islands stand at their pins. The root island keeps the middle of the south edge for the
-# clock cluster and gives way westwards where the east island and its mux regions need the room.
+# The west island stands at its pins and the root island next to it, and the net island at the east pins.
+# The east island fills the band between them, over the clock cluster at the middle of the south edge, whose
+# cells are fixed, so the band holds no empty channel. Readout cells join the island under their lane's
+# readout pins.
 set middle [expr {round($die_width / 2.0 / $site_width) * $site_width}]
-set east_left [expr {$core_right - [dict get $island_width east]}]
-set east_muxes 0.0
-foreach place [dict keys $island_width mux*] {
-    if {[string range $place 3 end] > $half_lane} { set east_muxes [expr {$east_muxes + [dict get $island_width $place]}] }
-}
-set root_right [expr {min($middle + [dict get $island_width root] / 2.0, $east_left - $east_muxes)}]
-set root_right [expr {floor($root_right / $site_width + 1e-9) * $site_width}]
-set root_left [expr {$root_right - [dict get $island_width root]}]
-set needed [tcl::mathop::+ {*}[dict values $island_width]]
-puts [format "floorplan: the islands take %.0f um of the band's %.0f um" $needed [expr {$core_right - $core_left}]]
-if {$root_right < $middle + $clock_cluster_room / 2.0 || $root_left < $core_left + [dict get $island_width west]} {
-    error [format "floorplan: the root island (%.1f to %.1f um) leaves no room for the clock cluster or the west island, the band of %d rows is too short" $root_left $root_right $band_rows]
-}
+set west_right [expr {$core_left + [dict get $island_width west]}]
+set root_right [expr {$west_right + [dict get $island_width root]}]
+set net_left [expr {$core_right - [dict get $island_width net]}]
 set spans [dict create \
-    west [list $core_left [expr {$core_left + [dict get $island_width west]}]] \
-    root [list $root_left $root_right] \
-    east [list $east_left $core_right]]
-
-# Mux regions are laid out from the root outwards, each as near its lane's readout pins as the regions
-# already placed and the room left for those further out allow.
-set west_bound [lindex [dict get $spans root] 0]
-set east_bound [lindex [dict get $spans root] 1]
-set outwards [lsort -real -index 0 [lmap index [lsearch -all $lanes *] {list [expr {abs($index - $half_lane)}] $index}]]
-set outwards [lmap pair $outwards {lindex $pair 1}]
-foreach index $outwards {
-    set inst [lindex $lanes $index]
+    west [list $core_left $west_right] \
+    root [list $west_right $root_right] \
+    east [list $root_right $net_left] \
+    net [list $net_left $core_right]]
+foreach inst $lanes index [lsearch -all $lanes *] {
     set place mux$index
     if {![dict exists $island_width $place]} continue
-    set outer 0.0
-    foreach other $outwards {
-        set side [expr {($other < $half_lane) == ($index < $half_lane)}]
-        if {$side && abs($other - $half_lane) > abs($index - $half_lane) && [dict exists $island_width mux$other]} {
-            set outer [expr {$outer + [dict get $island_width mux$other]}]
-        }
-    }
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[string match "ro_data*" [[$iterm getMTerm] getName]]} {
@@ -275,19 +269,23 @@ foreach index $outwards {
         }
     }
     set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-    set width [dict get $island_width $place]
-    set left [expr {round(($centre - $width / 2.0) / $site_width) * $site_width}]
-    if {$index < $half_lane} {
-        set lowest [expr {[lindex [dict get $spans west] 1] + $outer}]
-        set left [expr {max(min($left, $west_bound - $width), $lowest)}]
-        set west_bound $left
-    } else {
-        set highest [expr {[lindex [dict get $spans east] 0] - $outer - $width}]
-        set left [expr {min(max($left, $east_bound), $highest)}]
-        set east_bound [expr {$left + $width}]
+    set target [expr {$centre >= $net_left ? "net" : ($centre >= $root_right ? "east" : ($centre >= $west_right ? "root" : "west"))}]
+    dict for {name where} $island {
+        if {$where eq $place} { dict set island $name $target }
     }
-    dict set spans $place [list $left [expr {$left + $width}]]
+    dict set island_area $target [expr {[dict get $island_area $target] + [dict get $island_area $place]}]
+    dict set island_cells $target [expr {[dict get $island_cells $target] + [dict get $island_cells $place]}]
+    dict unset island_area $place
+    dict unset island_cells $place
+    puts "floorplan: the readout cells of lane $index join the $target island"
 }
+set east_use [expr {[dict get $island_area east] / (($net_left - $root_right) * $band_height)}]
+if {$east_use > $east_utilization_limit} {
+    error [format "floorplan: the east island would use %.0f%% of its rows, the band of %d rows is too short" \
+        [expr {100 * $east_use}] $band_rows]
+}
+set needed [tcl::mathop::+ {*}[lmap {place span} $spans {expr {[lindex $span 1] - [lindex $span 0]}}]]
+puts [format "floorplan: the islands take %.0f um of the band's %.0f um" $needed [expr {$core_right - $core_left}]]
 set order [lsort -real -index 1 [lmap {place span} $spans {list $place [lindex $span 0] [lindex $span 1]}]]
 set previous_right $core_left
 set previous west
@@ -406,7 +404,50 @@ foreach inst $cluster {
 }
 set mux_x [expr {round($middle * $dbu) - [[$core_mux getMaster] getWidth] / 2}]
 place_firm $core_mux [expr {$mux_x - $mux_x % round($site_width * $dbu)}] [expr {$cluster_y - round($row_height * $dbu)}]
+
+# Each cluster cell joins the island that it stands in, or the region check of placement fails.
+foreach inst [concat $cluster [list $core_mux]] {
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    dict for {place span} $spans {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+            set group [$inst getGroup]
+            if {$group ne "NULL" && [$group getName] ne $place} { $group removeInst $inst }
+            if {[$inst getGroup] eq "NULL"} { [dict get $groups $place] addInst $inst }
+        }
+    }
+}
 puts "floorplan: clock cluster of [llength $cluster] cells at the middle of the south edge"
+
+# Place the readout cells of the west lanes
+# A cell that reads the readout of a lane west of the middle stands under the pins that it reads, in the top rows
+# of the band, so the readout drops straight into it and the merged bus runs east along those rows. The cells
+# are fixed, because the placer pulled them west of their lane towards the logic that feeds the packetizer, and
+# the lane's 160 wires then ran west under it and the merged bus back east across the same cut.
+set readout_rows {}
+for {set row 0} {$row < $readout_row_count} {incr row} {
+    lappend readout_rows [expr {round(($band_top - ($row + 1) * $row_height) * $dbu)}]
+}
+set row_free [lrepeat $readout_row_count -1]
+set site [expr {round($site_width * $dbu)}]
+set placed_readout 0
+foreach pair [expr {$readout_row_count ? [lsort -real -index 1 [lmap {name x} $readout_target {list $name $x}]] : {}}] {
+    lassign $pair name target
+    if {$target >= $middle} continue
+    set inst [$block findInst $name]
+    set width [slot_width $inst]
+    set want [expr {round($target * $dbu) - $width / 2}]
+    set want [expr {$want - $want % $site}]
+    set best {}
+    foreach y $readout_rows free $row_free index [lsearch -all $readout_rows *] {
+        set x [expr {max($want, $free)}]
+        if {$best eq "" || $x - $want < [lindex $best 0]} { set best [list [expr {$x - $want}] $index $x $y] }
+    }
+    lassign $best shift index x y
+    place_firm $inst $x $y
+    lset row_free $index [expr {$x + $width}]
+    incr placed_readout
+}
+puts "floorplan: $placed_readout readout cells fixed under their lanes' pins"
 
 # Place the pins
 proc expand_pins {names} {

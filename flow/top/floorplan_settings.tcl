@@ -11,8 +11,8 @@ set lane_chain_count 4
 set row_height 3.78
 set site_width 0.48
 set edge_margin 15.0
-set band_rows 120
-set lane_halo_rows 8
+set band_rows 64
+set lane_halo_rows 4
 set lane_channel 40.0
 
 # Islands
@@ -20,12 +20,12 @@ set lane_channel 40.0
 set island_utilization 0.58
 set mux_utilization 0.58
 set mux_min_width 30.0
+set east_utilization_limit 0.62
+set readout_row_count 8
 
 # Clock cluster
-# The regional gates sit on this row, counted from the south edge of the band, and the root island keeps
-# this much of the band centred on the middle of the die.
+# The regional gates sit on this row, counted from the south edge of the band.
 set clock_cluster_row 4
-set clock_cluster_room 120.0
 
 # Pins
 set edge_pin_pitch 0.42
@@ -42,4 +42,4 @@ set rail_width 0.44
 set strap_width 4.0
 set strap_pitch 50.4
 set strap_offset 12.6
-set thin_stack_rows 4
+set stack_row_step 2

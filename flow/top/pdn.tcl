@@ -27,9 +27,9 @@ pdngen
 
 # Thin the band's via stacks
 # A stack from a TopMetal1 strap to a rail blocks Metal3 and Metal5 at every row, right where the band's
-# buses run east and west, and the global route overflows at those columns. Every second strap pair keeps
-# its stacks on one row in four only, which still joins it to the rails. A rail then carries its row's
-# current at most 50 um between full stacks, which drops well under 1 mV.
+# buses run east and west, and the global route overflows at those columns. Each net's rails lie on every
+# second row edge. Neighbouring strap pairs keep their stacks on alternate rails of their net, so no column
+# blocks every row and every rail still meets a stack each 100.8 um.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_bottom [[$block getCoreArea] yMin]
@@ -44,10 +44,10 @@ foreach net_name {VDD VSS} {
             if {[$box yCenter] > $band_top} continue
             if {![$box isVia] && [[$box getTechLayer] getName] ni $stack_layers} continue
             set pair [expr {int(floor(([$box xCenter] / double($dbu) - $strap_offset) / $strap_pitch))}]
-            if {$pair % 2 == 0} continue
             set strap "$net_name $pair"
             set row [expr {int(floor(([$box yCenter] - $core_bottom) / ($row_height * $dbu)))}]
-            if {$row % $thin_stack_rows != 0} {
+            set rail [expr {$row / 2}]
+            if {($rail + $pair) % $stack_row_step != 0} {
                 dict lappend doomed $strap $box
             } elseif {[$box isVia]} {
                 dict incr kept $strap

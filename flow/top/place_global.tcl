@@ -39,6 +39,18 @@ foreach term [$block getBTerms] {
 }
 puts "place_global: $kept port buffers kept from repair"
 
+# Pad the parser and the header copies
+# Their own wiring is dense and runs east and west, which overflowed the band's tracks where they stood at
+# the same density as the rest, so their cells take more room.
+set padded {}
+foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] /.] 0] in $padded_modules} { lappend padded [$inst getName] }
+}
+if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left $module_padding -right $module_padding
+}
+puts "place_global: [llength $padded] cells of $padded_modules padded by $module_padding sites"
+
 # Place
 # Timing weights the nets but leaves the netlist alone, because buffers that the placer adds join no island
 # and would have no rows of their own.

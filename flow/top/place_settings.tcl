@@ -7,7 +7,9 @@ set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # Global placement
-set place_density 0.62
+set place_density 0.58
+set padded_modules {u_config u_header}
+set module_padding 1
 
 # Scan
 # Chains 16 to 21 take the core_clk registers and chains 22 to 24 the net_clk registers.

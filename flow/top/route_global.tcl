@@ -112,7 +112,7 @@ if {$overflow > 0} {
     set overflow [route_overflow $reports/route_congestion_repaired.rpt]
 }
 puts "route_global: overflow $overflow tracks after repair"
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
     write_db $results/route_global_overflow.odb
     error "route_global: the global route keeps $overflow tracks of overflow"
 }

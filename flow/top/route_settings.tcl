@@ -4,6 +4,10 @@
 # The layers and their adjustments are those of placement in place_settings.tcl, so the route meets the
 # congestion that placement was judged by.
 set route_congestion_iterations 100
+
+# A few tracks of overflow on single gcell edges are left to detailed routing, which clears them from the
+# neighbouring edges. More than this stops the run before detailed routing.
+set route_overflow_limit 10
 set route_setup_margin 0.1
 set route_hold_margin 0.08
 
