@@ -11,7 +11,7 @@ set lane_chain_count 4
 set row_height 3.78
 set site_width 0.48
 set edge_margin 15.0
-set band_rows 64
+set band_rows 70
 set lane_halo_rows 4
 set lane_channel 40.0
 
@@ -21,7 +21,7 @@ set island_utilization 0.58
 set mux_utilization 0.58
 set mux_min_width 30.0
 set east_utilization_limit 0.62
-set readout_row_count 8
+set readout_row_count 4
 
 # Clock cluster
 # The regional gates sit on this row, counted from the south edge of the band.
