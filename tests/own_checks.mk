@@ -39,7 +39,7 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist
 CHECK_RC_slow = 1.12
 CHECK_RC_fast = 0.88
 
-CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio
+CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio check-top-floorplan
 CHECK_BAD_TARGETS = $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: own-checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) clock-report-lane flat-timing-lane scan-shift-lane \
