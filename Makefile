@@ -13,6 +13,7 @@ include tools/sim.mk
 include tests/floorplan.mk
 include tests/own_checks.mk
 include tools/handoff.mk
+include tests/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -31,6 +32,7 @@ signoff:
 	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: own checks"; $(MAKE) own-checks || status=1; \
 	echo "signoff: hand-off views"; $(MAKE) handoff || status=1; \
+	echo "signoff: hand-off check"; $(MAKE) check-handoff || status=1; $(MAKE) check-handoff-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some step failed"; fi; \
 	exit $$status
 

@@ -6,14 +6,19 @@ station beamformer chip. The filterbank's subband stream enters on the west
 edge and leaves, two core_clk cycles later and bit for bit, on the east edge,
 at the same height at which each bit came in. The 10GbE MAC's two
 AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
-and scan pins on the south edge. This page lists what you need to drop the
-block into the chip. The ports and their behaviour are specified in the
-interface specification.
+and scan pins on the south edge. The ports and their behaviour are specified
+in the interface specification.
+
+Figures named with a run come from the layouts of lane-r07 and top-r08 and
+from the project's own checks on them. The rest are marked *release*: you
+take them from the hand-off of the release run, whose files the next section
+lists.
 
 Hand-off files
 --------------
 
-``make handoff`` builds them from a clean checkout into ``build/handoff``.
+``make handoff`` builds them from the final databases of both levels into
+``build/handoff``. Every file is generated again when the layout changes.
 
 .. list-table::
    :header-rows: 1
@@ -21,115 +26,292 @@ Hand-off files
    * - File
      - Content
    * - ``ullapool_sst.gds``
-     - layout of the block with its four lanes, merged with the kit's cells
-       and memories
+     - layout of the block with its four lanes and their memories, merged
+       with the kit's cells
    * - ``ullapool_sst.lef``
-     - abstract: outline, pins and obstructions
+     - abstract: outline, pins, obstructions on Metal1 to TopMetal1, and the
+       TopMetal1 supply pins
    * - ``ullapool_sst_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views at the three corners, each written in a session of its own
+     - timing views, see `Timing views`_
    * - ``ullapool_sst.v``, ``sst_lane.v``
      - final netlists of the top and of the lane
-   * - ``ullapool_sst.spef``, ``sst_lane.spef``
-     - extracted parasitics of each level
+   * - ``ullapool_sst_<corner>.spef``, ``sst_lane_<corner>.spef``
+     - parasitics of each level at each RC corner (slow is max RC, typ
+       nominal, fast min RC), one lane file for all four lane instances
    * - ``ullapool_sst.func.sdc``, ``ullapool_sst.shift.sdc``
      - constraints by mode
-   * - ``pin_order.tcl``
-     - pin order of every edge
+   * - ``ullapool_sst.pins.tsv``
+     - every signal pin by edge, with its layer, box and rank, written from
+       the final DEF
+   * - ``ullapool_sst.stream.tsv``
+     - the 203 stream bits, filterbank output and beamformer input side by
+       side, with the sample, antenna, polarization and bit that each carries
 
-Pin order
+The own check ``check-handoff`` holds these files to the layout, as
+described in the own checks guide, section Hand-off views.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 3,310.08 x 2,740.50 um, 1.21 to 1 (width to height)
+     - top-r08
+   * - Cell rows
+     - start 4.80 um inside the west and east edges and 3.78 um above the
+       south edge
+     - top-r08
+   * - Pins
+     - on the die edge, 1.0 um deep
+     - top-r08
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers and pitch
+     - Position (top-r08)
+   * - West
+     - ``fb_valid``, ``fb_sync``, ``fb_subband[8:0]``, ``fb_data[191:0]``,
+       south to north, each bus most significant bit first
+     - Metal3 and Metal5 alternately, 0.42 um
+     - y 170.94 to 255.78 um
+   * - East
+     - ``bf_*`` in the order of ``fb_*``, each bit at the height of its
+       ``fb_*`` bit
+     - as the west edge
+     - y 170.94 to 255.78 um
+   * - East
+     - ``net_rst_n``, receive interface, ``net_clk``, transmit interface
+     - as the west edge
+     - y 256.20 to 289.38 um, ``net_clk`` at 273.00 um
+   * - South
+     - lane a's chains under lane a, the root group of top chains, resets,
+       scan controls, clocks and ``chip_id`` at the middle, the net_clk
+       chains at the east end
+     - Metal2 and Metal4 alternately, 1.44 um
+     - x 314.88 to 3,285.12 um, ``core_clk`` at 1,655.04 um
+   * - North
+     - none
+     -
+     -
+
+Because the filterbank and the beamformer use the same bus order as the
+block, output bit i of the filterbank meets ``fb_data[i]`` and ``bf_data[i]``
+meets input bit i of the beamformer. ``ullapool_sst.stream.tsv`` lists each
+pair at its height, and its last column is 0 for every bit that leaves at
+the height at which it came in. Sample k of ``fb_data`` is
+``fb_data[24k+23:24k]`` (I in the upper 12 bits), and samples 2a and 2a+1 are
+the X and Y polarizations of antenna a.
+
+Keep-outs
 ---------
 
-The order of every edge is kept in ``flow/top/pin_order.tcl`` and copied
-into the hand-off. West and east pins run from south to north, and a bus is
-placed most significant bit first. The west edge carries ``fb_valid``,
-``fb_sync``, ``fb_subband[8:0]`` and ``fb_data[191:0]``, and the east edge
-the same order for ``bf_*``, so the beamformer's inputs line up with the
-filterbank's outputs. North of the ``bf_*`` pins follow ``net_rst_n``, the
-receive interface, ``net_clk`` and the transmit interface. On the south edge
-``core_clk`` sits at the middle, with the resets, scan controls and
-``chip_id`` beside it. Lane a's scan pins sit under lane a, and the net_clk
-chains at the east end. Exact positions are in the LEF.
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so your
+wires cross the block on TopMetal2 only. The block asks for no placement
+halo of its own. TopMetal2 is empty in the block's GDS and abstract, which
+``check-handoff`` confirms.
 
-Clocks and port timing
-----------------------
+Supplies
+--------
+
+The block has one supply, VDD with return VSS. Its supply pins are
+TopMetal1 straps, 4.0 um wide, that cross the whole die from south to
+north, VDD and VSS 25.2 um apart and each net every 50.4 um. Land the chip
+grid on them from TopMetal2 with TopVia2.
+
+Your TopMetal2 grid over the block must keep the kit's TopMetal2 spacing.
+TM2.b asks for 2.0 um between any two shapes. The recommended rule TM2.bR
+asks for 5.0 um between two lines where one of them is wider than 5.0 um and
+they run side by side for more than 50 um, which holds for straps over the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget of the 3% static drop per rail
+     - Measured (sign-off)
+   * - Top's grid, from the TopMetal1 straps
+     - 1.0%
+     - 0.080% (top-r08)
+   * - Each lane's grid
+     - 2.0%
+     - 0.063% (lane-r07)
+
+The chip's own grid and bumps come on top of these figures.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
-     - Enters
+     - Pin
+     - Insertion delay, slow / fast (clock-report, top-r08)
+     - Mean register arrival, slow / fast
    * - ``core_clk``
      - 10.0 ns
-     - middle of the south edge
+     - south edge, middle
+     - at most 3.598 / 1.459 ns
+     - *release*
    * - ``net_clk``
      - 6.4 ns
-     - east edge, beside the AXI4-Stream pins
+     - east edge
+     - at most 1.750 / 0.709 ns
+     - *release*
    * - ``scan_clk``
      - 40.0 ns
      - south edge
+     - *release*
+     - *release*
+
+The insertion delay counts from the clock pin to the latest register clock
+pin, with the block's 5% late derate and the input buffer that the
+constraints put in front of the pin. Balance your tree against the mean
+register arrival of each clock, which ``check-handoff`` prints for every
+corner. The timing views give the insertion delay of each clock pin too, as
+its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without
+derate.
+
+Port budgets
+------------
 
 Port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The insertion delay inside the block is
-therefore not taken out of the budgets below, and you align the neighbours'
-clocks to the block's mean register arrival, which the timing views state.
+registers, not from the clock pin. Launch or capture your side of each port
+at that arrival and keep to the budget below.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - Budget outside the block (max / min)
    * - ``fb_*``
      - core_clk
-     - input delay 4.5 ns
+     - input delay 4.5 / 0.0 ns
    * - ``bf_*``
      - core_clk
-     - output delay 4.0 ns
+     - output delay 4.0 / 0.0 ns
    * - ``tx_axis_*``, ``rx_axis_*``
      - net_clk
-     - 3.5 ns in and out
+     - 3.5 / 0.0 ns in and out
    * - ``chip_id``
      - core_clk
-     - static strap, timed as an input of 4.5 ns
+     - input delay 4.5 / 0.0 ns (static strap)
+   * - ``scan_in``, ``scan_out``, every port in shift
+     - scan_clk
+     - 10.0 / 0.0 ns in and out
 
-The stream's latency is exactly 2 core_clk cycles, always. The plan allows
-up to 5, and the beamformer's alignment must be set to 2.
+Every input is driven by a buffer of the size of ``sg13g2_buf_4`` and every
+output sees 10 fF in these budgets. The stream's latency is exactly 2
+core_clk cycles, so set the beamformer's alignment to 2.
+
+Timing views
+------------
+
+Each view is written at one corner in a session of its own, from the final
+netlists of both levels with the parasitics of that corner, and holds the
+arcs of both modes. Arcs related to ``core_clk`` and ``net_clk`` are those
+of the functional mode, and arcs related to ``scan_clk`` those of scan shift.
+Every arc counts from the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - Memories
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance times 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance times 0.88
+
+The views are written without driving cells, and hold no clock uncertainty.
+Their setup and hold values include the block's own derates (0.95 early,
+1.05 late), and their delay arcs include none. Apply your uncertainty and
+your derate to the block as to any cell. Timed so with the block's own
+constraints, the views agree with flat timing of both levels within 10 ps
+at every stream and AXI port.
 
 Resets
 ------
 
-``core_rst_n`` and ``net_rst_n`` are asynchronous, active low, and each is
-synchronized inside the block. Both clocks must run during either reset.
-``core_rst_n`` must stay low for at least 20 core_clk cycles and
-``net_rst_n`` for at least 32 net_clk cycles. After power-up apply both.
-``net_rst_n`` must also reset the MAC's stream interfaces, because a frame
-that is open at a net reset is abandoned on both sides.
+``core_rst_n`` and ``net_rst_n`` are asynchronous and active low, and each
+is synchronized inside the block. Both clocks must run during either reset.
 
-Straps and configuration
-------------------------
+.. list-table::
+   :header-rows: 1
 
-Tie ``chip_id`` to the chip's position in the station (0 to 23). After reset
-the block answers configuration packets at MAC 02:53:53:54:00:(``chip_id``)
-and IPv4 10.83.84.(32 + ``chip_id``), UDP port 0x5353, and sends nothing
-until a configuration packet enables a lane.
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 20 core_clk cycles
+   * - ``net_rst_n``
+     - 32 net_clk cycles
 
-Supplies
---------
+After power-up apply both resets, together or one after the other, before
+the block is used. From then on either can be applied alone at any time.
 
-The block's supply pins are its TopMetal1 straps, which cross the whole die.
-The chip grid lands on them from TopMetal2, which the block leaves empty.
-Routing inside the block uses Metal1 to Metal5 and TopMetal1. The static IR
-drop limit of 3% per rail is split as 1.0% for the top's grid and 2.0%
-inside each lane, and the chip's own grid comes on top of it.
+A net reset closes both AXI4-Stream ports (``rx_axis_tready`` and
+``tx_axis_tvalid`` low) within 4 net_clk cycles. The block assumes that
+``net_rst_n`` also resets the MAC's stream interfaces, so that a frame that
+is open at a net reset is abandoned on both sides. ``rx_axis_tready`` rises
+again within 8 net_clk cycles after the later of the two resets ends.
+
+Straps
+------
+
+Tie ``chip_id[4:0]`` to the chip's position in the station (0 to 23). After
+reset the block answers configuration packets at MAC
+02:53:53:54:00:(``chip_id``) and IPv4 10.83.84.(32 + ``chip_id``), UDP port
+0x5353, and sends nothing until a configuration packet enables a lane.
 
 Test
 ----
 
-The block has 25 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-15 run through the lanes (four a lane), chains 16 to 21 through the top's
-core_clk registers and chains 22 to 24 through its net_clk registers. Each
-holds at most 650 registers. In scan shift hold ``test_mode`` and
-``scan_en`` at 1 and clock ``scan_clk``. Every clock gate is then open and
-both clock trees carry ``scan_clk``. The statistics memories are disabled
-while ``scan_en`` is 1 and never written while ``test_mode`` is 1.
+In scan shift hold ``test_mode`` and ``scan_en`` at 1 and clock
+``scan_clk``. Every clock gate is then open and both clock trees carry
+``scan_clk``. Hold both resets high. The statistics memories are disabled
+while ``scan_en`` is 1 and never written while ``test_mode`` is 1. In
+functional mode tie ``test_mode`` and ``scan_en`` to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Domain in functional mode
+     - Length (scan-shift, lane-r07 and top-r08)
+   * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
+     - the lanes' registers
+     - core_clk
+     - 413 or 414
+   * - 16 to 21
+     - the top's core_clk registers
+     - core_clk
+     - 533 or 534
+   * - 22 to 24
+     - the top's net_clk registers
+     - net_clk
+     - 512 or 513
+
+No chain holds more than 650 registers or mixes the two clock trees. Lengths
+of the release are in the own check's chain table.

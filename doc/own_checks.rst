@@ -255,6 +255,144 @@ run. The workload's activity in its place must fail on the ratio, which comes
 out near 100%, and the simulator's own dump, with nets only, must fail on the
 share of annotated pins. It uses the dumps of ``power-ratio``.
 
+Top floorplan
+-------------
+
+``tests/check_top_floorplan.tcl`` measures the placed top against the
+floorplan of the specification. It reads ``place_detail.def`` of the top with
+the flow platform's technology and cell LEF and the lane abstract that the
+top's flow writes, the routed ``final.def`` for the wires, and ``final.gds``. You run it
+with ``make check-top-floorplan``. Its targets are in ``tests/floorplan.mk``,
+and ``CHECK_TOP_DEF``, ``CHECK_TOP_ROUTED_DEF``, ``CHECK_TOP_GDS`` and
+``CHECK_TOP_LANE_LEF`` point it at other files. The log goes to
+``build/check_top_floorplan``. Each item prints its figure and its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Target
+   * - ``channels``
+     - gap between each pair of neighbouring lanes, and the rows and cells of
+       the top that reach above the lowest lane edge
+     - at most 50 um, and none
+   * - ``pin_sides``
+     - edge of every pin of ``fb_*``, ``bf_*``, ``rx_axis_*``, ``tx_axis_*``,
+       ``net_clk`` and ``net_rst_n``
+     - ``fb_*`` on the west edge, the others on the east edge
+   * - ``clock_pin``
+     - distance of ``core_clk`` from the die's vertical centre line
+     - on the south edge, within 1.44 um
+   * - ``lane_orientation``
+     - orientation of each lane
+     - R0 (N)
+   * - ``lane_order``
+     - lanes from west to east
+     - instance-name order
+   * - ``band_utilization``
+     - cell area of the top in the band over the area of its rows, fill and
+       tap cells left out
+     - 58%, within 58% divided by the band's row count
+   * - ``aspect``
+     - die width over height
+     - 1.25 to 1.35
+   * - ``routing_layers``
+     - highest layer of any pin of the placed top and of any wire or special
+       wire of the routed top
+     - TopMetal1
+   * - ``gds_topmetal2``
+     - shapes on TopMetal2 and TopVia2 under the GDS's top cell
+     - none
+
+The band is every row under the lanes, and a cell counts where its centre
+stands. The band can only change by whole rows, and near 58% one row more or
+less moves its utilization by about 58% divided by the row count. The window
+is one such step either side of 58%, so some whole number of rows always
+meets it. At 120 rows it is 0.48 points.
+
+The specification asks for a die of about 1.3 to 1, which the check reads to
+two figures, 1.25 to 1.35. The lanes fix the die's width and, with the halo
+and the north margin, all of its height but the band. The check builds the
+outline as the floorplan script does and prints the band heights that meet
+the window. With the present lane that is a band of 44 to 95 rows. The placed
+cells of the present layout would fill about 62 rows at 58%, which gives 1.31
+to 1.
+
+The edges follow the pin order of the top flow. ``net_rst_n`` is on the east
+edge, north of the ``bf_*`` pins, as the integration notes (section Pin order)
+also say. The interface specification names no edge for it. The check also
+fails if the pin order puts a pin on another edge than the patterns above.
+
+``routing_layers`` also fails if the placement settings route signals above
+TopMetal1. ``scripts/gds_layers.py`` counts the shapes of every datatype on
+the layer numbers that the kit's layer map gives for TopMetal2 (134) and
+TopVia2 (133). It counts TopMetal1 (126) too, and the check fails if that
+count is 0, because a wrong map or an empty GDS would otherwise pass.
+
+A missed item whose key, ``top_floorplan_`` and the item's name, starts a
+line of ``signoff/pending`` is reported as OPEN and does not fail the check.
+A missing input, a tool error, an item that cannot be measured and a run over
+``CHECK_TOP_TIMEOUT`` (600 s by default) always fail.
+
+The damaged twin ``check-top-floorplan-bad`` applies
+``tests/cases/top_floorplan_bad.tcl`` to the loaded layouts. It swaps lanes 0
+and 1, turns lane 2 to R180, moves lane 3 east into a channel of 52.32 um,
+lifts one cell into a channel, moves ``tx_axis_tvalid`` to the west edge and
+``core_clk`` 20 um east, puts ``rx_axis_tready`` on TopMetal2 and gives
+``net_clk`` a TopMetal2 wire in the routed top. The twin reads a copy of the
+GDS with one TopMetal2 strap, which ``tests/cases/top_floorplan_bad_gds.py``
+writes. It passes only if the check ends on its own list of faults and each
+of the seven damaged items fails.
+
+Hand-off views
+--------------
+
+``check-handoff`` holds the hand-off views in ``build/handoff`` to the final
+layout of both levels. It runs after ``make handoff`` and is a target of
+``tests/handoff.mk``. It checks these items:
+
+- every pin of the abstract equals the pin of the final DEF in name, layer,
+  edge and box, the supply pins shape for shape, and the abstract's outline
+  equals the die
+- neither the abstract nor the GDS holds a TopMetal2 shape, on any datatype
+- the GDS holds as many lanes as the layout places, each with its layout
+- the hand-off netlists and parasitics equal the final ones of each level
+- each timing view gives the insertion delay of every clock pin
+- the setup and hold of every stream and AXI input and the clock-to-output
+  of every such output agree between the timing view and flat timing, at
+  every corner and in both modes
+
+For the last item ``scripts/handoff_timing.tcl`` times the ports twice with
+the block's own constraints, less the driving cells. Once the levels are
+linked flat with the parasitics of the corner, as in flat timing. Once a
+wrapper holds the timing view as one cell, with every port wired to a port
+of the same name. Each figure counts from the clock edge at the block's
+clock pin, and the launch time at an input is taken off, so the port
+budgets and their reference registers drop out. Setup is the period less
+the slack, hold the slack's complement, and clock-to-output the arrival at
+the port, each at the worst path.
+
+The tolerance is 10 ps. The view is written by the same timer from the same
+netlists and parasitics, so only its table lookup is left, and on the
+layouts of lane-r07 and top-r08 the largest gap was 6.4 ps, on a ``bf_*``
+output with a 1.6 ns slew. A view written with nominal parasitics at the
+slow corner missed by 42 ps in hold, 62 ps in setup and 191 ps in
+clock-to-output, so the tolerance catches a view of the wrong RC corner.
+10 ps is 0.1% of the core_clk period and a fifth of its hold uncertainty.
+
+A port with a path in the block but no arc in the view fails, and so does
+the other way round. The check prints the mean register arrival of each
+clock at each corner, which the integration notes ask the chip team to
+balance against.
+
+The damaged twin ``check-handoff-bad`` damages a copy of the views. The
+abstract gets one pin moved by a track, an outline one site wider and a
+TopMetal2 obstruction (``tests/cases/handoff_bad.awk``), the GDS a TopMetal2
+box (``tests/cases/handoff_bad_gds.py``), and the slow timing view is the
+fast one. It passes only if the outline, the pin box, both TopMetal2 shapes
+and the timing are each reported as faults and every input was read.
+
 Damaged twins
 -------------
 
@@ -279,6 +417,14 @@ Damaged twins
    * - ``power-ratio-bad``
      - the idle run with the workload's activity, and with nets only
      - the ratio and the share of annotated pins both fail
+   * - ``check-handoff-bad``
+     - a moved pin, a wider outline and TopMetal2 in the abstract,
+       TopMetal2 in the GDS, the fast view as the slow one
+     - each is reported as a fault of its own kind
+   * - ``check-top-floorplan-bad``
+     - ``tests/cases/top_floorplan_bad.tcl`` on the top's layouts, and a GDS
+       with a TopMetal2 strap
+     - every damaged item fails
 
 Each twin fails if its check passes or stops without its own verdict.
 
@@ -301,3 +447,9 @@ What the checks leave out
   window has every lane enabled but no sample set.
 - The gate-level runs have no delays. A race in the clock tree would show as a
   failed testbench run, not as a wrong power figure.
+- The top's band utilization is taken over the whole band, bus channels
+  included. The islands, which the specification sizes at 58%, are printed
+  with their share of their rows but not judged.
+- The top floorplan check judges the edge of the named pins only. Their order,
+  and the south pins other than ``core_clk``, are not checked. Wires are read
+  from the routed DEF, and the GDS is searched for the grid's layers only.

@@ -1,0 +1,109 @@
+# Port timing of the block or its view
+
+set check_name check-handoff
+
+proc check_fail {message} {
+    puts "$::check_name: FAIL $message"
+    exit 1
+}
+
+proc check_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { check_fail "$name is not set" }
+    return $::env($name)
+}
+
+proc check_file {path} {
+    if {![file isfile $path]} { check_fail "missing input $path" }
+    return $path
+}
+
+set view [check_env CHECK_VIEW]
+set mode [check_env CHECK_MODE]
+
+# Read the block flat
+# Both levels are linked with their parasitics of the corner, as in the flat timing check.
+if {$view eq "flat"} {
+    source scripts/timing_view.tcl
+}
+
+# Read the timing view
+# A wrapper holds the view as one cell, with every port wired straight to a port of the same name, so the
+# block's own constraints apply as the chip would apply its own.
+if {$view eq "model"} {
+    set corner [check_env CHECK_CORNER]
+    set sdc [check_file [check_env CHECK_SDC]]
+    read_liberty [check_file [check_env CHECK_BLOCK_LIB]]
+    read_verilog [check_file [check_env CHECK_WRAPPER]]
+    if {![link_design handoff_model -no_black_boxes]} { check_fail "the wrapper does not link to the view" }
+    puts "$check_name: $corner corner, view $::env(CHECK_BLOCK_LIB)"
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+if {$view ni {flat model}} { check_fail "CHECK_VIEW is $view, not flat or model" }
+
+set figures [open [check_env CHECK_FIGURES] w]
+
+# Time from the clock pin
+# Each figure counts from the clock edge at the block's clock pin. The launch time at an input, reference
+# register and all, is taken off, so the port budgets do not enter.
+proc first_arrival {path} {
+    get_property [lindex [get_property $path points] 0] arrival
+}
+
+proc last_arrival {path} {
+    get_property [lindex [get_property $path points] end] arrival
+}
+
+proc clock_of {path} {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} { set clock [get_property $path startpoint_clock] }
+    return [get_name $clock]
+}
+
+proc figure {port clock kind value} {
+    puts $::figures [join [list $::mode $::corner $port $clock $kind [format %.5f $value]] \t]
+}
+
+# Measure the stream and AXI ports
+set pattern {fb_* bf_* tx_axis_* rx_axis_*}
+set inputs [get_ports -filter "direction == input" $pattern]
+set outputs [get_ports -filter "direction == output" $pattern]
+set measured 0
+foreach port $inputs {
+    set name [get_full_name $port]
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set clock [clock_of $path]
+        set period [get_property [get_clocks $clock] period]
+        figure $name $clock setup [expr {$period - [get_property $path slack] - [first_arrival $path]}]
+        incr measured
+    }
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        figure $name [clock_of $path] hold [expr {[first_arrival $path] - [get_property $path slack]}]
+        incr measured
+    }
+}
+foreach port $outputs {
+    set name [get_full_name $port]
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        figure $name [clock_of $path] late [last_arrival $path]
+        incr measured
+    }
+    foreach path [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        figure $name [clock_of $path] early [last_arrival $path]
+        incr measured
+    }
+}
+if {$measured == 0} { check_fail "no port path is timed in mode $mode" }
+
+# Record the mean clock arrivals
+if {$view eq "flat"} {
+    foreach clock [all_clocks] {
+        set mean [mean_clock_arrival [get_name $clock]]
+        figure [get_name $clock] [get_name $clock] mean $mean
+        puts [format "%s: %s mean arrival at the %s corner %.3f ns" $check_name [get_name $clock] $corner $mean]
+    }
+}
+
+close $figures
+puts "$check_name: $view $mode mode at the $corner corner, [llength $inputs] inputs and [llength $outputs] outputs, $measured figures"
