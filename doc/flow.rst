@@ -25,23 +25,23 @@ Outline
      - Size
      - Derivation
    * - Die
-     - 789.60 x 2237.76 um
+     - 779.52 x 2222.64 um
      - core plus 1.92 um (4 sites) on the west and east and 3.78 um (one
        row) on the south and north
    * - Core
-     - 785.76 x 2230.20 um
-     - 1637 sites of 0.48 um by 590 rows of 3.78 um
+     - 775.68 x 2215.08 um
+     - 1616 sites of 0.48 um by 586 rows of 3.78 um
    * - Macro slot
      - 102 rows (385.56 um)
      - the macro is 685.49 x 385.37 um, so every macro starts on a row edge
    * - Spine
-     - 100.27 um
+     - 90.19 um
      - core width less the macro width
    * - Main region
-     - 28 rows (105.84 um)
+     - 26 rows (98.28 um)
      - from the core's south edge to macro 0
    * - Band 1
-     - 32 rows (120.96 um)
+     - 30 rows (113.40 um)
      - between macros 1 and 2
    * - Band 2
      - 18 rows (68.04 um)
@@ -50,7 +50,9 @@ Outline
      - 5.0 um across, 3.78 um along the column
      - rows are cut back by this much round every macro
 
-The heights add up as 28 + 32 + 18 + 5 x 102 + 2 = 590 rows. Macros 0 and 1,
+The heights add up as 26 + 30 + 18 + 5 x 102 + 2 = 586 rows, and the die
+takes 1,732,592 um2 against the specification's goal of at most 1,740,000 um2.
+Macros 0 and 1,
 and macros 2 and 3, stand back to back with one row between them, because their
 Metal4 pins need 0.21 um and their n-wells 1.8 um of space
 (runs/lane-r06.rst). Macro 4 ends at the north edge of the core, because
@@ -71,23 +73,23 @@ every pin edge faces a logic region:
    * - 0
      - N
      - main region
-     - 109.62 um
+     - 102.06 um
    * - 1
      - FS
      - band 1
-     - 498.96 um
+     - 491.40 um
    * - 2
      - N
      - band 1
-     - 1005.48 um
+     - 990.36 um
    * - 3
      - FS
      - band 2
-     - 1394.82 um
+     - 1379.70 um
    * - 4
      - N
      - band 2
-     - 1848.42 um
+     - 1833.30 um
 
 The macros leave gaps in their own Metal4 obstruction. The flow blocks Metal2
 to Metal4 over each macro and over the margin west of it, so signals cross the
@@ -96,19 +98,55 @@ column on Metal5 alone and run north in the spine.
 Region sizes
 ~~~~~~~~~~~~
 
-The first trial global routes set the spine width and the band heights
-(runs/lane-r01.rst). With a 120 um spine, a 44-row main region, 26-row bands
-and routing adjustments of 0.65 and 0.5 on Metal2 and Metal3, the spine
-overflowed upright by 8,590 tracks and band 1 across by 1,598. Band 1 grew to
-32 rows, band 2 shrank to 18, and the adjustments were lowered to 0.2 on
-Metal2, 0.3 on Metal3, 0.1 on Metal4 and 0.15 on Metal5.
+The first trial global routes set the routing adjustments (runs/lane-r01.rst).
+With 0.65 and 0.5 on Metal2 and Metal3, a 120 um spine overflowed upright by
+8,590 tracks, and the adjustments were lowered to 0.2 on Metal2, 0.3 on
+Metal3, 0.1 on Metal4 and 0.15 on Metal5.
 
-With those adjustments the spine was narrowed again (runs/lane-r07.rst). At
-100 um and a 28-row main region, every gcell edge that the trial route
-overflows still has free tracks, and detailed routing clears them. Spines of
-80 and 90 um overflowed by 10,420 and 7,864 tracks, and main regions of 22 to
-26 rows by 1,782 to 3,957. About 330 nets cross the spine beside macros 0 and
-1, against about 208 tracks on each of Metal2 and Metal4.
+The spine carries every signal between the regions, so its width follows
+from the nets that cross it. ``flow/lane/spine_crossings.tcl`` counts them on
+a placed DEF, by kind, across a cut through the spine at the mid-height of
+each macro::
+
+    CROSSINGS_DEF=build/sst_lane/place_detail.def openroad -no_splash -exit flow/lane/spine_crossings.tcl
+
+With the logic placed freely, 333 nets crossed beside macro 0 and 342 beside
+macro 1, most of them readout words and the inner nets of the correlator's
+multipliers, which the placer spread along that spine (runs/lane-r08.rst).
+The placement regions below keep the multipliers in the bands and leave the
+spine beside macros 0 and 1 to the through nets. On the adopted lane, 293 and
+286 nets cross there, against 177 tracks on each of Metal2 and Metal4 beside
+the halo (runs/lane-r10.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Beside macro 0
+     - Beside macro 1
+   * - Readout FIFO words
+     - 129
+     - 102
+   * - Read data (slices 3 and 4)
+     - 31
+     - 58
+   * - Samples
+     - 40
+     - 48
+   * - Addresses
+     - 30
+     - 30
+   * - Im terms
+     - 21
+     - 21
+   * - Controls, scan, clock and the rest
+     - 42
+     - 27
+
+At 88 um the flow's global route after the clock tree left 1,379 gcell edges
+without a free track, and at 90 um none. The main region took 26 rows, which
+brings the use of the rows outside the macros to the target. The heights of
+the bands are those of lane-r07 less two rows of band 1 (runs/lane-r09.rst).
 
 Each region's use is measured on the placed lane by the floorplan check:
 
@@ -120,26 +158,74 @@ Each region's use is measured on the placed lane by the floorplan check:
      - Rows (um2)
      - Use
    * - Main region
-     - 44,796
-     - 80,554
-     - 55.6%
+     - 43,488
+     - 73,623
+     - 59.1%
    * - Band 1
-     - 50,738
-     - 77,735
-     - 65.3%
+     - 49,751
+     - 72,552
+     - 68.6%
    * - Band 2
-     - 28,746
+     - 27,882
      - 41,458
-     - 69.3%
+     - 67.3%
    * - Spine
-     - 83,533
-     - 202,791
-     - 41.2%
+     - 84,908
+     - 180,697
+     - 47.0%
 
-The cells take 207,812 um2 of the 431,566 um2 outside the macro footprints,
-which is 48.2%, 3.8 points under the specification's 52%. The floorplan
-check accepts 52% within 4 points and no region above 70%. Note that the
-outline must be sized again if the RTL grows or ``READOUT_DEPTH`` changes.
+The cells take 206,029 um2 of the 397,357 um2 outside the macro footprints,
+which is 51.9%. The outline moves in whole rows, and one row across the core
+is 0.74% of the area outside the macros, so the floorplan check accepts 52%
+within that share and no region above 70%. Note that the outline must be sized
+again if the RTL grows or ``READOUT_DEPTH`` changes.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Before global placement, every cell is sorted into one of three regions, the
+main region, band 1 or band 2. A macro's cells belong to the region that its
+pins face (``macro_regions``):
+
+- The read side is followed forwards from each macro's read registers: FIFO,
+  select, adder and history registers.
+- The rest is followed backwards from the cells already sorted: the write
+  data, the terms, the products and multipliers, and the macro controls.
+- A cell that two regions reach at the same depth, every port buffer and every
+  input register belong to the main region.
+
+Two moves follow (``region_moves``). The readout FIFO of macros 3 and 4 joins
+the main region, so that its heads stand near the readout pins and the read
+data crosses the lane with a whole cycle. The Im products go to band 2 in
+exchange. A moved register takes along every cell that feeds it alone, but
+never a port buffer or an input register.
+
+Each region is fenced in a slab of the core across its full width
+(``region_slabs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Slab
+     - Cells at global placement
+   * - Main region
+     - south edge to the top of macro 1 (876.96 um)
+     - 64,950 um2 in 139,458 um2 of rows
+   * - Band 1
+     - to the top of macro 2 (1375.92 um)
+     - 56,943 um2 in 115,497 um2 of rows
+   * - Band 2
+     - to one row under the north edge
+     - 47,037 um2 in 113,070 um2 of rows
+
+The main region's slab holds the spine beside macros 0 and 1, and its cells
+stay near the south edge. The top row stays out of every slab, because the
+placer refuses slabs that fill every row. The fences are dropped after global
+placement, because repair and the clock tree add cells of no group, and the
+later stages only legalize. Fences that held the slice registers alone were
+tried once and dropped, because cells of no group could not enter the fenced
+bands (runs/lane-r02.rst).
 
 Read registers
 ~~~~~~~~~~~~~~
@@ -149,9 +235,7 @@ corner, so the register ``rd_q`` behind each ``A_DOUT`` pin is fixed in front
 of that pin before placement. Even bits take the first row beyond the halo and
 odd bits the second, which leaves room for a larger flop if repair chooses
 one. The script finds each register by tracing the ``A_DOUT`` net to a
-register's D pin. The rest of the logic is placed freely. Fences for the slice
-registers were tried and dropped, because cells of no group could not enter the
-fenced bands (runs/lane-r02.rst).
+register's D pin.
 
 Pins
 ~~~~
@@ -171,20 +255,20 @@ top, and the readout bus lies east of it.
    * - Control
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[3]``,
        ``drain_start``, ``drain_bank``
-     - 295.20 to 306.72
+     - 290.40 to 301.92
    * - S1 bus
      - ``in_first``, ``in_bank``, ``in_valid``, ``in_subband[8:0]``,
        ``in_y[23:0]``, ``in_x[23:0]``
-     - 308.16 to 393.12
+     - 303.36 to 388.32
    * - Clock
      - ``clk``
-     - 394.56
+     - 389.76
    * - Readout bus
      - ``ro_pop``, ``ro_valid``, ``ro_data[159:0]``
-     - 396.00 to 627.84
+     - 391.20 to 623.04
    * - Status
      - ``drain_busy``, ``scan_out[0]`` to ``scan_out[3]``
-     - 629.28 to 635.04
+     - 624.48 to 630.24
 
 A bus is placed with its most significant bit furthest west.
 
@@ -310,7 +394,7 @@ Budgets
      - the 5.1 ns from the top's ``core_clk`` pin less the lane's share
    * - Insertion, lane's share
      - 1.8 ns
-     - the placed register tree takes about 1.45 ns at the slow corner, which
+     - the placed register tree takes about 1.4 ns at the slow corner, which
        leaves room for one pad buffer and the routed wire
    * - Register skew
      - 0.2 ns
@@ -331,7 +415,10 @@ nanoseconds to spare. The same advance covers 0.3 ns of the 1.02 to 1.16 ns of
 hold that the macro inputs need at the slow corner.
 
 Every cluster of sinks holds at most 8 pins, because the kit's fanout limit
-of 8 applies to clock nets too. The clock nets get no non-default rule. The
+of 8 applies to clock nets too. The register tree's root is a
+``sg13g2_buf_16``, which drives the trunk up the spine. Left to the tree
+builder, it was a ``sg13g2_buf_4`` with 0.5 ns of delay, and the lane missed
+its insertion budget (runs/lane-r10.rst). The clock nets get no non-default rule. The
 double spacing of the upper levels took vertical tracks in the spine, and
 without it the global route overflow fell from 110 to 30 tracks
 (runs/lane-r04.rst).
@@ -343,12 +430,14 @@ After both trees are built, the script measures the mean clock latency of the
 registers and of the macros at the slow corner. It then adds one buffer at a
 time until the advance lies within 0.06 ns of 0.3 ns:
 
-- a buffer after the macro branch root (``sg13g2_buf_1``) if the macros are
+- a buffer after the macro branch root (``sg13g2_buf_8``) if the macros are
   too early,
 - a buffer ahead of the register tree (``sg13g2_buf_4``) if they are not
   early enough.
 
-At most six buffers are added. An advance that is still off is reported as a
+The buffer after the root drives the whole branch, so it is as strong as the
+root. A ``sg13g2_buf_1`` there once moved the advance by 0.77 ns in one step
+(runs/lane-r10.rst). At most six buffers are added. An advance that is still off is reported as a
 warning in ``build/sst_lane/cts.log``.
 
 After the tree
@@ -365,7 +454,7 @@ take an input buffer out, and the scan stitch drives each ``scan_out`` port
 straight from the last flop of its chain. The clock tree, global route and ECO
 stages therefore give every port that meets logic a ``sg13g2_buf_2`` again
 (``flow/lane/route_procs.tcl``). On the present lane the clock tree stage
-buffers ``ro_pop``, ``test_mode`` and three scan outputs. The buffers are not
+buffers ``test_mode`` and the four scan outputs. The buffers are not
 kept under ``dont_touch``. With fixed port buffers, repair could not size the
 last buffer of the readout outputs, and sign-off read setup at +0.19 ns.
 
@@ -376,16 +465,16 @@ last buffer of the readout outputs, and sign-off read setup at +0.19 ns.
      - Registers
      - Macros
    * - Mean latency
-     - 1.425 ns
-     - 1.095 ns
+     - 1.390 ns
+     - 1.086 ns
    * - Range
-     - 1.406 to 1.455 ns
-     - 1.091 to 1.098 ns
+     - 1.346 to 1.419 ns
+     - 1.080 to 1.091 ns
    * - Macro advance
-     - 0.330 ns
+     - 0.303 ns, after one pad
      -
    * - Skew over all sinks
-     - 0.364 ns
+     - 0.339 ns
      -
 
 Routing
@@ -418,9 +507,10 @@ antenna ratios.
 
 You judge a route at this stage. Detailed routing should start only with
 timing nearly met and no overflow that lacks free tracks. The lane's route
-keeps 1,555 tracks over the adjusted capacity on 1,302 gcell edges, mostly in
-the spine beside macros 0 and 1, and every such edge still has free tracks.
-Detailed routing clears them and ends with no marker.
+keeps 3,393 tracks over the adjusted capacity on 1,938 gcell edges, most of
+them across the main region and upright in the spine beside macros 0 to 2,
+and every such edge still has free tracks. Detailed routing clears them and
+ends with no marker.
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -453,11 +543,13 @@ sign-off does, and times each corner on its own copy
 0.05 ns, slew, capacitance or fanout fail, or a port has lost its buffer, the
 stage takes out the fill, repairs (long nets are split again), routes the
 touched nets again and fills anew. Otherwise it passes the database on
-unchanged.
+unchanged. The repair judges its new buffers on estimates, so a second round
+runs on the extracted wires of the first if faults remain.
 
-On the present lane the route reads +0.017 ns of setup on those copies, and
-the ECO repairs it to +0.091 ns, on the readout outputs of the upper slices.
-Sign-off read +0.148 ns on the same layout.
+On the present lane the route reads -0.081 ns of setup on those copies. The
+first round leaves the select lines of the accumulator (``u_acc.use_recent_l2``
+to ``recent_data[39]``) at -1.204 ns, and the second repairs the lane to
++0.178 ns (runs/lane-r10.rst).
 
 Final views
 ~~~~~~~~~~~
@@ -477,32 +569,29 @@ gives them.
      - Flow, extracted at the RC corners
      - Sign-off
    * - Setup, slow corner
-     - +0.091 ns, TNS 0
-     - +0.148 ns
+     - +0.178 ns, TNS 0
+     - not run
    * - Hold
-     - +0.109 ns
-     - +0.145 ns
+     - +0.090 ns
+     - not run
    * - Register latency, slow corner
-     - 1.522 to 1.708 ns, mean 1.585 ns
+     - 1.443 to 1.610 ns, mean 1.536 ns
      -
    * - Macro latency, slow corner
-     - 1.279 ns, an advance of 0.306 ns
+     - 1.291 ns, an advance of 0.245 ns
      -
    * - Lane skew, slow corner
-     - 0.441 ns
+     - 0.334 ns
      -
    * - Cells (macros and fill aside)
-     - 13,257, 212,363 um2
+     - 13,053, 212,136 um2
      -
    * - Fill cells
-     - 19,993
+     - 16,351
      -
    * - Antenna violations
      - 0
      -
-   * - Static IR drop
-     -
-     - 0.063% (VSS), against 2.0%
 
 Sign-off
 ~~~~~~~~
@@ -514,8 +603,9 @@ You run the lane's sign-off on the final views with::
 It takes about 7 minutes on 8 threads, most of it in the drc decks, and writes
 ``build/signoff/sst_lane``, which the top's sign-off reads for the lane's LVS
 and DRC. Between layouts, ``--only slack,electrical`` with an ``--out`` of its
-own takes under half a minute. The present lane passes every check
-(runs/lane-r07.rst). The bench catches 30 of the 30 mutants of the ``all``
+own takes under half a minute. The lane of lane-r07 passed every check
+(runs/lane-r07.rst). The outline of lane-r10 has not been through sign-off
+yet. The bench catches 30 of the 30 mutants of the ``all``
 draw and 17 of the 20 of the ``control`` draw.
 
 Run sequence
@@ -544,7 +634,8 @@ DEF beside it, so you can run a stage again alone.
      - power grid, blockages over the macros
    * - place_global
      - ``flow/lane/place_global.tcl``
-     - port buffers, timing and routability driven placement
+     - port buffers, placement regions, timing and routability driven
+       placement
    * - scan_stitch
      - ``flow/lane/scan_stitch.tcl``
      - four chains by location
@@ -614,7 +705,8 @@ about 13 s on 8 threads. ``gate-lane-bad`` and ``equivalence-lane-bad`` show tha
 gate and the equivalence check fail on damaged inputs.
 
 The floorplan check holds the placed lane to its targets: use of the area
-outside the macros (52% within 4 points), no region above 70%, cells clear of
+outside the macros (52% within the share of one row across the core, 0.74
+points on the present outline), no region above 70%, cells clear of
 the halos, Metal2 to Metal4 blocked over each macro, orientations N and FS
 with rows in front of every pin edge, signal pins on the south edge and supply
 pins on Metal5, nothing above Metal5, and four chains of at most 650 flops

@@ -2,7 +2,6 @@
 
 # Targets of the specification
 set target_utilization 52.0
-set utilization_window 4.0
 set region_limit 70.0
 set chain_count 4
 set chain_limit 650
@@ -169,9 +168,13 @@ foreach row [$block getRows] {
 }
 set free_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts [format "check: cells %.0f um2 over %.0f um2 outside the macros: %.1f%%" $cell_area $free_area $utilization]
-if {abs($utilization - $target_utilization) > $utilization_window} {
-    fail [format "utilization %.1f%% lies outside %.0f%% +- %.0f" $utilization $target_utilization $utilization_window] utilization
+puts [format "check: cells %.0f um2 over %.0f um2 outside the macros: %.2f%%" $cell_area $free_area $utilization]
+
+# The outline moves in whole rows, so the use may miss the target by the share of one row across the core.
+set row_share [expr {100.0 * [$core dx] * $row_height / $dbu / $free_area}]
+puts [format "check: one row across the core is %.2f%% of the area outside the macros" $row_share]
+if {abs($utilization - $target_utilization) > $row_share} {
+    fail [format "utilization %.2f%% lies outside %.0f%% +- %.2f" $utilization $target_utilization $row_share] utilization
 }
 foreach {name region} $regions {
     if {$room($name) <= 0} { fail "region $name has no rows"; continue }

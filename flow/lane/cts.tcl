@@ -38,7 +38,7 @@ puts "cts: [llength $macro_pins] macro clock pins on $macro_net"
 
 # Build the trees
 clock_tree_synthesis -clk_nets [list $clock_net_name $macro_net] -sink_clustering_size $cts_cluster_size \
-    -apply_ndr $cts_apply_ndr {*}[tool_cts_options $cts_max_skew]
+    -apply_ndr $cts_apply_ndr -root_buf $cts_root_cell {*}[tool_cts_options $cts_max_skew]
 
 # Tap the macro branch at the clock pin
 # The tree builder takes the branch root for a register and hangs it on a leaf of the register tree, so its

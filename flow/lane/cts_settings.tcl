@@ -6,13 +6,18 @@
 set cts_cluster_size 8
 set cts_max_skew 0.2
 set cts_apply_ndr none
+# The register tree's root drives a trunk up the whole spine. Left to the tree builder, it was a buf_4 with
+# 0.5 ns of delay, and the lane missed its insertion budget.
+set cts_root_cell sg13g2_buf_16
 
 # Macro branch
 # The macros are clocked 0.3 ns ahead of the registers. Their read data goes to rd_q registers at their
 # pins, so the advance costs the read path nothing and adds to the hold margin of every macro input.
 set macro_clock_pin_names {A_CLK B_CLK}
 set macro_root_cell sg13g2_buf_8
-set macro_pad_cell sg13g2_buf_1
+# A pad after the branch root drives the whole branch, so it is as strong as the root. A weaker pad added
+# most of a nanosecond at once.
+set macro_pad_cell sg13g2_buf_8
 set register_pad_cell sg13g2_buf_4
 set macro_pad_limit 6
 set macro_advance 0.3

@@ -53,7 +53,10 @@ set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 
 # Repair in place
 # Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
-if {[llength $faults]} {
+# A second round starts from the extracted wires of the first, because the repair judges its new buffers
+# on estimates, and one round left the select lines of the accumulator 1.2 ns short (lane-r10).
+if {![llength $faults]} { puts "eco: nothing to repair" }
+for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin -max_wire_length $max_wire_length
@@ -70,8 +73,6 @@ if {[llength $faults]} {
     check_placement -verbose
     extract_routed $work/after.spef
     set faults [timing_faults $eco_setup_margin $eco_hold_margin]
-} else {
-    puts "eco: nothing to repair"
 }
 
 # Check antennas

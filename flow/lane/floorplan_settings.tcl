@@ -8,9 +8,9 @@ set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set row_height 3.78
 set edge_margin_x 1.92
 set edge_margin_y 3.78
-set spine_width 100
-set main_rows 28
-set band1_rows 32
+set spine_width 90
+set main_rows 26
+set band1_rows 30
 set band2_rows 18
 
 # Macro column
@@ -19,6 +19,22 @@ set macro_slot_rows 102
 set macro_halo_x 5.0
 set macro_halo_y 3.78
 set macro_orients {R0 MX R0 MX R0}
+
+# Placement regions
+# Each macro's slice is placed in the logic region that its pins face. The cells of a region are placed in
+# a slab of the core from the top of one macro, or the south edge, to the top of another, or the north edge.
+set macro_regions {main band1 band1 band2 band2}
+set region_slabs {main {south 1} band1 {1 2} band2 {2 north}}
+
+# Region moves
+# Registers of a pattern go from one region to another, with the cells that feed them alone. The readout
+# FIFO of macros 3 and 4 joins the main region, near the readout pins, so its outputs meet their 3 ns share
+# and the read data crosses the lane instead, with a whole cycle for it. The Im products go to band 2 in
+# exchange, which keeps the spine beside macros 0 and 1 nearly free of cells.
+set region_moves {
+    u_fifo.*     band2 main
+    u_corr.im*   main  band2
+}
 
 # Back-to-back pairs
 # Macros 0 and 1, and 2 and 3, face away from each other. Their Metal4 needs 0.21 um and their

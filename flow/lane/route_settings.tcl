@@ -27,3 +27,4 @@ set route_iterations 64
 # Repair on extracted wires
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
+set eco_rounds 2

@@ -23,6 +23,12 @@ set pin [odb::dbBPin_create $term]
 odb::dbBox_create $pin $layer 400000 [expr {[$die yMax] - $height}] [expr {400000 + $width}] [$die yMax]
 $pin setPlacementStatus PLACED
 
+# Drop the last FIFO entry
+# The lane then places fewer cells than its outline was sized for, as after a smaller READOUT_DEPTH.
+foreach inst [$block getInsts] {
+    if {[string match {u_fifo.entry?4?*} [string map {\\ {}} [$inst getName]]]} { odb::dbInst_destroy $inst }
+}
+
 # Allow longer chains than the specification
 set scan_chain_limit 700
 
