@@ -216,6 +216,12 @@ dict for {island iterms} [sinks_by_island $trunk_net] {
     lappend tap_nets $tap_net
 }
 
+# Keep the root buffer within the fanout limit
+# With four islands the root buffer drives five gates and four ungated branches, one more than the limit,
+# so its loads are split by place behind buffers of their own, which adds the same stage to every branch.
+set root_clusters [split_fanout [$trunk_net getName] $cts_cluster_size $trunk_root_cell]
+puts "cts: the root trunk's loads split into $root_clusters clusters"
+
 # Offload branches
 set offload_xy [inst_xy $offload_gate]
 dict for {island iterms} [sinks_by_island [driven_net $offload_gate GCLK]] {

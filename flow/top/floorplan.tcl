@@ -420,7 +420,8 @@ puts "floorplan: clock cluster of [llength $cluster] cells at the middle of the 
 
 # Place the readout cells of the west lanes
 # A cell that reads the readout of a lane west of the middle stands under the pins that it reads, in the top rows
-# of the band, so the readout drops straight into it and the merged bus runs east along those rows. The cells
+# of the band, so the readout drops straight into it and the merged bus runs east along those rows. Successive
+# bits take successive rows, which spreads the bus over the rows' tracks. The cells
 # are fixed, because the placer pulled them west of their lane towards the logic that feeds the packetizer, and
 # the lane's 160 wires then ran west under it and the merged bus back east across the same cut.
 set readout_rows {}
@@ -437,13 +438,9 @@ foreach pair [expr {$readout_row_count ? [lsort -real -index 1 [lmap {name x} $r
     set width [slot_width $inst]
     set want [expr {round($target * $dbu) - $width / 2}]
     set want [expr {$want - $want % $site}]
-    set best {}
-    foreach y $readout_rows free $row_free index [lsearch -all $readout_rows *] {
-        set x [expr {max($want, $free)}]
-        if {$best eq "" || $x - $want < [lindex $best 0]} { set best [list [expr {$x - $want}] $index $x $y] }
-    }
-    lassign $best shift index x y
-    place_firm $inst $x $y
+    set index [expr {$placed_readout % $readout_row_count}]
+    set x [expr {max($want, [lindex $row_free $index])}]
+    place_firm $inst $x [lindex $readout_rows $index]
     lset row_free $index [expr {$x + $width}]
     incr placed_readout
 }

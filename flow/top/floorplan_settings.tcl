@@ -21,7 +21,7 @@ set island_utilization 0.58
 set mux_utilization 0.58
 set mux_min_width 30.0
 set east_utilization_limit 0.62
-set readout_row_count 4
+set readout_row_count 8
 
 # Clock cluster
 # The regional gates sit on this row, counted from the south edge of the band.
@@ -42,4 +42,4 @@ set rail_width 0.44
 set strap_width 4.0
 set strap_pitch 50.4
 set strap_offset 12.6
-set stack_row_step 2
+set stack_row_step 4
