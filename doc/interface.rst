@@ -436,7 +436,7 @@ of any length from one beat. Every beat but the last of a frame must have
 ``rx_axis_tkeep`` 0xF. The last beat's ``rx_axis_tkeep`` has its set bits in
 the low byte lanes. A frame's bytes are numbered as in the transmit stream.
 
-The receive FIFO holds 16 words of 8 bytes. Back-to-back short frames can
+The receive FIFO holds 8 words of 8 bytes. Back-to-back short frames can
 arrive faster than the core side reads them. A frame that cannot be stored
 whole is dropped whole. Frames that arrive while the end marker of such a
 dropped frame is still waiting for space are dropped too. A frame that

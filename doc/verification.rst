@@ -7,7 +7,10 @@ interface specification alone. The bench drives the filterbank stream, the
 MAC's receive stream and both resets, plays the MAC on the transmit stream, and
 judges every output in every cycle. Each run is chosen by a plusarg and ends
 with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and a count of the
-errors it printed.
+errors it printed. When you run the bench through the make include, a second
+module, ``sst_power_checks``, is bound into it and also judges the clock gate
+enables and the memory enables inside the design in every cycle (see
+`Power checks`_).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +21,8 @@ errors it printed.
      - reference model, candidate histories, frame comparison, packet builder
    * - ``tb/tb_ullapool_sst.sv``
      - clocks, drivers, monitors and the twelve runs
+   * - ``tb/sst_power_checks.sv``
+     - clock gate and memory enable checks, bound into the bench
    * - ``tools/sim.mk``
      - simulator command lines and the targets that run the bench
 
@@ -35,7 +40,15 @@ and one run with ``make sim-run RUN=config``. The same
 include has a target that runs all runs in the four-state simulator, and
 ``SIMULATOR=`` selects it for a single run. ``tools/README.rst`` lists the
 simulators. Every target prints one line per run with its verdict and wall
-time, keeps each log in ``build/bench/``, and fails if any run fails.
+time, keeps each log in ``build/bench/``, and fails if any run fails. Every
+target compiles ``tb/sst_power_checks.sv`` with the bench.
+
+Sign-off runs the bench from the file list in ``designs/*.json``, which leaves
+the power checks out. Sign-off accepts only a bench that stays at the ports,
+and its gate-level runs replace one level with a flattened netlist, in which
+the probed names do not exist. Its bench, coverage and mutant checks therefore
+see the port checks alone, and the power checks run only through the make
+targets above.
 
 The runs take these plusargs:
 
@@ -359,8 +372,17 @@ no control output is unknown after reset (R1, R9).
        cycles without beats that must be taken. Eight runt bursts, each
        followed by a frame that arrives at the full FIFO and pauses after its
        first word until the FIFO has drained. The rest of that frame is a
-       configuration packet to the block, which must not be taken. Random
-       traffic continues through the interval and its offload.
+       configuration packet to the block, which must not be taken. 100
+       one-beat frames back to back with a packet straight after them that
+       may be dropped, then 100 more and a packet after 32 cycles without
+       beats that moves the address and must be taken. Five sweeps of 30
+       bursts of three-beat frames, which fill the eight-word FIFO between
+       the two words of a frame (see `Receive FIFO sweeps`_). Each burst ends
+       in a configuration packet cut into a three-beat frame and a second
+       frame, and neither may be taken. A packet straight after the last
+       burst may be dropped, and one after 32 cycles without beats must be
+       taken. Random traffic continues through the interval and its
+       offload.
      - Receive stream, Configuration packets
      - R10
    * - ``core_reset``
@@ -394,6 +416,243 @@ no control output is unknown after reset (R1, R9).
      - Resets
      - R4, R5, R9
 
+Power checks
+------------
+
+``sst_power_checks`` is bound into ``tb_ullapool_sst`` and reads registers of
+the design by their hierarchical names. It samples them on the falling edge of
+core_clk, where all of them are settled, and reports through the bench's own
+error count, so a failure ends the run with ``BENCH FAIL``. It arms once the
+core logic has been held in reset for six cycles after power-up, and pauses
+while ``test_mode`` is 1 and for 8 cycles after it, because the roots then run
+on scan_clk. Its first line in every log is ``power checks armed``.
+
+Clock gates
+~~~~~~~~~~~
+
+Each of the five regional gates is driven by an enable register in the clock
+control. The register takes the gate's conditions of cycle t at the edge that
+ends it, and the gate passes the edge after that. The check therefore compares
+each enable register in cycle t+1 with the conditions of cycle t, in both
+directions: a closed gate while a condition holds and an open gate while none
+holds are both errors. The conditions are those of the interface
+specification, section Clock gating, read from these signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Condition
+     - Signal
+   * - lane a
+     - core logic in reset or out of it for less than 4 cycles
+     - lane pin ``rst_n`` low in any of cycles t-3 to t+1 (the pin is the
+       core reset one register later)
+   * - lane a
+     - lane enabled or pending enable, and a valid sample set one cycle away
+     - active or pending-and-committed ``lane_enable`` bit a, and ``fb_valid``
+   * - lane a
+     - valid sample set still in the lane pipeline
+     - lane pin ``in_valid`` in cycle t, t-1 or t-2, which covers edges L0 to
+       L3
+   * - lane a
+     - drain request, ``drain_busy`` or ``ro_valid``
+     - lane pins ``drain_start``, ``drain_busy`` and ``ro_valid``
+   * - packetizer
+     - reset and 4 cycles after it
+     - the packetizer's reset in any of cycles t-4 to t
+   * - packetizer
+     - offload pending or in progress
+     - the interval logic's offload flag, set at the starting sync and
+       cleared when the last word of packet 31 has been taken
+   * - packetizer
+     - a readout FIFO holds a word
+     - any lane pin ``ro_valid``
+   * - packetizer
+     - transmit FIFO not empty
+     - the FIFO's write pointer differs from the read pointer that the core
+       side had synchronized by the edge before, unless that edge flushed the
+       FIFO, or a write to the FIFO is under way
+   * - packetizer
+     - its side of the transmit FIFO being flushed
+     - the write side's flush
+
+The transmit FIFO is taken as not empty until the core side can know that it
+has been read, because the read pointer reaches the core side through its
+synchronizer only. In every run the enable registers of the design follow
+these conditions exactly. The top's own drain flag, which the clock control
+uses in place of the lane's ``drain_start``, never holds a gate open beyond
+``drain_start``, ``drain_busy`` and ``ro_valid``.
+
+Memory enables
+~~~~~~~~~~~~~~
+
+Every lane has five macros, and each macro has a read port (A) and a write
+port (B). The check follows every lane in its own clock edges, from its pins,
+as the interface specification, sections Lane pipeline and Drain and readout,
+describes it. A sample set enters at the edge after the lane pin ``in_valid``
+was high (L0), unless the lane's registered reset was low. A drain starts at
+the edge that registers a rising ``drain_start`` and reads 512 words. In every
+cycle, each port's enable (``A_MEN`` and ``B_MEN`` at the macro) may be high
+only for an access that the lane needs at the next edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Access
+     - Rule
+   * - read
+     - sample read
+     - a sample set was registered at L0 at the last edge, so the read is
+       latched at L1
+   * - read
+     - drain read
+     - no sample set at L0, a drain is running with fewer than 512 words
+       read, the read is latched no earlier than the fourth edge after the
+       edge that registered ``drain_start``, and the words read and not yet
+       popped at the lane pin ``ro_pop`` are fewer than ``READOUT_DEPTH``
+   * - write
+     - accumulated word
+     - a sample set is at L2, so the write lands at L3
+   * - either
+     - every access
+     - the lane clock passes the next edge
+
+An enable that is unknown after reset is an error too. The check does not ask
+for an access that the lane leaves out, because a missing read or write
+changes the sums, which the offload checks catch.
+
+Showing the checks fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was seen to fail on a copy of the RTL with one fault, built with
+the make include and a changed file list (``DESIGN_LISTS=``). The copies are
+not kept in the repository. Every copy below fails in both simulators, and the
+unchanged RTL passes every run in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Runs that fail
+     - First error
+   * - packetizer's gate enable register held at 1
+     - all 12
+     - ``clock gate of the packetizer open although none holds, conditions
+       of the cycle before: none``
+   * - bit 2 of the transmit FIFO count held at 1 in the gate's term
+     - all 12
+     - the same
+   * - bit 2 of the transmit FIFO's write-side count held at 1
+     - all 12
+     - the same
+   * - write enable of macro 4 held at 1 in every lane
+     - all 12
+     - ``lane 0 write port enabled (macros 10000) with no sample set at L2``
+   * - pipeline stage L2 left out of the lane gate
+     - ``config``, ``lanes``, ``stalls``, ``net_reset``
+     - ``clock gate of lane 0 closed although a condition holds, conditions
+       of the cycle before: sample_in_pipeline``
+   * - drain wait counter held at 0 in every lane
+     - all but ``workload``, ``idle``, ``config`` and ``bypass``
+     - ``lane 0 drain read latched at edge 3 after the registered drain_start
+       rose, before edge 4``
+
+Receive FIFO sweeps
+~~~~~~~~~~~~~~~~~~~
+
+The receive FIFO holds 8 words, and a word carries two beats. One-beat frames
+give it a word in every net_clk cycle and fill it at once. Three-beat frames
+give it two words in three cycles, about 104 million words a second against
+the 100 million that the core side reads, so it fills slowly, and always
+between the two words of a frame. Longer frames never fill it.
+
+Each burst of ``rx_traffic`` starts after 64 cycles without beats, when the
+FIFO is empty, and ends in a configuration packet to the block that moves its
+address. The packet is cut after byte 11: its first 12 bytes are a
+three-beat frame, and bytes 8 on follow as a frame of their own two cycles
+later. A block that kept the first word of the short frame after losing its
+second would read that word and the next frame as one whole packet, and every
+later packet to the old address would then be dropped. In the specification
+the short frame is dropped whole, so neither frame is taken. The burst before
+the cut packet grows by one frame from one burst to the next. Within a sweep,
+every burst starts at the same phase of core_clk, which repeats every 25
+net_clk cycles, so the FIFO fills at the same frame of every burst and exactly
+one cut packet meets it full at its second word. The five sweeps take five
+phases, 2 ns apart.
+
+A copy of the RTL that sets no end marker for a lost last word passes the
+other eleven runs and fails ``rx_traffic`` in both simulators with ``frame
+differs from packet 0 of offload 1 at byte 5``, the first byte of the moved
+address. A trace of the unchanged RTL shows one cut packet per sweep losing
+its second word, and 84 such losses in the three-beat bursts in all.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
+the port checks without the power checks. These are its results on the
+current RTL and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught
+     - Survivors
+   * - ``ullapool_sst``
+     - all
+     - 26 of 30
+     - 11, 20, 23, 25
+   * - ``ullapool_sst``
+     - control
+     - 19 of 20
+     - 99
+   * - ``sst_lane``
+     - all
+     - 30 of 30
+     -
+   * - ``sst_lane``
+     - control
+     - 17 of 20
+     - 98, 102, 103
+
+Four survivors break a rule of the interface specification that no port
+shows, and the power checks catch each of them on a copy of the RTL with the
+same fault (see `Showing the checks fail`_):
+
+- Top 11 holds bit 2 of the transmit FIFO count at 1 in the packetizer gate's
+  term, and top 23 holds it at 1 in the FIFO's write-side count. Both keep the
+  packetizer's gate open when nothing is pending (section Clock gating).
+  Top 23 also fills the FIFO less deep, which slows the offload of
+  ``workload`` from 6,906 to 7,057 cycles, within its limit.
+- Top 25 holds lane 0's drain wait at 0, so its first drain read is latched at
+  the third edge after the registered ``drain_start`` instead of the fourth
+  (section Drain and readout). The read still follows the last write, so the
+  sums are right.
+- Lane 103 holds the write port of macro 4 enabled in every cycle, which the
+  idle power rule forbids.
+
+Two break no rule that the specification states:
+
+- Top 20 starts lane 0 with one read credit instead of five. The drain then
+  keeps one read in flight, which the specification allows, and every offload
+  still completes within 8,000 cycles.
+- Lane 98 writes the readout FIFO's first free entry in every cycle. The entry
+  is written again by the push that fills it, so no output changes.
+
+Two break a rule that no run of this bench can reach:
+
+- Top 99 holds bit 29 of the next interval index at 0. It shows only after
+  2^29 interval starts, and the index cannot be set from the ports.
+- Lane 102 lets the drained-bank register follow ``drain_bank`` during the
+  whole drain, although ``drain_bank`` need only be stable while
+  ``drain_start`` is high. The top holds ``drain_bank`` for the whole drain,
+  so the lane reads the same bank, and only a bench of the lane alone could
+  tell.
+
 Limits of the bench
 -------------------
 
@@ -417,19 +676,19 @@ of ``config``, and ``scan_en`` is never 1. A memory that is enabled in scan
 shift but neither read nor written changes no port, so the bench cannot check
 that the memories are disabled in shift.
 
-Faults that change only speed or power pass as long as the ports stay within
-the specification. A drain that keeps fewer reads in flight, a transmit FIFO
-that is filled less deep, a first drain read one cycle earlier than planned
-but still after the last write, or a clock gate that stays open are all
-invisible while every offload completes within 8,000 cycles and every frame
-is sent without gaps.
+Faults that change only speed pass as long as the ports stay within the
+specification. A drain that keeps fewer reads in flight or a transmit FIFO
+that is filled less deep is invisible while every offload completes within
+8,000 cycles and every frame is sent without gaps. A clock gate that stays
+open, a memory enable without an access and a drain read before the fourth
+edge are caught by the power checks, and so only through the make targets.
 
 Two lane port rules are only exercised as far as the top uses them. The top
 keeps ``drain_bank`` stable for the whole drain, not only while
 ``drain_start`` is high, and it never reads ``ro_data`` while ``ro_valid`` is
 low. A lane that relied on either would still pass.
 
-A receive frame word that is not the last of its frame and meets a full FIFO
-with no beat behind it is not reached. Only one-beat frames arrive faster
-than the core side reads, and in the runs so far a word that needs two beats
-has always found a place freed in the meantime.
+A receive frame word that is not the last of its frame has not been seen to
+meet a full FIFO. The FIFO fills only under one-beat and three-beat frames,
+and between two three-beat frames it always gains a place in the cycle
+without a write. A block that mishandles only that case still passes.

@@ -1134,6 +1134,37 @@ module tb_ullapool_sst;
     return item;
   endfunction
 
+  function automatic sst_rx_frame three_beat_item();
+    byte_array_t frame;
+    sst_rx_frame item;
+    frame = new[$urandom_range(12, 9)];
+    foreach (frame[i]) frame[i] = 8'($urandom);
+    item = new(frame, "runt", 0);
+    return item;
+  endfunction
+
+  // A configuration packet cut after byte 11 into a three-beat frame and a second frame that carries bytes 8
+  // on. A block that kept the first word of the short frame and lost its second word alone would read the
+  // first word and the second frame as one whole packet, which moves the address.
+  function automatic int send_cut_packet(sst_config_t fields);
+    byte_array_t image;
+    byte_array_t head;
+    byte_array_t tail;
+    sst_rx_frame item;
+    label_seed++;
+    image = config_frame(fields, target_mac, target_ip, 32'(fields.interval_length), label_seed);
+    head = new[12];
+    foreach (head[i]) head[i] = image[i];
+    tail = new[image.size() - 8];
+    foreach (tail[i]) tail[i] = image[i + 8];
+    item = new(head, "runt", 0);
+    send(item);
+    item = new(tail, "tail of a cut packet", 0);
+    item.gap = 2;
+    send(item);
+    return (head.size() + 3) / 4 + item.gap + item.beats();
+  endfunction
+
   function automatic sst_rx_frame runt_item();
     byte_array_t frame;
     sst_rx_frame item;
@@ -1616,6 +1647,7 @@ module tb_ullapool_sst;
   task automatic run_rx_traffic();
     sst_config_t fields;
     sst_rx_frame item;
+    int elapsed;
     begin_run(5'd30, 30, 40, STREAM_NOSYNC);
 
     // Beamlet frames at full rate, then a packet that moves the address
@@ -1657,6 +1689,47 @@ module tb_ullapool_sst;
       for (int i = 0; i < 40 + 5 * attempt; i++) send(runt_item());
       send(split_item(fields, "split after a full FIFO"));
     end
+
+    // One-beat frames back to back fill the eight-word FIFO at once. A packet straight after them may be
+    // dropped, and one after 32 cycles without beats moves the address and must be taken.
+    for (int i = 0; i < 100; i++) send(runt_item());
+    send(config_item(make_config(4'h3, 16'h1e04), "right after one-beat frames", 2));
+    for (int i = 0; i < 100; i++) send(runt_item());
+    fields = make_config(4'ha, 16'h1e05);
+    fields.own_mac = 48'h02_53_53_54_0c_1e;
+    fields.own_ip = 32'h0a_53_5c_3e;
+    item = config_item(fields, "new address after one-beat frames", 1);
+    item.gap = STORED_GAP_CYCLES;
+    send(item);
+    target_mac = fields.own_mac;
+    target_ip = fields.own_ip;
+
+    // Three-beat frames back to back give the FIFO two words every three net_clk cycles, a little more than
+    // the core side reads, so it fills between the two words of a frame. Each burst starts from an empty FIFO
+    // and ends in a packet cut after its first word, one frame later in every burst. Within a sweep every
+    // burst starts at the same phase of core_clk, which repeats every 25 net_clk cycles, so the second word
+    // of one cut packet meets the FIFO full. The five sweeps take five phases. The packet inside moves the
+    // address.
+    fields = make_config(4'h6, 16'h1ebf);
+    fields.own_mac = 48'h02_53_53_54_0d_1e;
+    fields.own_ip = 32'h0a_53_5d_3e;
+    elapsed = 0;
+    for (int sweep = 0; sweep < 5; sweep++)
+      for (int attempt = 0; attempt < 30; attempt++) begin
+        item = three_beat_item();
+        item.gap = 2 * STORED_GAP_CYCLES;
+        if (sweep > 0 || attempt > 0) item.gap += ((5 * sweep - elapsed - item.gap) % 25 + 25) % 25;
+        elapsed += item.gap + item.beats();
+        send(item);
+        for (int i = 1; i < 14 + attempt; i++) begin
+          item = three_beat_item();
+          elapsed += item.beats();
+          send(item);
+        end
+        elapsed += send_cut_packet(fields);
+      end
+    for (int i = 0; i < 150; i++) send(three_beat_item());
+    send(config_item(make_config(4'h5, 16'h1e06), "right after three-beat frames", 2));
 
     item = config_item(make_config(4'hf, 16'h1e03), "after 32 cycles without beats", 1);
     item.gap = STORED_GAP_CYCLES;
