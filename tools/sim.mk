@@ -19,7 +19,7 @@ KIT_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
              $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
              $(CELL_VERILOG)/sg13g2_stdcell.v \
              $(CELL_VERILOG)/sg13g2_udp.v
-BENCH_FILES = tb/sst_model_pkg.sv tb/tb_ullapool_sst.sv
+BENCH_FILES = tb/sst_model_pkg.sv tb/tb_ullapool_sst.sv tb/sst_power_checks.sv
 DESIGN_LISTS = rtl/sst_lane.f rtl/ullapool_sst.f
 DESIGN_FILES = $(shell sed -e '/^\#/d' -e '/^$$/d' $(DESIGN_LISTS) 2>/dev/null)
 SIM_FILE_LIST = $(SIM_BUILD)/files.f
