@@ -37,11 +37,12 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# Sources, bench, coverage and mutants at both levels, the lane's flow through placement with its gate and
-# equivalence check, the early sign-off of each level, and the floorplan check.
+# Sources, bench, coverage and mutants at both levels, the bench runs with the bound gate and memory checker,
+# the lane's flow through placement with its gate and equivalence check, the early sign-off of each level,
+# and the floorplan check.
 .PHONY: ci ci-signoff ci-early ci-top-synth
 
-ci: ci-signoff ci-lane-flow ci-early check-lane-floorplan check-lane-floorplan-bad gate-lane-bad equivalence-lane-bad
+ci: ci-signoff sim-verilator ci-lane-flow ci-early check-lane-floorplan check-lane-floorplan-bad gate-lane-bad equivalence-lane-bad
 	@echo "ci: every step passed"
 
 ci-signoff:

@@ -313,3 +313,60 @@ Changes after the first placement
        becomes 3,310.08 by 2,740.50 um (1.21 to 1).
      - the floorplan check, the cell-count record, the trial routes
        (lane-r03, top-r03, lane-r07)
+
+Revision after RTL freeze: closing the outline
+----------------------------------------------
+
+The outline revision moves the offload's header copies and counts, the
+offload sequencer and the packetizer beside the parser and the TX FIFO,
+merges the readout in a chain flowing east, shrinks the RX FIFO to 8 words and
+derives the band and the lane's spine again. Its first draft was reviewed once
+by a reviewer who got only the requirements and the revised plan. Nothing was
+built beyond the revision as reviewed, so no further review was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - A chain of 160-bit register stages into a landing buffer that issues a
+       subband only when it has room for four words gives one subband every
+       16 cycles, 40 bits a cycle against the net side's 50. The TX FIFO runs
+       dry inside frames and 512 subbands take about 8,200 cycles.
+     - No chain stages and no landing buffer. Each lane's mux passes its head
+       or the bus from the west, and the packetizer pops each lane as before.
+     - ``workload`` (``offload_cycles`` 6,906, frame checks), ``stalls``
+   * - O2
+     - A TX FIFO of 8 words never starts a frame, because the net side waits
+       for nine words (eight of header and one of payload) and prefetches a
+       tenth, and the Gray pointers need a power-of-two depth.
+     - The TX FIFO stays at 16 words. Only the RX FIFO shrinks, to 8.
+     - ``workload``, ``stalls``, and the receive runs with back-to-back
+       one-beat and three-beat frames (see the verification guide)
+   * - O3
+     - With the packetizer east and the header at the root, about 238
+       configuration bits cross from the parser to the root and 287 header
+       bits back, about 910 wires against 992 free tracks in a 238 um band.
+     - ``sst_header`` holds the header copies, the counts and the offload
+       copy beside the packetizer. Only the interval length, the lane
+       enables, the bank and the count events cross to or from the root.
+     - the count of nets that cross each cut of the placed band and the trial
+       global routes (top-r09)
+   * - O4
+     - A band of 63 rows gives about 781,000 um2 of rows, and 456,500 um2 of
+       cells at 58% need 787,000. The draft's chain and landing buffer would
+       have added about 157,000 um2.
+     - No registers are added, the RX FIFO saves about 600 flops, the halo
+       shrinks, and the islands fill the band without channels. A band that
+       misses the goal after three attempts is listed with its figure.
+     - the trial global routes of top-r09 and top-r10, sign-off's goals check
+   * - O5
+     - The draft's chain stages and buffer would have added 1,600 to 1,900
+       flops to chains 16 to 21, which hold 3,203 of 3,900 possible.
+     - No registers are added. The chains are stitched again from the new
+       netlist.
+     - the scan stitch stage's own check, the scan shift simulation

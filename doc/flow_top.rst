@@ -23,79 +23,83 @@ Outline
      - Size
      - Derivation
    * - Lane
-     - 789.60 x 2237.76 um
+     - 779.52 x 2222.64 um
      - the lane's own outline, read from its abstract
    * - Lane pitch
-     - 829.92 um
+     - 819.84 um
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3310.08 x 2740.50 um
+     - 3269.76 x 2521.26 um (8,243,900 um2, 1.30 to 1)
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
-     - 120 rows (453.60 um), from y 3.78 to 457.38 um
+     - 70 rows (264.60 um), from y 3.78 to 268.38 um
      - see `Band height`_
    * - Lane halo
-     - 8 rows (30.24 um)
+     - 4 rows (15.12 um)
      - room for the 237 wires that leave each lane's pins
    * - Lanes
-     - lower edge at y 487.62 um, x at 15.36, 845.28, 1675.20 and 2505.12 um
+     - lower edge at y 283.50 um, x at 15.36, 835.20, 1655.04 and 2474.88 um
      - placed by the floorplan script
 
-Only the band has rows. The lanes and their channels hold no cell of the top,
-so the floorplan removes every row above the band. The lanes are found by
-their master, ordered by instance name and placed in orientation N. The die
-height follows the lane's outline, so it moves when the lane is sized again.
+The specification's goal for the die is at most 8,250,000 um2: four lanes at
+their goal, the top's cells at 58% in a band across the die, the 40 um
+channels, the halo and the edges. Only the band has rows. The lanes and their
+channels hold no cell of the top, so the floorplan removes every row above
+the band. The lanes are found by their master, ordered by instance name and
+placed in orientation N. The die height follows the lane's outline, so it
+moves when the lane is sized again.
 
 Band height
 ~~~~~~~~~~~
 
-The band's logic stands in three islands, which are sized from the
-synthesized netlist at 58% of their rows. Each flop is counted at the area of
-its scan twin, because the scan swap replaces it before placement. The
-present netlist fills 2,054 um of the band's 3,300 um, with the mux regions
-at the width of the readout pins that they read. At the planned 200 um
-the first netlist would have needed about 3,840 um.
-
-The root island must keep the middle of the south edge for the clock cluster,
-and the east island alone holds about 290,000 um2 (both FIFOs, the net side
-and the parser). Below 90 rows the east island and its mux regions reach past
-the middle. The trial global routes of runs/top-r01.rst then set the height:
+The band's buses run east and west on Metal3 and Metal5 only. A band of 70
+rows under a 4-row halo gives each of them about 670 tracks below the lanes,
+less the routing adjustments. The top's placed cells (about 407,000 um2)
+would fill a band of 58 rows at 58%, but such a band overflowed the trial
+global route, because more wires cross each cut of the band than its tracks
+hold. A count on the placed band found 900 to 1,100 nets across each cut from
+x 700 to 2,745 um, each repeater segment counted: the S1 bus, the readout, and
+the wires of the parser, the header copies, the packetizer and the TX FIFO,
+which the placer spreads along the band.
 
 .. list-table::
    :header-rows: 1
 
-   * - Band
-     - Lane halo
+   * - Band, halo
      - Trial route overflow (tracks)
-     - Setup at trial route, core_clk / net_clk
-   * - 90 rows
-     - 1 row
-     - 124,299
-     - -2.28 / -1.06 ns
-   * - 110 rows
-     - 1 row
-     - 26,491
-     - +0.58 / -0.76 ns
-   * - 110 rows
-     - 8 rows
-     - 20,063
-     - +1.34 / -0.24 ns
-   * - 120 rows
-     - 8 rows
-     - 5,840
-     - +1.68 / +0.25 ns
+     - Run
+   * - 58 rows, 8 rows
+     - 1,947
+     - top-r09, first attempt
+   * - 62 rows, 4 rows
+     - 2,050
+     - top-r09, first attempt
+   * - 64 rows, 4 rows
+     - 1,626
+     - top-r09, net island
+   * - 70 rows, 4 rows
+     - 4
+     - top-r10, on the present lane
+   * - 71 rows, 3 rows
+     - 7
+     - top-r10, on the present lane
 
-The band was set at 120 rows and the halo at 8 rows. Note that the band must be
-sized again whenever the top's RTL changes by more than a few percent. The
-floorplan script stops with a message when the islands no longer fit.
+The band was set at 70 rows and the halo at 4. It uses 47.2% of its rows at
+placement, under the specification's 58%, and the floorplan check lists that
+figure as open. The global route stage leaves up to 10 tracks of overflow to
+detailed routing, which clears them. Note that the band must be sized again
+whenever the top's RTL changes by more than a few percent. The floorplan
+script stops with a message when the east island's cells would take more
+than 62% of its rows.
 
 Islands
 ~~~~~~~
 
 The floorplan script puts every cell of the top into one island, by its module
 and by what it connects to, and fences each island with an inclusive region.
+The islands fill the band from edge to edge, so no bus channel is left empty.
 The figures below are those of the present netlist.
 
 .. list-table::
@@ -109,69 +113,56 @@ The figures below are those of the present netlist.
      - Rows used after placement
    * - West
      - S1 stage
-     - 4.80 to 54.24
+     - 4.80 to 89.28
      - 205
      - 12,909
-     - 66.3%
-   * - Mux 0
-     - readout gating of lane 0
-     - 513.60 to 543.84
-     - 1
-     - 7
-     - 1.2%
-   * - Mux 1
-     - readout mux of lanes 0 and 1
-     - 1221.60 to 1449.60
-     - 159
-     - 1,729
-     - 3.0%
+     - 66.2%
    * - Root
-     - clock muxes, regional gates and their enable registers, sync logic,
-       core-side resets, lane reset registers, offload sequencer, lane merge,
-       packetizer
-     - 1449.60 to 1860.00
-     - 5,226
-     - 107,950
-     - 60.3%
-   * - Mux 2
-     - readout mux of lanes 2 and 3
-     - 1969.44 to 2197.44
-     - 159
-     - 1,731
-     - 3.2%
+     - clock muxes' control, regional gate enables, sync logic, core-side
+       resets, lane reset registers
+     - 89.28 to 145.44
+     - 445
+     - 8,549
+     - 55.6%
    * - East
-     - S2 stage, TX and RX FIFOs, TX and RX stream, configuration parser,
-       net-side resets, net_clk root mux
-     - 2197.44 to 3305.28
-     - 11,635
-     - 291,393
-     - 61.0%
+     - configuration parser, header copies, offload sequencer and merge,
+       packetizer, TX FIFO, the fixed clock cluster
+     - 145.44 to 2705.28
+     - 12,619
+     - 260,406
+     - 42.8%
+   * - Net
+     - S2 stage, TX and RX stream, RX FIFO, net-side resets, net_clk root mux
+     - 2705.28 to 3264.96
+     - 2,781
+     - 87,617
+     - 63.2%
 
-Every island spans the full height of the band. The sorting follows these
-rules:
+The west, root and net islands are sized at 58% of their rows and the east
+island takes the rest. Every island spans the full height of the band. The
+sorting follows these rules:
 
-- A flop of ``u_passthru`` that drives a ``bf_*`` pin is S2 and goes east. The
-  rest of ``u_passthru`` is S1 and goes west.
-- A cell that reads the ``ro_data`` pins of lanes on one side of the root goes
-  to the mux region of the lane nearest the root. Synthesis folds nearly all
-  of the gating of lanes 0 and 3 into the mux cells of lanes 1 and 2, so the
-  region of lane 0 holds one cell and lane 3 gets none.
-- The mux whose functional input is ``net_clk`` goes east, and so do the
-  stream, FIFO and parser modules.
-- A flop on the ``net_clk`` root goes east, and so does any cell of the root
-  modules whose loads are all east. This moves the net side of
-  ``u_reset_sync`` (127 cells) onto the compact net tree.
+- A flop of ``u_passthru`` that drives a ``bf_*`` pin is S2 and goes to the
+  net island. The rest of ``u_passthru`` is S1 and goes west.
+- A cell that reads the ``ro_data`` pins of lanes joins the island under the
+  readout pins of the easternmost lane that it reads.
+- The stream modules and the RX FIFO go to the net island, and so does the
+  mux whose functional input is ``net_clk``. The parser, the header copies,
+  the offload, the packetizer and the TX FIFO go east.
+- A flop on the ``net_clk`` root goes to the net island, and so does any cell
+  of the root modules whose loads are all there. This moves the net side of
+  ``u_reset_sync`` onto the compact net tree.
 - Everything else goes to the root.
 
-A mux region is centred under its lane's readout pins, as far as the islands
-between it and the root allow. It is at least 30 um wide, and as wide as the
-share of the 232 um of readout pins that its cells read, one cell to a bit.
-At 30 um, the 160 readout wires of lane 2 turned east under the lane and kept
-a track of overflow in the band's top rows (runs/top-r08.rst). The band between
-the islands is a bus channel, covered by a soft placement blockage. The placer
-keeps logic out of it, and repair may still put repeaters there. The S1 bus
-therefore crosses the root and the east island over their logic on its way to
-S2.
+The readout merge flows east. Synthesis folds lane 0's gating into the mux
+cells of lane 1, and those 160 cells, which read lanes west of the middle,
+are fixed under lane 1's readout pins in the top 8 rows of the band, one bit
+to a row in turn. Left to the placer, they stood west of lane 1, so its 160
+readout wires ran west and the merged bus came back east across the same
+cut (top-r09). The cells of lanes 2 and 3 stay with the placer.
+
+The parser's and the header copies' cells are padded by one site in global
+placement, because their own wiring is dense and runs east and west.
 
 Clock cluster
 ~~~~~~~~~~~~~
@@ -180,9 +171,10 @@ The five regional gates are the clock gates on the ``core_clk`` root. They
 stand in one row, four rows above the south edge of the band, centred on
 ``core_clk``. They are ordered by the x of the branch that each drives, and
 each has its enable register directly west of it. The ``core_clk`` root mux
-stands one row below them. These cells are placed FIRM by the floorplan. The
-``net_clk`` root mux and the RX FIFO's 16 row gates, which hang on the
-``net_clk`` root, are placed freely in the east island.
+stands one row below them. These cells are placed FIRM by the floorplan and
+join the east island, in which they stand. The ``net_clk`` root mux and the
+RX FIFO's 8 row gates, which hang on the ``net_clk`` root, are placed freely
+in the net island.
 
 Pins
 ~~~~
@@ -200,21 +192,21 @@ A bus is placed with its most significant bit first.
      - y (um)
    * - West
      - ``fb_valid``, ``fb_sync``, ``fb_subband[8:0]``, ``fb_data[191:0]``
-     - 170.94 to 255.78
+     - 76.44 to 161.28
    * - East
      - ``bf_valid``, ``bf_sync``, ``bf_subband[8:0]``, ``bf_data[191:0]``
-     - 170.94 to 255.78
+     - 76.44 to 161.28
    * - East
      - ``net_rst_n``, ``rx_axis_tready``, ``rx_axis_tvalid``,
        ``rx_axis_tlast``, ``rx_axis_tkeep[3:0]``, ``rx_axis_tdata[31:0]``
-     - 256.20 to 272.58
+     - 161.70 to 178.08
    * - East
      - ``net_clk``
-     - 273.00
+     - 178.50
    * - East
      - ``tx_axis_tready``, ``tx_axis_tvalid``, ``tx_axis_tlast``,
        ``tx_axis_tkeep[3:0]``, ``tx_axis_tdata[31:0]``
-     - 273.42 to 289.38
+     - 178.92 to 194.88
 
 Each ``bf_*`` bit leaves at the height at which its ``fb_*`` bit enters.
 
@@ -229,24 +221,24 @@ lie right under the lane's own scan pins, so their wires run straight up.
      - x (um)
    * - Lane 0
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 314.88 to 319.20, 646.08 to 650.40
+     - 310.08 to 314.40, 641.28 to 645.60
    * - Lane 1
      - ``scan_in[7:4]``, ``scan_out[7:4]``
-     - 1144.80 to 1149.12, 1476.00 to 1480.32
+     - 1129.92 to 1134.24, 1461.12 to 1465.44
    * - Root
      - ``scan_in[16]``, ``scan_out[16]`` and so on to ``scan_in[21]``,
        ``scan_out[21]``, then ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``core_clk``, ``scan_clk``, ``chip_id[4:0]``
-     - 1633.44 to 1663.68, ``core_clk`` at 1655.04 (the middle of the edge)
+     - 1613.28 to 1643.52, ``core_clk`` at 1634.88 (the middle of the edge)
    * - Lane 2
      - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - 1974.72 to 1979.04, 2305.92 to 2310.24
+     - 1949.76 to 1954.08, 2280.96 to 2285.28
    * - Lane 3
      - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - 2804.64 to 2808.96, 3135.84 to 3140.16
+     - 2769.60 to 2773.92, 3100.80 to 3105.12
    * - Net chains
      - ``scan_in[22]``, ``scan_out[22]`` to ``scan_in[24]``, ``scan_out[24]``
-     - 3277.92 to 3285.12
+     - 3237.60 to 3244.80
 
 Nothing lies on the north edge.
 

@@ -31,7 +31,11 @@ Data flow
    * - ``sst_interval``
      - top
      - spectrum count, interval start, bank and first-spectrum flags, active
-       configuration, offload start, overrun count
+       interval length and lane enables, offload start
+   * - ``sst_header``
+     - top
+     - active header fields, interval and overrun counts, offload copy of
+       the header and lane mask
    * - ``sst_lane``
      - lane
      - capture, correlator, accumulator with forwarding, bank memory of five
@@ -44,7 +48,7 @@ Data flow
      - Ethernet, IPv4, UDP and statistics headers, IPv4 checksum
    * - ``sst_async_fifo``
      - top
-     - TX FIFO (16 words of 64 bits) and RX FIFO (16 words)
+     - TX FIFO (16 words of 64 bits) and RX FIFO (8 words)
    * - ``sst_tx_stream``, ``sst_rx_stream``
      - top
      - 64-to-32 and 32-to-64 bit conversion on net_clk
@@ -104,9 +108,14 @@ memory inputs get hold cells.
 Offload
 ~~~~~~~
 
-At an interval start the sync logic latches the lane mask and header fields
-of the finished interval, swaps the banks and raises a drain request for each
-lane of the mask. The drains deliver one 160-bit word a lane every five
+At an interval start the sync logic swaps the banks, and the offload copy in
+``sst_header`` keeps the lane mask and header fields of the finished
+interval. The copy stands beside the packetizer, and only the interval
+length, the lane enables, the bank and the count events come from the sync
+logic. The offload raises a drain request for each lane of the mask. Each
+lane's readout passes a mux at the lane that takes either that lane's head or
+the bus from the lane to its west, so one 160-bit bus flows east to the
+packetizer. The drains deliver one 160-bit word a lane every five
 cycles, 128 bits a cycle for four lanes. The packetizer takes 64 bits a cycle
 into the asynchronous TX FIFO, and the net side reads 64 bits every 1.56
 core cycles (5 Gb/s) and sends them as 32-bit beats. An interval is 10,752
@@ -186,27 +195,29 @@ lane's ports are all on its south edge, facing the top band.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3 to 1. The first estimate is 3,390 by
-2,530 um, to be recomputed from synthesis (see the flow guide). A top band
-of about 200 um runs along the whole south edge, and the four lanes stand
-above it side by side, lane 0 in the west, each about 810 by 2,300 um, with
-plain channels of 40 um between them.
+The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,521.26 um. A top band
+of 70 rows runs along the whole south edge, and the four lanes stand above it
+side by side, lane 0 in the west, each 779.52 by 2,222.64 um, with plain
+channels of 40.32 um between them and a halo of 4 rows over the band.
 
 In each lane the five macros form one column with orientations N and FS
 only, their pin edges facing logic. From south to north: the main logic
 region next to the band, macro 0 (N), macro 1 (FS), logic band 1, macro 2
-(N), macro 3 (FS), logic band 2, macro 4 (N). A spine of 100 to 130 um on one
-side links the bands, because Metal1 to Metal4 are blocked over the macros.
-It carries the vertical signals between the main region and the bands, about
-330 of them beside macros 0 and 1 on the routed lane. Utilization is 52% of the
-lane outside the macro footprints, and no region is placed above 70%.
+(N), macro 3 (FS), logic band 2, macro 4 (N). A spine of 90 um on one side
+links the bands, because Metal1 to Metal4 are blocked over the macros. Each
+macro's read registers, select, adders and history registers are placed in
+the region that its pins face, so the spine carries the products, addresses,
+controls, carries and drained words, about 290 nets beside macros 0 and 1.
+Utilization is 52% of the lane outside the macro footprints, and no region
+is placed above 70%.
 
-The top band holds three logic islands at 58%: the S1 stage at the west
-pins, the root cluster at the middle of the south edge, and the east island
-(S2, both FIFOs, the net side and the parser). Between them the band is a
-bus channel, blocked for placement except for repeaters and a small region at
-each lane for its readout mux. It carries the 203-bit pass-through bus, a
-160-bit readout bus on each side of the root and the 64-bit TX bus.
+The top band holds four islands that fill it without channels: the S1 stage
+at the west pins and the root logic beside it, the net island at the east
+pins (S2, the stream modules, the RX FIFO and the net-side registers), and the
+east island between them (the parser, the header copies, the offload, the
+packetizer and the TX FIFO), over the clock cluster at the middle of the
+south edge. The band carries the 203-bit pass-through bus, the readout
+flowing east from lane to lane and the wires between the east island's units.
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid and stays empty. A lane routes on Metal1 to Metal5 with Metal5 straps
@@ -217,11 +228,10 @@ lanes' Metal5 straps and are the block's supply pins. The static IR drop of
 Outline
 ~~~~~~~
 
-The outline below was derived from the first synthesis and placement and
-frozen with the RTL. The lane's spine was narrowed from 120 to 100 um and its
-main region from 34 to 28 rows after the first sign-off, once the routing
-adjustments had been lowered (runs/lane-r07.rst). The flow guides give every
-size in detail.
+The outline was derived from the first synthesis and placement and frozen
+with the RTL, and derived again after the outline revision, which moved the
+offload beside the packetizer and placed each macro's slice in its own region.
+The flow guides give every size in detail.
 
 .. list-table::
    :header-rows: 1
@@ -230,33 +240,39 @@ size in detail.
      - Size
      - Derivation
    * - Lane
-     - 789.60 x 2,237.76 um
-     - macro width 685.49 um, 5 um halos, a 100 um spine and 1.92 um edges
+     - 779.52 x 2,222.64 um (1,732,592 um2)
+     - macro width 685.49 um, 5 um halos, a 90 um spine and 1.92 um edges
        across; five macro slots of 102 rows, one row between each
-       back-to-back pair, 28 rows of main region, 32 of band 1 and 18 of
+       back-to-back pair, 26 rows of main region, 30 of band 1 and 18 of
        band 2, in rows of 3.78 um
    * - Top band
-     - 120 rows (453.6 um)
-     - three islands at 58% of their rows, counted with scan flops, and the
-       trial global routes
+     - 70 rows (264.6 um)
+     - the trial global routes: the band's horizontal wires overflow below 70
+       rows
    * - Die
-     - 3,310.08 x 2,740.50 um (1.21 to 1)
-     - four lanes at a pitch of 829.92 um (40.32 um channels) and 15.36 um
-       edges across; band, an 8-row halo under the lanes, the lane and a
+     - 3,269.76 x 2,521.26 um (8,243,900 um2, 1.30 to 1)
+     - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
+       edges across; band, a 4-row halo under the lanes, the lane and a
        15 um margin up
 
-At 52% the lane's 208,000 um2 of placed cells would need about 400,000 um2 of
-rows outside the macros. The outline gives 431,600 um2, so the lane is placed
-at 48.2%, 3.8 points under the target. The macro column fixes the lane's
-height, and the spine's width is set by the signals between the regions: about
-330 nets cross the spine beside macros 0 and 1, against about 208 tracks on
-each of Metal2 and Metal4 in a 100 um spine. Spines of 80 and 90 um, a main
-region of 22 to 26 rows and a higher placement density all overflowed the
-trial global route. The lane holds about 13,000 placed cells against the
-estimated 16,000, while the top holds about 25,000 against 10,000. The block
-as a whole places about 78,000 cells, near the planned 74,000. The die is
-1.21 to 1 instead of about 1.3 to 1, because the lane's height follows the
-macro column and the lanes set the width.
+The goals for the outline follow from the utilization targets. The lane's
+placed cells (207,800 um2) at 52% beside its five macros (1,320,836 um2) and
+its edge ring (14,535 um2) give at most 1,740,000 um2. Four lanes at that
+goal, the top's placed cells (456,500 um2 when the goal was set) at 58% in a
+band across the die, the 40 um channels, an 8-row halo and the edges give
+about 3,310 by 2,491 um, at most 8,250,000 um2. Both outlines meet their
+goals (runs/lane-r10.rst, runs/top-r10.rst).
+
+The lane places at 51.9% of its rows outside the macros. The spine's width is
+set by the signals between the regions: with each slice in its own region
+about 290 nets cross beside macros 0 and 1, and spines of 85 to 88 um
+overflowed the global route. The top's band places at 47.2% of its rows, under
+58%. The revision moved the TX bus and the configuration bits off the band's
+busiest cut, but the placer spreads the east island's units along the band,
+and bands of 58 to 64 rows overflowed the trial global route by 1,600 to
+6,300 tracks (runs/top-r09.rst). The lane holds about 13,000 placed cells
+against the estimated 16,000, while the top holds about 25,000 against
+10,000.
 
 Test
 ----

@@ -28,8 +28,9 @@ pdngen
 # Thin the band's via stacks
 # A stack from a TopMetal1 strap to a rail blocks Metal3 and Metal5 at every row, right where the band's
 # buses run east and west, and the global route overflows at those columns. Each net's rails lie on every
-# second row edge. Neighbouring strap pairs keep their stacks on alternate rails of their net, so no column
-# blocks every row and every rail still meets a stack each 100.8 um.
+# second row edge. Each strap pair keeps its stacks on one rail of its net in stack_row_step, shifted by one
+# rail from pair to pair, so a column blocks a few rows only and every rail still meets a stack every
+# stack_row_step pairs. A rail's drop over that span stays well under 1 mV.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_bottom [[$block getCoreArea] yMin]
