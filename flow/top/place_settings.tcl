@@ -25,3 +25,6 @@ set setup_margin 0.0
 set hold_margin 0.05
 set max_wire_length 600
 set lane_output_buffer_cell sg13g2_buf_4
+
+# An input buffer farther than this from its pin moves beside it before repair.
+set port_buffer_reach 50.0
