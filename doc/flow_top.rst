@@ -458,7 +458,8 @@ Placement
 ---------
 
 Global placement is driven by timing and routability at a target density of
-0.62, inside the island fences (runs/top-r07.rst). It leaves the netlist alone, because a buffer
+0.58, inside the island fences, and the parser's and the header copies' cells
+are padded by one site (runs/top-r09.rst). It leaves the netlist alone, because a buffer
 that it added would join no island. Port buffers are added before it, and
 each joins the island nearest the pins it connects to. ``test_mode``, which
 stays under case analysis, gets its buffer by hand. The port buffers are then
@@ -469,7 +470,13 @@ The top routes on Metal2 to TopMetal1. The band's buses run east and west on
 Metal3 and Metal5 alone, so the routing adjustments are 0.3 on Metal2, 0.15 on
 Metal3 and 0.1 on Metal4, Metal5 and TopMetal1.
 
-Repair follows global placement and the stitch: slew, load, fanout and wires
+After global placement and the stitch, every port buffer more than 50 um from
+its pin moves beside it and joins the island that it lands in. The placer had
+pulled 364 of them towards their loads, up to 427 um, and the wire left
+between pin and buffer made the hand-off views differ from flat timing by up
+to 37 ps (runs/top-r10.rst).
+
+Repair follows: slew, load, fanout and wires
 over 600 um first, which also gives ``scan_en`` its buffer tree, then setup with
 no margin and hold with 0.05 ns in hand at both corners, and legal placement.
 A repair cell that lands inside an island joins it before legalization,
@@ -505,37 +512,47 @@ the centre of its sinks.
      - Length
    * - ``core_root``
      - core trunk
-     - ungated root registers (enable registers, sync logic, resets), 633
-     - 227 um
-   * - ``core_east``
-     - core trunk
-     - S2, parser, RX FIFO read side, synchronizers, 821
-     - 1,027 um
+     - ungated root registers (sync logic, core-side resets, lane reset
+       registers), 77
+     - 1,660 um
    * - ``core_west``
      - core trunk
      - S1, 203
-     - 1,887 um
-   * - ``offload_root``
-     - offload gate
-     - offload sequencer, lane merge, packetizer, 480
-     - 372 um
+     - 1,711 um
+   * - ``core_east``
+     - core trunk
+     - parser, header copies, gate-enable registers, RX FIFO read side,
+       1,153
+     - 460 um
+   * - ``core_net``
+     - core trunk
+     - S2 and the core-side registers of the net island, 220
+     - 1,351 um
    * - ``offload_east``
      - offload gate
-     - TX FIFO write side, 1,066
-     - 1,244 um
+     - offload sequencer, lane merge, packetizer, TX FIFO write side, 1,546
+     - 896 um
    * - ``u_lane0`` to ``u_lane3``
      - lane gate
      - the lane's clk pin
-     - 834 to 1,676 um
+     - 630 to 1,441 um
+   * - ``net_net``
+     - net trunk
+     - net-side registers of the net island outside the RX FIFO's rows, 324
+     - 311 um
    * - ``net_east``
      - net trunk
-     - net-side registers outside the RX FIFO's rows, 354
-     - 568 um
+     - TX FIFO read side, 26
+     - 1,556 um
    * - ``net_rows``
      - net trunk
-     - the RX FIFO's 16 row gates, split into two clusters of 8, and the
-       1,184 registers behind them
-     - 918 um
+     - the RX FIFO's 8 row gates and the 592 registers behind them
+     - 156 um
+
+The root buffer drives the five gates and the four ungated branches, one
+more load than the fanout limit of 8, so its loads are split by place behind
+two buffers, which adds the same stage to every branch. The figures are those
+of the present layout (top-r10).
 
 A lane branch ends in a buffer two rows under the top of the band, right
 under the lane's clk pin. The net trunk is a ``sg13g2_buf_16`` beside the
@@ -659,11 +676,11 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-These figures come from the present layout (runs/top-r08.rst). The lanes are
-timed by views of their routed database, with the lane's clock tree and
-extracted wires, so every figure that crosses a lane pin rests on an abstract.
-The ECO and final stages read the extracted wires scaled to the slow and fast
-RC corners.
+These figures come from the present layout (runs/top-r10.rst), which the
+release run rebuilt (runs/release-1.0.rst). The lanes are timed by views of
+their routed database, with the lane's clock tree and extracted wires, so
+every figure that crosses a lane pin rests on an abstract. The ECO and final
+stages read the extracted wires scaled to the slow and fast RC corners.
 
 .. list-table::
    :header-rows: 1
@@ -674,41 +691,40 @@ RC corners.
      - Hold (fast)
      - Other
    * - Placement, ideal clocks
-     - +2.01 ns
-     - +0.70 ns
+     - +2.02 ns
+     - +0.43 ns
      - +0.09 ns
-     - 21,902 cells, 446,422 um2
+     - 21,082 cells, 406,816 um2
    * - Clock trees
-     - +1.62 ns
-     - +0.61 ns
+     - +1.39 ns
+     - +0.28 ns
      - +0.10 ns
-     - 22,844 cells, 467,970 um2
+     - 22,371 cells, 426,388 um2
    * - Global route
-     - +1.62 ns
-     - +0.68 ns
-     - +0.08 ns
-     - overflow 0, 24,183 cells
+     - +1.02 ns
+     - +0.24 ns
+     - +0.09 ns
+     - overflow 7 tracks, 23,518 cells
    * - Detailed route
      -
      -
      -
      - 0 router violations, 0 antenna violations
    * - ECO, both modes
-     - +0.695 ns (worst of all)
+     - +0.151 ns (worst of all)
      -
-     - +0.101 ns (worst of all)
-     - 740 hold buffers, 44 endpoints under 0.05 ns before
+     - +0.099 ns (worst of all)
+     - hold repair in both modes
    * - Final, extracted
-     - +1.19 ns
-     - +0.70 ns
+     - +0.69 ns
+     - +0.15 ns
      - +0.10 ns
-     - 24,959 cells, 483,568 um2, TNS 0
+     - 23,995 cells, 437,454 um2, TNS 0
 
-Every stage ends with no slew, load or fanout violation. The crossings have
-+1.85 ns against their 5.0 ns bound. At the final layout the islands use 92.2%
-(west), 64.1% (root) and 64.9% (east) of their rows, and the mux regions 1% to
-5%. The west island holds the S1 stage, whose inputs take hold cells for the
-fast corner, which fill it beyond its planned 58%.
+Every stage ends with no slew, load or fanout violation. At the final layout
+the islands use 86.2% (west), 65.3% (root), 45.2% (east) and 69.3% (net) of
+their rows. The west island holds the S1 stage, whose inputs take hold cells
+for the fast corner, which fill it beyond its planned 58%.
 
 The clock report of the final layout, with lanes counted by their views:
 
@@ -720,42 +736,41 @@ The clock report of the final layout, with lanes counted by their views:
      - Fast
      - Target
    * - core_clk insertion, lanes included
-     - 3.34 ns
+     - 3.29 ns
      - 1.44 ns
      - at most 5.1 ns
    * - core_clk skew across the block
-     - 0.68 ns
-     - 0.31 ns
+     - 0.42 ns
+     - 0.21 ns
      - at most 0.8 ns
    * - skew within a lane, from its view
-     - 0.48 ns
-     - 0.21 ns
+     - 0.33 ns
+     - 0.15 ns
      - at most 0.5 ns
    * - net_clk insertion
-     - 1.65 ns
-     - 0.67 ns
+     - 1.82 ns
+     - 0.75 ns
      - at most 2.7 ns
    * - net_clk skew
-     - 0.17 ns
-     - 0.06 ns
+     - 0.13 ns
+     - 0.08 ns
      - at most 0.5 ns
    * - gate-enable setup slack
-     - +2.03 ns
-     - +4.57 ns
+     - +2.02 ns
+     - +4.63 ns
      - not negative
    * - gate-enable hold slack
-     - +1.31 ns
-     - +0.49 ns
+     - +1.13 ns
+     - +0.42 ns
      - not negative
 
 The project's clock report (``make clock-report``), which reads the lanes'
-own routed netlists, gives 3.60 ns of insertion, 0.436 ns of skew in a lane
-and 0.645 ns across the block at the slow corner. The lane skew from the views
-counts the full spread of the view's clock arcs and so lies above it.
+own routed netlists, gives 3.528 ns of insertion, 0.335 ns of skew in a lane
+and 0.429 ns across the block at the slow corner.
 
-Sign-off of the present layout passes every check but record, which was
-written again afterwards. It reads +0.785 ns of setup slack and +0.118 ns of
-hold slack over both modes and all corners.
+Sign-off of the present layout passes every check, with the die area goal
+met. It reads +0.265 ns of setup slack and +0.126 ns of hold slack over both
+modes and all corners, and 0.271% of static IR drop.
 
 Lane abstract
 -------------

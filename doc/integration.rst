@@ -9,10 +9,9 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures named with a run come from the layouts of lane-r07 and top-r08 and
-from the project's own checks on them. The rest are marked *release*: you
-take them from the hand-off of the release run, whose files the next section
-lists.
+Figures come from the layouts of release 1.0 (lane-r10 and top-r10) and
+from the project's own checks on them, in the release run
+(runs/release-1.0.rst).
 
 Hand-off files
 --------------
@@ -60,15 +59,15 @@ Outline and pins
      - Value
      - Source
    * - Outline
-     - 3,310.08 x 2,740.50 um, 1.21 to 1 (width to height)
-     - top-r08
+     - 3,269.76 x 2,521.26 um, 1.30 to 1 (width to height)
+     - top-r10
    * - Cell rows
      - start 4.80 um inside the west and east edges and 3.78 um above the
        south edge
-     - top-r08
+     - top-r10
    * - Pins
      - on the die edge, 1.0 um deep
-     - top-r08
+     - top-r10
 
 .. list-table::
    :header-rows: 1
@@ -76,27 +75,27 @@ Outline and pins
    * - Edge
      - Pins
      - Layers and pitch
-     - Position (top-r08)
+     - Position (top-r10)
    * - West
      - ``fb_valid``, ``fb_sync``, ``fb_subband[8:0]``, ``fb_data[191:0]``,
        south to north, each bus most significant bit first
      - Metal3 and Metal5 alternately, 0.42 um
-     - y 170.94 to 255.78 um
+     - y 76.44 to 161.28 um
    * - East
      - ``bf_*`` in the order of ``fb_*``, each bit at the height of its
        ``fb_*`` bit
      - as the west edge
-     - y 170.94 to 255.78 um
+     - y 76.44 to 161.28 um
    * - East
      - ``net_rst_n``, receive interface, ``net_clk``, transmit interface
      - as the west edge
-     - y 256.20 to 289.38 um, ``net_clk`` at 273.00 um
+     - y 161.70 to 194.88 um, ``net_clk`` at 178.50 um
    * - South
      - lane a's chains under lane a, the root group of top chains, resets,
        scan controls, clocks and ``chip_id`` at the middle, the net_clk
        chains at the east end
      - Metal2 and Metal4 alternately, 1.44 um
-     - x 314.88 to 3,285.12 um, ``core_clk`` at 1,655.04 um
+     - x 310.08 to 3,244.80 um, ``core_clk`` at 1,634.88 um
    * - North
      - none
      -
@@ -140,10 +139,10 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.080% (top-r08)
+     - 0.271% (top-r10)
    * - Each lane's grid
      - 2.0%
-     - 0.063% (lane-r07)
+     - 0.081% (lane-r10)
 
 The chip's own grid and bumps come on top of these figures.
 
@@ -156,23 +155,23 @@ Clocks
    * - Clock
      - Period
      - Pin
-     - Insertion delay, slow / fast (clock-report, top-r08)
-     - Mean register arrival, slow / fast
+     - Insertion delay, slow / fast
+     - Mean register arrival, slow / fast (check-handoff)
    * - ``core_clk``
      - 10.0 ns
      - south edge, middle
-     - at most 3.598 / 1.459 ns
-     - *release*
+     - at most 3.528 / 1.480 ns (clock-report)
+     - 3.183 / 1.301 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 1.750 / 0.709 ns
-     - *release*
+     - at most 1.937 / 0.805 ns (clock-report)
+     - 1.739 / 0.719 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - *release*
-     - *release*
+     - 3.086 to 3.565 / 1.191 to 1.474 ns (timing views)
+     - 3.415 / 1.367 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the
@@ -299,7 +298,7 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - Chains
      - Registers
      - Domain in functional mode
-     - Length (scan-shift, lane-r07 and top-r08)
+     - Length (scan-shift, lane-r10 and top-r10)
    * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
      - the lanes' registers
      - core_clk
@@ -311,7 +310,6 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - 22 to 24
      - the top's net_clk registers
      - net_clk
-     - 512 or 513
+     - 314
 
-No chain holds more than 650 registers or mixes the two clock trees. Lengths
-of the release are in the own check's chain table.
+No chain holds more than 650 registers or mixes the two clock trees.

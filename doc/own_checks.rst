@@ -380,6 +380,13 @@ output with a 1.6 ns slew. A view written with nominal parasitics at the
 slow corner missed by 42 ps in hold, 62 ps in setup and 191 ps in
 clock-to-output, so the tolerance catches a view of the wrong RC corner.
 10 ps is 0.1% of the core_clk period and a fifth of its hold uncertainty.
+A first release run failed the check at one port: the views' hold at
+``tx_axis_tready`` exceeded flat timing's by 16 ps (func, slow), 37 ps
+(shift, slow) and 14 ps (shift, typical), while every other port stayed
+within 5.0 ps. The port's buffer stood 427 um from its pin, so a long wire
+lay in front of it. The flow now pulls every port buffer to its pin, and the
+largest gap fell to 6.7 ps (runs/release-1.0.rst). The tolerance stayed at
+10 ps.
 
 A port with a path in the block but no arc in the view fails, and so does
 the other way round. The check prints the mean register arrival of each

@@ -48,3 +48,14 @@ top-r08,2026-12-25,ullapool_sst,signoff,0.785,,0.118,0,0,24959,483570,every chec
 clean-r02,2026-12-25,both,signoff,,,,,,,,make signoff from a clean checkout of c5e05fa in 21 min 42 s: both levels SIGNOFF PASS with record; every own check passes; hand-off views written
 top-r08,2026-12-25,ullapool_sst,signoff,,,,,0,,,drc alone with the kit's extra rules: passed in 1358 s; the top's sign-off now runs them
 clean-r03,2026-12-25,both,signoff,,,,,0,,,make signoff from a clean checkout of d1ef94d in 33 min 30 s with the kit's extra DRC rules at the top: both levels SIGNOFF PASS; every own check passes
+lane-r08,2026-12-26,sst_lane,place,,,,,,,,spine crossings counted by kind (333 and 342 beside macros 0 and 1); each macro's slice fenced in the region its pins face; 278 and 276 crossings at 100 um
+lane-r09,2026-12-26,sst_lane,global_route,,,,,,,,spines of 85 to 90 um on the regions of lane-r08; 90 um met the die goal but bands 1 and 2 placed at 80% and 81% and the upper readout outputs failed
+lane-r10,2026-12-26,sst_lane,final,0.178,0.000,0.090,,0,13053,212136,FIFO of slices 3 and 4 in the main region, Im products in band 2; spine 90 um, rows 26/30/18; die 779.52 x 2222.64 um
+lane-r10,2026-12-26,sst_lane,signoff,0.299,,0.089,,0,13053,212136,SIGNOFF PASS with the die area goal met (1732592 um2)
+top-r09,2026-12-26,ullapool_sst,global_route,,,,1947,,,,offload east and islands filling a 58-row band under an 8-row halo on the lane of lane-r07; density 0.58
+top-r09,2026-12-26,ullapool_sst,global_route,,,,403,,,,70-row band and 4-row halo; parser and header copies padded next: 282
+top-r09,2026-12-26,ullapool_sst,global_route,,,,3,,,,70 rows with the west lanes' readout cells fixed, alternating strap stacks and a net island; 64 rows gave 1626
+top-r09,2026-12-26,ullapool_sst,eco,0.215,,0.100,,0,24352,441324,70-row band routed on the lane of lane-r07; die 3310.08 x 2536.38 um misses the goal
+top-r10,2026-12-26,ullapool_sst,global_route,,,,4,,,,70-row band on the lane of lane-r10 with stacks on one rail in four and the root trunk split; 71/3 rows gave 7
+top-r10,2026-12-26,ullapool_sst,signoff,0.265,,0.126,4,0,24679,443015,SIGNOFF PASS with both die area goals met; die 3269.76 x 2521.26 um
+release-1.0,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 5e1cfde in 30 min 14 s: both levels SIGNOFF PASS; own checks pass; check-handoff fails on tx_axis_tready hold (16 to 37 ps pessimistic); release runs follow

@@ -13,16 +13,16 @@ sst_lane,synth_cells,9137
 sst_lane,timed_endpoints,7223
 sst_lane,wire_length_um,1.10937e+06
 ullapool_sst,bench_offload_cycles,6906
-ullapool_sst,cell_area_um2,443015
+ullapool_sst,cell_area_um2,437454
 ullapool_sst,core_area_um2,862638
 ullapool_sst,die_area_um2,8.24392e+06
 ullapool_sst,excepted_endpoints,326
 ullapool_sst,exceptions,12
-ullapool_sst,hold_slack_ns,0.126018
+ullapool_sst,hold_slack_ns,0.114582
 ullapool_sst,max_delays_ns,5
 ullapool_sst,period_ns,10
-ullapool_sst,power_mw,253.852
-ullapool_sst,setup_slack_ns,0.265486
+ullapool_sst,power_mw,253.911
+ullapool_sst,setup_slack_ns,0.112807
 ullapool_sst,synth_cells,16050
 ullapool_sst,timed_endpoints,17660
-ullapool_sst,wire_length_um,3.18661e+06
+ullapool_sst,wire_length_um,3.17875e+06

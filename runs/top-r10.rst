@@ -35,6 +35,18 @@ With four islands the root buffer drives the five gates and four ungated
 branches. Its loads are now split by place behind two buffers, which adds the
 same stage to every branch.
 
+Port buffers away from their pins
+---------------------------------
+
+The first release run (runs/release-1.0.rst) found the hand-off views asking
+for 16 to 37 ps more hold at ``tx_axis_tready`` than flat timing gave. The
+placer had put the port's buffer 427 um from its pin, towards its loads, and
+364 port buffers stood more than 50 um from their pins. The detailed
+placement stage now moves each of them beside its pin, into the island that
+it lands in, before repair. The hand-off check then passed within 6.7 ps, and
+the top still routed with no violation, with the ECO at +0.151 ns setup and
++0.099 ns hold.
+
 Band and halo
 -------------
 
@@ -74,25 +86,38 @@ Result
      - 47.2%
    * - Top cells at the final stage
      - 24,959
-     - 24,679
+     - 23,995
    * - core_clk setup, slow (flow)
      - +1.19 ns
-     - +1.05 ns
+     - +0.69 ns
    * - net_clk setup, slow (flow)
      - +0.70 ns
-     - +0.23 ns
+     - +0.15 ns
    * - Hold, fast, both modes (ECO)
      - +0.101 ns
-     - +0.111 ns
+     - +0.099 ns
    * - core_clk insertion, slow (flow)
      - 3.34 ns
-     - 3.30 ns
+     - 3.29 ns
    * - core_clk skew across the block, slow (flow)
      - 0.645 ns
-     - 0.439 ns
+     - 0.423 ns
    * - net_clk insertion, slow (flow)
      - 1.65 ns
      - 1.82 ns
+   * - Static IR drop of the top (sign-off)
+     - 0.080%
+     - 0.271%
+   * - Setup / hold (sign-off)
+     - +0.785 / +0.118 ns
+     - +0.265 / +0.126 ns
+
+The thinner via stacks raised the top's static drop from 0.080% to 0.271%,
+inside its 1.0% share. The whole sign-off of this layout passed with both die
+area goals met::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS ullapool_sst: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The band's use stays under the specification's 58%, because bands of 58 to
 64 rows overflowed (top-r09). The floorplan check lists that figure as open.
