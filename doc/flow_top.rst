@@ -30,7 +30,7 @@ Outline
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3269.76 x 2521.26 um (8,243,900 um2, 1.30 to 1)
+     - 3269.76 x 2521.26 um (8,243,915 um2, 1.30 to 1)
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
@@ -765,12 +765,12 @@ The clock report of the final layout, with lanes counted by their views:
      - not negative
 
 The project's clock report (``make clock-report``), which reads the lanes'
-own routed netlists, gives 3.528 ns of insertion, 0.335 ns of skew in a lane
-and 0.429 ns across the block at the slow corner.
+own routed netlists, gives 3.533 ns of insertion, 0.335 ns of skew in a lane
+and 0.426 ns across the block at the slow corner.
 
 Sign-off of the present layout passes every check, with the die area goal
-met. It reads +0.265 ns of setup slack and +0.126 ns of hold slack over both
-modes and all corners, and 0.271% of static IR drop.
+met. It reads +0.113 ns of setup slack and +0.115 ns of hold slack over both
+modes and all corners, and 0.352% of static IR drop.
 
 Lane abstract
 -------------

@@ -139,7 +139,7 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.271% (top-r10)
+     - 0.352% (top-r10)
    * - Each lane's grid
      - 2.0%
      - 0.081% (lane-r10)
@@ -160,18 +160,18 @@ Clocks
    * - ``core_clk``
      - 10.0 ns
      - south edge, middle
-     - at most 3.528 / 1.480 ns (clock-report)
-     - 3.183 / 1.301 ns
+     - at most 3.533 / 1.451 ns (clock-report)
+     - 3.187 / 1.301 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 1.937 / 0.805 ns (clock-report)
-     - 1.739 / 0.719 ns
+     - at most 1.938 / 0.809 ns (clock-report)
+     - 1.692 / 0.704 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - 3.086 to 3.565 / 1.191 to 1.474 ns (timing views)
-     - 3.415 / 1.367 ns
+     - 3.056 to 3.532 / 1.202 to 1.435 ns (timing views)
+     - 3.384 / 1.356 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the

@@ -250,7 +250,7 @@ The flow guides give every size in detail.
      - the trial global routes: the band's horizontal wires overflow below 70
        rows
    * - Die
-     - 3,269.76 x 2,521.26 um (8,243,900 um2, 1.30 to 1)
+     - 3,269.76 x 2,521.26 um (8,243,915 um2, 1.30 to 1)
      - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
        edges across; band, a 4-row halo under the lanes, the lane and a
        15 um margin up

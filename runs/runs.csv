@@ -58,4 +58,6 @@ top-r09,2026-12-26,ullapool_sst,global_route,,,,3,,,,70 rows with the west lanes
 top-r09,2026-12-26,ullapool_sst,eco,0.215,,0.100,,0,24352,441324,70-row band routed on the lane of lane-r07; die 3310.08 x 2536.38 um misses the goal
 top-r10,2026-12-26,ullapool_sst,global_route,,,,4,,,,70-row band on the lane of lane-r10 with stacks on one rail in four and the root trunk split; 71/3 rows gave 7
 top-r10,2026-12-26,ullapool_sst,signoff,0.265,,0.126,4,0,24679,443015,SIGNOFF PASS with both die area goals met; die 3269.76 x 2521.26 um
-release-1.0,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 5e1cfde in 30 min 14 s: both levels SIGNOFF PASS; own checks pass; check-handoff fails on tx_axis_tready hold (16 to 37 ps pessimistic); release runs follow
+top-r10,2026-12-26,ullapool_sst,signoff,0.113,,0.115,7,0,23995,437454,port buffers pulled to their pins; SIGNOFF PASS with both goals met
+release-1.0,2026-12-26,both,signoff,,,,,0,,,first attempt: make signoff from a clean checkout of 5e1cfde in 30 min 14 s: both levels SIGNOFF PASS; own checks pass; check-handoff fails on tx_axis_tready hold (16 to 37 ps pessimistic); port buffers then pulled to their pins
+release-1.0,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 3670d20 in 30 min 54 s: every step passed; signoff run --release passed at both levels

@@ -5,7 +5,7 @@ The band of top-r09 routed at 70 rows on the lane of lane-r07, but the die of
 3,310.08 x 2,536.38 um still missed the goal of 8,250,000 um2 by 145,593 um2.
 The lane of lane-r10 is 10.08 um narrower and 15.12 um lower, which takes
 40.32 um off the die's width. With the band of 70 rows and a halo of 4 rows
-the die is 3,269.76 x 2,521.26 um, 8,243,900 um2.
+the die is 3,269.76 x 2,521.26 um, 8,243,915 um2.
 
 The first routes on the narrower lane found three faults, each mended in the
 flow.
@@ -77,7 +77,7 @@ Result
      - top-r10
    * - Die
      - 3,310.08 x 2,740.50 um (9,071,274 um2, 1.21)
-     - 3,269.76 x 2,521.26 um (8,243,900 um2, 1.30)
+     - 3,269.76 x 2,521.26 um (8,243,915 um2, 1.30)
    * - Band and halo
      - 120 rows, 8 rows
      - 70 rows, 4 rows
@@ -107,14 +107,15 @@ Result
      - 1.82 ns
    * - Static IR drop of the top (sign-off)
      - 0.080%
-     - 0.271%
+     - 0.352%
    * - Setup / hold (sign-off)
      - +0.785 / +0.118 ns
-     - +0.265 / +0.126 ns
+     - +0.113 / +0.115 ns
 
-The thinner via stacks raised the top's static drop from 0.080% to 0.271%,
-inside its 1.0% share. The whole sign-off of this layout passed with both die
-area goals met::
+The thinner via stacks raised the top's static drop from 0.080% to 0.352%,
+inside its 1.0% share. The whole sign-off of this layout, with the port
+buffers at their pins, passed with both die area goals met (setup slack fell
+from +0.265 ns before the move to +0.113 ns)::
 
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS ullapool_sst: 30 passed; not applicable: frozen, rebuilt, faults, record
