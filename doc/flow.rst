@@ -603,9 +603,9 @@ You run the lane's sign-off on the final views with::
 It takes about 7 minutes on 8 threads, most of it in the drc decks, and writes
 ``build/signoff/sst_lane``, which the top's sign-off reads for the lane's LVS
 and DRC. Between layouts, ``--only slack,electrical`` with an ``--out`` of its
-own takes under half a minute. The lane of lane-r07 passed every check
-(runs/lane-r07.rst). The outline of lane-r10 has not been through sign-off
-yet. The bench catches 30 of the 30 mutants of the ``all``
+own takes under half a minute. The lane of lane-r10 passed every check, with
+its die area goal met, at +0.299 ns of setup and +0.089 ns of hold slack, in
+the release run (runs/release-1.0.rst). The bench catches 30 of the 30 mutants of the ``all``
 draw and 17 of the 20 of the ``control`` draw.
 
 Run sequence
