@@ -1,10 +1,13 @@
 include = "signoff/sst_lane.limits.toml"
 design = "designs/sst_lane.json"
 
+[vars]
+lane_build = "build/sst_lane"
+
 [files]
-synth = "build/sst_lane/synth/synth.v"
-def = "build/sst_lane/final.def"
-gds = "build/sst_lane/final.gds"
+synth = "$lane_build/synth/synth.v"
+def = "$lane_build/final.def"
+gds = "$lane_build/final.gds"
 
 # Lane port budgets
 # Every lane port is a register at one end and a top register at the other, so the

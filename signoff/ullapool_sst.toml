@@ -3,12 +3,14 @@ design = "designs/ullapool_sst.json"
 patience = 3
 
 [vars]
+top_build = "build/ullapool_sst"
+lane_build = "build/sst_lane"
 lane_views = "build/ullapool_sst/lane_abstract"
 
 [files]
-synth = "build/ullapool_sst/synth/synth.v"
-def = "build/ullapool_sst/final.def"
-gds = "build/ullapool_sst/final.gds"
+synth = "$top_build/synth/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 # Port budgets beyond the specification's
 # chip_id is a static strap read on core_clk and gets the filterbank's budget. The scan ports carry nothing
@@ -89,7 +91,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "sst_lane"
 lef = "$lane_views/sst_lane.lef"
-gds = "build/sst_lane/final.gds"
+gds = "$lane_build/final.gds"
 lib = { slow = "$lane_views/sst_lane_slow.lib", typical = "$lane_views/sst_lane_typ.lib", fast = "$lane_views/sst_lane_fast.lib" }
 
 [[inserted]]

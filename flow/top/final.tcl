@@ -26,6 +26,10 @@ write_verilog -remove_cells $fill_cells $results/final.v
 write_sdc $results/final.sdc
 puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
 
+# List the spare cells
+source flow/common/spares.tcl
+puts "final: [write_spare_list $results/spares.txt] spare cells listed in $results/spares.txt"
+
 # Extract
 # The nominal file is the hand-off view, and the reports read its copies of the slow and fast corners.
 define_process_corner -ext_model_index 0 X
