@@ -63,7 +63,8 @@ synth: $(BUILD)/synth/synth.v
 
 # Layout stages
 # Each stage opens the database of the one before and writes its own, so a stage can run again alone.
-FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl $(SDC_FUNC)
+FLOW_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl $(FLOW_DIR)/floorplan_settings.tcl $(SDC_FUNC) \
+  flow/common/spares.tcl
 ROUTE_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/place_settings.tcl $(FLOW_DIR)/cts_settings.tcl \
   $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/route_procs.tcl tools/layout_hooks.tcl flow/common/rc_corners.tcl \
   scripts/spef_corner.py

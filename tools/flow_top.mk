@@ -104,7 +104,8 @@ TOP_LAYOUT_ENV = FLOW_TOP=$(TOP_LEVEL) FLOW_RESULTS=$(TOP_BUILD) FLOW_NETLIST=$(
   FLOW_SDC=$(TOP_SDC_FUNC) FLOW_HOOKS=tools/layout_hooks.tcl FLOW_THREADS=$(TOP_THREADS) \
   LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_TYP=$(LANE_LIB_TYP) LANE_LIB_FAST=$(LANE_LIB_FAST)
 TOP_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl flow/top/lane_views.tcl \
-  flow/top/floorplan_settings.tcl $(TOP_SDC_FUNC) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST)
+  flow/top/floorplan_settings.tcl $(TOP_SDC_FUNC) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST) \
+  flow/common/spares.tcl
 TOP_ROUTE_COMMON = $(TOP_COMMON) flow/top/place_settings.tcl flow/top/route_settings.tcl flow/top/clock_report.tcl \
   flow/top/timing_report.tcl tools/layout_hooks.tcl flow/common/rc_corners.tcl scripts/spef_corner.py
 
