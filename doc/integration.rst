@@ -37,8 +37,12 @@ Hand-off files
    * - ``ullapool_sst_<corner>.spef``, ``sst_lane_<corner>.spef``
      - parasitics of each level at each RC corner (slow is max RC, typ
        nominal, fast min RC), one lane file for all four lane instances
-   * - ``ullapool_sst.func.sdc``, ``ullapool_sst.shift.sdc``
-     - constraints by mode
+   * - ``ullapool_sst.<mode>.<corner>.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner, with
+       numbered port budgets, see `Port budgets`_
+   * - ``ullapool_sst.budgets.tsv``
+     - every port budget of every mode and corner with its reference
+       register and the terms of its number
    * - ``ullapool_sst.pins.tsv``
      - every signal pin by edge, with its layer, box and rank, written from
        the final DEF
@@ -184,9 +188,7 @@ derate.
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. Launch or capture your side of each port
-at that arrival and keep to the budget below.
+The block's budgets outside its ports are set per interface and clock.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,107 @@ at that arrival and keep to the budget below.
 Every input is driven by a buffer of the size of ``sg13g2_buf_4`` and every
 output sees 10 fF in these budgets. The stream's latency is exactly 2
 core_clk cycles, so set the beamformer's alignment to 2.
+
+At sign-off each budget counts from the clock arrival at one register of the
+block, the reference register of its clock. In each mode and at each corner
+the sign-off constraints pick the register whose arrival lies nearest the
+mean arrival at the block's registers. The lanes are macros at that level,
+so their registers do not count. The hand-off constraints hold the same
+budgets as plain numbers that count from the clock edge at the block's clock
+pin, with the block's own tree propagated. Use the file of the mode and
+corner that you time (``ullapool_sst.func.slow.sdc`` and so on), because
+the numbers move with the corner. The files source nothing and name no path,
+and they carry the clocks, uncertainties, case analysis, derates, driving
+cells, loads and exceptions of the sign-off constraints with their reasons.
+
+The timer launches an input at the reference register's arrival and captures
+an output there, with the block's derates of 0.95 early and 1.05 late. Each
+number is therefore the budget moved by the late or the early arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Number
+   * - input, ``-max``
+     - budget plus the late arrival
+   * - input, ``-min``
+     - budget plus the early arrival
+   * - output, ``-max``
+     - budget less the early arrival, less the credit
+   * - output, ``-min``
+     - budget less the late arrival, plus the credit
+
+The credit is the pessimism that the timer removes on the part of the clock
+tree that an output's launching register shares with the reference register.
+It depends on the launching register, so the output numbers differ from port
+to port, by a credit of 0.026 to 0.355 ns at the slow corner and 0.010 to
+0.145 ns at the fast corner. Inputs, and ports that have no path in a mode,
+get no credit.
+``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
+reference register, its early and late arrival, the budget, the credit and
+the number.
+
+One arrival per clock and corner, such as the mean, cannot stand for both
+sides, because the early and late arrivals of the reference register lie
+0.09 to 0.39 ns apart. A budget at the mean would be optimistic by half of
+that, up to 0.197 ns at the slow corner and 0.085 ns at the fast corner,
+which is more than the top's margins of +0.113 ns in setup and +0.115 ns in
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference arrival, early / late (ns)
+     - Input delay of every input of the clock, max / min (ns)
+   * - func, slow
+     - core_clk
+     - 3.036 / 3.410
+     - 7.910 / 3.036
+   * - func, fast
+     - core_clk
+     - 1.249 / 1.406
+     - 5.906 / 1.249
+   * - func, slow
+     - net_clk
+     - 1.625 / 1.835
+     - 5.335 / 1.625
+   * - func, fast
+     - net_clk
+     - 0.671 / 0.763
+     - 4.263 / 0.671
+   * - shift, slow
+     - scan_clk
+     - 3.205 / 3.599
+     - 13.599 / 3.205
+   * - shift, fast
+     - scan_clk
+     - 1.274 / 1.444
+     - 11.444 / 1.274
+
+The figures come from ``make handoff`` on the released layouts. The typical
+corner, the outputs and the reference register of each clock are in the
+table file.
+
+``make handoff`` writes the constraints with ``scripts/handoff_sdc.tcl``.
+For each mode and corner the layout tool reads the top's final netlist with
+the parasitics of that corner (slow with maximum RC, typical nominal, fast
+with minimum RC) and the lanes by their timing views, as the sign-off times
+the top. It then reads the sign-off constraints, asks them for the reference
+register of each clock and times every budgeted port at its worst path for
+the credit. ``check-handoff`` times the top in the same way once with the
+sign-off constraints and once with the numbered ones, and every port's worst
+setup and hold slack must agree within 10 ps in both modes at every corner.
+On the released layouts the largest gap was 0.4 ps.
+
+The sign-off extracts parasitics of its own, so it picks other registers
+near the same mean. In the top's sign-off run on the released layouts the
+reference arrivals that its setup and hold reports show differ from the ones
+here by 0.4 ps for core_clk at the slow corner, by 11 to 25 ps for both
+functional clocks at the typical and fast corners, and by up to 38 ps for
+scan_clk. The numbers follow the flow's parasitics, as the timing views do.
 
 Timing views
 ------------
@@ -246,9 +349,9 @@ Every arc counts from the block's clock pin.
 The views are written without driving cells, and hold no clock uncertainty.
 Their setup and hold values include the block's own derates (0.95 early,
 1.05 late), and their delay arcs include none. Apply your uncertainty and
-your derate to the block as to any cell. Timed so with the block's own
-constraints, the views agree with flat timing of both levels within 10 ps
-at every stream and AXI port.
+your derate to the block as to any cell. Timed so with the numbered
+constraints of their corner, less the driving cells, the views agree with
+flat timing of both levels within 10 ps at every stream and AXI port.
 
 Resets
 ------

@@ -362,16 +362,46 @@ layout of both levels. It runs after ``make handoff`` and is a target of
 - the setup and hold of every stream and AXI input and the clock-to-output
   of every such output agree between the timing view and flat timing, at
   every corner and in both modes
+- every port has the same worst setup and hold slack under the numbered
+  constraints as under the sign-off constraints, within the same tolerance,
+  at every corner and in both modes
+- each numbered constraint file names its corner in its title, says that
+  ``scripts/handoff_sdc.tcl`` wrote it from the sign-off constraints of its
+  mode, sources nothing, names no absolute path and no reference pin
+- every number in ``ullapool_sst.budgets.tsv`` equals the sum of its terms
 
-For the last item ``scripts/handoff_timing.tcl`` times the ports twice with
-the block's own constraints, less the driving cells. Once the levels are
-linked flat with the parasitics of the corner, as in flat timing. Once a
-wrapper holds the timing view as one cell, with every port wired to a port
-of the same name. Each figure counts from the clock edge at the block's
-clock pin, and the launch time at an input is taken off, so the port
-budgets and their reference registers drop out. Setup is the period less
-the slack, hold the slack's complement, and clock-to-output the arrival at
-the port, each at the worst path.
+For the views ``scripts/handoff_timing.tcl`` times the ports twice, less the
+driving cells. Once the levels are linked flat with the parasitics of the
+corner, as in flat timing, under the sign-off constraints. Once a wrapper
+holds the timing view as one cell, with every port wired to a port of the
+same name, under the numbered constraints of the corner, as the chip will
+time it. Each figure counts from the clock edge at the block's clock pin,
+and the launch time at an input is taken off, so the port budgets and their
+reference registers drop out. Setup is the period less the slack, hold the
+slack's complement, and clock-to-output the arrival at the port, each at
+the worst path.
+
+For the numbered constraints the same script times the top as the sign-off
+times it, with the final netlist, the top's parasitics of the corner and the
+lanes by their timing views, driving cells and loads included. Linked flat,
+the lanes' registers would count towards the mean arrival, and the reference
+register would not be one that the sign-off can pick, because it counts the
+lanes as macros. The top is timed once under the sign-off constraints, which
+pick their reference registers in that session, and once under the numbered
+ones, and the worst slack of every port at each clock is recorded for setup
+and for hold. A port that has a slack under one set of constraints and not
+under the other fails. The numbers are written to 0.1 ps, and on the
+released layouts the largest gap was 0.4 ps. Every run reads its
+constraints strictly: a line that the timer cannot parse, a port or pin that
+is not found and a missing file each stop the run with a FAIL, and so do a
+crash and the time limit.
+
+The check does not time the views under the numbered constraints with their
+driving cells against the sign-off constraints. In one such run by hand on
+the released layouts, at the slow and fast corners, the stream and AXI ports
+agreed within 7 ps, while the scan ports of the lanes' chains differed by up
+to 163 ps. The gap lies in the lanes' scan paths, which the lane's timing
+view and the flat lane time differently. Its cause was not traced.
 
 The tolerance is 10 ps. The view is written by the same timer from the same
 netlists and parasitics, so only its table lookup is left, and on the
@@ -397,8 +427,15 @@ The damaged twin ``check-handoff-bad`` damages a copy of the views. The
 abstract gets one pin moved by a track, an outline one site wider and a
 TopMetal2 obstruction (``tests/cases/handoff_bad.awk``), the GDS a TopMetal2
 box (``tests/cases/handoff_bad_gds.py``), and the slow timing view is the
-fast one. It passes only if the outline, the pin box, both TopMetal2 shapes
-and the timing are each reported as faults and every input was read.
+fast one. In both modes the fast numbered constraints are the slow ones, and
+the typical ones have every budget moved to the mean of the reference
+register's early and late arrival (``tests/cases/handoff_bad_sdc.awk``). It
+passes only if the outline, the pin box, both TopMetal2 shapes, the timing,
+the title of the fast constraints and the port slacks of the fast and the
+typical constraints in both modes are each reported as faults and every
+input was read. On the released layouts the budgets at the mean missed the
+sign-off slacks by up to 122 ps, and the slow numbers at the fast corner by
+up to 2.2 ns.
 
 Damaged twins
 -------------
@@ -426,7 +463,9 @@ Damaged twins
      - the ratio and the share of annotated pins both fail
    * - ``check-handoff-bad``
      - a moved pin, a wider outline and TopMetal2 in the abstract,
-       TopMetal2 in the GDS, the fast view as the slow one
+       TopMetal2 in the GDS, the fast view as the slow one, the slow
+       numbered constraints as the fast ones, the typical ones at the mean
+       arrival
      - each is reported as a fault of its own kind
    * - ``check-top-floorplan-bad``
      - ``tests/cases/top_floorplan_bad.tcl`` on the top's layouts, and a GDS

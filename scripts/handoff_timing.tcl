@@ -19,6 +19,7 @@ proc check_file {path} {
 
 set view [check_env CHECK_VIEW]
 set mode [check_env CHECK_MODE]
+set strict_constraints 1
 
 # Read the block flat
 # Both levels are linked with their parasitics of the corner, as in the flat timing check.
@@ -37,7 +38,9 @@ if {$view eq "model"} {
     if {![link_design handoff_model -no_black_boxes]} { check_fail "the wrapper does not link to the view" }
     puts "$check_name: $corner corner, view $::env(CHECK_BLOCK_LIB)"
     set ::clock_tree_built 1
-    read_sdc $sdc
+    if {[catch {with_output_to_variable messages { read_sdc $sdc }} error]} { check_fail "cannot read $sdc: $error" }
+    puts -nonewline $messages
+    if {[regexp -line {^\[(?:WARNING|ERROR) .*$} $messages warning]} { check_fail "$sdc: $warning" }
     set_propagated_clock [all_clocks]
 }
 if {$view ni {flat model}} { check_fail "CHECK_VIEW is $view, not flat or model" }
@@ -96,8 +99,32 @@ foreach port $outputs {
 }
 if {$measured == 0} { check_fail "no port path is timed in mode $mode" }
 
+# Record the slack of every port
+# Each port is timed at its worst path of each clock, under whatever budgets the constraints give it.
+set slacks 0
+set untimed 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set before $slacks
+    set direction [get_property $port direction]
+    foreach side {max min} {
+        if {$direction eq "input"} {
+            set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        }
+        foreach path $paths {
+            figure $name [clock_of $path] ${side}_slack [get_property $path slack]
+            incr slacks
+        }
+    }
+    if {$slacks == $before} { incr untimed }
+}
+if {$slacks == 0} { check_fail "no port has a slack in mode $mode" }
+
 # Record the mean clock arrivals
-if {$view eq "flat"} {
+# Only the sign-off constraints define the mean, so the numbered ones leave it out.
+if {$view eq "flat" && [info commands mean_clock_arrival] ne ""} {
     foreach clock [all_clocks] {
         set mean [mean_clock_arrival [get_name $clock]]
         figure [get_name $clock] [get_name $clock] mean $mean
@@ -106,4 +133,4 @@ if {$view eq "flat"} {
 }
 
 close $figures
-puts "$check_name: $view $mode mode at the $corner corner, [llength $inputs] inputs and [llength $outputs] outputs, $measured figures"
+puts "$check_name: $view $mode mode at the $corner corner, [llength $inputs] inputs and [llength $outputs] outputs, $measured figures, $untimed ports without a path, $slacks port slacks"

@@ -23,21 +23,31 @@ set corner_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1
 set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
 # Check the inputs
-set lane_netlist [check_file [check_env CHECK_LANE_NETLIST]]
-set lane_spef [check_file [check_env CHECK_LANE_SPEF]]
+# With CHECK_LANE_LIB the top is linked with the lanes by their timing view, as the sign-off times it, and
+# the lane's netlist and parasitics are not read.
+set lane_view [expr {[info exists ::env(CHECK_LANE_LIB)] && $::env(CHECK_LANE_LIB) ne ""}]
+if {$lane_view} {
+    set lane_lib [check_file $::env(CHECK_LANE_LIB)]
+} else {
+    set lane_netlist [check_file [check_env CHECK_LANE_NETLIST]]
+    set lane_spef [check_file [check_env CHECK_LANE_SPEF]]
+}
 set sdc [check_file [check_env CHECK_SDC]]
 set flat [expr {[info exists ::env(CHECK_TOP_NETLIST)] && $::env(CHECK_TOP_NETLIST) ne ""}]
 if {$flat} {
     set top_netlist [check_file $::env(CHECK_TOP_NETLIST)]
     set top_spef [check_file [check_env CHECK_TOP_SPEF]]
+} elseif {$lane_view} {
+    check_fail "CHECK_LANE_LIB needs the top netlist"
 }
 
 # Read the cells of the corner
 read_liberty [check_file $stdcell_lib/sg13g2_stdcell_$corner_suffix.lib]
 read_liberty [check_file $sram_lib/${macro_master}_$macro_suffix.lib]
+if {$lane_view} { read_liberty $lane_lib }
 
 # Link the levels
-read_verilog $lane_netlist
+if {!$lane_view} { read_verilog $lane_netlist }
 if {$flat} {
     read_verilog $top_netlist
     if {![link_design ullapool_sst -no_black_boxes]} { check_fail "the top and lane netlists do not link" }
@@ -47,12 +57,15 @@ if {$flat} {
     if {![link_design sst_lane -no_black_boxes]} { check_fail "the lane netlist does not link" }
     set lanes {}
 }
-puts "$check_name: $corner corner, [llength [get_cells -hierarchical *]] instances, [expr {$flat ? "lanes $lanes" : "lane alone"}]"
+set linked [expr {$lane_view ? "lanes $lanes by their view [file tail $lane_lib]" : $flat ? "lanes $lanes" : "lane alone"}]
+puts "$check_name: $corner corner, [llength [get_cells -hierarchical *]] instances, $linked"
 puts "$check_name: constraints $sdc"
 
 # Read the parasitics
 # The lane is hardened once, so every lane instance takes the same file.
-if {$flat} {
+if {$lane_view} {
+    read_spef $top_spef
+} elseif {$flat} {
     read_spef $top_spef
     foreach lane $lanes { read_spef -path $lane $lane_spef }
 } else {
@@ -68,9 +81,21 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { check_fai
 if {$bare > 0.05 * $instances} { check_fail "$bare drivers have no parasitics, over 5% of $instances instances" }
 
 # Read the constraints
-# The tree is built, so the port budgets count from the mean arrival at the registers.
+# The tree is built, so the port budgets count from the mean arrival at the registers. A caller that sets
+# strict_constraints fails on a warning of the reader too, because a port that is not found only warns.
+# STA-3793 is let through with the lanes' views, because it only says that a case value reaches a view whose
+# inside the timer cannot follow, as at sign-off.
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[info exists ::strict_constraints] && $::strict_constraints} {
+    if {[catch {with_output_to_variable messages { read_sdc $sdc }} error]} { check_fail "cannot read $sdc: $error" }
+    puts -nonewline $messages
+    set expected [expr {$lane_view ? {STA-3793} : {}}]
+    foreach line [split $messages \n] {
+        if {[regexp {^\[(?:WARNING|ERROR) (\S+)\]} $line -> id] && $id ni $expected} { check_fail "$sdc: $line" }
+    }
+} else {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # Apply a damaging case
