@@ -75,10 +75,38 @@ $(eval $(call handoff_copy,sst_lane.v,$(LANE_BUILD)/final.v))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,ullapool_sst_$(corner).spef,$(TOP_BUILD)/final$(call handoff_rc,$(corner)).spef)) \
   $(eval $(call handoff_copy,sst_lane_$(corner).spef,$(LANE_BUILD)/final$(call handoff_rc,$(corner)).spef)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,ullapool_sst.$(mode).sdc,sdc/ullapool_sst.$(mode).sdc)))
+
+# Numbered constraints of one mode and corner
+# The sign-off constraints are read in a session of their own, on the top's final netlist and parasitics of
+# the corner with the lanes by their timing views, as the sign-off times the top, and every port budget is
+# written as a number. The stem is MODE.CORNER.
+handoff_sdc_mode = $(word 1,$(subst ., ,$(1)))
+handoff_sdc_corner = $(word 2,$(subst ., ,$(1)))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ullapool_sst.$(mode).$(corner).sdc))
+HANDOFF_LANE_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(LANE_ABSTRACT)/sst_lane_$(corner).lib)
+
+$(HANDOFF_DIR)/ullapool_sst.%.sdc: $(TOP_BUILD)/final.v $(HANDOFF_PARASITICS) $(HANDOFF_LANE_VIEWS) scripts/handoff_sdc.tcl \
+  scripts/timing_view.tcl sdc/ullapool_sst.func.sdc sdc/ullapool_sst.shift.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_MODE=$(call handoff_sdc_mode,$*) CHECK_CORNER=$(call handoff_sdc_corner,$*) \
+	  CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v CHECK_LANE_LIB=$(LANE_ABSTRACT)/sst_lane_$(call handoff_sdc_corner,$*).lib \
+	  CHECK_TOP_SPEF=$(TOP_BUILD)/final$(call handoff_rc,$(call handoff_sdc_corner,$*)).spef \
+	  CHECK_SDC=sdc/ullapool_sst.$(call handoff_sdc_mode,$*).sdc CHECK_NUMBERED_SDC=$@ \
+	  CHECK_BUDGET_TABLE=$(HANDOFF_WORK)/budgets_$*.tsv \
+	  $(HANDOFF_LAYOUT) -log $(HANDOFF_WORK)/sdc_$*.log scripts/handoff_sdc.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(handoff-sdc:|\[ERROR|Error)' $(HANDOFF_WORK)/sdc_$*.log; \
+	  [ $$status -eq 0 ] && [ -s $@ ] && [ -s $(HANDOFF_WORK)/budgets_$*.tsv ]
+
+# Table of the budgets
+$(HANDOFF_DIR)/ullapool_sst.budgets.tsv: $(HANDOFF_SDCS)
+	awk 'FNR > 1 || NR == 1' $(patsubst $(HANDOFF_DIR)/ullapool_sst.%.sdc,$(HANDOFF_WORK)/budgets_%.tsv,$^) > $@
 
 HANDOFF_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ullapool_sst_$(corner).lib) $(HANDOFF_DIR)/ullapool_sst.lef \
-  $(HANDOFF_DIR)/ullapool_sst.pins.tsv $(HANDOFF_DIR)/ullapool_sst.stream.tsv $(HANDOFF_COPIES)
+  $(HANDOFF_DIR)/ullapool_sst.pins.tsv $(HANDOFF_DIR)/ullapool_sst.stream.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS) \
+  $(HANDOFF_DIR)/ullapool_sst.budgets.tsv
 
+# Remove the copies of the sign-off constraints
+# Earlier hand-offs held them, and they only time right where the sign-off helper is at hand.
 handoff: $(HANDOFF_FILES)
+	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ullapool_sst.$(mode).sdc)
 	@echo "handoff: views of ullapool_sst in $(HANDOFF_DIR)"
