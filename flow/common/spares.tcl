@@ -56,13 +56,15 @@ proc create_spare_cluster {name x_um y_um width_um clock_net scan_enable_net} {
     }
 
     # Shared tie cells
+    # A tie net is named after its tie cell with _net added, because a Verilog netlist may not give a net and
+    # an instance the same name, and the netlist readers of sign-off stop on it.
     set tie_nets {}
     foreach {value master_name pin_name kind} {0 sg13g2_tielo L_LO lo 1 sg13g2_tiehi L_HI hi} {
         set pins [dict get $tied $value]
         set index 0
         for {set first 0} {$first < [llength $pins]} {incr first $::spare_pins_per_tie} {
             set tie [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_tie${kind}_$index]
-            set net [odb::dbNet_create $block ${prefix}_tie${kind}_$index]
+            set net [odb::dbNet_create $block ${prefix}_tie${kind}_${index}_net]
             [$tie findITerm $pin_name] connect $net
             foreach iterm [lrange $pins $first [expr {$first + $::spare_pins_per_tie - 1}]] { $iterm connect $net }
             lappend insts $tie

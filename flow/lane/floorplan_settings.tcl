@@ -54,3 +54,21 @@ set strap4_offset 10.0
 set strap5_width 2.2
 set strap5_pitch 25.2
 set strap5_offset 6.0
+
+# Spare cells
+# One cluster stands in each logic region and one in the spine beside each macro. Each entry gives the name,
+# the west edge in microns and the first row. A cluster of 17 cells fills three rows at 40 um. The bands'
+# clusters stand in their middle. That of the main region stands at its west end, clear of the port cells
+# in front of the pins. The spine clusters lie against the east edge beside the middle of their macro, but
+# that of macro 2 stands low, clear of the most crowded part of the global route.
+set spare_cluster_width 40
+set spare_clusters {
+    main     30.0   4
+    band1   320.0 244
+    band2   320.0 473
+    spine0  737.6  77
+    spine1  737.6 180
+    spine2  737.6 271
+    spine3  737.6 415
+    spine4  737.6 535
+}

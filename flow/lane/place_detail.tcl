@@ -16,8 +16,23 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Split the tie cells
-# Each tied pin gets a tie cell beside it, so that no tie net runs along a macro edge.
+# Each tied pin gets a tie cell beside it, so that no tie net runs along a macro edge. The spare clusters'
+# ties are fixed and their nets are under dont_touch, and the repair leaves such a tie with all its loads
+# (RSZ-9924). The stage stops if a spare tie net changes all the same.
+proc spare_tie_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match spare_*_tie* [$net getName]]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set spare_ties [spare_tie_pins]
 repair_tie_fanout
+if {[spare_tie_pins] ne $spare_ties} { error "place_detail: the tie repair changed the spare tie nets" }
+puts "place_detail: [dict size $spare_ties] spare tie nets kept whole"
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
@@ -34,6 +49,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+if {[spare_tie_pins] ne $spare_ties} { error "place_detail: repair changed the spare tie nets" }
 
 # Save the placement
 global_connect

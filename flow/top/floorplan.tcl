@@ -446,6 +446,39 @@ foreach pair [expr {$readout_row_count ? [lsort -real -index 1 [lmap {name x} $r
 }
 puts "floorplan: $placed_readout readout cells fixed under their lanes' pins"
 
+# Place the spare clusters
+# The clusters stand in the middle rows of the band, spread evenly along each island. Each one is centred in
+# the gap between two TopMetal1 straps, clear of their via stacks, so that a metal-only change can reach its
+# pins. The flops hang on the root of the ungated tree, net_clk in the net island and core_clk elsewhere, so
+# the trunk's tap of the island clocks them and no regional gate stands in their way.
+source flow/common/spares.tcl
+set scan_enable [[$block findBTerm scan_en] getNet]
+set core_root [[$core_mux findITerm X] getNet]
+set net_root [[$net_mux findITerm X] getNet]
+set strap_step [expr {$strap_pitch / 2.0}]
+set gap_first [expr {$core_left + $strap_offset + $strap_step / 2.0}]
+set spare_y [expr {$core_bottom + $spare_row * $row_height}]
+set spare_clusters 0
+dict for {place span} $spans {
+    lassign $span left right
+    set count [expr {max(1, round(($right - $left) / $spare_pitch))}]
+    set clock [expr {$place eq "net" ? $net_root : $core_root}]
+    for {set index 0} {$index < $count} {incr index} {
+        set want [expr {$left + ($index + 0.5) * ($right - $left) / $count}]
+        set gap [expr {round(($want - $gap_first) / $strap_step)}]
+        while {$gap_first + $gap * $strap_step - $spare_width / 2.0 < $left} { incr gap }
+        while {$gap_first + $gap * $strap_step + $spare_width / 2.0 > $right} { incr gap -1 }
+        set x [expr {$gap_first + $gap * $strap_step - $spare_width / 2.0}]
+        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+        set insts [create_spare_cluster ${place}_$index $x $spare_y $spare_width $clock $scan_enable]
+        foreach inst $insts { [dict get $groups $place] addInst $inst }
+        puts [format "floorplan: spare cluster %s_%d of %d cells at %.2f %.2f um on %s" $place $index [llength $insts] \
+            $x $spare_y [$clock getName]]
+        incr spare_clusters
+    }
+}
+puts "floorplan: $spare_clusters spare clusters fixed"
+
 # Place the pins
 proc expand_pins {names} {
     set pins {}

@@ -27,6 +27,13 @@ set readout_row_count 8
 # The regional gates sit on this row, counted from the south edge of the band.
 set clock_cluster_row 4
 
+# Spare clusters
+# Each island holds one cluster in about every spare_pitch um of its width. A cluster's lowest row is
+# counted from the south edge of the band, and its width fits between two TopMetal1 straps.
+set spare_pitch 200.0
+set spare_row 33
+set spare_width 20.16
+
 # Pins
 set edge_pin_pitch 0.42
 set edge_pin_layers {Metal3 Metal5}

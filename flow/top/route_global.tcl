@@ -82,7 +82,11 @@ timing_summary route_global_before_repair $reports
 # Repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+# Setup repair keeps the repeaters of placement. In the first trial with spare cells it took out those of a
+# 2,550 um wire from the TX FIFO's read mux to the TX stream, where the route estimate found the bare wire
+# faster, and left the wire behind one sg13g2_buf_4. Sign-off timed that path about 0.5 ns slower than the
+# flow, and it set the block's worst setup slack.
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
