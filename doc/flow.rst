@@ -326,6 +326,92 @@ The flow times ``scan_en`` as a free input at the functional period, so hold
 repair covers the shift paths too. Sign-off holds it by case analysis in each
 mode.
 
+Spare cells
+-----------
+
+The lane carries eight clusters of spare cells for metal-only changes. Each
+cluster holds 17 cells: two NAND2, two NOR2, two inverters, an AOI21, an
+OAI21, a MUX2, an XOR2, a buffer and two scan flops with reset
+(``sg13g2_sdfrbp_1``), with three ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+shared by at most eight pins each. Logic and data inputs are tied low and
+``RESET_B`` high. The outputs of the logic cells are left open. Every cell is
+named ``spare_<cluster>_<member>``. The final stage lists them with their
+places and clocks in ``spares.txt``, where you pick the cells for a change.
+
+The scan swap stage makes the clusters from ``spare_clusters`` in
+``flow/lane/floorplan_settings.tcl`` and fixes them, so they stand before
+global placement, which puts each cluster into the slab that holds its centre.
+The logic cells, the tie cells and the tie nets are under ``dont_touch``. The
+flops are not, because the tree builder must reach them. They hang on the net
+of ``clk`` and take ``scan_en``, so the register tree clocks them and the
+stitch puts them into the chains with the other flops. The lane then has
+1,670 scan flops, 417 or 418 to a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Lower left corner (um)
+   * - ``main``
+     - west end of the main region, clear of the port cells in front of the
+       pins
+     - 30.24, 18.90
+   * - ``band1``, ``band2``
+     - middle of band 1 and band 2
+     - 320.16, 926.10 and 320.16, 1791.72
+   * - ``spine0``, ``spine1``, ``spine3``, ``spine4``
+     - east edge of the spine, beside the middle of macros 0, 1, 3 and 4
+     - 737.76, and 294.84, 684.18, 1572.48, 2026.08
+   * - ``spine2``
+     - east edge of the spine, low beside macro 2, clear of the most
+       crowded part of the global route
+     - 737.76, 1028.16
+
+The clusters take 2,119 um2, which is 0.53 points of the use outside the
+macros, so they leave little of the floorplan check's 0.74 points. The use at
+placement also moves with the places of the clusters, because they change
+global placement and the repair after it. Ten trial layouts that differed only
+in those places placed at 52.05 to 53.17%, and four of them missed the check.
+Of the six that met it, three missed the lane's insertion budget of 1.8 ns
+after routing. The places above gave 52.09% and 1.731 ns.
+
+The tie repair of the placement stage leaves a tie with all its loads if the
+tie is fixed and its net is under ``dont_touch`` (RSZ-9924 reports them). With
+``-dont_touch_loads`` and no ``dont_touch`` on the nets, it gave every spare
+pin a tie of its own, 176 ties more. The stage compares the spare tie nets
+before and after the tie repair and again after the other repairs, and stops
+if one has changed. The ECO stage is the last that changes cells, and it
+checks every cluster against ``spare_clusters``: each member keeps its master
+and fixed place, its tied pins stay on a tie net of its cluster with one tie
+and at most eight loads, the logic outputs stay open and the flops reach
+``clk`` and ``scan_en``.
+
+.. list-table:: Lane with spares, trial run of the spares, against lane-r10
+   :header-rows: 1
+
+   * - Figure
+     - lane-r10
+     - With spares
+   * - Cells (macros and fill aside)
+     - 13,053
+     - 13,605, of which 136 spares
+   * - Use outside the macros at placement
+     - 51.85%
+     - 52.09%
+   * - Setup and hold, flow, extracted
+     - +0.178 ns, +0.090 ns
+     - +0.176 ns, +0.097 ns
+   * - Setup and hold, sign-off ``slack``
+     - +0.299 ns, +0.089 ns
+     - +0.300 ns, +0.102 ns
+   * - Register latency, slow corner
+     - 1.443 to 1.610 ns
+     - 1.572 to 1.731 ns
+   * - Lane skew, slow corner
+     - 0.334 ns
+     - 0.318 ns
+
 Constraints
 -----------
 
@@ -532,6 +618,98 @@ The rows are filled with ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1`` before
 detailed routing, so the router sees every cell. The kit's decap cells are not
 used, because they break rule M1.b next to routed Metal1.
 
+Metal fill
+~~~~~~~~~~
+
+The lane carries its own metal fill on Metal1 to Metal5, so that its
+parasitics, timing views and sign-off see the metal that the kit's density
+rules ask for. Without fill, the lane with its memories merged reached
+34.19% on Metal1 and 19.47% on Metal5 against the kit's minimum of 35%
+(runs/density-r01.rst).
+TopMetal1 is filled by the top, and TopMetal2 is left to the chip.
+
+``flow/lane/metal_fill.tcl`` runs after detailed routing. It writes the rules
+of ``flow/common/fill_rules.tcl`` for Metal1 to Metal5 to ``fill_rules.json``
+in the build folder and fills with ``density_fill``. The numbers come from the
+SG13G2 Layout Rules, sections 5.18 Metal(n):filler and 5.23
+TopMetal1:filler. The spaces to drawn metal are wider than the kit's minimum,
+so that the fill adds little coupling to the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes (um)
+     - Space to fill
+     - Space to drawn metal
+     - Kit's rules
+   * - Metal1, Metal2
+     - 5 x 2, 2 x 1, 1 x 1
+     - 1.2 um
+     - 0.6 um
+     - width 1.0 to 5.0 um (MFil.a1, MFil.a2), space 0.42 um to fill and
+       to metal (MFil.b, MFil.c), 25% to 75% in any 800 x 800 um window
+       (MFil.h, MFil.k)
+   * - Metal3 to Metal5
+     - 5 x 2, 2 x 1
+     - 1.2 um
+     - 1.0 um
+     - as for Metal1
+   * - TopMetal1, top only
+     - 10 x 5, 5 x 5
+     - 3.0 um
+     - 4.0 um
+     - width 5.0 to 10.0 um (TM1Fil.a, TM1Fil.a1), space 3.0 um to fill and
+       to metal (TM1Fil.b, TM1Fil.c)
+
+Shapes are turned on the upright layers (Metal2 and Metal4). Metal1 and
+Metal2 keep 0.6 um and take 1 um squares, because cell pins and the densest
+routing leave them little room. With 1.0 um on Metal2 a trial top reached
+only 34.85% there. Fill lies inside the core and keeps clear of every obstruction,
+so the macros keep Metal1 to Metal4 to themselves, and Metal5 over the
+macros takes most of the lane's fill. The stage stops if a shape reaches into
+a macro on a layer that the macro uses.
+
+The fill goes in ahead of the ECO, so that the ECO times and repairs the wires
+with their fill. Placed after the ECO in trials, the fill took 25 to 41 ps of
+setup slack that no stage repaired, and once left the lane at +0.120 ns
+against the ECO's margin of 0.15 ns.
+
+The extractor counts fill shapes only in part, in the ground capacitance and
+not in coupling. The ECO, the final stage and the lane abstract
+(``flow/lane_abstract.tcl``) therefore turn the fill into special wires of a
+ground net, ``FILL_GROUND``, before they extract, with the procedures of
+``flow/common/fill_parasitics.tcl``. They do this in their own session only,
+and every database and DEF keeps the fill as fill. The GDS merge puts it on
+datatype 22 of each layer, as the kit's layer map gives it, and sign-off's
+routing check traces the DEF's fill for shorts. Sign-off extracts afresh from
+the DEF and does not count the fill, so its timing is that of the lane
+without fill. The project's flat timing reads ``final.spef``, which counts
+it, and ``check-fill`` holds the parasitics to the fill (see the own checks
+guide).
+
+The fill of a trial lane (runs/density-r01.rst) changes the flow's figures as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without metal fill
+     - With metal fill
+   * - Setup, slow corner
+     - +0.176 ns
+     - +0.153 ns
+   * - Hold, fast corner
+     - +0.097 ns
+     - +0.097 ns
+   * - Total capacitance, nominal
+     - 242.9 pF
+     - 247.7 pF
+   * - Fill shapes, Metal1 to Metal5
+     -
+     - 10,710, 10,739, 4,463, 7,569, 75,490
+
 ECO
 ~~~
 
@@ -541,8 +719,9 @@ capacitance times 1.12 for the slow corner and times 0.88 for the fast one, as
 sign-off does, and times each corner on its own copy
 (``flow/common/rc_corners.tcl``). If setup is under 0.15 ns, hold under
 0.05 ns, slew, capacitance or fanout fail, or a port has lost its buffer, the
-stage takes out the fill, repairs (long nets are split again), routes the
-touched nets again and fills anew. Otherwise it passes the database on
+stage takes out the fill cells and the metal fill, repairs (long nets are
+split again), routes the touched nets again and fills the rows and layers
+anew, with the rules that the metal fill stage wrote. Otherwise it passes the database on
 unchanged. The repair judges its new buffers on estimates, so a second round
 runs on the extracted wires of the first if faults remain.
 
@@ -556,7 +735,8 @@ Final views
 
 The final stage writes ``final.odb``, ``final.def``, the netlist ``final.v``
 (without fill) and ``final.sdc`` before extraction, and then the parasitics
-``final.spef``. KLayout streams ``final.def`` with the platform's LEFs and the
+``final.spef``, for which it grounds the metal fill as the ECO does. KLayout
+streams ``final.def`` with the platform's LEFs and the
 kit's layer map, and replaces every cell and macro abstract with its layout
 from ``$PDK_ROOT``. The merge fails if a placed master has no layout. Pin
 shapes go to datatype 2 and their labels to datatype 25, as the layer map
@@ -628,7 +808,7 @@ DEF beside it, so you can run a stage again alone.
      - outline, macros, read registers, pins, supply connections
    * - scan_swap
      - ``flow/lane/scan_swap.tcl``
-     - scan twins
+     - scan twins, spare clusters
    * - pdn
      - ``flow/lane/pdn.tcl``
      - power grid, blockages over the macros
@@ -658,9 +838,14 @@ DEF beside it, so you can run a stage again alone.
    * - route_detail
      - ``flow/lane/route_detail.tcl``
      - detailed route on 8 threads, antenna check
+   * - metal_fill
+     - ``flow/lane/metal_fill.tcl``
+     - metal fill on Metal1 to Metal5
    * - eco
      - ``flow/lane/eco.tcl``
-     - extraction, and repair in place where the extracted lane fails
+     - extraction with the fill grounded, and repair in place where the
+       extracted lane fails, spare
+       check
    * - final
      - ``flow/lane/final.tcl``
      - database, DEF, netlist and constraints, then extraction, timing,

@@ -176,6 +176,76 @@ join the east island, in which they stand. The ``net_clk`` root mux and the
 RX FIFO's 8 row gates, which hang on the ``net_clk`` root, are placed freely
 in the net island.
 
+Spare cells
+~~~~~~~~~~~
+
+The top holds clusters of spare cells for later metal-only changes. The
+floorplan script builds them with ``create_spare_cluster`` from
+``flow/common/spares.tcl``, once the islands, the clock cluster and the
+readout cells stand and before any placement. A cluster holds two NAND2, two
+NOR2, two inverters, an AOI21, an OAI21, a MUX2, an XOR2, a buffer and two
+``sg13g2_sdfrbp_1`` scan flops, all of drive strength 1, with shared tie
+cells of at most eight pins each. Logic and data inputs are tied low and the
+flops' ``RESET_B`` high, and every logic output is left open. A cluster takes
+17 cells and 265 um2 in four rows of at most 20.16 um.
+
+Each island gets one cluster in about every 200 um of its width
+(``spare_pitch``), with its lowest row on row 33 of the band. Every cluster is
+centred between two TopMetal1 straps, so that no via stack of the grid covers
+its pins. The cells are named ``spare_<island>_<index>_<member>``, are fixed
+as LOCKED and join the group of their island. With the present netlist the
+band holds 18 clusters, 306 cells and 36 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Clusters
+     - Lower left corners, x (um)
+     - Flop clock
+     - Scan chains
+   * - West
+     - 1
+     - 45.12
+     - ``core_clk``
+     - 16
+   * - Root
+     - 1
+     - 95.52
+     - ``core_clk``
+     - 16
+   * - East
+     - 13
+     - 221.28 to 2590.56, 176 to 202 apart
+     - ``core_clk``
+     - 16 to 21
+   * - Net
+     - 3
+     - 2792.16, 2968.32, 3169.92
+     - ``net_clk``
+     - 22 to 24
+
+Every corner lies at y 128.52 um. The flops are connected to the output of
+their clock's root mux from the start, so the clock tree stage hangs them on
+the ungated tap of their island (``core_west``, ``core_root``, ``core_east``
+or ``net_net``) like any other register of the trunk. No regional gate stands
+between a spare flop and its clock pin, so a change that uses the flop never
+depends on a gate's enable. The flops take ``scan_en`` on ``SCE``, and the
+stitch puts them into the chains of their tree by place, like every other
+flop. They count as sinks in the clock reports.
+
+The logic cells, the tie cells and the tie nets are marked do-not-touch, so no
+repair resizes, removes or buffers them. The flops are left free, because the
+tree builder must connect them. A tie net is named after its tie cell with
+``_net`` added, since a Verilog netlist may not give a net and an instance the
+same name. After its last repair the ECO stage checks every
+cluster and stops the flow if a spare cell has another master or is no longer
+LOCKED, if a logic or tie cell is open to repair, if a tied pin has left the
+tie nets of its cluster, if a tie net has gained a driver or a load, or if a
+spare flop reaches its clock port through a clock gate. The final stage lists
+every spare cell in ``spares.txt``, with its cell, place, orientation and
+clock port.
+
 Pins
 ~~~~
 
@@ -625,8 +695,12 @@ The first route ignores timing, which lets the band's buses leave the crowded
 upper rows. The timed route had left 7 to 9 tracks of overflow next to the mux
 regions, and the untimed one 1 track. Repair of slew, load, setup with 0.1 ns
 in hand and hold with 0.08 ns in hand follows on the global routes, and the
-touched nets are routed again. If that incremental route keeps overflow, the
-whole top is routed again in the same way. The stage then counts the overflow
+touched nets are routed again. The setup repair takes no buffer out. In the
+first trial with spare cells it took out the repeaters of a 2,550 um wire from
+the TX FIFO's read mux to the TX stream and left the wire behind a single
+``sg13g2_buf_4``. Sign-off timed that path about 0.5 ns slower than the flow
+did, and it set the block's worst setup slack. If that incremental route keeps
+overflow, the whole top is routed again in the same way. The stage then counts the overflow
 in the congestion report and stops the flow, keeping the layout as
 ``route_global_overflow.odb``, if any track is left. Antenna repair on the
 global routes, with 30% kept below the allowed ratios, ends the stage.
@@ -639,6 +713,45 @@ It uses plain fill cells only, because the kit's decap cells break rule M1.b.
 The detailed route runs on 4 threads, which are pinned because the route
 depends on them.
 
+Metal fill follows detailed routing, in ``flow/top/metal_fill.tcl``. It uses
+the rules of ``flow/common/fill_rules.tcl`` on Metal1 to TopMetal1, which the
+lane flow's guide lists with their sources in the kit's layout rules
+(section Metal fill). Each lane's abstract blocks Metal1 to Metal5 across the
+whole lane, so the top fills those layers in the band and the channels only,
+and TopMetal1 over the lanes too, where the lanes own no metal. The stage stops
+if a shape reaches into a lane on a layer that the lane uses. TopMetal2 carries
+the chip's grid and stays empty, so the kit's minimum density of TopMetal2
+(TM2.c, 25%) fails at block level and is left to the chip. The ECO and the
+final stage ground the fill for extraction as the lane's stages do.
+
+On a trial top (runs/density-r01.rst) the fill added 2.5% of capacitance and
+changed the final stage's figures as follows. The fill costs most on the
+net_clk paths through the transmit FIFO's read select, whose nets fan out
+across the net island, but every figure stays far above the ECO's margin of
+0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without metal fill
+     - With metal fill
+   * - core_clk setup, slow
+     - +0.57 ns
+     - +0.50 ns
+   * - net_clk setup, slow
+     - +0.23 ns
+     - +0.18 ns
+   * - Hold, fast
+     - +0.10 ns
+     - +0.10 ns
+   * - Total capacitance, nominal
+     - 659.5 pF
+     - 676.1 pF
+   * - Fill shapes, Metal1 to TopMetal1
+     -
+     - 47,234, 57,084, 21,848, 42,970, 20,654, 35,313
+
 ``flow/top/eco.tcl`` extracts the routed wires and times them in both modes.
 Beside the functional constraints it loads ``sdc/ullapool_sst.shift.sdc`` as a
 second mode, with a slow and a fast corner of its own, because the flow's
@@ -648,7 +761,8 @@ them, by 1.12 at the slow corner and 0.88 at the fast one
 (``flow/common/rc_corners.tcl``). The stage looks for setup slack under
 0.05 ns, hold slack under 0.05 ns in any mode and any slew, load or fanout
 violation, and reads the router's violations. Where it finds any it takes the
-fill out, repairs in place, routes the touched nets again and fills anew.
+fill cells and the metal fill out, repairs in place, routes the touched nets
+again and fills the rows and layers anew.
 
 It always puts a ``sg13g2_dlygate4sd3_1`` ahead of the port buffers of
 ``scan_out[24:22]`` and ``tx_axis_tdata[31:0]``. In shift the scan port budget
@@ -667,7 +781,8 @@ Final views
 ~~~~~~~~~~~
 
 ``flow/top/final.tcl`` writes ``final.odb``, ``final.def``, the final netlist
-without fill cells and ``final.sdc``, and then the extracted ``final.spef``. It
+without fill cells and ``final.sdc``, and then ``final.spef``, extracted with
+the metal fill grounded. It
 reports timing, the clock trees at both corners and the cells. KLayout merges
 the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 (``build/sst_lane/final.gds``), which already holds the macros. OpenROAD draws
@@ -782,10 +897,13 @@ the slow corner's clock-to-output and hide hold misses at the top. The
 script reads the lane's functional constraints without their
 ``set_driving_cell`` lines, which would add a slow-library cell to every arc,
 and frees ``scan_en`` so that the views also hold the scan paths. A lane with a
-built tree is timed with propagated clocks, and a routed lane is extracted.
-The latest database is the last of the lane's stages that exists, in the
-order floorplan, scan_swap, pdn, place_global, scan_stitch, place_detail, cts,
-route_global, fill, route_detail, eco and final.
+built tree is timed with propagated clocks, and a routed lane is extracted
+with its metal fill grounded, as in the lane's final stage. The grounded fill
+is dropped again before the LEF is written, which would else take its net for
+a supply pin. The latest database is the last of the lane's stages that
+exists, in the order floorplan, scan_swap, pdn, place_global, scan_stitch,
+place_detail, cts, route_global, fill, route_detail, metal_fill, eco and
+final.
 
 The flow reads the slow and the fast view, and sign-off reads the typical one
 too. Where the typical view holds a lane output to a lower load than the other
@@ -842,6 +960,9 @@ DEF beside it, into ``build/ullapool_sst/``.
    * - route_detail
      - ``flow/top/route_detail.tcl``
      - detailed route
+   * - metal_fill
+     - ``flow/top/metal_fill.tcl``
+     - metal fill on Metal1 to TopMetal1
    * - eco
      - ``flow/top/eco.tcl``
      - extraction and repair in place where needed

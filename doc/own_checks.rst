@@ -4,8 +4,8 @@ Own checks
 Sign-off judges most of what the block must meet. A few targets of the
 specification are measured by short scripts of the project's own: the clock
 tree per region, timing across the lane boundary, the scan chains, the reset
-state and the power ratio. This guide tells you what each script measures,
-from which files, and how you run it. The tools behind the timer and the
+state, the power ratio and the metal fill. This guide tells you what each
+script measures, from which files, and how you run it. The tools behind the timer and the
 simulator are listed in ``tools/README.rst``, and their command lines are in
 ``tools/checks.mk``.
 
@@ -42,9 +42,13 @@ the targets that failed.
    * - ``power-ratio``
      - idle to full standard-cell power
      - final netlist and parasitics of both levels, testbench
-   * - ``clock-report-lane``, ``flat-timing-lane``, ``scan-shift-lane``
-     - the first three on the lane alone
-     - final netlist and parasitics of the lane
+   * - ``check-fill``
+     - metal fill on every layer of each level, and counted in the parasitics
+     - final DEF, database and parasitics of both levels
+   * - ``clock-report-lane``, ``flat-timing-lane``, ``scan-shift-lane``,
+       ``check-fill-lane``
+     - the first three and the fill check on the lane alone
+     - final views of the lane
 
 The final views are ``final.v`` and ``final.spef`` in ``build/sst_lane`` and
 ``build/ullapool_sst``, which the final stage of each layout writes. You can
@@ -345,6 +349,42 @@ GDS with one TopMetal2 strap, which ``tests/cases/top_floorplan_bad_gds.py``
 writes. It passes only if the check ends on its own list of faults and each
 of the seven damaged items fails.
 
+Metal fill
+----------
+
+``tests/check_fill.tcl`` holds each level's final layout to its metal fill,
+first the lane and then the top. You run it with ``make check-fill``, and
+``CHECK_LANE_FINAL_DEF``, ``CHECK_LANE_FINAL_DB``, ``CHECK_TOP_FINAL_DEF`` and
+``CHECK_TOP_FINAL_DB`` point it at other DEFs and databases beside the
+parasitics named above. It checks these items:
+
+- the FILLS section of ``final.def`` holds shapes on every layer that the
+  level fills (Metal1 to Metal5 in the lane, Metal1 to TopMetal1 at the top)
+  and none on any other layer
+- ``final.odb`` holds the same shapes on each layer
+- ``final.spef`` has the total capacitance of a fresh extraction of
+  ``final.odb`` with the fill grounded, within 0.1%
+
+For the last item the script extracts the database twice with the flow's
+rules, once with the fill turned into grounded wires by
+``flow/common/fill_parasitics.tcl``, as the final stage does, and once without
+fill. It prints both totals. The extractor counts fill that stays fill in part,
+so parasitics extracted without the grounding step land between the two. On
+the trial layouts of runs/density-r01.rst the fill added 1.97% in the lane
+and 2.51% at the top, and parasitics with the fill left as fill stood 0.84%
+under the grounded extraction. The check fails if the fill adds less than
+0.2%, twice the tolerance, because it could not then tell the two apart.
+
+Sign-off extracts from the DEF afresh and does not count the fill, so this
+check and ``flat-timing``, which reads the same parasitics, stand in for
+sign-off's timing of the filled layout.
+
+The damaged twin ``check-fill-bad`` runs the check on the lane with the FILLS
+section taken out of a copy of its DEF (``tests/cases/fill_bad.sed``) and with
+parasitics that ``tests/cases/fill_bad.tcl`` extracts from the lane's database
+with the fill left as fill. It passes only if the check fails on the missing
+Metal1 fill and on the parasitics.
+
 Hand-off views
 --------------
 
@@ -467,6 +507,10 @@ Damaged twins
        numbered constraints as the fast ones, the typical ones at the mean
        arrival
      - each is reported as a fault of its own kind
+   * - ``check-fill-bad``
+     - the lane's DEF without FILLS, and parasitics extracted with the fill
+       left as fill
+     - both the DEF and the parasitics fail
    * - ``check-top-floorplan-bad``
      - ``tests/cases/top_floorplan_bad.tcl`` on the top's layouts, and a GDS
        with a TopMetal2 strap

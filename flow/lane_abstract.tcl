@@ -47,12 +47,15 @@ if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 unset_case_analysis [get_ports scan_en]
 
 # Parasitics
-# A routed lane is extracted and a placed one estimated.
+# A routed lane is extracted and a placed one estimated. Its metal fill is grounded first, as in the final
+# stage, so that the views carry the coupling to it.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    source flow/common/fill_parasitics.tcl
+    puts "lane_abstract: [ground_fill] fill shapes grounded for extraction"
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
@@ -63,6 +66,10 @@ puts "lane_abstract: clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]
 write_timing_model -library_name sst_lane_$corner -cell_name sst_lane $out_dir/sst_lane_$corner.lib
 puts "lane_abstract: wrote $out_dir/sst_lane_$corner.lib"
 if {$corner eq "slow"} {
+    # Drop the grounded fill, whose net the abstract would take for a supply pin. The lane's obstructions
+    # cover the fill's layers whole.
+    set fill_net [[ord::get_db_block] findNet FILL_GROUND]
+    if {$fill_net ne "NULL"} { odb::dbNet_destroy $fill_net }
     write_abstract_lef -bloat_occupied_layers $out_dir/sst_lane.lef
     puts "lane_abstract: wrote $out_dir/sst_lane.lef"
 }

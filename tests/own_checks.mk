@@ -15,10 +15,14 @@ CHECK_LANE_NETLIST ?= $(CHECK_LANE_DIR)/final.v
 CHECK_LANE_SPEF ?= $(CHECK_LANE_DIR)/final.spef
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
 CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
+CHECK_LANE_FINAL_DEF ?= $(CHECK_LANE_DIR)/final.def
+CHECK_LANE_FINAL_DB ?= $(CHECK_LANE_DIR)/final.odb
+CHECK_TOP_FINAL_DEF ?= $(CHECK_TOP_DIR)/final.def
+CHECK_TOP_FINAL_DB ?= $(CHECK_TOP_DIR)/final.odb
 
 # Trial views of the top
 # With TRIAL=1 the top is taken from its latest database, with parasitics estimated from the placement.
-CHECK_TOP_STAGES = scan_stitch place_detail cts route_global fill route_detail eco final
+CHECK_TOP_STAGES = scan_stitch place_detail cts route_global fill route_detail eco metal_fill final
 ifeq ($(TRIAL),1)
 CHECK_TOP_ODB = $(lastword $(wildcard $(foreach stage,$(CHECK_TOP_STAGES),$(CHECK_TOP_DIR)/$(stage).odb)))
 CHECK_TOP_NETLIST = $(CHECK_BUILD)/trial/ullapool_sst.v
@@ -39,11 +43,11 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist
 CHECK_RC_slow = 1.12
 CHECK_RC_fast = 0.88
 
-CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio check-top-floorplan
+CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio check-top-floorplan check-fill
 CHECK_BAD_TARGETS = $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: own-checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) clock-report-lane flat-timing-lane scan-shift-lane \
-  check-lane-parasitics check-top-parasitics power-inputs
+  check-lane-parasitics check-top-parasitics power-inputs check-fill-lane
 
 # Run a command with a time limit
 # $(call check_run,COMMAND,LOG,NAME) keeps the whole output in LOG, shows the lines of NAME as they come, and
@@ -319,4 +323,46 @@ power-ratio-bad: power-inputs $(CHECK_POWER)/workload_power.tsv $(CHECK_POWER)/w
 	  echo "power-ratio-bad: the swapped and the thin activity both fail, as they must"; \
 	else \
 	  echo "power-ratio-bad: a damaged activity passed"; exit 1; \
+	fi
+
+# Metal fill
+# $(call check_fill,OUT,LEVEL,DEF,DATABASE,SPEF) counts the fill of a level's final DEF on each layer
+# and holds its parasitics to an extraction with the fill grounded.
+CHECK_FILL = $(CHECK_BUILD)/fill
+CHECK_FILL_LAYERS_sst_lane = Metal1 Metal2 Metal3 Metal4 Metal5
+CHECK_FILL_LAYERS_ullapool_sst = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+define check_fill
+$(call check_need,$(3) $(4) $(5),check-fill); \
+$(call check_copy,$(3),$(1)/final.def) && $(call check_copy,$(4),$(1)/final.odb) && \
+  $(call check_copy,$(5),$(1)/final.spef) || exit 1; \
+echo "check-fill: $(2) from $(3)"; \
+$(call check_run,CHECK_FILL_LEVEL=$(2) CHECK_FILL_DEF=$(1)/final.def CHECK_FILL_ODB=$(1)/final.odb \
+  CHECK_FILL_SPEF=$(1)/final.spef CHECK_FILL_LAYERS="$(CHECK_FILL_LAYERS_$(2))" CHECK_FILL_OUT=$(1) \
+  $(call check_timer,tests/check_fill.tcl),$(1)/check.log,check-fill)
+endef
+
+check-fill:
+	@$(call check_fill,$(CHECK_FILL)/lane,sst_lane,$(CHECK_LANE_FINAL_DEF),$(CHECK_LANE_FINAL_DB),$(CHECK_LANE_SPEF))
+	@$(call check_fill,$(CHECK_FILL)/top,ullapool_sst,$(CHECK_TOP_FINAL_DEF),$(CHECK_TOP_FINAL_DB),$(CHECK_TOP_SPEF))
+
+check-fill-lane:
+	@$(call check_fill,$(CHECK_FILL)/lane,sst_lane,$(CHECK_LANE_FINAL_DEF),$(CHECK_LANE_FINAL_DB),$(CHECK_LANE_SPEF))
+
+# The damaged lane has no FILLS in its DEF (tests/cases/fill_bad.sed), and parasitics extracted with the fill
+# left as fill (tests/cases/fill_bad.tcl), as a final stage without the grounding step would write them.
+check-fill-bad:
+	@$(call check_need,$(CHECK_LANE_FINAL_DEF) $(CHECK_LANE_FINAL_DB),check-fill-bad)
+	@rm -rf $(CHECK_FILL)/bad && mkdir -p $(CHECK_FILL)/bad/damaged
+	@sed -f tests/cases/fill_bad.sed $(CHECK_LANE_FINAL_DEF) > $(CHECK_FILL)/bad/damaged/final.def
+	@$(call check_run,CHECK_FILL_ODB=$(CHECK_LANE_FINAL_DB) CHECK_FILL_SPEF=$(CHECK_FILL)/bad/damaged/final.spef \
+	  $(call check_timer,tests/cases/fill_bad.tcl),$(CHECK_FILL)/bad/case.log,case)
+	@$(call check_fill,$(CHECK_FILL)/bad,sst_lane,$(CHECK_FILL)/bad/damaged/final.def,$(CHECK_LANE_FINAL_DB),\
+	  $(CHECK_FILL)/bad/damaged/final.spef) || true
+	@if grep -q '^check-fill: FAIL' $(CHECK_FILL)/bad/check.log \
+	  && grep -q '^check-fill: fault: no Metal1 fill' $(CHECK_FILL)/bad/check.log \
+	  && grep -q '^check-fill: fault: .* from the extraction with grounded fill' $(CHECK_FILL)/bad/check.log; then \
+	  echo "check-fill-bad: the DEF without fill and the parasitics without grounded fill both fail, as they must"; \
+	else \
+	  echo "check-fill-bad: a damaged lane was not found out"; exit 1; \
 	fi

@@ -4,13 +4,15 @@ source flow/lane/floorplan_settings.tcl
 source flow/lane/place_settings.tcl
 source flow/lane/route_settings.tcl
 source flow/lane/cts_settings.tcl
-set open_database $::env(FLOW_RESULTS)/route_detail.odb
+set open_database $::env(FLOW_RESULTS)/metal_fill.odb
 source flow/common/libraries.tcl
 source flow/common/rc_corners.tcl
 set ::clock_tree_built 1
 source flow/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
 source flow/lane/route_procs.tcl
+source flow/common/spares.tcl
+source flow/common/fill_parasitics.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 set work $results/eco
@@ -22,12 +24,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Extract the routed wires
-# The nominal file stays beside the copies that each corner reads.
+# The nominal file stays beside the copies that each corner reads. The metal fill is grounded for the
+# extraction, as in the final stage, and is fill again after it.
 proc extract_routed {spef} {
+    ground_fill
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
     read_rc_corners $spef
+    restore_fill
 }
 
 # Faults left on the extracted wires
@@ -52,11 +57,13 @@ extract_routed $work/before.spef
 set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 
 # Repair in place
-# Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
+# Fill cells and metal fill are taken out for the new cells and wires, the touched nets are routed again,
+# and the rows and layers are filled anew with the rules that the metal fill stage wrote.
 # A second round starts from the extracted wires of the first, because the repair judges its new buffers
 # on estimates, and one round left the select lines of the accumulator 1.2 ns short (lane-r10).
 if {![llength $faults]} { puts "eco: nothing to repair" }
 for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
+    foreach fill [[ord::get_db_block] getFills] { odb::dbFill_destroy $fill }
     remove_fillers
     global_route -start_incremental
     repair_design -cap_margin $route_limit_margin -slew_margin $route_limit_margin -max_wire_length $max_wire_length
@@ -71,6 +78,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    density_fill -rules $results/fill_rules.json
     extract_routed $work/after.spef
     set faults [timing_faults $eco_setup_margin $eco_hold_margin]
 }
@@ -78,6 +86,13 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
 # Check antennas
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "eco: $antennas antenna violations"
+
+# Check the spare clusters
+# No later stage adds, removes or resizes a cell, so the spares are checked here, after the last repair.
+set broken [spare_faults $spare_clusters]
+foreach fault $broken { puts "eco: spare fault: $fault" }
+if {[llength $broken]} { error "eco: [llength $broken] faults in the spare clusters" }
+puts "eco: [llength [spare_insts]] spare cells in [expr {[llength $spare_clusters] / 3}] clusters, as they were made"
 
 # Save
 write_db $results/eco.odb

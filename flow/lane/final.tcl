@@ -27,6 +27,12 @@ puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
 source flow/common/spares.tcl
 puts "final: [write_spare_list $results/spares.txt] spare cells listed in $results/spares.txt"
 
+# Ground the fill
+# The database and the DEF above keep the fill as fill, and this session alone turns it into grounded wires,
+# so that the parasitics and every view made from them count it.
+source flow/common/fill_parasitics.tcl
+puts "final: [ground_fill] fill shapes grounded for extraction"
+
 # Extract
 # The nominal file is the hand-off view, and the reports read its copies of the slow and fast corners.
 define_process_corner -ext_model_index 0 X

@@ -3,10 +3,11 @@
 source flow/top/floorplan_settings.tcl
 source flow/top/place_settings.tcl
 source flow/top/route_settings.tcl
-set open_database $::env(FLOW_RESULTS)/route_detail.odb
+set open_database $::env(FLOW_RESULTS)/metal_fill.odb
 source flow/common/libraries.tcl
 source flow/common/rc_corners.tcl
 source flow/top/lane_views.tcl
+source flow/common/fill_parasitics.tcl
 set ::clock_tree_built 1
 set_mode func
 source flow/common/timing_setup.tcl
@@ -35,12 +36,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Extract the routed wires
-# The nominal file stays beside the copies that each corner reads.
+# The nominal file stays beside the copies that each corner reads. The metal fill is grounded for the
+# extraction, as in the final stage, and is fill again after it.
 proc extract_routed {spef} {
+    ground_fill
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
     read_rc_corners $spef
+    restore_fill
 }
 
 # Faults left on the extracted wires
@@ -98,9 +102,11 @@ set shift_delay_ports {scan_out[22] scan_out[23] scan_out[24]}
 for {set bit 0} {$bit < 32} {incr bit} { lappend shift_delay_ports "tx_axis_tdata\[$bit\]" }
 
 # Repair in place
-# Fill is taken out for the new cells, the touched nets are routed again, and the rows are filled anew.
+# Fill cells and metal fill are taken out for the new cells and wires, the touched nets are routed again,
+# and the rows and layers are filled anew with the rules that the metal fill stage wrote.
 # A route that left violations is routed again too, even where timing is met.
 if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
+    foreach fill [[ord::get_db_block] getFills] { odb::dbFill_destroy $fill }
     remove_fillers
     global_route -start_incremental
     foreach port $shift_delay_ports {
@@ -129,6 +135,7 @@ if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    density_fill -rules $results/fill_rules.json
     set violations [router_violations $reports/eco_drc.rpt]
     puts "eco: $violations router violations after the repair"
     extract_routed $work/after.spef
@@ -136,6 +143,81 @@ if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
 } else {
     puts "eco: nothing to repair"
 }
+
+# Check the spare cells
+# Every cluster must still hold its cells as they were made, fixed in place, with every tied pin on a tie net
+# of its own cluster that nothing else loads. A spare flop must reach its clock port through no clock gate.
+source flow/common/spares.tcl
+source flow/top/clock_report.tcl
+set spare_faults {}
+set spare_clusters [dict create]
+foreach inst [spare_insts] {
+    if {![regexp {^spare_([a-z]+)_(\d+)_(\w+)$} [$inst getName] -> place index suffix]} {
+        lappend spare_faults "[$inst getName] has no cluster name"
+        continue
+    }
+    dict lappend spare_clusters ${place}_$index $suffix
+    if {[$inst getPlacementStatus] ne "LOCKED"} { lappend spare_faults "[$inst getName] is [$inst getPlacementStatus]" }
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend spare_faults "[$inst getName] is open to repair" }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^tie(lo|hi)_\d+$} $suffix -> kind]} {
+        if {$master ne "sg13g2_tie$kind"} { lappend spare_faults "[$inst getName] is a $master" }
+        continue
+    }
+    set expected ""
+    foreach {member cell tied} $::spare_members {
+        if {$member eq $suffix} { lassign [list $cell $tied] expected pins }
+    }
+    if {$expected eq ""} {
+        lappend spare_faults "[$inst getName] is no member of a cluster"
+        continue
+    }
+    if {$master ne $expected} { lappend spare_faults "[$inst getName] is a $master, not a $expected" }
+    foreach {pin value} $pins {
+        set net [[$inst findITerm $pin] getNet]
+        set kind [expr {$value ? "hi" : "lo"}]
+        if {$net eq "NULL" || ![string match spare_${place}_${index}_tie${kind}_* [$net getName]]} {
+            lappend spare_faults "[$inst getName]/$pin is not on a tie net of its cluster"
+        }
+    }
+    if {[[$inst getMaster] isSequential]} {
+        set port [spare_clock_port [$inst findITerm CLK]]
+        set wanted [expr {$place eq "net" ? "net_clk" : "core_clk"}]
+        if {$port ne $wanted || [llength [clock_trace [$inst findITerm CLK]]] != 1} {
+            lappend spare_faults "[$inst getName] is clocked from $port through [join [clock_trace [$inst findITerm CLK]] {, }]"
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^((spare_[a-z]+_\d+)_tie(lo|hi)_\d+)_net$} [$net getName] -> tie cluster]} continue
+    set drivers {}
+    set loads 0
+    set strangers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[$iterm getInst] getName]
+        } else {
+            incr loads
+            if {![string match ${cluster}_* [[$iterm getInst] getName]]} { incr strangers }
+        }
+    }
+    if {$drivers ne [list $tie] || $loads > $::spare_pins_per_tie || $strangers || [llength [$net getBTerms]] ||
+        ![$net isDoNotTouch]} {
+        lappend spare_faults [format "tie net %s has drivers {%s} and %d loads, %d outside its cluster, do-not-touch %d" \
+            [$net getName] [join $drivers] $loads $strangers [$net isDoNotTouch]]
+    }
+}
+if {![dict size $spare_clusters]} { lappend spare_faults "the top holds no spare cluster" }
+dict for {cluster suffixes} $spare_clusters {
+    foreach {suffix master pins} $::spare_members {
+        if {$suffix ni $suffixes} { lappend spare_faults "cluster $cluster has lost its $suffix" }
+    }
+}
+if {[llength $spare_faults]} {
+    foreach fault $spare_faults { puts "eco: spare fault: $fault" }
+    error "eco: [llength $spare_faults] faults in the spare clusters"
+}
+puts "eco: [llength [spare_insts]] spare cells in [dict size $spare_clusters] clusters, fixed and whole"
 
 # Check antennas
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

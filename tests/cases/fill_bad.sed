@@ -1,0 +1,1 @@
+/^FILLS /,/^END FILLS/d
