@@ -370,3 +370,54 @@ built beyond the revision as reviewed, so no further review was held.
      - No registers are added. The chains are stitched again from the new
        netlist.
      - the scan stitch stage's own check, the scan shift simulation
+
+After release 1.0: spare cells, fill and hand-off constraints
+-------------------------------------------------------------
+
+The plan's section on spare cells, metal fill and hand-off constraints that
+stand alone was reviewed once, with concrete cases worked against the
+released layout's figures. Each finding below is covered by a check or a run
+on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - The stitch takes every cell with a scan data pin. A spare scan flop
+       left out of the chains, with its scan enable tied low, would load its
+       tied data in shift and break its chain, and skipping it fails the lane
+       floorplan check, which counts every scan flop into a chain.
+     - The spare flops hang on the clock of their region from the start and
+       take ``scan_en``, so the stitch puts them into the chains of their
+       domain. Lane chains grow from 414 to 418 flops and the top's longest
+       from 534 to 539.
+     - ``scan-shift`` at both levels, the lane floorplan check
+   * - P2
+     - The lane's tie-splitting repair gives every tied pin its own tie cell.
+       Eight clusters would then add about 3,600 um2 against 3,537 um2 left
+       under the lane check's upper bound.
+     - Each cluster shares its tie cells, at most eight pins each, and the
+       tie cells and nets are fixed and marked do-not-touch, which the repair
+       leaves whole. The ECO stage of each level stops the flow if a spare
+       cell or tie net was changed.
+     - the lane floorplan check (52.09%), sign-off's electrical check, the
+       spare check of each level's ECO stage
+   * - P3
+     - One mean arrival a clock and corner misstates the port budgets by up
+       to 0.16 ns at the slow corner, against the top's margins, and the old
+       hand-off check compared the view with flat timing under the same
+       constraints, so a wrong number passed.
+     - The numbered constraints move each budget by the reference
+       register's own arrivals at the corner. An input takes the late
+       arrival for ``-max`` and the early one for ``-min``. An output is
+       captured at the reference register, so it takes the early arrival for
+       ``-max`` and the late one for ``-min``, less the credit on the clock
+       path shared with its launching register.
+     - ``check-handoff`` (every port under both constraint sets, within
+       10 ps) and its damaged twin (slow numbers in the fast files, budgets
+       at the mean)
