@@ -31,7 +31,7 @@ LAYOUT_ENV = FLOW_TOP=$(LEVEL) FLOW_RESULTS=$(BUILD) FLOW_NETLIST=$(BUILD)/synth
   FLOW_HOOKS=tools/layout_hooks.tcl
 
 LAYOUT_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail
-ROUTE_STAGES = cts route_global fill route_detail eco final
+ROUTE_STAGES = cts route_global fill route_detail metal_fill eco final
 
 .PHONY: synth layout lane lane-picture check-lane-clock gate gate-lane-bad equivalence equivalence-lane-bad ci-flow ci-lane-flow \
   $(LAYOUT_STAGES) $(ROUTE_STAGES) FORCE
@@ -80,8 +80,10 @@ $(STAMPS)/cts.sha256: $(BUILD)/place_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/
 $(STAMPS)/route_global.sha256: $(BUILD)/cts.odb $(FLOW_DIR)/route_global.tcl $(ROUTE_COMMON)
 $(STAMPS)/fill.sha256: $(BUILD)/route_global.odb $(FLOW_DIR)/fill.tcl $(ROUTE_COMMON)
 $(STAMPS)/route_detail.sha256: $(BUILD)/fill.odb $(FLOW_DIR)/route_detail.tcl $(ROUTE_COMMON)
-$(STAMPS)/eco.sha256: $(BUILD)/route_detail.odb $(FLOW_DIR)/eco.tcl $(ROUTE_COMMON)
-$(STAMPS)/final.sha256: $(BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_latency.tcl $(ROUTE_COMMON)
+$(STAMPS)/metal_fill.sha256: $(BUILD)/route_detail.odb $(FLOW_DIR)/metal_fill.tcl flow/common/fill_rules.tcl $(ROUTE_COMMON)
+$(STAMPS)/eco.sha256: $(BUILD)/metal_fill.odb $(FLOW_DIR)/eco.tcl flow/common/fill_parasitics.tcl $(ROUTE_COMMON)
+$(STAMPS)/final.sha256: $(BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_latency.tcl \
+  flow/common/fill_parasitics.tcl $(ROUTE_COMMON)
 
 $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(eval $(BUILD)/$(stage).odb: $(STAMPS)/$(stage).sha256))
 
@@ -94,7 +96,7 @@ layout: $(BUILD)/place_detail.odb
 
 # Final views
 # The final stage writes its DEF, netlist, constraints and parasitics beside its database.
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb ;
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef $(BUILD)/spares.txt: $(BUILD)/final.odb ;
 
 # GDS
 # KLayout streams the DEF with the LEFs that the layout was made with, and puts in the layouts of the kit's

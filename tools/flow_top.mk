@@ -14,9 +14,10 @@ TOP_SOURCES = $(shell sed -e '/^#/d' -e '/^$$/d' $(TOP_FILE_LIST) 2>/dev/null)
 TOP_SDC_FUNC = sdc/$(TOP_LEVEL).func.sdc
 STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 
-TOP_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail eco final
+TOP_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail metal_fill \
+  eco final
 
-.PHONY: lane_abstract top_synth top_layout top_routed top top_gds top_picture top_force \
+.PHONY: lane_abstract top_synth top_layout top_routed top top_gds top_picture top_band_picture top_force \
   $(addprefix top_,$(TOP_STAGES))
 
 # Content stamps
@@ -34,7 +35,8 @@ top_force:
 # Lane abstract
 # The views come from the lane's latest database, taken in the order of the lane's stages. Its path is
 # part of the stamp, so another LANE_ODB remakes them too.
-LANE_STAGE_ORDER = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail eco final
+LANE_STAGE_ORDER = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail \
+  metal_fill eco final
 LANE_ODB ?= $(lastword $(wildcard $(foreach stage,$(LANE_STAGE_ORDER),$(LANE_BUILD)/$(stage).odb)))
 LANE_ABSTRACT ?= $(TOP_BUILD)/lane_abstract
 LANE_LEF ?= $(LANE_ABSTRACT)/sst_lane.lef
@@ -43,7 +45,7 @@ LANE_LIB_TYP ?= $(LANE_ABSTRACT)/sst_lane_typ.lib
 LANE_LIB_FAST ?= $(LANE_ABSTRACT)/sst_lane_fast.lib
 LANE_GDS ?= $(LANE_BUILD)/final.gds
 
-$(TOP_STAMPS)/lane_abstract.sha256: $(LANE_ODB) flow/lane_abstract.tcl sdc/sst_lane.func.sdc
+$(TOP_STAMPS)/lane_abstract.sha256: $(LANE_ODB) flow/lane_abstract.tcl flow/common/fill_parasitics.tcl sdc/sst_lane.func.sdc
 
 # Each corner is written in a session of its own, and the LEF with the slow corner.
 $(LANE_ABSTRACT)/sst_lane_%.lib: $(TOP_STAMPS)/lane_abstract.sha256
@@ -125,8 +127,12 @@ $(TOP_STAMPS)/route_global.sha256: $(TOP_BUILD)/cts.odb flow/top/route_global.tc
   $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/fill.sha256: $(TOP_BUILD)/route_global.odb flow/top/fill.tcl $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/route_detail.sha256: $(TOP_BUILD)/fill.odb flow/top/route_detail.tcl $(TOP_ROUTE_COMMON)
-$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/route_detail.odb flow/top/eco.tcl sdc/ullapool_sst.shift.sdc $(TOP_ROUTE_COMMON)
-$(TOP_STAMPS)/final.sha256: $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/cts_settings.tcl $(TOP_ROUTE_COMMON)
+$(TOP_STAMPS)/metal_fill.sha256: $(TOP_BUILD)/route_detail.odb flow/top/metal_fill.tcl flow/common/fill_rules.tcl \
+  $(TOP_ROUTE_COMMON)
+$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/metal_fill.odb flow/top/eco.tcl flow/common/fill_parasitics.tcl \
+  sdc/ullapool_sst.shift.sdc $(TOP_ROUTE_COMMON)
+$(TOP_STAMPS)/final.sha256: $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/cts_settings.tcl \
+  flow/common/fill_parasitics.tcl $(TOP_ROUTE_COMMON)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(TOP_STAMPS)/$(stage).sha256))
 
@@ -141,7 +147,8 @@ top_routed: $(TOP_BUILD)/final.odb
 
 # Final views
 # The final stage writes its DEF, netlist, constraints and parasitics beside its database.
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(TOP_BUILD)/final.spef $(TOP_BUILD)/spares.txt \
+  $(TOP_BUILD)/reports/islands.tsv: $(TOP_BUILD)/final.odb ;
 
 # GDS
 # KLayout streams the DEF and puts in the kit's cell layouts and the lane's own GDS, which already holds
@@ -168,6 +175,15 @@ top_picture: $(TOP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_PICTURE) PICTURE_WIDTH=480 \
 	  PICTURE_LEFS=$(LANE_LEF) openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	@echo "top_picture: wrote $(TOP_PICTURE) ($$(stat -c %s $(TOP_PICTURE)) bytes)"
+
+# Picture of the band
+# KLayout draws the band's cells from the final DEF in two strips, with the islands outlined and the spare
+# cells apart.
+TOP_BAND_PICTURE ?= doc/images/ullapool_sst_band.png
+top_band_picture: $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/islands.tsv
+	mkdir -p $(dir $(TOP_BAND_PICTURE))
+	$(TOP_PYTHON) scripts/band_picture.py --def $(TOP_BUILD)/final.def --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(LANE_LEF) --islands $(TOP_BUILD)/reports/islands.tsv --out $(TOP_BAND_PICTURE)
 
 # Whole top
 top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds

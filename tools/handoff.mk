@@ -72,6 +72,8 @@ endef
 $(eval $(call handoff_copy,ullapool_sst.gds,$(TOP_BUILD)/final.gds))
 $(eval $(call handoff_copy,ullapool_sst.v,$(TOP_BUILD)/final.v))
 $(eval $(call handoff_copy,sst_lane.v,$(LANE_BUILD)/final.v))
+$(eval $(call handoff_copy,ullapool_sst.spares.txt,$(TOP_BUILD)/spares.txt))
+$(eval $(call handoff_copy,sst_lane.spares.txt,$(LANE_BUILD)/spares.txt))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,ullapool_sst_$(corner).spef,$(TOP_BUILD)/final$(call handoff_rc,$(corner)).spef)) \
   $(eval $(call handoff_copy,sst_lane_$(corner).spef,$(LANE_BUILD)/final$(call handoff_rc,$(corner)).spef)))
