@@ -569,6 +569,11 @@ puts "cts: [llength $scan_cells] cells and [llength $scan_nets] nets of scan_clk
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 puts "cts: [join_islands_in_place] repair cells joined their islands"
+
+# Pull the port buffers back to their pins
+# The setup repair may place cells anew, and with the spare cells in it moved tx_axis_tready's buffer 180 um
+# from its pin, which the hand-off check found as 26 to 69 ps of hold between the views and flat timing.
+puts "cts: [pull_port_buffers] port buffers pulled to their pins"
 detailed_placement
 check_placement -verbose
 

@@ -107,3 +107,43 @@ proc open_islands {} {
     }
     return [dict size $boxes]
 }
+
+# Pull the port buffers to their pins
+# A port buffer that the placer pulls away from its pin leaves a long wire between them, which the block's
+# timing views model less exactly than flat timing does. tx_axis_tready's buffer stood 427 um from its pin,
+# and the views' hold there was 16 to 37 ps off flat timing; with the input buffers pulled, tx_axis_tvalid's
+# clock-to-output was 50 ps off. Each port buffer farther than the limit from its pin moves beside it and
+# joins the island that it lands in.
+proc pull_port_buffers {} {
+    global band_rows row_height port_buffer_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set band_top [expr {[$core yMin] + round($band_rows * $row_height * $dbu)}]
+    set row_step [expr {round($row_height * $dbu)}]
+    set pulled 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) <= round($port_buffer_reach * $dbu)} continue
+            set width [[$inst getMaster] getWidth]
+            set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+            set y [expr {min(max($pin_y, [$core yMin]), $band_top - $row_step)}]
+            set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+            $inst setLocation $x $y
+            set group [$inst getGroup]
+            if {$group ne "NULL"} { $group removeInst $inst }
+            set place [island_at $x $y]
+            if {$place ne "channel"} { [$block findGroup $place] addInst $inst }
+            incr pulled
+        }
+    }
+    return $pulled
+}

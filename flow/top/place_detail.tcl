@@ -19,40 +19,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Pull the port buffers to their pins
-# A port buffer that the placer pulls away from its pin leaves a long wire between them, which the block's
-# timing views model less exactly than flat timing does. tx_axis_tready's buffer stood 427 um from its pin,
-# and the views' hold there was 16 to 37 ps off flat timing; with the input buffers pulled, tx_axis_tvalid's
-# clock-to-output was 50 ps off. Each port buffer farther than the limit from its pin moves beside it and
-# joins the island that it lands in.
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set band_top [expr {[$core yMin] + round($band_rows * $row_height * $dbu)}]
-set row_step [expr {round($row_height * $dbu)}]
-set pulled 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set pin [$bterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) <= round($port_buffer_reach * $dbu)} continue
-        set width [[$inst getMaster] getWidth]
-        set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-        set y [expr {min(max($pin_y, [$core yMin]), $band_top - $row_step)}]
-        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
-        $inst setLocation $x $y
-        set group [$inst getGroup]
-        if {$group ne "NULL"} { $group removeInst $inst }
-        set place [island_at $x $y]
-        if {$place ne "channel"} { [$block findGroup $place] addInst $inst }
-        incr pulled
-    }
-}
-puts "place_detail: $pulled port buffers pulled to their pins"
+puts "place_detail: [pull_port_buffers] port buffers pulled to their pins"
 
 # Repair slew, load and fanout
 # Repeaters that land inside an island join it and the rest stay in the bus channels. scan_en gets its
