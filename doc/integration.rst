@@ -9,9 +9,9 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.0 (lane-r10 and top-r10) and
+Figures come from the layouts of release 1.1 (lane-r11 and top-r11) and
 from the project's own checks on them, in the release run
-(runs/release-1.0.rst).
+(runs/release-1.1.rst).
 
 Hand-off files
 --------------
@@ -34,9 +34,12 @@ Hand-off files
      - timing views, see `Timing views`_
    * - ``ullapool_sst.v``, ``sst_lane.v``
      - final netlists of the top and of the lane
+   * - ``ullapool_sst.spares.txt``, ``sst_lane.spares.txt``
+     - every spare cell with its cell, place and clock, see `Spare cells`_
    * - ``ullapool_sst_<corner>.spef``, ``sst_lane_<corner>.spef``
      - parasitics of each level at each RC corner (slow is max RC, typ
-       nominal, fast min RC), one lane file for all four lane instances
+       nominal, fast min RC), metal fill counted as grounded, one lane file
+       for all four lane instances
    * - ``ullapool_sst.<mode>.<corner>.sdc``
      - constraints of each mode (``func``, ``shift``) at each corner, with
        numbered port budgets, see `Port budgets`_
@@ -146,7 +149,7 @@ block.
      - 0.352% (top-r10)
    * - Each lane's grid
      - 2.0%
-     - 0.081% (lane-r10)
+     - 0.078% (lane-r11)
 
 The chip's own grid and bumps come on top of these figures.
 
@@ -378,6 +381,55 @@ A net reset closes both AXI4-Stream ports (``rx_axis_tready`` and
 is open at a net reset is abandoned on both sides. ``rx_axis_tready`` rises
 again within 8 net_clk cycles after the later of the two resets ends.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change. A cluster holds two
+2-input NAND, two 2-input NOR, two inverters, an AOI21, an OAI21, a 2-input
+mux, an XOR2, a buffer and two scan flops with reset (``sg13g2_sdfrbp_1``),
+with tie cells that hold their inputs. The clusters were placed and fixed
+before the main placement, and every cell is named ``spare_<cluster>_*``.
+The hand-off lists each spare cell with its cell, place and clock in
+``ullapool_sst.spares.txt`` and ``sst_lane.spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Flops and their clock
+   * - Each lane
+     - 8: one in each logic band, one in the spine beside each macro
+     - 136
+     - 16, on the lane's ``clk``
+   * - Top
+     - 18: about one every 200 um along the band in each island
+       (west 1, root 1, east 13, net 3)
+     - 306
+     - 30 on the ungated core_clk taps, 6 on net_clk in the net island
+
+Every logic input and every flop's data input is tied low and every reset
+high, at most eight pins to a tie cell, and every output is open. The spare
+flops hang on the clock tree of their region from the start and are
+stitched into the scan chains of their domain with ``scan_en`` on their scan
+enable, so the clock trees need no change when a spare is used and a used
+flop is already scan-tested. To use a spare, cut the pin's wire to its tie
+net, route the new signal to it, and route the output to its loads. The
+clock pins of the flops stay where they are, and a flop that is used keeps
+its place in its chain.
+
+Metal fill
+----------
+
+The block carries its own metal fill, made by the kit's filler rules before
+the final extraction: Metal1 to Metal5 in each lane and Metal1 to TopMetal1
+in the top, over the lanes too on TopMetal1. TopMetal2 carries no fill, so
+its minimum density (TM2.c) must be met by the chip's grid and fill. The
+block's parasitics and timing views count the fill as grounded shapes. The
+kit's density rules on the merged layouts of release 1.1 give the global
+density of each layer in runs/density-r02.rst.
+
 Straps
 ------
 
@@ -401,18 +453,20 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - Chains
      - Registers
      - Domain in functional mode
-     - Length (scan-shift, lane-r10 and top-r10)
+     - Length (scan-shift, lane-r11 and top-r11)
    * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
      - the lanes' registers
      - core_clk
-     - 413 or 414
+     - 417 or 418
    * - 16 to 21
      - the top's core_clk registers
      - core_clk
-     - 533 or 534
+     - 538 or 539
    * - 22 to 24
      - the top's net_clk registers
      - net_clk
-     - 314
+     - 316
 
-No chain holds more than 650 registers or mixes the two clock trees.
+No chain holds more than 650 registers or mixes the two clock trees. The
+spare flops are among them: 16 in each lane's four chains, 30 in chains 16 to
+21 and 6 in chains 22 to 24.

@@ -274,6 +274,31 @@ and bands of 58 to 64 rows overflowed the trial global route by 1,600 to
 against the estimated 16,000, while the top holds about 25,000 against
 10,000.
 
+Spare cells and metal fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds eight spare clusters, one in each logic band and one in the
+spine beside each macro, and the top holds one about every 200 um along the
+band in each island. A cluster holds two NAND2, two NOR2, two inverters, an
+AOI21, an OAI21, a MUX2, an XOR2, a buffer and two scan flops with reset,
+beside shared tie cells. The spare flops are clocked from the tree of their
+region from the start (the lane's clock, the ungated core_clk taps, or
+net_clk in the net island) and sit in the scan chains of their domain.
+
+The clusters enter in the layout flow, right after the floorplan, and not in
+the RTL. Synthesis removes logic whose outputs are open, so spares in the RTL
+would have to be kit cells instantiated and kept there, and the testbench,
+coverage and mutants would read them. Added after synthesis, they lie outside
+what equivalence compares with the RTL: the spare flops feed only the scan
+path, which equivalence holds off with ``scan_en`` at 0, and sign-off's
+equivalence and structure checks passed with them and no entry of their own.
+The ECO stage of each level checks that no repair has changed a spare cell
+or its ties.
+
+Each level carries its own metal fill, Metal1 to Metal5 in a lane and Metal1
+to TopMetal1 at the top, made before the ECO and the final extraction so that
+the parasitics count it. TopMetal2 is left to the chip.
+
 Test
 ----
 

@@ -61,3 +61,5 @@ top-r10,2026-12-26,ullapool_sst,signoff,0.265,,0.126,4,0,24679,443015,SIGNOFF PA
 top-r10,2026-12-26,ullapool_sst,signoff,0.113,,0.115,7,0,23995,437454,port buffers pulled to their pins; SIGNOFF PASS with both goals met
 release-1.0,2026-12-26,both,signoff,,,,,0,,,first attempt: make signoff from a clean checkout of 5e1cfde in 30 min 14 s: both levels SIGNOFF PASS; own checks pass; check-handoff fails on tx_axis_tready hold (16 to 37 ps pessimistic); port buffers then pulled to their pins
 release-1.0,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 3670d20 in 30 min 54 s: every step passed; signoff run --release passed at both levels
+lane-r11,2026-12-26,sst_lane,signoff,0.387,,0.104,,0,13596,215248,eight spare clusters (136 cells) fixed before placement; metal fill ahead of the ECO; SIGNOFF PASS (commit 3e12e64)
+top-r11,2026-12-26,ullapool_sst,signoff,0.319,,0.113,3,0,25266,452246,18 spare clusters (306 cells); metal fill to TopMetal1; port buffers pulled again after the tree; SIGNOFF PASS (commit 3e12e64)

@@ -1,28 +1,28 @@
 name,figure,value
 sst_lane,bench_offload_cycles,6906
-sst_lane,cell_area_um2,212136
+sst_lane,cell_area_um2,215248
 sst_lane,core_area_um2,1.71819e+06
 sst_lane,die_area_um2,1.73259e+06
 sst_lane,excepted_endpoints,0
 sst_lane,exceptions,4
-sst_lane,hold_slack_ns,0.089366
+sst_lane,hold_slack_ns,0.103527
 sst_lane,period_ns,10
-sst_lane,power_mw,56.3682
-sst_lane,setup_slack_ns,0.298954
+sst_lane,power_mw,56.657
+sst_lane,setup_slack_ns,0.387428
 sst_lane,synth_cells,9137
-sst_lane,timed_endpoints,7223
-sst_lane,wire_length_um,1.10937e+06
+sst_lane,timed_endpoints,7255
+sst_lane,wire_length_um,1.18298e+06
 ullapool_sst,bench_offload_cycles,6906
-ullapool_sst,cell_area_um2,437454
+ullapool_sst,cell_area_um2,452246
 ullapool_sst,core_area_um2,862638
 ullapool_sst,die_area_um2,8.24392e+06
 ullapool_sst,excepted_endpoints,326
 ullapool_sst,exceptions,12
-ullapool_sst,hold_slack_ns,0.114582
+ullapool_sst,hold_slack_ns,0.113384
 ullapool_sst,max_delays_ns,5
 ullapool_sst,period_ns,10
-ullapool_sst,power_mw,253.911
-ullapool_sst,setup_slack_ns,0.112807
-ullapool_sst,synth_cells,16050
-ullapool_sst,timed_endpoints,17660
-ullapool_sst,wire_length_um,3.17875e+06
+ullapool_sst,power_mw,255.972
+ullapool_sst,setup_slack_ns,0.319001
+ullapool_sst,synth_cells,16015
+ullapool_sst,timed_endpoints,17732
+ullapool_sst,wire_length_um,3.21714e+06
