@@ -421,3 +421,15 @@ on the design as built.
      - ``check-handoff`` (every port under both constraint sets, within
        10 ps) and its damaged twin (slow numbers in the fast files, budgets
        at the mean)
+   * - P4
+     - Fill added later inside the outline would be missing from the block's
+       parasitics, sign-off and views. The released lane had Metal1 at
+       34.2% and Metal5 at 19.5% against a minimum of 35%, and no TopMetal1.
+     - Each level fills by the kit's filler rules ahead of the ECO, Metal1
+       to Metal5 in a lane and Metal1 to TopMetal1 at the top, and its
+       extractions count the fill as grounded. Only TopMetal2 is left to the
+       chip. Sign-off extracts afresh and counts no fill, which stands open
+       in signoff/pending.
+     - the density runs of both levels (runs/density-r02.rst), ``check-fill``
+       and its damaged twin, ``flat-timing`` on the filled parasitics, and
+       sign-off's routing, DRC and LVS on the filled layouts

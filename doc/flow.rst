@@ -456,9 +456,9 @@ Clock tree
 ----------
 
 The clock enters at pin ``clk`` in the middle of the south edge. From there
-the lane has two trees. The register tree clocks the 1,654 flops, and the
-macro branch clocks the ten clock pins (``A_CLK`` and ``B_CLK``) of the five
-macros. The macro branch starts at its own buffer (``sg13g2_buf_8``) two rows
+the lane has two trees. The register tree clocks the 1,670 flops, 16 of them
+spare, and the macro branch clocks the ten clock pins (``A_CLK`` and
+``B_CLK``) of the five macros. The macro branch starts at its own buffer (``sg13g2_buf_8``) two rows
 above the clock pin, on the net of the pin itself, so it never passes through
 the register tree.
 
@@ -725,10 +725,12 @@ anew, with the rules that the metal fill stage wrote. Otherwise it passes the da
 unchanged. The repair judges its new buffers on estimates, so a second round
 runs on the extracted wires of the first if faults remain.
 
-On the present lane the route reads -0.081 ns of setup on those copies. The
-first round leaves the select lines of the accumulator (``u_acc.use_recent_l2``
-to ``recent_data[39]``) at -1.204 ns, and the second repairs the lane to
-+0.178 ns (runs/lane-r10.rst).
+On the lane of release 1.0, without fill, the route read -0.081 ns of setup
+on those copies. The first round left the select lines of the accumulator
+(``u_acc.use_recent_l2`` to ``recent_data[39]``) at -1.204 ns, and the second
+repaired the lane to +0.178 ns (runs/lane-r10.rst). On the filled lane of
+release 1.1 the ECO starts at -0.228 ns and ends at +0.153 ns after two rounds
+(runs/lane-r11.rst).
 
 Final views
 ~~~~~~~~~~~
@@ -785,7 +787,9 @@ It takes about 7 minutes on 8 threads, most of it in the drc decks, and writes
 and DRC. Between layouts, ``--only slack,electrical`` with an ``--out`` of its
 own takes under half a minute. The lane of lane-r10 passed every check, with
 its die area goal met, at +0.299 ns of setup and +0.089 ns of hold slack, in
-the release run (runs/release-1.0.rst). The bench catches 30 of the 30 mutants of the ``all``
+the release run of release 1.0 (runs/release-1.0.rst). The lane of lane-r11,
+with spare cells and metal fill, passed at +0.387 ns and +0.104 ns
+(runs/lane-r11.rst), and its sign-off counts no fill. The bench catches 30 of the 30 mutants of the ``all``
 draw and 17 of the 20 of the ``control`` draw.
 
 Run sequence

@@ -504,12 +504,12 @@ chains 22 to 24, each set cut by x into strips of equal count.
      - Flops a chain
    * - 16 to 21
      - core_clk
-     - 3,203
-     - 533 to 534
+     - 3,229, 30 of them spare
+     - 538 to 539
    * - 22 to 24
      - net_clk
-     - 1,538
-     - 512 to 513
+     - 948, 6 of them spare
+     - 316
 
 No chain holds more than 650 flops or mixes the trees. A flop that loads
 straight from a register of the other tree, or from ``core_rst_n`` or
@@ -791,8 +791,13 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-These figures come from the present layout (runs/top-r10.rst), which the
-release run rebuilt (runs/release-1.0.rst). The lanes are timed by views of
+The tables below come from the layout of release 1.0 (runs/top-r10.rst),
+which had neither spare cells nor metal fill. The layout of release 1.1
+(runs/top-r11.rst, rebuilt in runs/release-1.1.rst) ends with 25,266 cells
+and 452,246 um2, +0.37 ns of core_clk and +0.27 ns of net_clk setup at the
+slow corner and +0.10 ns of hold at the fast one, all with the fill grounded,
+and the islands use 93.7% (west), 67.2% (root), 46.6% (east) and 71.5% (net)
+of their rows. The lanes are timed by views of
 their routed database, with the lane's clock tree and extracted wires, so
 every figure that crosses a lane pin rests on an abstract. The ECO and final
 stages read the extracted wires scaled to the slow and fast RC corners.
@@ -880,8 +885,9 @@ The clock report of the final layout, with lanes counted by their views:
      - not negative
 
 The project's clock report (``make clock-report``), which reads the lanes'
-own routed netlists, gives 3.533 ns of insertion, 0.335 ns of skew in a lane
-and 0.426 ns across the block at the slow corner.
+own routed netlists, gave 3.533 ns of insertion, 0.335 ns of skew in a lane
+and 0.426 ns across the block at the slow corner on that layout, and gives
+3.630 ns, 0.310 ns and 0.399 ns on the layout of release 1.1.
 
 Sign-off of the present layout passes every check, with the die area goal
 met. It reads +0.113 ns of setup slack and +0.115 ns of hold slack over both

@@ -146,7 +146,7 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.352% (top-r10)
+     - 0.269% (top-r11)
    * - Each lane's grid
      - 2.0%
      - 0.078% (lane-r11)
@@ -167,18 +167,18 @@ Clocks
    * - ``core_clk``
      - 10.0 ns
      - south edge, middle
-     - at most 3.533 / 1.451 ns (clock-report)
-     - 3.187 / 1.301 ns
+     - at most 3.630 / 1.502 ns (clock-report)
+     - 3.246 / 1.320 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 1.938 / 0.809 ns (clock-report)
-     - 1.692 / 0.704 ns
+     - at most 1.977 / 0.804 ns (clock-report)
+     - 1.754 / 0.724 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - 3.056 to 3.532 / 1.202 to 1.435 ns (timing views)
-     - 3.384 / 1.356 ns
+     - 3.189 to 3.659 / 1.221 to 1.494 ns (timing views, smallest input slew)
+     - 3.481 / 1.387 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the

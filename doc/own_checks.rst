@@ -430,15 +430,16 @@ lanes as macros. The top is timed once under the sign-off constraints, which
 pick their reference registers in that session, and once under the numbered
 ones, and the worst slack of every port at each clock is recorded for setup
 and for hold. A port that has a slack under one set of constraints and not
-under the other fails. The numbers are written to 0.1 ps, and on the
-released layouts the largest gap was 0.4 ps. Every run reads its
+under the other fails. The numbers are written to 0.1 ps. On the
+layouts of release 1.0 the largest gap was 0.4 ps, and on those of release
+1.1 it was 0.1 ps (runs/release-1.1.rst). Every run reads its
 constraints strictly: a line that the timer cannot parse, a port or pin that
 is not found and a missing file each stop the run with a FAIL, and so do a
 crash and the time limit.
 
 The check does not time the views under the numbered constraints with their
 driving cells against the sign-off constraints. In one such run by hand on
-the released layouts, at the slow and fast corners, the stream and AXI ports
+the layouts of release 1.0, at the slow and fast corners, the stream and AXI ports
 agreed within 7 ps, while the scan ports of the lanes' chains differed by up
 to 163 ps. The gap lies in the lanes' scan paths, which the lane's timing
 view and the flat lane time differently. Its cause was not traced.
@@ -456,7 +457,10 @@ A first release run failed the check at one port: the views' hold at
 within 5.0 ps. The port's buffer stood 427 um from its pin, so a long wire
 lay in front of it. The flow now pulls every port buffer to its pin, and the
 largest gap fell to 6.7 ps (runs/release-1.0.rst). The tolerance stayed at
-10 ps.
+10 ps. With the spare cells in, the tree stage's repair moved the same buffer
+180 um from its pin, and the views' hold there exceeded flat timing's by 26
+to 69 ps. The flow now pulls the port buffers again after that repair, and
+the largest gap on the layouts of release 1.1 is 6.6 ps (runs/top-r11.rst).
 
 A port with a path in the block but no arc in the view fails, and so does
 the other way round. The check prints the mean register arrival of each
@@ -473,8 +477,8 @@ register's early and late arrival (``tests/cases/handoff_bad_sdc.awk``). It
 passes only if the outline, the pin box, both TopMetal2 shapes, the timing,
 the title of the fast constraints and the port slacks of the fast and the
 typical constraints in both modes are each reported as faults and every
-input was read. On the released layouts the budgets at the mean missed the
-sign-off slacks by up to 122 ps, and the slow numbers at the fast corner by
+input was read. On the layouts of release 1.0 the budgets at the mean missed
+the sign-off slacks by up to 122 ps, and the slow numbers at the fast corner by
 up to 2.2 ns.
 
 Damaged twins

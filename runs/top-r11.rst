@@ -38,7 +38,7 @@ tree stage's setup repair placed cells anew and left the buffer 180 um from
 the pin at (3,069.12, 132.30) um. The pull of the port buffers to their pins
 is now a procedure of ``islands.tcl``, run in the detailed placement (370
 buffers) and again after the tree stage's repair (13 buffers). The hand-off
-check then passed within 2.5 ps.
+check then passed, its largest gap 6.6 ps at ``tx_axis_tlast``.
 
 Results
 -------
