@@ -252,8 +252,8 @@ number is therefore the budget moved by the late or the early arrival:
 The credit is the pessimism that the timer removes on the part of the clock
 tree that an output's launching register shares with the reference register.
 It depends on the launching register, so the output numbers differ from port
-to port, by a credit of 0.026 to 0.355 ns at the slow corner and 0.010 to
-0.145 ns at the fast corner. Inputs, and ports that have no path in a mode,
+to port, by a credit of 0.028 to 0.393 ns at the slow corner and 0.011 to
+0.166 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and
@@ -261,10 +261,10 @@ the number.
 
 One arrival per clock and corner, such as the mean, cannot stand for both
 sides, because the early and late arrivals of the reference register lie
-0.09 to 0.39 ns apart. A budget at the mean would be optimistic by half of
-that, up to 0.197 ns at the slow corner and 0.085 ns at the fast corner,
-which is more than the top's margins of +0.113 ns in setup and +0.115 ns in
-hold.
+0.098 to 0.443 ns apart. A budget at the mean would be optimistic by half of
+that, up to 0.221 ns at the slow corner, two thirds of the top's setup
+margin of +0.319 ns, and 0.093 ns at the fast corner, most of its hold
+margin of +0.113 ns.
 
 .. list-table::
    :header-rows: 1
@@ -275,30 +275,30 @@ hold.
      - Input delay of every input of the clock, max / min (ns)
    * - func, slow
      - core_clk
-     - 3.036 / 3.410
-     - 7.910 / 3.036
+     - 3.084 / 3.501
+     - 8.001 / 3.084
    * - func, fast
      - core_clk
-     - 1.249 / 1.406
-     - 5.906 / 1.249
+     - 1.264 / 1.448
+     - 5.948 / 1.264
    * - func, slow
      - net_clk
-     - 1.625 / 1.835
-     - 5.335 / 1.625
+     - 1.683 / 1.906
+     - 5.406 / 1.683
    * - func, fast
      - net_clk
-     - 0.671 / 0.763
-     - 4.263 / 0.671
+     - 0.689 / 0.787
+     - 4.287 / 0.689
    * - shift, slow
      - scan_clk
-     - 3.205 / 3.599
-     - 13.599 / 3.205
+     - 3.289 / 3.732
+     - 13.732 / 3.289
    * - shift, fast
      - scan_clk
-     - 1.274 / 1.444
-     - 11.444 / 1.274
+     - 1.309 / 1.496
+     - 11.496 / 1.309
 
-The figures come from ``make handoff`` on the released layouts. The typical
+The figures come from ``make handoff`` on the layouts of release 1.1. The typical
 corner, the outputs and the reference register of each clock are in the
 table file.
 
@@ -311,14 +311,15 @@ register of each clock and times every budgeted port at its worst path for
 the credit. ``check-handoff`` times the top in the same way once with the
 sign-off constraints and once with the numbered ones, and every port's worst
 setup and hold slack must agree within 10 ps in both modes at every corner.
-On the released layouts the largest gap was 0.4 ps.
+On the layouts of release 1.1 the largest gap was 0.1 ps.
 
-The sign-off extracts parasitics of its own, so it picks other registers
-near the same mean. In the top's sign-off run on the released layouts the
-reference arrivals that its setup and hold reports show differ from the ones
-here by 0.4 ps for core_clk at the slow corner, by 11 to 25 ps for both
-functional clocks at the typical and fast corners, and by up to 38 ps for
-scan_clk. The numbers follow the flow's parasitics, as the timing views do.
+The sign-off extracts parasitics of its own, which count no metal fill, so it
+picks other registers near the same mean. In the top's sign-off run of
+release 1.1 the late reference arrival that its setup reports show for the
+inputs was earlier than the one here by 44.7 ps for core_clk and 73.5 ps for
+scan_clk at the slow corner, and within 31 ps at the typical and fast
+corners, where core_clk and net_clk came out up to 10 ps later than here. The
+numbers follow the flow's parasitics, fill included, as the timing views do.
 
 Timing views
 ------------
