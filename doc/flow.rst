@@ -385,7 +385,11 @@ if one has changed. The ECO stage is the last that changes cells, and it
 checks every cluster against ``spare_clusters``: each member keeps its master
 and fixed place, its tied pins stay on a tie net of its cluster with one tie
 and at most eight loads, the logic outputs stay open and the flops reach
-``clk`` and ``scan_en``.
+``clk`` and ``scan_en``. On a damaged copy of a final database, with a
+resized flop, a removed cell, a pin moved off its tie, a pin buffered off its
+tie, a logic output in use and a tie no longer fixed, the check found all
+seven faults. That test was run by hand in a scratch session, and no target
+of the make files repeats it.
 
 .. list-table:: Lane with spares, trial run of the spares, against lane-r10
    :header-rows: 1

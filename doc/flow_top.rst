@@ -242,9 +242,12 @@ same name. After its last repair the ECO stage checks every
 cluster and stops the flow if a spare cell has another master or is no longer
 LOCKED, if a logic or tie cell is open to repair, if a tied pin has left the
 tie nets of its cluster, if a tie net has gained a driver or a load, or if a
-spare flop reaches its clock port through a clock gate. The final stage lists
-every spare cell in ``spares.txt``, with its cell, place, orientation and
-clock port.
+spare flop reaches its clock port through a clock gate. In a scratch session
+the check failed on damaged copies of a final database (a buffered tie net,
+a resized flop, an unlocked cell, a removed cell, a flop moved under a lane
+gate) and passed on the clean one. No target of the make files repeats that
+test. The final stage lists every spare cell in ``spares.txt``, with its
+cell, place, orientation and clock port.
 
 Pins
 ~~~~
