@@ -159,6 +159,20 @@ Each damaged twin failed as it must. Against release 1.0:
      - 6,906 cycles
      - 6,906 cycles
 
+Release 1.0 rebuilt
+-------------------
+
+To show that release 1.0 stays buildable from its commit, ``make signoff``
+ran once more in a clean clone of ``3670d20`` with an empty build folder, on
+the same day as this release. It passed every step in 1,762 s (29 min 22 s),
+and both record checks passed against the figures of that commit::
+
+    SIGNOFF PASS sst_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ullapool_sst: 31 passed; not applicable: frozen, rebuilt, faults
+    own-checks: PASS, all checks and their damaged twins behave
+    check-handoff: PASS, abstract, GDS and timing views agree with the layout within 10 ps
+    signoff: every step passed
+
 Not checked or open
 -------------------
 

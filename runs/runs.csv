@@ -65,3 +65,4 @@ lane-r11,2026-12-26,sst_lane,signoff,0.387,,0.104,,0,13596,215248,eight spare cl
 top-r11,2026-12-26,ullapool_sst,signoff,0.319,,0.113,3,0,25266,452246,18 spare clusters (306 cells); metal fill to TopMetal1; port buffers pulled again after the tree; SIGNOFF PASS (commit 3e12e64)
 density-r02,2026-12-26,both,signoff,,,,,,,,density rules on the filled layouts of c4bfcc3: only TM2.c fails at both levels and TM1.c in the lane; Metal1 to Metal5 36.3% to 45.7%; TopMetal1 37.2% at the top
 release-1.1,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of c4bfcc3 in 45 min 23 s: every step passed; signoff run --release passed at both levels
+release-1.0,2026-12-26,both,signoff,,,,,0,,,rebuilt: make signoff from a clean checkout of 3670d20 in 29 min 22 s: every step passed, both record checks passed
