@@ -12,6 +12,7 @@ include tools/flow_top.mk
 include tools/sim.mk
 include tests/floorplan.mk
 include tests/own_checks.mk
+include tests/spares.mk
 include tools/handoff.mk
 include tests/handoff.mk
 

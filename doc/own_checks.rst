@@ -4,7 +4,7 @@ Own checks
 Sign-off judges most of what the block must meet. A few targets of the
 specification are measured by short scripts of the project's own: the clock
 tree per region, timing across the lane boundary, the scan chains, the reset
-state, the power ratio and the metal fill. This guide tells you what each
+state, the power ratio, the metal fill and the spare cells. This guide tells you what each
 script measures, from which files, and how you run it. The tools behind the timer and the
 simulator are listed in ``tools/README.rst``, and their command lines are in
 ``tools/checks.mk``.
@@ -481,6 +481,125 @@ input was read. On the layouts of release 1.0 the budgets at the mean missed
 the sign-off slacks by up to 122 ps, and the slow numbers at the fast corner by
 up to 2.2 ns.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for metal-only changes, and the
+ECO stage of each level checks every cluster after its last repair. The lane
+runs ``spare_faults`` from ``flow/lane/route_procs.tcl``, and the top runs
+``top_spare_faults`` from ``flow/top/spare_checks.tcl``.
+``tests/check_spares.tcl`` runs the same check on any database of either
+level, so you can check a layout again after a change made by hand or by a
+metal-only ECO. You run it on the final database of both levels with
+``make check-spares``. Its targets are in ``tests/spares.mk``, and
+``SPARES_LANE_DB`` and ``SPARES_TOP_DB`` point it at other databases, such as
+``eco.odb``. The logs go to ``build/spares_check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - Members
+     - every member of each cluster in ``spare_clusters`` of the lane's
+       floorplan settings
+     - every member of each cluster that the database holds, by the name
+       ``spare_<island>_<index>_<member>``
+   * - Master and place
+     - the master that the cluster was made with, LOCKED
+     - the same
+   * - Do-not-touch
+     - not checked
+     - on every logic and tie cell
+   * - Tied pins
+     - on a tie net of the cell's own cluster
+     - the same, on every spare that is not used
+   * - Tie nets
+     - one tie cell, at most eight loads, all of them in the cluster
+     - the same, with no port and do-not-touch on the net
+   * - Logic outputs
+     - open
+     - open, on every spare that is not used
+   * - Flops
+     - ``CLK`` reaches ``clk`` and ``SCE`` reaches ``scan_en``
+     - ``CLK`` reaches ``core_clk``, or ``net_clk`` in the net island,
+       through no clock gate
+
+A metal-only change at the top takes spare cells into the logic. You list
+them in a file, one instance name per line, where ``#`` starts a comment,
+and give it in ``SPARES_TOP_USED``. Every input of a used spare must be on a
+net that has a driver and is no tie net, and at least one of its outputs must
+drive a load. For a flop every input counts, ``RESET_B`` included. All other
+rules stay, and a tie cell that has lost all its loads to used spares is
+accepted. A name that is no member of a cluster is a fault. The top's ECO
+stage calls the same procedure with an empty list. The lane's check takes no
+list, because the lane's flow is frozen at release 1.1, and the script stops
+if you give one.
+
+The top's check holds the outputs of the free logic spares open since it
+learned the used list. The check that release 1.1's ECO stage ran did not,
+and a copy of the top's final database with a spare output in use passed it.
+
+The script prints every fault and ends on ``spares: FAIL`` with the number of
+faults and exit status 1, or on ``spares: PASS`` with the number of clusters.
+A missing input, a database without spare cells, a line of the used list
+with more than one name and a used list for the lane each end the run on
+``spares: FAIL,`` with the cause and exit status 2. A run over
+``SPARES_TIMEOUT`` seconds (300 by default) fails too.
+
+The damaged twin ``check-spares-bad`` makes a fresh copy of the final
+database of a level for each case with ``tests/damage_spares.tcl``, damages
+the cluster ``spare_band1`` of the lane or ``spare_east_3`` of the top, and
+runs the check on the copy. Each case must end on the check's own list of
+faults and hold the faults that ``tests/spares.mk`` expects of it. The case
+``used`` must pass. A copy that behaves is deleted, and the logs stay in
+``build/spares_check/bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - Levels
+   * - ``unlocked``
+     - a NAND2 set to PLACED
+     - both
+   * - ``moved``
+     - a flop unlocked and moved by two sites
+     - both
+   * - ``input_on_logic``
+     - an XOR2 input taken off its tie onto a logic net
+     - both
+   * - ``output_load``
+     - an inverter output given a net with one load
+     - both
+   * - ``master_swap``
+     - a NOR2 swapped for ``sg13g2_nor2_2``, still do-not-touch
+     - both
+   * - ``tie_removed``
+     - a tie cell with eight loads removed
+     - both
+   * - ``used_tied``
+     - a NAND2 listed as used that is still tied
+     - top
+   * - ``used_unknown``
+     - ``spare_east_99_nand2_0``, which does not exist, listed as used
+     - top
+   * - ``used_unlisted``
+     - two NAND2 and two NOR2 wired into the logic, none of them listed
+     - top
+   * - ``used_floating``
+     - the same four listed, one input on a net without a driver
+     - top
+   * - ``used``
+     - the same four listed and wired, which empties a tie cell
+     - top, must pass
+
+On the final databases of release 1.1 both targets passed, and the 17 cases
+of the twin took 6 s together. The eco databases of both levels pass the
+check as well.
+
 Damaged twins
 -------------
 
@@ -519,6 +638,11 @@ Damaged twins
      - ``tests/cases/top_floorplan_bad.tcl`` on the top's layouts, and a GDS
        with a TopMetal2 strap
      - every damaged item fails
+   * - ``check-spares-bad``
+     - ``tests/damage_spares.tcl`` on copies of both levels' final
+       databases, one damage to a copy
+     - every damaged copy fails with its expected faults, and the used
+       spares pass
 
 Each twin fails if its check passes or stops without its own verdict.
 
@@ -547,3 +671,11 @@ What the checks leave out
 - The top floorplan check judges the edge of the named pins only. Their order,
   and the south pins other than ``core_clk``, are not checked. Wires are read
   from the routed DEF, and the GDS is searched for the grid's layers only.
+- The spare check compares no place with ``spares.txt``. The database
+  refuses to move a LOCKED cell, so a moved spare shows as PLACED, but a
+  spare that is locked again after a move passes.
+- A spare flop always drives its scan chain, so the output rule of a used
+  spare cannot fail for a flop.
+- The twin of the spare check damages one cluster of each level. It does not
+  damage a flop's clock or scan enable, or lift a do-not-touch, so those
+  rules are not seen to fail by a make target.

@@ -145,74 +145,10 @@ if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
 }
 
 # Check the spare cells
-# Every cluster must still hold its cells as they were made, fixed in place, with every tied pin on a tie net
-# of its own cluster that nothing else loads. A spare flop must reach its clock port through no clock gate.
 source flow/common/spares.tcl
 source flow/top/clock_report.tcl
-set spare_faults {}
-set spare_clusters [dict create]
-foreach inst [spare_insts] {
-    if {![regexp {^spare_([a-z]+)_(\d+)_(\w+)$} [$inst getName] -> place index suffix]} {
-        lappend spare_faults "[$inst getName] has no cluster name"
-        continue
-    }
-    dict lappend spare_clusters ${place}_$index $suffix
-    if {[$inst getPlacementStatus] ne "LOCKED"} { lappend spare_faults "[$inst getName] is [$inst getPlacementStatus]" }
-    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend spare_faults "[$inst getName] is open to repair" }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^tie(lo|hi)_\d+$} $suffix -> kind]} {
-        if {$master ne "sg13g2_tie$kind"} { lappend spare_faults "[$inst getName] is a $master" }
-        continue
-    }
-    set expected ""
-    foreach {member cell tied} $::spare_members {
-        if {$member eq $suffix} { lassign [list $cell $tied] expected pins }
-    }
-    if {$expected eq ""} {
-        lappend spare_faults "[$inst getName] is no member of a cluster"
-        continue
-    }
-    if {$master ne $expected} { lappend spare_faults "[$inst getName] is a $master, not a $expected" }
-    foreach {pin value} $pins {
-        set net [[$inst findITerm $pin] getNet]
-        set kind [expr {$value ? "hi" : "lo"}]
-        if {$net eq "NULL" || ![string match spare_${place}_${index}_tie${kind}_* [$net getName]]} {
-            lappend spare_faults "[$inst getName]/$pin is not on a tie net of its cluster"
-        }
-    }
-    if {[[$inst getMaster] isSequential]} {
-        set port [spare_clock_port [$inst findITerm CLK]]
-        set wanted [expr {$place eq "net" ? "net_clk" : "core_clk"}]
-        if {$port ne $wanted || [llength [clock_trace [$inst findITerm CLK]]] != 1} {
-            lappend spare_faults "[$inst getName] is clocked from $port through [join [clock_trace [$inst findITerm CLK]] {, }]"
-        }
-    }
-}
-foreach net [[ord::get_db_block] getNets] {
-    if {![regexp {^((spare_[a-z]+_\d+)_tie(lo|hi)_\d+)_net$} [$net getName] -> tie cluster]} continue
-    set drivers {}
-    set loads 0
-    set strangers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [[$iterm getInst] getName]
-        } else {
-            incr loads
-            if {![string match ${cluster}_* [[$iterm getInst] getName]]} { incr strangers }
-        }
-    }
-    if {$drivers ne [list $tie] || $loads > $::spare_pins_per_tie || $strangers || [llength [$net getBTerms]] ||
-        ![$net isDoNotTouch]} {
-        lappend spare_faults [format "tie net %s has drivers {%s} and %d loads, %d outside its cluster, do-not-touch %d" \
-            [$net getName] [join $drivers] $loads $strangers [$net isDoNotTouch]]
-    }
-}
-if {![dict size $spare_clusters]} { lappend spare_faults "the top holds no spare cluster" }
-dict for {cluster suffixes} $spare_clusters {
-    foreach {suffix master pins} $::spare_members {
-        if {$suffix ni $suffixes} { lappend spare_faults "cluster $cluster has lost its $suffix" }
-    }
-}
+source flow/top/spare_checks.tcl
+set spare_faults [top_spare_faults {} spare_clusters]
 if {[llength $spare_faults]} {
     foreach fault $spare_faults { puts "eco: spare fault: $fault" }
     error "eco: [llength $spare_faults] faults in the spare clusters"
