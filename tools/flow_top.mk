@@ -129,7 +129,7 @@ $(TOP_STAMPS)/fill.sha256: $(TOP_BUILD)/route_global.odb flow/top/fill.tcl $(TOP
 $(TOP_STAMPS)/route_detail.sha256: $(TOP_BUILD)/fill.odb flow/top/route_detail.tcl $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/metal_fill.sha256: $(TOP_BUILD)/route_detail.odb flow/top/metal_fill.tcl flow/common/fill_rules.tcl \
   $(TOP_ROUTE_COMMON)
-$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/metal_fill.odb flow/top/eco.tcl flow/common/fill_parasitics.tcl \
+$(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/metal_fill.odb flow/top/eco.tcl flow/top/spare_checks.tcl flow/common/fill_parasitics.tcl \
   sdc/ullapool_sst.shift.sdc $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/final.sha256: $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/cts_settings.tcl \
   flow/common/fill_parasitics.tcl $(TOP_ROUTE_COMMON)
