@@ -305,7 +305,7 @@ preamble and FCS, which the MAC adds. Byte offsets are within the frame.
    * - 15
      - 1
      - DSCP, ECN
-     - 0x00
+     - 0x20 (DSCP CS1, ECN 0)
    * - 16
      - 2
      - total length
@@ -362,6 +362,15 @@ preamble and FCS, which the MAC adds. Byte offsets are within the frame.
      - 1,280
      - payload
      - 64 words of 20 bytes
+
+Byte 15 marks every statistics packet for the scavenger class, DSCP CS1, so
+that a switch queues it behind the beamlet frames that share the MAC's link.
+
+The header checksum is the one's complement of the one's-complement sum of the
+ten 16-bit words in bytes 14 to 33, taken with the checksum field at 0. The
+words of a header as sent therefore sum to 0xFFFF. The fixed part of the header
+(the words 0x4520, 0x0532 and 0x4000, and the protocol as 0x0011) sums to
+0x8A63, and the TTL, the identification and the two IP addresses add the rest.
 
 Statistics header, at frame offset 42:
 
@@ -462,8 +471,11 @@ been taken, if all of these hold:
 
 Every other frame is dropped without effect. Bytes past 77 are ignored, and so
 are the IPv4 total length, the fragment fields and the UDP length and
-checksum. Because the addresses must match the block's own, a packet for
-another chip of the station is dropped even if a switch floods it.
+checksum. Byte 15 (DSCP and ECN) is not checked either, so a configuration
+packet can carry any marking, 0x20 as the statistics packets do or 0x00. Its
+word still counts in the header checksum of rule 6. Because the addresses must
+match the block's own, a packet for another chip of the station is dropped even
+if a switch floods it.
 
 Configuration payload, at frame offset 42:
 

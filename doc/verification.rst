@@ -211,6 +211,11 @@ Checks in every run
      - 336 beats, ``tx_axis_tkeep`` 0xF, ``tx_axis_tlast`` on beat 335 only,
        every byte as the model expects, and no frame the model does not expect
      - Frame layout, Transmit stream
+   * - frame header
+     - byte 15 of every frame is 0x20 (DSCP CS1, ECN 0) and its bytes 14 to
+       33 have the one's-complement sum 0xFFFF, judged from the frame's own
+       bytes before it is compared with the model
+     - Frame layout
    * - transmit stream rules
      - a beat and ``tx_axis_tvalid`` hold until taken, ``tx_axis_tvalid``
        stays high within a frame, ``tx_axis_tlast`` is 0 while
@@ -246,6 +251,12 @@ Checks in every run
 The X checks matter only in the four-state simulator, which is why every run
 also runs there.
 
+The frame header check repeats two fields of the frame compare on its own, so
+that its error names the field, the frame's number in the run, its packet
+number and its interval index. A frame cut short by a core reset is judged
+only when bytes 0 to 53 come before its last beat. Every run prints how many
+headers it judged, next to its count of frames.
+
 A frame cut short by a core reset is checked against the frame it replaces,
 except for its last beat, whose data the specification leaves open. Only one
 such frame may follow each core reset, and no frame may start after it until
@@ -256,6 +267,54 @@ the ``bypass`` run, once five valid sample sets come in a row during an
 offload, ``tx_axis_tvalid`` may fall within the frames of that offload, as the
 specification, section Offload, allows. This includes a frame of that offload
 cut short by a core reset. Every other run fails if its stream ever does that.
+
+Frame header check on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's design sends byte 15 as 0x00. Its RTL, copied unchanged from
+commit c4bfcc3 into a build folder, was run with a changed file list::
+
+   make sim-run RUN=workload SIM_BUILD=build/bench_dscp/release_1v1 \
+     DESIGN_LISTS="build/bench_dscp/release_1v1/sst_lane.f build/bench_dscp/release_1v1/ullapool_sst.f"
+
+The run fails, and its log begins and ends with these lines::
+
+   ERROR 105987.5 ns: statistics frame 0 of the run (packet 0 of interval 0): byte 15 (DSCP, ECN) is 00, expected 20 (DSCP CS1, ECN 0)
+   ERROR 105987.5 ns: frame differs from packet 0 of offload 1 at byte 15: got 00 expected 20
+   ...
+   172705.0 ns: 32 frame headers checked for DSCP CS1 and the IPv4 checksum
+   64 errors
+   BENCH FAIL
+
+The same copy, and three others, were run through every run in both
+simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - Runs that fail
+     - First error
+   * - release 1.1
+     - all but ``idle``, which sends no frame
+     - ``byte 15 (DSCP, ECN) is 00, expected 20 (DSCP CS1, ECN 0)``
+   * - release 1.1 with byte 15 set to 0x20 and the checksum logic left as
+       it was
+     - all but ``idle``
+     - ``IPv4 header checksum is e8f1, bytes 14 to 33 sum to 0020, not ffff
+       (e8d1 would be right)``
+   * - release 1.1 with byte 15 set to 0x20 and 0x20 added at the folded
+       header sum
+     - none
+     -
+   * - the one above, with a parser that also requires byte 15 of a
+       configuration packet to be 0x00
+     - ``config``
+     - ``frame differs from packet 0 of offload 1 at byte 4: got 0b expected
+       0c``, because the marked packet that moves the address was dropped
+
+The last two copies stand in for the changed RTL, which had not been
+committed when these runs were made.
 
 Runs
 ----
@@ -297,7 +356,9 @@ no control output is unknown after reset (R1, R9).
        a tkeep hole and a cut frame, all dropped. Each carries a new own
        address, so a wrong acceptance also drops every later packet. A packet
        that moves the address is followed at once by one to the new address,
-       which is taken, and by one to the old address, which is dropped. Two
+       which is taken, and by one to the old address, which is dropped. The
+       packet that moves the address carries byte 15 as 0x20, which the
+       block must ignore. Two
        packets commit before the first start and the second, padded to 101
        bytes, applies. A last packet lands inside the commit window of the
        first sync and must apply whole at that start or at the next one. All
@@ -592,8 +653,9 @@ Mutants
 -------
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
-the port checks without the power checks. These are its results on the
-current RTL and bench:
+the port checks without the power checks. These are its results on release
+1.1's RTL and bench. They have not been taken again since the bench gained the
+frame header check and began to expect byte 15 as 0x20:
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,9 @@ module sst_packetizer (
     localparam logic [7:0] LAST_WORD = 8'd167;
     localparam logic [7:0] HEADER_WORDS = 8'd8;
 
+    // DSCP CS1 (scavenger class) and ECN 0 in header byte 15
+    localparam logic [7:0] DSCP_ECN = 8'h20;
+
     logic         active_q;
     logic [1:0]   settle_q;
     logic [4:0]   packet_q;
@@ -66,15 +69,17 @@ module sst_packetizer (
     endfunction
 
     // Sum the IPv4 header
-    // The fixed words 0x4500, 0x0532, 0x4000 and 0x0011 sum to 0x8A43. The offload fields are folded
-    // first, and the identification of each packet is added two registers ahead of header word 3.
+    // The fixed words 0x4520, 0x0532, 0x4000 and 0x0011 sum to 0x8A63. The first sum takes 0x8A43, the
+    // words with DSCP 0, and the DSCP's 0x20 is added at the folded sum, where release 1.2 put it in metal
+    // with spare cells. The offload fields are folded first, and the identification of each packet is added
+    // two registers ahead of header word 3.
     assign ident = {offload_index[10:0], packet_q};
 
     always_ff @(posedge clk) begin
         base_sum_q <= 19'h08A43 + {3'd0, offload_ttl, 8'h00}
             + {3'd0, offload_own_ip[31:16]} + {3'd0, offload_own_ip[15:0]}
             + {3'd0, offload_dst_ip[31:16]} + {3'd0, offload_dst_ip[15:0]};
-        base_fold_q <= {1'b0, base_sum_q[15:0]} + {14'd0, base_sum_q[18:16]};
+        base_fold_q <= {1'b0, base_sum_q[15:0]} + {14'd0, base_sum_q[18:16]} + {9'd0, DSCP_ECN};
         ident_sum_q <= {1'b0, base_fold_q} + {2'd0, ident};
         checksum_q <= ~ident_final;
     end
@@ -88,7 +93,7 @@ module sst_packetizer (
         offload_own_mac,
         16'h0800,
         8'h45,
-        8'h00,
+        DSCP_ECN,
         16'd1330,
         ident,
         16'h4000,

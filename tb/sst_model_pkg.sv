@@ -16,6 +16,9 @@ package sst_model_pkg;
   localparam int INTERVAL_MAX = 156250;
   localparam int CONFIG_PORT = 16'h5353;
 
+  // DSCP CS1 (scavenger class) and ECN 0 in byte 15 of every statistics frame
+  localparam byte unsigned STATS_DSCP_ECN = 8'h20;
+
   // An interval that ends with at most this many beats of packet 31 still to go may find
   // the offload complete or in progress, so the model keeps both outcomes.
   localparam int UNSURE_BEATS = 48;
@@ -505,7 +508,7 @@ package sst_model_pkg;
         frame.put(6, 6, header.own_mac);
         frame.put(12, 2, 16'h0800);
         frame.put(14, 1, 8'h45);
-        frame.put(15, 1, 8'h00);
+        frame.put(15, 1, STATS_DSCP_ECN);
         frame.put(16, 2, 1330);
         frame.put(18, 2, {index[10:0], 5'(packet)});
         frame.put(20, 2, 16'h4000);

@@ -189,6 +189,7 @@ module tb_ullapool_sst;
   int tx_beats;
   int tx_frames_total;
   int tx_short_frames;
+  int tx_headers_checked;
   int tx_stall_rate;
   int tx_stall_max;
   int tx_stall_left;
@@ -332,6 +333,7 @@ module tb_ullapool_sst;
     tx_beats = 0;
     tx_frames_total = 0;
     tx_short_frames = 0;
+    tx_headers_checked = 0;
     tx_stall_rate = 0;
     tx_stall_max = 1;
     tx_stall_left = 0;
@@ -720,6 +722,33 @@ module tb_ullapool_sst;
     return 1'b1;
   endfunction
 
+  // IPv4 marking and checksum of a sent frame, judged from its own bytes
+  // The last beat of a frame cut short by a core reset carries any data, so a header that reaches into
+  // it is left to the frame compare.
+  function automatic void check_frame_header(byte_array_t got, int length, bit short_frame);
+    string which;
+    byte_array_t zeroed;
+    bit [15:0] header_sum;
+    bit [15:0] correct;
+    if (short_frame && length - 4 < 54) return;
+    tx_headers_checked++;
+    which = $sformatf("statistics frame %0d of the run (packet %0d of interval %0d)", tx_frames_total,
+                      got[48], get_field(got, 50, 4));
+
+    if (got[15] != STATS_DSCP_ECN)
+      fail($sformatf("%s: byte 15 (DSCP, ECN) is %02h, expected %02h (DSCP CS1, ECN 0)", which, got[15],
+                     STATS_DSCP_ECN));
+
+    header_sum = ones_sum(got, 14, 20);
+    if (header_sum != 16'hffff) begin
+      zeroed = got;
+      put_field(zeroed, 24, 2, 0);
+      correct = ~ones_sum(zeroed, 14, 20);
+      fail($sformatf("%s: IPv4 header checksum is %04h, bytes 14 to 33 sum to %04h, not ffff (%04h would be right)",
+                     which, 16'(get_field(got, 24, 2)), header_sum, correct));
+    end
+  endfunction
+
   function automatic void transmit_frame_end();
     byte_array_t got;
     string message;
@@ -734,6 +763,7 @@ module tb_ullapool_sst;
       if (abort_short_seen) fail("a second short frame after one core reset");
       abort_short_seen = 1'b1;
     end
+    check_frame_header(got, length, short_frame);
     message = scoreboard.check_frame(got, length, abort_window, tx_skip_allowed);
     if (message != "")
       fail(message);
@@ -1360,6 +1390,7 @@ module tb_ullapool_sst;
       fail($sformatf("%0d expected frames never sent: %s", scoreboard.frames_pending(), scoreboard.primary().describe()));
     note($sformatf("%0d frames checked, %0d short, %0d configurations committed",
                    tx_frames_total, tx_short_frames, rx_commits));
+    note($sformatf("%0d frame headers checked for DSCP CS1 and the IPv4 checksum", tx_headers_checked));
     foreach (scoreboard.candidates[i]) note({"model history left: ", scoreboard.candidates[i].name});
     $display("simulated time %0.1f us in run %s", $realtime / 1000.0, test_name);
     if (error_count == 0) $display("BENCH PASS");
@@ -1397,6 +1428,7 @@ module tb_ullapool_sst;
     bit [31:0] first_ip;
     int commits_before;
     string faults[$];
+    byte_array_t marked;
     begin_run(5'd12, 30, 40, STREAM_NOSYNC);
     first_mac = target_mac;
     first_ip = target_ip;
@@ -1413,7 +1445,14 @@ module tb_ullapool_sst;
     fields = make_config(4'h5, 16'h0c01);
     fields.own_mac = 48'h02_53_53_54_01_0c;
     fields.own_ip = 32'h0a_53_55_2c;
-    send(config_item(fields, "new address", 1));
+
+    // Mark this one as the statistics frames are. Byte 15 is not checked, so it must still be taken.
+    item = config_item(fields, "new address, DSCP CS1", 1);
+    marked = item.data;
+    marked[15] = STATS_DSCP_ECN;
+    fix_checksum(marked);
+    item.data = marked;
+    send(item);
     target_mac = fields.own_mac;
     target_ip = fields.own_ip;
     send(config_item(make_config(4'h3, 16'h0c02), "to the new address", 1));
