@@ -529,8 +529,10 @@ metal-only ECO. You run it on the final database of both levels with
 A metal-only change at the top takes spare cells into the logic. You list
 them in a file, one instance name per line, where ``#`` starts a comment,
 and give it in ``SPARES_TOP_USED``. Every input of a used spare must be on a
-net that has a driver and is no tie net, and at least one of its outputs must
-drive a load. For a flop every input counts, ``RESET_B`` included. All other
+net that has a driver, at least one of them on logic. An input may stay on a
+tie net of the spare's own cluster, which holds it constant, as a MUX2 tied
+low on one data input serves as an AND. At least one output must drive a
+load. For a flop every input counts, ``RESET_B`` included. All other
 rules stay, and a tie cell that has lost all its loads to used spares is
 accepted. A name that is no member of a cluster is a fault. The top's ECO
 stage calls the same procedure with an empty list. The lane's check takes no

@@ -61,7 +61,7 @@ spares_expect_top_output_load = spare_east_3_inv_0/Y drives spare_east_3_inv_0_o
   but the cell is not listed as used
 spares_expect_top_master_swap = spare_east_3_nor2_0 is a sg13g2_nor2_2, not a sg13g2_nor2_1
 spares_expect_top_tie_removed = tie net spare_east_3_tielo_2_net has drivers {} and 8 loads
-spares_expect_top_used_tied = used spare spare_east_3_nand2_0/A is on the tie net spare_east_3_tielo_0_net;used spare \
+spares_expect_top_used_tied = used spare spare_east_3_nand2_0 has every input on a tie net;used spare \
   spare_east_3_nand2_0 drives no load
 spares_expect_top_used_unknown = used spare spare_east_99_nand2_0 is no member of a cluster
 spares_expect_top_used_unlisted = spare_east_3_nor2_1/B is not on a tie net of its cluster;spare_east_3_nor2_1/Y drives \

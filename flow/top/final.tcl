@@ -28,7 +28,9 @@ puts "final: wrote $results/final.odb, final.def, final.v and final.sdc"
 
 # List the spare cells
 source flow/common/spares.tcl
-puts "final: [write_spare_list $results/spares.txt] spare cells listed in $results/spares.txt"
+source flow/top/spare_checks.tcl
+lassign [write_spare_use $results/spares.txt] spares_used spares_free
+puts "final: spare cells listed in $results/spares.txt, $spares_used used and $spares_free free"
 
 # List the islands
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -4,7 +4,9 @@
 # Every cluster must still hold its cells as they were made, fixed in place, with every tied pin on a tie net
 # of its own cluster that nothing else loads. A spare flop must reach its clock port through no clock gate.
 # A spare named in used has been taken into the logic by a metal-only change: each of its inputs is on a
-# driven net that is no tie net, and an output has a load. The logic outputs of every other spare stay open.
+# driven net, at least one of them on logic and any other on a tie net of its own cluster, which holds that
+# input constant (a MUX2 left tied low on one data input is an AND), and an output has a load. The logic
+# outputs of every other spare stay open.
 # The clusters found go into the variable named by clusters_var, each with the suffixes of its members.
 proc top_spare_faults {used clusters_var} {
     upvar 1 $clusters_var spare_clusters
@@ -38,6 +40,7 @@ proc top_spare_faults {used clusters_var} {
         # Check a used spare
         if {[$inst getName] in $used} {
             set loaded 0
+            set on_logic 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 set pin [$inst getName]/[[$iterm getMTerm] getName]
@@ -62,11 +65,16 @@ proc top_spare_faults {used clusters_var} {
                     if {[$bterm getIoType] in {INPUT INOUT}} { lappend drivers [$bterm getName] }
                 }
                 if {[regexp {_tie(lo|hi)_\d+_net$} [$net getName]] || [lsearch -glob $drivers sg13g2_tie*] >= 0} {
-                    lappend spare_faults "used spare $pin is on the tie net [$net getName]"
+                    if {![string match spare_${place}_${index}_tie* [$net getName]]} {
+                        lappend spare_faults "used spare $pin is on the tie net [$net getName] of another cluster"
+                    }
                 } elseif {![llength $drivers]} {
                     lappend spare_faults "used spare $pin is on [$net getName], which has no driver"
+                } else {
+                    set on_logic 1
                 }
             }
+            if {!$on_logic} { lappend spare_faults "used spare [$inst getName] has every input on a tie net" }
             if {!$loaded} { lappend spare_faults "used spare [$inst getName] drives no load" }
 
         # Check a free spare
@@ -129,4 +137,44 @@ proc top_spare_faults {used clusters_var} {
         }
     }
     return $spare_faults
+}
+
+# Spare list with each cell's use
+# A logic spare whose output drives a load is used, and a flop whose D pin has left its tie, since a spare
+# flop's output always feeds its scan chain. Any other is free, and the tie cells are listed as ties.
+# Returns the counts of used and free cells.
+proc write_spare_use {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set used 0
+    set free 0
+    set out [open $path w]
+    puts $out "# Spare cells of [$block getName], written by the layout flow's final stage"
+    puts $out "# name cell x_um y_um orientation clock use"
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_insts]] {
+        lassign [$inst getLocation] x y
+        set clock -
+        if {[$inst findITerm CLK] ne "NULL"} { set clock [spare_clock_port [$inst findITerm CLK]] }
+        set use free
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            set use tie
+        } elseif {[[$inst getMaster] isSequential]} {
+            set d_net [[$inst findITerm D] getNet]
+            if {$d_net ne "NULL" && ![regexp {_tie(lo|hi)_\d+_net$} [$d_net getName]]} { set use used }
+            if {$use eq "used"} { incr used } else { incr free }
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isInputSignal] && [$other getInst] ne $inst} { set use used }
+                }
+                if {[llength [[$iterm getNet] getBTerms]]} { set use used }
+            }
+            if {$use eq "used"} { incr used } else { incr free }
+        }
+        puts $out [format "%s %s %.2f %.2f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $clock $use]
+    }
+    close $out
+    return [list $used $free]
 }
