@@ -8,5 +8,6 @@ name = "sst_lane-release"
 [frozen]
 start = "build/base/src/build/sst_lane/final.def"
 keep = ["netlist", "base_layers", "pins", "outline", "clock_tree"]
-layers = []
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]
 reason = "release 1.2 keeps the lane of release 1.1 whole: netlist, every layer, pins, outline and clock tree"
