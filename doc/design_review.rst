@@ -433,3 +433,70 @@ on the design as built.
      - the density runs of both levels (runs/density-r02.rst), ``check-fill``
        and its damaged twin, ``flat-timing`` on the filled parasitics, and
        sign-off's routing, DRC and LVS on the filled layouts
+
+Release 1.2: a metal-only change of the statistics frames' DSCP
+----------------------------------------------------------------
+
+The plan's section on the metal-only DSCP change was reviewed once before
+any script was written, with cases worked against release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - No digest of release 1.1's final DEF or GDS was recorded, and neither
+       is committed. A frozen check against a rebuilt base would then compare
+       the change with a copy of its own start. A drift of a tool or script
+       would pass every check and give base masks that differ from those
+       made. The released layout is the final database, after the timing ECO,
+       not the filled route.
+     - ``runs/base-1.1.sha256`` records the SHA-256 of both levels' final DEF
+       and of their GDS with the time stamps cleared. The ECO flow rebuilds
+       the base from ``c4bfcc3`` and checks all four digests before it edits.
+       A changed base stops it.
+     - ``scripts/base_check.py`` in the patch stage. ``eco-check-bad`` sees a
+       changed byte in the DEF and in the GDS stop the patch, and a GDS whose
+       time stamps alone differ pass. The rebuilt base matched in this
+       session and on another machine (runs/base-1.1.rst).
+   * - E2
+     - The RTL would add the fixed words in the first sum, but the patch
+       would put the increment at a later stage chosen by distance. Sign-off
+       compares register by register, so its equivalence and RTL checks would
+       fail although every frame is right.
+     - The stage was chosen first (``base_fold_q``, runs/eco-r01.rst). The
+       RTL adds 0x20 at that register and keeps 0x8A43 in the first sum.
+     - the equivalence check of the patched netlist against the changed RTL
+       before routing (``eco_equivalence``), and sign-off's equiv and rtl on
+       the ECO layout
+   * - E3
+     - A ``[frozen]`` section in the top's main configuration fails the
+       all-layer build, which places every cell anew, and the two records
+       clash.
+     - Each level has a release configuration. It includes the main one
+       with the limits, names itself ``NAME-release`` for its own record, and
+       adds ``[frozen]``. The main configuration judges the all-layer build
+       (``make signoff-all-layer``).
+     - sign-off of the ECO layout under the release configurations and of
+       the all-layer build under the main one (runs/release-1.2.rst). The
+       lane's frozen check is refused by the sign-off command, because its
+       start equals the final layout. It stands open in signoff/pending, and
+       ``eco-check`` compares the lane with release 1.1's digests.
+   * - E4
+     - Spares are counted by island but used by reach, and every spare has
+       drive 1. Twelve XOR-type cells from XOR2 and MUX2 alone would span six
+       clusters and about 880 um, with slews near 2 ns and a ripple carry
+       across the same span.
+     - The cone takes XOR from AOI21 with NOR2, OAI21 with NAND2, and MUX2,
+       in four clusters within about 400 um. A lookahead in east_7 feeds the
+       groups of three bits, and two spare buffers split long wires. The cone
+       and its estimate were written down first (runs/eco-r01.rst). The
+       routed loads came out 1.5 to 1.7 times the estimate, and the cone was
+       then rearranged, by cluster and buffer alone (runs/eco-r02.rst).
+     - sign-off's slack and electrical checks on the ECO layout, and the
+       patched flops' slack in runs/eco-r02.rst (worst setup +1.66 ns,
+       worst slew 1.78 ns)

@@ -9,9 +9,40 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.1 (lane-r11 and top-r11) and
-from the project's own checks on them, in the release run
-(runs/release-1.1.rst).
+Figures come from the layouts of release 1.2 and from the project's own
+checks on them, in the release run (runs/release-1.2.rst). The lane and the
+top's base layers are those of release 1.1 (lane-r11 and top-r11).
+
+Release 1.2
+-----------
+
+Release 1.2 marks every statistics frame for the scavenger class, DSCP CS1:
+byte 15 is 0x20 instead of 0x00, and the IPv4 header checksum follows. The
+interface specification gives the frame. Configuration packets are read as
+before.
+
+The change was made in metal and vias alone, on release 1.1's base layers,
+with 39 of the top's spare cells (runs/eco-r02.rst). No cell was added,
+removed, moved or resized, the fill cells included, and the lanes did not
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.2 against release 1.1
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - changed: 71 nets routed again (67 of the patch and 4 that made way
+       beside the used spares), and metal fill taken out and made again
+       where they pass
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+   * - Every base layer (diffusion to contact), every cell and fill cell
+     - unchanged
+
+So seven masks change: Metal1 to Metal4 and Via1 to Via3. The block's
+outline, pins, pin order, abstract and clock tree are those of release 1.1.
+Its timing views and port budgets were made again from the changed layout.
 
 Hand-off files
 --------------
@@ -357,6 +388,18 @@ your derate to the block as to any cell. Timed so with the numbered
 constraints of their corner, less the driving cells, the views agree with
 flat timing of both levels within 10 ps at every stream and AXI port.
 
+The timing views time the paths through the lanes the way flat timing of
+both levels does. Under the numbered constraints with their driving cells,
+they agree with flat timing within 7 ps at every scan port, so use them for
+chains 0 to 15 too. The block's sign-off timed the top with each lane by a
+view of its own, written from nominal wire parasitics at every corner. Its
+figures for the lanes' scan ports differ from the timing views by up to
+129 ps at the slow corner, 72 ps at the fast corner and 18 ps at the typical
+corner (runs/handoff-scan-gap.rst, on release 1.1). Under the port budgets
+the timing views leave these ports at least 3.0 ns of setup slack in the
+functional mode and 27.5 ns in shift, and at least 0.17 ns of hold slack at
+every corner. No action is needed at the chip.
+
 Resets
 ------
 
@@ -419,6 +462,34 @@ flop is already scan-tested. To use a spare, cut the pin's wire to its tie
 net, route the new signal to it, and route the output to its loads. The
 clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
+
+The hand-off list gives each spare's use in its last column: ``used``,
+``free`` or ``tie``. Release 1.2 used 39 cells of four east clusters in the
+top, and none in the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster (x in um)
+     - Used
+     - Still free
+   * - east_5 (1230)
+     - 9: NAND2 x2, NOR2 x2, INV, XOR2, MUX2, OAI21, AOI21
+     - INV, BUF, both flops
+   * - east_6 (1406)
+     - 10: NAND2 x2, NOR2, INV x2, XOR2, MUX2, OAI21, AOI21, BUF
+     - NOR2, both flops
+   * - east_7 (1608)
+     - 11: every logic cell and the BUF
+     - both flops
+   * - east_8 (1809)
+     - 9: NAND2 x2, NOR2 x2, INV x2, XOR2, OAI21, AOI21
+     - MUX2, BUF, both flops
+
+Left at the top are 195 of the 234 spare logic cells and flops: the 14
+other clusters whole, the cells above, and all 36 flops. A used spare keeps
+do-not-touch. One input of a used MUX2 may stay on its cluster's tie, which
+makes the mux an AND or an OR.
 
 Metal fill
 ----------

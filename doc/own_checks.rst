@@ -441,8 +441,11 @@ The check does not time the views under the numbered constraints with their
 driving cells against the sign-off constraints. In one such run by hand on
 the layouts of release 1.0, at the slow and fast corners, the stream and AXI ports
 agreed within 7 ps, while the scan ports of the lanes' chains differed by up
-to 163 ps. The gap lies in the lanes' scan paths, which the lane's timing
-view and the flat lane time differently. Its cause was not traced.
+to 163 ps. On release 1.1 the gap was traced (runs/handoff-scan-gap.rst).
+It lies in the lanes' own views, which the top's sign-off reads and which are
+written from nominal wire parasitics at every corner, while the timing views
+and flat timing scale them by 1.12 and 0.88. The timing views agreed with
+flat timing within 7 ps at every scan port.
 
 The tolerance is 10 ps. The view is written by the same timer from the same
 netlists and parasitics, so only its table lookup is left, and on the

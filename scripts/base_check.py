@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description="compare a rebuilt base with its recorded digests")
     parser.add_argument("--digests", required=True, help="recorded digests: DIGEST FORM PATH per line")
     parser.add_argument("--root", required=True, help="folder that the recorded paths start from")
+    parser.add_argument("--level", help="check only the recorded files of this level, such as sst_lane")
     args = parser.parse_args()
 
     # Read the record
@@ -43,7 +44,8 @@ def main():
             if len(fields) != 3 or fields[1] not in ("plain", "gds") or len(fields[0]) != 64:
                 print(f"base_check: line {number} of {args.digests} cannot be read: {line.strip()}")
                 return 2
-            entries.append(fields)
+            if args.level is None or fields[2].startswith(args.level + "/"):
+                entries.append(fields)
     if not entries:
         print(f"base_check: {args.digests} holds no digest")
         return 2
