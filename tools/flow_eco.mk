@@ -79,11 +79,14 @@ $(TOP_BUILD)/reports/eco_layers.txt: $(TOP_BUILD)/final.def $(ECO_BASE_TOP)/fina
 top: $(TOP_BUILD)/reports/eco_layers.txt
 
 # Own checks of the ECO
-# The base's digests, the spare cells with their used list, and the cells against the base.
-eco-check: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/eco_layers.txt
+# The base's digests, the lane as built against release 1.1's digests, the spare cells with their used list,
+# and the cells against the base. The lane's check stands in for sign-off's frozen check, which refuses a
+# start equal to the final layout.
+eco-check: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/eco_layers.txt $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
 	$(ECO_PYTHON) scripts/base_check.py --digests $(ECO_BASE_DIGESTS) --root $(ECO_BASE_ROOT)
+	$(ECO_PYTHON) scripts/base_check.py --digests $(ECO_BASE_DIGESTS) --root $(dir $(LANE_BUILD)) --level sst_lane
 	$(MAKE) check-spares SPARES_TOP_DB=$(TOP_BUILD)/final.odb SPARES_TOP_USED=$(ECO_WORK)/used_spares.txt
-	@echo "eco-check: PASS, the base matches its digests, the used spares are whole and no cell moved"
+	@echo "eco-check: PASS, the base and the lane match release 1.1's digests, the used spares are whole and no cell moved"
 
 # Damaged cases
 # A copy of the base with one changed byte in the top's DEF, and another in its GDS, must stop the patch
