@@ -483,9 +483,11 @@ any script was written, with cases worked against release 1.1's layout.
        (``make signoff-all-layer``).
      - sign-off of the ECO layout under the release configurations and of
        the all-layer build under the main one (runs/release-1.2.rst). The
-       lane's frozen check is refused by the sign-off command, because its
-       start equals the final layout. It stands open in signoff/pending, and
-       ``eco-check`` compares the lane with release 1.1's digests.
+       sign-off command refuses a frozen start that equals the final layout,
+       which release 1.1's lane DEF does byte for byte. The lane's frozen
+       check therefore starts from release 1.1's netlist (ports, netlist,
+       clock tree, logic), and ``eco-check`` compares the lane's DEF and GDS
+       with release 1.1's digests.
    * - E4
      - Spares are counted by island but used by reach, and every spare has
        drive 1. Twelve XOR-type cells from XOR2 and MUX2 alone would span six

@@ -1011,6 +1011,65 @@ few minutes. The drc check runs the kit's main and extra rules, which take
 about 23 minutes of the run on this die. The last run passed every check
 (runs/clean-r03.rst).
 
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 is built by ``TOP_FLOW=eco``, the default, and the stages above
+by ``TOP_FLOW=all_layer`` (``make top_all_layer``, in
+``build/ullapool_sst_all_layer``). The ECO takes release 1.1's final top
+as its base and changes it in metal and vias alone. Its make rules are in
+``tools/flow_eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - eco_base
+     - ``git archive`` of ``c4bfcc3``
+     - release 1.1 built by its own make files in ``build/base/src``, with
+       their default settings
+   * - eco_patch
+     - ``scripts/base_check.py``, ``flow/eco/patch.tcl``,
+       ``tests/check_spares.tcl``
+     - the four digests of ``runs/base-1.1.sha256`` checked, then the patch
+       on spare cells, the list of used spares and touched nets, and the
+       spare check with that list
+   * - eco_equivalence
+     - in ``tools/flow_eco.mk``
+     - the patched netlist proved equal to the changed RTL, before routing
+   * - eco (route)
+     - ``flow/eco/route.tcl``
+     - the touched nets routed again with every other net held, fill
+       taken out where they pass and made again
+   * - final
+     - ``flow/top/final.tcl``
+     - as above; the spare list marks each spare used or free
+   * - eco_layers
+     - ``scripts/layout_diff.py``
+     - changed layers and nets against the base, and a fault for any cell
+       added, removed, resized or moved
+
+Any change in the base's DEF or GDS stops the patch stage before it edits.
+The patch script names each spare pin it moves and comments the function
+that each edit builds. The route stage turns every other routed net into a
+special net with its shapes as fixed special wires for the detailed route,
+because the router otherwise moves other nets' wires to make way. Only
+signal nets whose Metal1 or Metal2 wire passes over a used spare's pins stay
+free, on Metal2 and Metal3. The patch's own nets keep to Metal2 to Metal4.
+``make eco-check`` runs the digest, spare and cell checks on the ECO layout,
+and ``make eco-check-bad`` sees a changed base and a moved cell fail. The
+runs are runs/eco-r01.rst (plan and estimate) and runs/eco-r02.rst (patch
+and route).
+
+The release configurations ``signoff/sst_lane.release.toml`` and
+``signoff/ullapool_sst.release.toml`` include the main ones and add
+``[frozen]`` against release 1.1's DEF of each level. ``make signoff`` runs
+them. The main configuration judges the all-layer build::
+
+    make signoff-all-layer
+
 Not yet done
 ------------
 
