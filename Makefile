@@ -9,6 +9,7 @@ all: handoff
 
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/equiv_top.mk
 include tools/sim.mk
 include tests/floorplan.mk
 include tests/own_checks.mk

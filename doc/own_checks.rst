@@ -484,6 +484,66 @@ input was read. On the layouts of release 1.0 the budgets at the mean missed
 the sign-off slacks by up to 122 ps, and the slow numbers at the fast corner by
 up to 2.2 ns.
 
+Equivalence of the top
+----------------------
+
+You prove a netlist of the whole top equal to its RTL with
+``make equivalence-top EQ_TOP_NETLIST=<netlist>``. The rules are in
+``tools/equiv_top.mk``. The target runs two proofs and passes only when both
+end with exit 0. The paired proof holds every flip-flop against the register
+of the same name in a word-level reading of the RTL, which synthesis writes
+with the netlist's flip-flop names, and it names the cells behind a
+difference. The free proof holds the netlist against the plain reference of
+the RTL with registers matched by behaviour, so it does not rest on the
+register record of that synthesis run. It runs only after the paired proof
+passes. A difference ends as exit 1. No answer, a spent budget or a proof
+that cannot run ends as 2 or higher and fails the target too. The ECO flow
+runs it on the patched netlist before routing (``eco_equivalence``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``EQ_TOP_NETLIST``
+     - none
+     - the netlist, such as a final or patched netlist of the top
+   * - ``EQ_TOP_SOURCES``
+     - the files of ``rtl/ullapool_sst.f``
+     - the RTL
+   * - ``EQ_TOP_LANE_LIB``
+     - the all-layer build's slow lane Liberty
+     - the lane view, compared at its pins
+   * - ``EQ_TOP_SDC``
+     - ``sdc/ullapool_sst.func.sdc``
+     - the constraints of the netlist's synthesis, which set register names
+   * - ``EQ_TOP_STAGES``
+     - none
+     - synthesis stages, as hints for the free proof
+   * - ``EQ_TOP_WORK``
+     - ``build/equiv_top``
+     - the work folder
+   * - ``EQ_TOP_THREADS``, ``EQ_TOP_BUDGET``
+     - 4, 300 s
+     - threads and wall-time budget of each proof
+
+Both proofs hold ``scan_en`` low, leave ``test_mode`` free and take the scan
+outputs off. Glitches on clocks and resets and clock crossings are not
+checked. A copy of the netlist turns every spare flip-flop whose output
+reaches only scan inputs into a wire (``scripts/netlist_for_equivalence.py``),
+because the RTL has nothing to pair it with. A spare flip-flop that a change
+puts to use stays, and the paired proof then ends without an answer.
+``make equivalence-top-bad`` turns the first XOR2 of ``u_packetizer`` in the
+copy into an XNOR2 and passes only when the paired proof finds the
+difference.
+
+The free proof alone does not find a difference deep in the packetizer. On a
+damaged copy it ended without an answer after several minutes, which is why
+the paired proof runs first. Release 1.1's netlist against the changed RTL
+differed exactly at ``fifo_wr_data[61]`` and ``base_fold_q[5]`` to ``[16]``,
+and the patched netlist passed both proofs in about 4 s.
+
 Spare cells
 -----------
 

@@ -12,6 +12,19 @@ sst_lane,setup_slack_ns,0.387428
 sst_lane,synth_cells,9137
 sst_lane,timed_endpoints,7255
 sst_lane,wire_length_um,1.18298e+06
+sst_lane-release,bench_offload_cycles,6906
+sst_lane-release,cell_area_um2,215248
+sst_lane-release,core_area_um2,1.71819e+06
+sst_lane-release,die_area_um2,1.73259e+06
+sst_lane-release,excepted_endpoints,0
+sst_lane-release,exceptions,4
+sst_lane-release,hold_slack_ns,0.103527
+sst_lane-release,period_ns,10
+sst_lane-release,power_mw,56.657
+sst_lane-release,setup_slack_ns,0.387428
+sst_lane-release,synth_cells,9137
+sst_lane-release,timed_endpoints,7255
+sst_lane-release,wire_length_um,1.18298e+06
 ullapool_sst,bench_offload_cycles,6906
 ullapool_sst,cell_area_um2,452246
 ullapool_sst,core_area_um2,862638
