@@ -39,3 +39,17 @@ ullapool_sst,setup_slack_ns,0.319001
 ullapool_sst,synth_cells,16015
 ullapool_sst,timed_endpoints,17732
 ullapool_sst,wire_length_um,3.21714e+06
+ullapool_sst-release,bench_offload_cycles,6906
+ullapool_sst-release,cell_area_um2,452246
+ullapool_sst-release,core_area_um2,862638
+ullapool_sst-release,die_area_um2,8.24392e+06
+ullapool_sst-release,excepted_endpoints,326
+ullapool_sst-release,exceptions,12
+ullapool_sst-release,hold_slack_ns,0.113384
+ullapool_sst-release,max_delays_ns,5
+ullapool_sst-release,period_ns,10
+ullapool_sst-release,power_mw,255.983
+ullapool_sst-release,setup_slack_ns,0.316344
+ullapool_sst-release,synth_cells,16107
+ullapool_sst-release,timed_endpoints,17732
+ullapool_sst-release,wire_length_um,3.22653e+06
