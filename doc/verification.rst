@@ -654,8 +654,9 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
 the port checks without the power checks. These are its results on release
-1.1's RTL and bench. They have not been taken again since the bench gained the
-frame header check and began to expect byte 15 as 0x20:
+1.2's RTL and bench, with the frame header check, in the sign-off runs of the
+release configurations. They are the same draws and the same survivors as in
+release 1.1: no mutant fell on the changed lines of the packetizer.
 
 .. list-table::
    :header-rows: 1
