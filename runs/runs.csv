@@ -66,3 +66,8 @@ top-r11,2026-12-26,ullapool_sst,signoff,0.319,,0.113,3,0,25266,452246,18 spare c
 density-r02,2026-12-26,both,signoff,,,,,,,,density rules on the filled layouts of c4bfcc3: only TM2.c fails at both levels and TM1.c in the lane; Metal1 to Metal5 36.3% to 45.7%; TopMetal1 37.2% at the top
 release-1.1,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of c4bfcc3 in 45 min 23 s: every step passed; signoff run --release passed at both levels
 release-1.0,2026-12-26,both,signoff,,,,,0,,,rebuilt: make signoff from a clean checkout of 3670d20 in 29 min 22 s: every step passed, both record checks passed
+base-1.1,2026-12-26,both,signoff,,,,,,,,release 1.1 rebuilt from c4bfcc3: final DEF and GDS (time stamps cleared) of both levels match the recorded digests
+eco-r01,2026-12-26,ullapool_sst,estimate,2.248,,,,,,,DSCP cone planned at base_fold_q on 36 spares in east_5 to east_8; estimate from the spare list with fill counted
+eco-r02,2026-12-26,ullapool_sst,signoff,0.316,,0.113,,0,25266,452246,DSCP patch on 39 spares routed with other nets held; patched flops' setup +1.66 ns; 7 masks (Metal1 to Metal4; Via1 to Via3); 0 cells changed; 72 nets rerouted; SIGNOFF PASS under the release configuration
+all-layer-r01,2026-12-26,ullapool_sst,signoff,0.094,,0.114,,0,25009,450479,changed RTL through every layer under the main configuration: SIGNOFF PASS; recorded as the main configuration's figures
+density-r03,2026-12-26,ullapool_sst,signoff,,,,,,,,density rules on release 1.2's ECO top: only TM2.c fails; Metal1 to Metal5 36.33% to 44.05%; TopMetal1 37.16%

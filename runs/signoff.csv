@@ -26,19 +26,19 @@ sst_lane-release,synth_cells,9137
 sst_lane-release,timed_endpoints,7255
 sst_lane-release,wire_length_um,1.18298e+06
 ullapool_sst,bench_offload_cycles,6906
-ullapool_sst,cell_area_um2,452246
+ullapool_sst,cell_area_um2,450479
 ullapool_sst,core_area_um2,862638
 ullapool_sst,die_area_um2,8.24392e+06
 ullapool_sst,excepted_endpoints,326
 ullapool_sst,exceptions,12
-ullapool_sst,hold_slack_ns,0.113384
+ullapool_sst,hold_slack_ns,0.113783
 ullapool_sst,max_delays_ns,5
 ullapool_sst,period_ns,10
-ullapool_sst,power_mw,255.972
-ullapool_sst,setup_slack_ns,0.319001
-ullapool_sst,synth_cells,16015
+ullapool_sst,power_mw,255.762
+ullapool_sst,setup_slack_ns,0.09437
+ullapool_sst,synth_cells,16107
 ullapool_sst,timed_endpoints,17732
-ullapool_sst,wire_length_um,3.21714e+06
+ullapool_sst,wire_length_um,3.28716e+06
 ullapool_sst-release,bench_offload_cycles,6906
 ullapool_sst-release,cell_area_um2,452246
 ullapool_sst-release,core_area_um2,862638
