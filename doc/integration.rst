@@ -499,8 +499,10 @@ the final extraction: Metal1 to Metal5 in each lane and Metal1 to TopMetal1
 in the top, over the lanes too on TopMetal1. TopMetal2 carries no fill, so
 its minimum density (TM2.c) must be met by the chip's grid and fill. The
 block's parasitics and timing views count the fill as grounded shapes. The
-kit's density rules on the merged layouts of release 1.1 give the global
-density of each layer in runs/density-r02.rst.
+kit's density rules give the global density of each layer in
+runs/density-r02.rst for the lane and in runs/density-r03.rst for release
+1.2's top, whose refill after the change kept every layer within 0.02 points
+of release 1.1.
 
 Straps
 ------
