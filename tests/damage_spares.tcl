@@ -107,7 +107,18 @@ proc use_spares {suffixes} {
 }
 
 # Apply the damage
+# A database that a metal-only change has patched already uses some spares. Its own list, given in
+# DAMAGE_BASE_USED, comes first in the copy's list, so that only the damage is judged.
 set used {}
+if {[info exists ::env(DAMAGE_BASE_USED)] && $::env(DAMAGE_BASE_USED) ne ""} {
+    set handle [open $::env(DAMAGE_BASE_USED)]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} { lappend used $line }
+    }
+    close $handle
+}
+set base_used $used
 switch $case {
     unlocked {
         [inst ${cluster}_nand2_0] setPlacementStatus PLACED
@@ -143,14 +154,14 @@ switch $case {
         $net setDoNotTouch 1
     }
     used_tied {
-        set used [list ${cluster}_nand2_0]
+        set used [concat $base_used [list ${cluster}_nand2_0]]
     }
     used_unknown {
-        set used {spare_east_99_nand2_0}
+        set used [concat $base_used {spare_east_99_nand2_0}]
     }
     used {
         use_spares {nand2_0 nand2_1 nor2_0 nor2_1}
-        set used [lmap suffix {nand2_0 nand2_1 nor2_0 nor2_1} { string cat ${cluster}_$suffix }]
+        set used [concat $base_used [lmap suffix {nand2_0 nand2_1 nor2_0 nor2_1} { string cat ${cluster}_$suffix }]]
     }
     used_unlisted {
         use_spares {nand2_0 nand2_1 nor2_0 nor2_1}
@@ -158,7 +169,7 @@ switch $case {
     used_floating {
         use_spares {nand2_0 nand2_1 nor2_0 nor2_1}
         move_pin [[inst ${cluster}_nand2_1] findITerm B] [odb::dbNet_create $block ${cluster}_floating]
-        set used [lmap suffix {nand2_0 nand2_1 nor2_0 nor2_1} { string cat ${cluster}_$suffix }]
+        set used [concat $base_used [lmap suffix {nand2_0 nand2_1 nor2_0 nor2_1} { string cat ${cluster}_$suffix }]]
     }
     default {
         stop "no damage $case"

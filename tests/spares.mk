@@ -3,7 +3,8 @@
 SPARES_BUILD ?= build/spares_check
 SPARES_LANE_DB ?= build/sst_lane/final.odb
 SPARES_TOP_DB ?= build/ullapool_sst/final.odb
-SPARES_TOP_USED ?=
+# The top of release 1.2 uses spares of its own, listed by the ECO's patch stage.
+SPARES_TOP_USED ?= $(if $(filter eco,$(TOP_FLOW)),$(TOP_BUILD)/eco/used_spares.txt,)
 SPARES_TIMEOUT ?= 300
 SPARES_BAD = $(SPARES_BUILD)/bad
 
@@ -75,7 +76,7 @@ define spares_case
 echo "check-spares-bad: $(1) $(2)"; \
 copy=$(SPARES_BAD)/$(1)_$(2); rm -f $$copy.*; \
 $(call spares_run,tests/damage_spares.tcl,$$copy.damage.log,DAMAGE_ODB=$(3) DAMAGE_LEVEL=$(1) DAMAGE_CASE=$(2) \
-  DAMAGE_OUT=$$copy.odb DAMAGE_USED=$$copy.used); \
+  DAMAGE_OUT=$$copy.odb DAMAGE_USED=$$copy.used DAMAGE_BASE_USED=$(if $(filter top,$(1)),$(SPARES_TOP_USED),)); \
 if [ $$status -ne 0 ]; then \
   echo "check-spares-bad: $(1) $(2) could not be damaged"; failed="$$failed $(1)_$(2)"; \
 else \
