@@ -71,3 +71,4 @@ eco-r01,2026-12-26,ullapool_sst,estimate,2.248,,,,,,,DSCP cone planned at base_f
 eco-r02,2026-12-26,ullapool_sst,signoff,0.316,,0.113,,0,25266,452246,DSCP patch on 39 spares routed with other nets held; patched flops' setup +1.66 ns; 7 masks (Metal1 to Metal4; Via1 to Via3); 0 cells changed; 72 nets rerouted; SIGNOFF PASS under the release configuration
 all-layer-r01,2026-12-26,ullapool_sst,signoff,0.094,,0.114,,0,25009,450479,changed RTL through every layer under the main configuration: SIGNOFF PASS; recorded as the main configuration's figures
 density-r03,2026-12-26,ullapool_sst,signoff,,,,,,,,density rules on release 1.2's ECO top: only TM2.c fails; Metal1 to Metal5 36.33% to 44.05%; TopMetal1 37.16%
+release-1.2,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 0a938db in 41 min 36 s: every step passed; signoff run --release passed at both levels under the release configurations
