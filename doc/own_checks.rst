@@ -107,9 +107,14 @@ the same rules. Wire resistance is left nominal.
 The timer reads both netlists and links them, reads the top's parasitics, and
 reads the lane's parasitics once for each lane instance with ``-path``. It
 then reads the top's constraints of the mode, with the clock tree taken as
-built, and propagates every clock. Unused macro outputs are never routed, so a
-few drivers stay without parasitics. If more than 5% of the instances drive a
-net without parasitics, the files do not belong together and the check fails.
+built, and propagates every clock. Every driver that has no parasitics is
+counted in the run's output by kind: macro outputs by pin name, tie cells,
+unloaded cell outputs, lane outputs and others. A driver without a load may
+stay bare, but one whose net has a load fails the check, because the file
+misses that net. In the flat timing of release 1.2 the timer finds 1,256 bare
+drivers and none of them has a load. They are the macros' unused ``B_DOUT``
+pins (640), the outputs of free spare cells, which have no net (611), and
+spare tie cells whose loads all went to used spares (5).
 
 Clock report
 ------------
@@ -177,6 +182,12 @@ every lane instance carries its own netlist and parasitics.
 ``sdc/sst_lane.shift.sdc``. The damaged twin ``flat-timing-bad`` does this with
 ``tests/cases/flat_timing_bad.tcl``, which gives the wire into the first read
 register a delay of 12 ns, and passes only if setup fails.
+
+The damaged twin ``bare-driver-bad`` copies the lane's slow parasitics
+without the first net that has a load, which on the present lane is a macro's
+``A_DOUT[0]`` into a register. It times the lane alone in the functional mode,
+first on the clean file and then on the copy, and passes only if the clean
+file passes and the copy fails on one bare driver with a load.
 
 Scan shift
 ----------
@@ -680,6 +691,10 @@ Damaged twins
    * - ``flat-timing-bad``
      - ``tests/cases/flat_timing_bad.tcl`` on the lane
      - setup slack is negative
+   * - ``bare-driver-bad``
+     - the lane's slow parasitics without their first net that has a load
+     - the clean file passes, and the copy fails on one bare driver with a
+       load
    * - ``scan-shift-bad``
      - ``tests/cases/scan_shift_bad.awk`` on the lane netlist
      - a chain loses its pattern

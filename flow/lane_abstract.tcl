@@ -57,6 +57,17 @@ if {$routed} {
     source flow/common/fill_parasitics.tcl
     puts "lane_abstract: [ground_fill] fill shapes grounded for extraction"
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+
+    # Scale the wires to the corner
+    # The kit's extraction rules are nominal only, so the view is timed on a copy of the extraction with
+    # every capacitance scaled as in the lane's final stage and at sign-off. Each corner writes files of its
+    # own, because the three sessions can run side by side.
+    source flow/common/rc_corners.tcl
+    set nominal_spef $out_dir/sst_lane_nominal_$corner.spef
+    set corner_spef $out_dir/sst_lane_$corner.spef
+    write_spef $nominal_spef
+    puts [exec python3 scripts/spef_corner.py $nominal_spef $corner_spef [dict get $::rc_scale $corner]]
+    read_spef $corner_spef
 } else {
     estimate_parasitics -placement
 }

@@ -75,10 +75,61 @@ with_output_to_variable annotation { report_parasitic_annotation }
 puts "$check_name: parasitics [string map {\n { }} [string trim $annotation]]"
 
 # Refuse parasitics that miss the netlist
-# Unused macro outputs are never routed, so a few drivers stay bare. A file of another netlist leaves most.
-set instances [llength [get_cells -hierarchical *]]
+# Every driver without parasitics is sorted by kind, and one with a load fails, because the file misses its
+# net. Only unloaded drivers may stay bare. In release 1.2's flat timing they are 1,256: the macros' unused
+# B_DOUT pins (640), the outputs of free spare cells, which have no net (611), and spare tie cells whose
+# loads all went to used spares (5).
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { check_fail "unreadable parasitic annotation report" }
-if {$bare > 0.05 * $instances} { check_fail "$bare drivers have no parasitics, over 5% of $instances instances" }
+with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+set bare_names {}
+foreach line [lrange [split $unannotated \n] 1 end] {
+    if {[string match "Found *" $line]} { break }
+    if {[string trim $line] ne ""} { lappend bare_names [string trim $line] }
+}
+if {[llength $bare_names] != $bare} { check_fail "the timer lists [llength $bare_names] of its $bare bare drivers" }
+
+set kinds [dict create]
+set loaded {}
+foreach name $bare_names {
+    # Find the driver
+    set pin [get_pins -quiet $name]
+    set master ""
+    if {[llength $pin] == 1} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+        set pin [sta::get_port_pin [get_ports $name]]
+    } else {
+        check_fail "cannot find the bare driver $name"
+    }
+
+    # Count its loads
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other ne $pin && [$other is_load]} { incr loads }
+    }
+    $iterator finish
+
+    # Sort it by kind
+    if {$master eq $macro_master} {
+        set kind "macro output [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]"
+    } elseif {[string match sg13g2_tie* $master]} {
+        set kind "tie cell"
+    } elseif {$master eq "sst_lane"} {
+        set kind "lane output"
+    } elseif {$master ne "" && $loads == 0} {
+        set kind "unloaded cell output"
+    } else {
+        set kind "other"
+    }
+    dict incr kinds $kind
+    if {$loads > 0} { lappend loaded "$name ($kind, [expr {$loads == 1 ? {1 load} : "$loads loads"}])" }
+}
+set counts [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }]
+puts "$check_name: bare drivers by kind: [expr {$bare ? [join $counts {, }] : {none}}]"
+foreach driver [lrange $loaded 0 9] { puts "$check_name: bare driver with a load: $driver" }
+if {[llength $loaded]} { check_fail "[llength $loaded] of $bare bare drivers have loads, first [lindex $loaded 0]" }
 
 # Read the constraints
 # The tree is built, so the port budgets count from the mean arrival at the registers. A caller that sets

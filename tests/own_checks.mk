@@ -44,7 +44,7 @@ CHECK_RC_slow = 1.12
 CHECK_RC_fast = 0.88
 
 CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio check-top-floorplan check-fill
-CHECK_BAD_TARGETS = $(addsuffix -bad,$(CHECK_TARGETS))
+CHECK_BAD_TARGETS = $(addsuffix -bad,$(CHECK_TARGETS)) bare-driver-bad
 
 .PHONY: own-checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) clock-report-lane flat-timing-lane scan-shift-lane \
   check-lane-parasitics check-top-parasitics power-inputs check-fill-lane
@@ -169,6 +169,33 @@ flat-timing-bad: check-lane-parasitics
 	  echo "flat-timing-bad: the damaged lane fails on negative slack, as it must"; \
 	else \
 	  echo "flat-timing-bad: the damaged lane did not fail on its slack"; exit 1; \
+	fi
+
+# Bare drivers
+# The damaged copy of the lane's slow parasitics lacks the first net that has a load, a cell input or an
+# output port. The lane alone is timed on the clean file, which must pass, and then on the copy, which must
+# fail on that net's driver.
+CHECK_BARE = $(CHECK_BUILD)/bare_driver_bad
+
+bare-driver-bad: check-lane-parasitics
+	@mkdir -p $(CHECK_BARE)
+	@awk '/^\*[0-9]+ / && !holding { name[$$1] = $$2 } \
+	  /^\*D_NET/ && !done { net = $$2; held = ""; holding = 1; loaded = 0 } \
+	  holding { held = held $$0 ORS; if (($$1 == "*I" && $$3 == "I") || ($$1 == "*P" && $$3 == "O")) loaded = 1 } \
+	  holding && /^\*END/ { holding = 0; if (loaded) { done = 1; print "bare-driver-bad: net " name[net] " left out" > "/dev/stderr" } else printf "%s", held; next } \
+	  !holding { print }' $(CHECK_VIEWS)/lane_slow.spef > $(CHECK_BARE)/lane_slow.spef
+	@echo "bare-driver-bad: lane alone on its clean parasitics"
+	@$(call check_run,CHECK_MODE=func CHECK_CORNER=slow CHECK_LANE_NETLIST=$(CHECK_VIEWS)/lane.v \
+	  CHECK_LANE_SPEF=$(CHECK_VIEWS)/lane_slow.spef CHECK_SDC=sdc/sst_lane.func.sdc CHECK_FIGURES=$(CHECK_BARE)/clean.tsv \
+	  $(call check_timer,scripts/flat_timing.tcl),$(CHECK_BARE)/clean.log,flat-timing)
+	@echo "bare-driver-bad: lane alone on the damaged copy"
+	@$(call check_run,CHECK_MODE=func CHECK_CORNER=slow CHECK_LANE_NETLIST=$(CHECK_VIEWS)/lane.v \
+	  CHECK_LANE_SPEF=$(CHECK_BARE)/lane_slow.spef CHECK_SDC=sdc/sst_lane.func.sdc CHECK_FIGURES=$(CHECK_BARE)/damaged.tsv \
+	  $(call check_timer,scripts/flat_timing.tcl),$(CHECK_BARE)/damaged.log,flat-timing) || true
+	@if grep -q '^flat-timing: FAIL 1 of [0-9]* bare drivers have loads' $(CHECK_BARE)/damaged.log; then \
+	  echo "bare-driver-bad: the damaged copy fails on a bare driver with a load, as it must"; \
+	else \
+	  echo "bare-driver-bad: the damaged copy did not fail on a bare driver with a load"; exit 1; \
 	fi
 
 # Scan shift
