@@ -56,7 +56,8 @@ LANE_LIB_TYP ?= $(LANE_ABSTRACT)/sst_lane_typ.lib
 LANE_LIB_FAST ?= $(LANE_ABSTRACT)/sst_lane_fast.lib
 LANE_GDS ?= $(LANE_BUILD)/final.gds
 
-$(TOP_STAMPS)/lane_abstract.sha256: $(LANE_ODB) flow/lane_abstract.tcl flow/common/fill_parasitics.tcl sdc/sst_lane.func.sdc
+$(TOP_STAMPS)/lane_abstract.sha256: $(LANE_ODB) flow/lane_abstract.tcl flow/common/fill_parasitics.tcl flow/common/rc_corners.tcl \
+  scripts/spef_corner.py sdc/sst_lane.func.sdc
 
 # Each corner is written in a session of its own, and the LEF with the slow corner.
 $(LANE_ABSTRACT)/sst_lane_%.lib: $(TOP_STAMPS)/lane_abstract.sha256
