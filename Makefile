@@ -16,6 +16,7 @@ include tests/own_checks.mk
 include tests/spares.mk
 include tools/handoff.mk
 include tests/handoff.mk
+include tools/release.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

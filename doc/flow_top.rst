@@ -1070,6 +1070,13 @@ them. The main configuration judges the all-layer build::
 
     make signoff-all-layer
 
+``make release-1.2`` builds release 1.2 from its own commit ``0a938db`` with
+that commit's ``make lane top`` and default settings, and leaves the layouts
+in ``build/release-1.2/src/build`` (``tools/release.mk``).
+``make release-1.2-signoff`` then runs that commit's ``make signoff`` in the
+same folder, where sign-off finds no locked files to compare, and each target
+keeps a stamp so that it is not done again.
+
 Not yet done
 ------------
 
