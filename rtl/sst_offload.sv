@@ -40,6 +40,7 @@ module sst_offload (
     logic [159:0] lane1_bus;
     logic [159:0] lane2_bus;
     logic [159:0] lane3_bus;
+    logic [159:0] merged_bus;
 
     // Start and finish the offload
     // offload_done stays set until the interval logic drops offload_active, so a finished offload does
@@ -128,12 +129,16 @@ module sst_offload (
     end
 
     // Merge the readout buses
-    // A mux at each lane passes either the head of that lane or the bus from the lane to its west, so one
-    // 160-bit bus flows east under the lanes. At most one lane is popped in a cycle.
-    assign lane0_bus = ro_pop[0] ? ro_data0 : '0;
-    assign lane1_bus = ro_pop[1] ? ro_data1 : lane0_bus;
-    assign lane2_bus = ro_pop[2] ? ro_data2 : lane1_bus;
-    assign lane3_bus = ro_pop[3] ? ro_data3 : lane2_bus;
+    // A stage at each lane passes either the head of that lane or the bus from its outer neighbour, so the
+    // west lanes' bus flows east and the east lanes' bus flows west, and the two meet at the merge register
+    // in the middle of the band. Each stage is an instance of its own, because synthesis would otherwise
+    // join two lanes' stages into one cell between their pins, and each lane's bus would then run along the
+    // band and back. At most one lane is popped in a cycle, so an OR joins the two buses.
+    sst_readout_merge u_merge0 (.pop(ro_pop[0]), .ro_data(ro_data0), .bus_in('0), .bus_out(lane0_bus));
+    sst_readout_merge u_merge1 (.pop(ro_pop[1]), .ro_data(ro_data1), .bus_in(lane0_bus), .bus_out(lane1_bus));
+    sst_readout_merge u_merge3 (.pop(ro_pop[3]), .ro_data(ro_data3), .bus_in('0), .bus_out(lane3_bus));
+    sst_readout_merge u_merge2 (.pop(ro_pop[2]), .ro_data(ro_data2), .bus_in(lane3_bus), .bus_out(lane2_bus));
+    assign merged_bus = lane1_bus | lane2_bus;
 
     // Register the merged word
     always_ff @(posedge clk) begin
@@ -148,7 +153,7 @@ module sst_offload (
 
     always_ff @(posedge clk) begin
         if (take_q) begin
-            merge_data <= lane3_bus;
+            merge_data <= merged_bus;
         end
     end
 

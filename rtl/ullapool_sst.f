@@ -10,6 +10,7 @@ rtl/sst_clock_ctrl.sv
 rtl/sst_passthru.sv
 rtl/sst_interval.sv
 rtl/sst_header.sv
+rtl/sst_readout_merge.sv
 rtl/sst_offload.sv
 rtl/sst_packetizer.sv
 rtl/ullapool_sst.sv
