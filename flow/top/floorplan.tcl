@@ -89,14 +89,21 @@ foreach inst $lanes index [lsearch -all $lanes *] {
     }
 }
 
-# Sort the cells into islands
-# The S1 stage stands at the west pins. S2, the stream modules, the RX FIFO, whose storage runs on net_clk,
-# and the net-side clock mux form the net island at the east pins, on a compact net_clk tree. The readout
-# flows east, so a cell that reads the readout of a lane joins the mux region of the easternmost lane that it
-# reads. The offload goes east with the data, beside the parser and the TX FIFO. The rest of the interval,
-# clock and reset logic forms the root.
-set net_modules {u_rx_fifo u_tx_stream u_rx_stream}
-set east_modules {u_tx_fifo u_config u_header u_offload u_packetizer}
+# Sort the cells into regions
+# The band plan names the regions from west to east and the modules in each (flow/top/band_plan.json). S1
+# stands at the west pins, and S2, which drives the bf pins, with the net region at the east pins. A cell that
+# reads a lane's readout is a merge cell, placed under that lane's pins further down. The net-side clock mux
+# goes with S2. Glue cells of the top level follow their neighbours.
+set plan [exec python3 scripts/cut_budget.py --plan flow/top/band_plan.json tcl]
+set region_order {}
+set region_of_member [dict create]
+foreach entry [dict get $plan regions] {
+    lassign $entry name members
+    lappend region_order $name
+    foreach member $members { dict set region_of_member $member $name }
+}
+set net_region [dict get $region_of_member S2]
+puts "floorplan: band plan [dict get $plan name], regions [join $region_order {, }]"
 proc port_on_net {net pattern} {
     if {$net eq "NULL"} { return 0 }
     foreach bterm [$net getBTerms] {
@@ -107,44 +114,59 @@ proc port_on_net {net pattern} {
 proc is_flop {inst} { expr {[[$inst getMaster] isSequential]} }
 set island [dict create]
 set readout_target [dict create]
+set glue {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $lane_master} continue
     set name [$inst getName]
     set module [lindex [split $name /.] 0]
-    set read_lanes {}
+    set xs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $readout_lane [$net getName]]} {
-            lappend read_lanes [dict get $readout_lane [$net getName]]
+            lappend xs [dict get $readout_pin_x [$net getName]]
         }
     }
-    set read_lanes [lsort -unique -integer $read_lanes]
-    if {[llength $read_lanes]} {
-        set xs {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $readout_lane [$net getName]] &&
-                [dict get $readout_lane [$net getName]] == [lindex $read_lanes end]} {
-                lappend xs [dict get $readout_pin_x [$net getName]]
-            }
-        }
+    if {[llength $xs]} {
         dict set readout_target $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     }
     if {$module eq "u_passthru"} {
-        set place west
-        if {[is_flop $inst] && [port_on_net [[$inst findITerm Q] getNet] "bf_*"]} { set place net }
-    } elseif {[llength $read_lanes]} {
-        set place mux[lindex $read_lanes end]
-    } elseif {$module in $net_modules} {
-        set place net
-    } elseif {$module in $east_modules} {
-        set place east
+        set place [dict get $region_of_member S1]
+        if {[is_flop $inst] && [port_on_net [[$inst findITerm Q] getNet] "bf_*"]} { set place $net_region }
+    } elseif {[llength $xs]} {
+        set place [dict get $plan merge_register]
     } elseif {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
-        set place net
+        set place $net_region
+    } elseif {[dict exists $region_of_member $module]} {
+        set place [dict get $region_of_member $module]
+    } elseif {[string match u_* $module]} {
+        error "floorplan: the band plan puts module $module in no region"
     } else {
-        set place root
+        lappend glue $inst
+        continue
     }
     dict set island $name $place
+}
+
+# Glue cells of the top level join the region that most of their neighbours stand in
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $glue {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $island $other_name]} { dict incr votes [dict get $island $other_name] }
+            }
+        }
+        if {[dict size $votes]} {
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            dict set island [$inst getName] $best
+        }
+    }
+}
+foreach inst $glue {
+    if {![dict exists $island [$inst getName]]} { dict set island [$inst getName] [dict get $region_of_member *] }
 }
 
 # Pass-through logic follows the S2 flop that it loads
@@ -155,58 +177,65 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set load_name [[$load getInst] getName]
-            if {[dict exists $island $load_name] && [dict get $island $load_name] eq "net"} {
-                dict set island $name net
+            if {[dict exists $island $load_name] && [dict get $island $load_name] eq $net_region} {
+                dict set island $name $net_region
             }
         }
     }
 }
 
-# Net-side registers of the root modules go to the net island
+# Net-side registers of the root modules go to the net region
 # The reset logic keeps its net_clk registers beside the core ones, but they belong on the compact net tree
-# in the east island. Logic that loads only east cells follows them.
+# at the east pins. Logic that loads only net-region cells follows them.
 set net_root NULL
 foreach inst [$block getInsts] {
     if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
         set net_root [[$inst findITerm X] getNet]
     }
 }
+set root_region [dict get $region_of_member u_interval]
 set moved 0
 foreach iterm [expr {$net_root eq "NULL" ? {} : [$net_root getITerms]}] {
     set name [[$iterm getInst] getName]
-    if {[dict exists $island $name] && [dict get $island $name] ni {east net} && [is_flop [$iterm getInst]]} {
-        dict set island $name net
+    if {[dict exists $island $name] && [dict get $island $name] eq $root_region && [is_flop [$iterm getInst]]} {
+        dict set island $name $net_region
         incr moved
     }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $island $name] || [dict get $island $name] ne "root" || [is_flop $inst]} continue
+        if {![dict exists $island $name] || [dict get $island $name] ne $root_region || [is_flop $inst]} continue
         set loads 0
-        set east_loads 0
+        set net_loads 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
                 if {[$load isOutputSignal]} continue
                 incr loads
                 set load_name [[$load getInst] getName]
-                if {[dict exists $island $load_name] && [dict get $island $load_name] eq "net"} { incr east_loads }
+                if {[dict exists $island $load_name] && [dict get $island $load_name] eq $net_region} { incr net_loads }
             }
         }
-        if {$loads > 0 && $loads == $east_loads} {
-            dict set island $name net
+        if {$loads > 0 && $loads == $net_loads} {
+            dict set island $name $net_region
             incr moved
         }
     }
 }
-puts "floorplan: $moved net-side cells of the root modules moved to the net island"
+puts "floorplan: $moved net-side cells of the root modules moved to the net region"
 
-# Size the islands
-# Each flop is counted at the area of its scan twin, which replaces it in the next stage.
+# Size the regions
+# Each flop is counted at the area of its scan twin, which replaces it in the next stage. The regions share
+# the band's length in proportion to their areas, so all stand at the same use, and the clock tree, repair
+# and hold cells that come later take the rest up to the plan's use.
 set band_height [expr {$band_rows * $row_height}]
-set island_area [dict create west 0 root 0 east 0 net 0]
+set island_area [dict create]
 set island_cells [dict create]
+foreach region $region_order {
+    dict set island_area $region 0.0
+    dict set island_cells $region 0
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $island $name]} continue
@@ -214,92 +243,30 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> plain]} {
         set master [$db findMaster sg13g2_s$plain]
     }
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     set place [dict get $island $name]
     dict incr island_cells $place
-    if {![dict exists $island_area $place]} { dict set island_area $place 0 }
-    dict set island_area $place [expr {[dict get $island_area $place] + $area}]
+    dict set island_area $place [expr {[dict get $island_area $place] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-
-# A mux region is as wide as the part of its lane's readout pins that its cells read, one cell to a bit, so
-# that the readout bus drops straight into it. At 30 um wide, the 160 wires of lane 2 turned east under the
-# lane and overflowed the band's top rows (top-r08).
-set readout_x {}
-set readout_bits 0
-foreach mterm [$lane_view getMTerms] {
-    if {![string match "ro_data*" [$mterm getName]]} continue
-    incr readout_bits
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] { lappend readout_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
-    }
-}
-set readout_span [expr {[tcl::mathfunc::max {*}$readout_x] - [tcl::mathfunc::min {*}$readout_x]}]
-set island_width [dict create]
-dict for {place area} $island_area {
-    set utilization [expr {[string match mux* $place] ? $mux_utilization : $island_utilization}]
-    set width [snap_up [expr {$area / $utilization / $band_height}] $site_width]
-    if {[string match mux* $place]} {
-        set read_span [expr {$readout_span * min(1.0, [dict get $island_cells $place] / double($readout_bits))}]
-        set width [expr {max($width, [snap_up $mux_min_width $site_width], [snap_up $read_span $site_width])}]
-    }
-    dict set island_width $place $width
-}
-
-# Lay out the islands along the band
-# The west island stands at its pins and the root island next to it, and the net island at the east pins.
-# The east island fills the band between them, over the clock cluster at the middle of the south edge, whose
-# cells are fixed, so the band holds no empty channel. Readout cells join the island under their lane's
-# readout pins.
+set total_area [tcl::mathop::+ {*}[dict values $island_area]]
+set band_length [expr {$core_right - $core_left}]
 set middle [expr {round($die_width / 2.0 / $site_width) * $site_width}]
-set west_right [expr {$core_left + [dict get $island_width west]}]
-set root_right [expr {$west_right + [dict get $island_width root]}]
-set net_left [expr {$core_right - [dict get $island_width net]}]
-set spans [dict create \
-    west [list $core_left $west_right] \
-    root [list $west_right $root_right] \
-    east [list $root_right $net_left] \
-    net [list $net_left $core_right]]
-foreach inst $lanes index [lsearch -all $lanes *] {
-    set place mux$index
-    if {![dict exists $island_width $place]} continue
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {[string match "ro_data*" [[$iterm getMTerm] getName]]} {
-            lappend pins [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
-        }
+set spans [dict create]
+set left $core_left
+foreach region $region_order {
+    set right [expr {$region eq [lindex $region_order end] ? $core_right :
+        $left + round([dict get $island_area $region] / $total_area * $band_length / $site_width) * $site_width}]
+    dict set spans $region [list $left $right]
+    set use [expr {[dict get $island_area $region] / (($right - $left) * $band_height)}]
+    puts [format "floorplan: %-8s from x %8.2f to %8.2f um, %5d cells, %9.0f um2, %.0f%% of its rows" $region $left $right \
+        [dict get $island_cells $region] [dict get $island_area $region] [expr {100 * $use}]]
+    if {$use > $island_utilization_limit} {
+        error [format "floorplan: %s would use %.0f%% of its rows, the band of %d rows is too short" $region \
+            [expr {100 * $use}] $band_rows]
     }
-    set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-    set target [expr {$centre >= $net_left ? "net" : ($centre >= $root_right ? "east" : ($centre >= $west_right ? "root" : "west"))}]
-    dict for {name where} $island {
-        if {$where eq $place} { dict set island $name $target }
-    }
-    dict set island_area $target [expr {[dict get $island_area $target] + [dict get $island_area $place]}]
-    dict set island_cells $target [expr {[dict get $island_cells $target] + [dict get $island_cells $place]}]
-    dict unset island_area $place
-    dict unset island_cells $place
-    puts "floorplan: the readout cells of lane $index join the $target island"
+    set left $right
 }
-set east_use [expr {[dict get $island_area east] / (($net_left - $root_right) * $band_height)}]
-if {$east_use > $east_utilization_limit} {
-    error [format "floorplan: the east island would use %.0f%% of its rows, the band of %d rows is too short" \
-        [expr {100 * $east_use}] $band_rows]
-}
-set needed [tcl::mathop::+ {*}[lmap {place span} $spans {expr {[lindex $span 1] - [lindex $span 0]}}]]
-puts [format "floorplan: the islands take %.0f um of the band's %.0f um" $needed [expr {$core_right - $core_left}]]
-set order [lsort -real -index 1 [lmap {place span} $spans {list $place [lindex $span 0] [lindex $span 1]}]]
-set previous_right $core_left
-set previous west
-foreach entry $order {
-    lassign $entry place left right
-    if {$place ne "west" && $left < $previous_right - 1e-6} {
-        error [format "floorplan: %s (%.1f to %.1f um) overlaps %s, the band of %d rows is too short" $place $left $right $previous $band_rows]
-    }
-    set previous_right $right
-    set previous $place
-    puts [format "floorplan: %-5s from x %8.2f to %8.2f um, %5d cells, %9.0f um2, %.0f%% of its rows" $place $left $right \
-        [dict get $island_cells $place] [dict get $island_area $place] \
-        [expr {100.0 * [dict get $island_area $place] / (($right - $left) * $band_height)}]]
-}
+set order [lmap region $region_order {concat $region [dict get $spans $region]}]
+puts [format "floorplan: the synthesized cells use %.1f%% of the band" [expr {100 * $total_area / ($band_length * $band_height)}]]
 
 # Fence the islands
 # Every cell of the top belongs to one island, so the placer keeps the islands apart and the channels free.
@@ -398,6 +365,18 @@ set cluster_width 0
 foreach inst $cluster { incr cluster_width [slot_width $inst] }
 set x [expr {round($middle * $dbu) - $cluster_width / 2}]
 set x [expr {$x - $x % round($site_width * $dbu)}]
+
+# Keep the cluster inside one region
+# A cell across a region's edge fails the placer's region check, so a cluster that would straddle an edge
+# moves west until it ends there.
+foreach {place span} $spans {
+    set edge [expr {round([lindex $span 1] * $dbu)}]
+    if {$x < $edge && $x + $cluster_width > $edge} {
+        set x [expr {$edge - $cluster_width}]
+        set x [expr {$x - $x % round($site_width * $dbu)}]
+        puts [format "floorplan: clock cluster moved west to end at the edge of %s, x %.2f um" $place [expr {$edge / double($dbu)}]]
+    }
+}
 foreach inst $cluster {
     place_firm $inst $x $cluster_y
     incr x [slot_width $inst]
@@ -418,12 +397,12 @@ foreach inst [concat $cluster [list $core_mux]] {
 }
 puts "floorplan: clock cluster of [llength $cluster] cells at the middle of the south edge"
 
-# Place the readout cells of the west lanes
-# A cell that reads the readout of a lane west of the middle stands under the pins that it reads, in the top rows
-# of the band, so the readout drops straight into it and the merged bus runs east along those rows. Successive
-# bits take successive rows, which spreads the bus over the rows' tracks. The cells
-# are fixed, because the placer pulled them west of their lane towards the logic that feeds the packetizer, and
-# the lane's 160 wires then ran west under it and the merged bus back east across the same cut.
+# Place the merge cells
+# A cell that reads a lane's readout stands under the pins that it reads, in the top rows of the band, so the
+# readout drops straight into it and the merged bus runs along those rows to the merge register. Successive
+# bits take successive rows, which spreads the bus over the rows' tracks. The cells are fixed, because the
+# placer pulled them towards the logic behind the merge register, and a lane's 160 wires then ran along the
+# band under it and the merged bus back across the same cut (top-r09). Each joins the region it stands in.
 set readout_rows {}
 for {set row 0} {$row < $readout_row_count} {incr row} {
     lappend readout_rows [expr {round(($band_top - ($row + 1) * $row_height) * $dbu)}]
@@ -433,21 +412,29 @@ set site [expr {round($site_width * $dbu)}]
 set placed_readout 0
 foreach pair [expr {$readout_row_count ? [lsort -real -index 1 [lmap {name x} $readout_target {list $name $x}]] : {}}] {
     lassign $pair name target
-    if {$target >= $middle} continue
     set inst [$block findInst $name]
     set width [slot_width $inst]
     set want [expr {round($target * $dbu) - $width / 2}]
     set want [expr {$want - $want % $site}]
     set index [expr {$placed_readout % $readout_row_count}]
     set x [expr {max($want, [lindex $row_free $index])}]
+    foreach {place span} $spans {
+        set edge [expr {round([lindex $span 1] * $dbu)}]
+        if {$x < $edge && $x + $width > $edge} { set x $edge }
+    }
     place_firm $inst $x [lindex $readout_rows $index]
     lset row_free $index [expr {$x + $width}]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group removeInst $inst }
+    dict for {place span} $spans {
+        if {$x / double($dbu) >= [lindex $span 0] && $x / double($dbu) < [lindex $span 1]} { [dict get $groups $place] addInst $inst }
+    }
     incr placed_readout
 }
-puts "floorplan: $placed_readout readout cells fixed under their lanes' pins"
+puts "floorplan: $placed_readout merge cells fixed under their lanes' pins"
 
 # Place the spare clusters
-# The clusters stand in the middle rows of the band, spread evenly along each island. Each one is centred in
+# The clusters stand in the middle rows of the band, spread evenly along each region. Each one is centred in
 # the gap between two TopMetal1 straps, clear of their via stacks, so that a metal-only change can reach its
 # pins. The flops hang on the root of the ungated tree, net_clk in the net island and core_clk elsewhere, so
 # the trunk's tap of the island clocks them and no regional gate stands in their way.
@@ -462,7 +449,7 @@ set spare_clusters 0
 dict for {place span} $spans {
     lassign $span left right
     set count [expr {max(1, round(($right - $left) / $spare_pitch))}]
-    set clock [expr {$place eq "net" ? $net_root : $core_root}]
+    set clock [expr {$place eq $net_region ? $net_root : $core_root}]
     for {set index 0} {$index < $count} {incr index} {
         set want [expr {$left + ($index + 0.5) * ($right - $left) / $count}]
         set gap [expr {round(($want - $gap_first) / $strap_step)}]
@@ -498,7 +485,7 @@ set south_root [expand_pins $south_root_pins]
 
 # West and east edges
 # Both edges start at the same height, so fb and bf bits line up across the die.
-set edge_first [expr {round(($core_bottom + ($band_height - [llength $east] * $edge_pin_pitch) / 2) / 0.42) * 0.42}]
+set edge_first $edge_pin_first
 foreach {edge names x} [list west $west 0.5 east $east [expr {$die_width - 0.5}]] {
     foreach name $names index [lsearch -all $names *] {
         set y [expr {$edge_first + $index * $edge_pin_pitch}]

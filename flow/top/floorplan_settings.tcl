@@ -11,16 +11,14 @@ set lane_chain_count 4
 set row_height 3.78
 set site_width 0.48
 set edge_margin 15.0
-set band_rows 70
+set band_rows 58
 set lane_halo_rows 4
 set lane_channel 40.0
 
-# Islands
-# Each island is sized from the synthesized cells, with every flop counted at the area of its scan twin.
-set island_utilization 0.58
-set mux_utilization 0.58
-set mux_min_width 30.0
-set east_utilization_limit 0.62
+# Regions
+# The band plan orders the regions, and each is sized from its synthesized cells, with every flop counted at the
+# area of its scan twin. No region may start above this use.
+set island_utilization_limit 0.58
 set readout_row_count 8
 
 # Clock cluster
@@ -36,6 +34,8 @@ set spare_width 20.16
 
 # Pins
 set edge_pin_pitch 0.42
+# Release 1.2's lowest west and east pin, which keeps every pin of both edges at its place.
+set edge_pin_first 76.44
 set edge_pin_layers {Metal3 Metal5}
 set edge_pin_size {1.0 0.2}
 set south_pin_pitch 1.44
