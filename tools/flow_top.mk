@@ -125,7 +125,7 @@ TOP_ROUTE_COMMON = $(TOP_COMMON) flow/top/place_settings.tcl flow/top/route_sett
 
 ifeq ($(TOP_FLOW),all_layer)
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_BUILD)/synth/synth.v $(LANE_LEF) flow/top/floorplan.tcl flow/top/pin_order.tcl \
-  $(TOP_COMMON)
+  flow/top/band_plan.json scripts/cut_budget.py $(TOP_COMMON)
 $(TOP_STAMPS)/scan_swap.sha256: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl flow/common/scan.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/pdn.sha256: $(TOP_BUILD)/scan_swap.odb flow/top/pdn.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/place_global.sha256: $(TOP_BUILD)/pdn.odb flow/top/place_global.tcl flow/top/place_settings.tcl \
