@@ -21,8 +21,7 @@ check-lane-floorplan-bad:
 
 # Floorplan check of the placed top
 # Pins, lanes and rows come from the placed top, the wires from the routed one and the grid layers from its GDS.
-# The ECO moves no cell, so its placement is that of release 1.1's base.
-CHECK_TOP_DEF ?= $(if $(filter eco,$(TOP_FLOW)),$(ECO_BASE_TOP),$(TOP_BUILD))/place_detail.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/place_detail.def
 CHECK_TOP_ROUTED_DEF ?= $(TOP_BUILD)/final.def
 CHECK_TOP_GDS ?= $(TOP_BUILD)/final.gds
 CHECK_TOP_LANE_LEF ?= $(TOP_BUILD)/lane_abstract/sst_lane.lef

@@ -3,8 +3,8 @@
 SPARES_BUILD ?= build/spares_check
 SPARES_LANE_DB ?= build/sst_lane/final.odb
 SPARES_TOP_DB ?= build/ullapool_sst/final.odb
-# The top of release 1.2 uses spares of its own, listed by the ECO's patch stage.
-SPARES_TOP_USED ?= $(if $(filter eco,$(TOP_FLOW)),$(TOP_BUILD)/eco/used_spares.txt,)
+# A metal-only change lists the spares that it uses here. Release 1.3 uses none.
+SPARES_TOP_USED ?=
 SPARES_TIMEOUT ?= 300
 SPARES_BAD = $(SPARES_BUILD)/bad
 
