@@ -304,7 +304,12 @@ def predict(args, plan):
     register_x = {"middle": band.middle, "west": left, "east": right}.get(arrangement.get("merge_at"), (left + right) / 2)
     register_x = min(max(register_x, left), right)
     crossing = []
-    for pin, places in readout_pin_x.items():
+    # A narrowed readout sends each word in beats of the arrangement's readout_bits, so only that many of the
+    # lane's readout pins carry a bus.
+    bits = arrangement.get("readout_bits", len(readout_pin_x))
+    kept = sorted(readout_pin_x, key=lambda pin: int(re.search(r"(\d+)", pin).group(1)))[:bits]
+    for pin in kept:
+        places = readout_pin_x[pin]
         for chain in arrangement["merge_chains"]:
             points = [register_x if step == "register" else places[step] for step in chain]
             crossing.extend(([first, second], "merged readout") for first, second in zip(points, points[1:]))
@@ -312,13 +317,16 @@ def predict(args, plan):
         lane_centre = sum(places[lane] for places in readout_pin_x.values()) / len(readout_pin_x)
         crossing.append(([register_x, lane_centre], "merged readout"))
 
-    # Nets between regions, and a count of each region's own nets
+    # Nets between regions and modules, and a count of each region's own nets
+    # Only a net whose cells all belong to one module is left to the allowance. Nets between two modules of
+    # one region cross at the places that the placement above gives their cells.
+    module_of = {index: design.cells[index][1].split(".")[0].split("/")[0] for index in regions}
     internal = {}
     for net in set(cells_of_net) | set(fixed_of_net):
         cells = cells_of_net.get(net, [])
         fixed = fixed_of_net.get(net, [])
         places = {regions[index] for index in cells}
-        if len(places) == 1 and not fixed:
+        if len({module_of[index] for index in cells}) == 1 and len(places) == 1 and not fixed:
             region = next(iter(places))
             internal[region] = internal.get(region, 0) + 1
             continue
@@ -326,8 +334,9 @@ def predict(args, plan):
         crossing.append(([position[index] for index in cells] + fixed, "-".join(ends)))
 
     # Allowance inside each region
-    # A region's own nets cross a cut inside it as Rent's rule has them, in proportion to the square root of
-    # its placed area, with the factor measured on release 1.2's placed band.
+    # A region's own nets cross a cut inside it as Rent's rule has them: at its middle in proportion to the
+    # square root of its placed area, with the factor measured on release 1.2's placed band, and towards its
+    # edges as the cells on the near side fall, at the plan's Rent exponent.
     cuts = [band.core_left + step * args.step for step in range(1, int((band.core_right - band.core_left) / args.step))]
     demand, kinds = count_cuts(crossing, cuts)
     factor = plan["own_nets_per_sqrt_um2"]
@@ -336,7 +345,8 @@ def predict(args, plan):
         value = 0.0
         for region, (left, right) in spans.items():
             if left <= cut < right:
-                value += factor * (areas[region] * plan["placed_growth"]) ** 0.5
+                side = 2 * min(cut - left, right - cut) / (right - left)
+                value += factor * (areas[region] * plan["placed_growth"]) ** 0.5 * side ** plan["rent_exponent"]
         allowance.append(value)
     # Soften the region edges of an unfenced island
     # Modules that share one island mix at their borders, so their edges are averaged over the plan's
