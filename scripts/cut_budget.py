@@ -165,7 +165,8 @@ def lay_out(band, areas, plan, arrangement):
     growth = plan["placed_growth"]
     utilization = plan["region_utilization"]
     order = [region for region, _ in arrangement["regions"] if region in areas]
-    widths = {region: areas[region] * growth / utilization / band.height for region in order}
+    reserve = plan.get("reserve_um2", {})
+    widths = {region: (areas[region] * growth + reserve.get(region, 0.0)) / utilization / band.height for region in order}
     total = sum(widths.values())
     scale = length / total
     x = band.core_left
@@ -524,7 +525,8 @@ def export_tcl(plan):
     name = plan["chosen"]
     arrangement = plan["arrangements"][name]
     fields = {"name": name, "regions": arrangement["regions"], "merge_register": arrangement["merge_register"],
-              "merge_at": arrangement.get("merge_at", "centre"), "region_utilization": plan["region_utilization"]}
+              "merge_at": arrangement.get("merge_at", "centre"), "region_utilization": plan["region_utilization"],
+              "reserve": plan.get("reserve_um2", {})}
     print(" ".join(f"{key} {tcl_words(value)}" for key, value in fields.items()))
 
 

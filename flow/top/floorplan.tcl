@@ -186,7 +186,9 @@ foreach inst [$block getInsts] {
 
 # Net-side registers of the root modules go to the net region
 # The reset logic keeps its net_clk registers beside the core ones, but they belong on the compact net tree
-# at the east pins. Logic that loads only net-region cells follows them.
+# at the east pins. Logic that loads only net-region cells follows them, pass after pass until none moves.
+# Four fixed passes left two NAND4s of net_down_older, five cells deep behind net_flush, in the root region
+# at the west end, and net_flush's path then ran across the band and back (top-r12, trial 5).
 set net_root NULL
 foreach inst [$block getInsts] {
     if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [port_on_net [[$inst findITerm A0] getNet] net_clk]} {
@@ -202,7 +204,9 @@ foreach iterm [expr {$net_root eq "NULL" ? {} : [$net_root getITerms]}] {
         incr moved
     }
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+set passing 1
+while {$passing} {
+    set passing 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $island $name] || [dict get $island $name] ne $root_region || [is_flop $inst]} continue
@@ -220,6 +224,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         if {$loads > 0 && $loads == $net_loads} {
             dict set island $name $net_region
             incr moved
+            set passing 1
         }
     }
 }
@@ -247,14 +252,21 @@ foreach inst [$block getInsts] {
     dict incr island_cells $place
     dict set island_area $place [expr {[dict get $island_area $place] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-set total_area [tcl::mathop::+ {*}[dict values $island_area]]
+# Each region's share also counts the plan's reserve, for cells that later stages add there beyond the band's
+# usual growth, such as the hold cells on the filterbank inputs in the west region.
+set share [dict create]
+foreach region $region_order {
+    set reserve [expr {[dict exists $plan reserve $region] ? [dict get $plan reserve $region] : 0.0}]
+    dict set share $region [expr {[dict get $island_area $region] + $reserve}]
+}
+set total_area [tcl::mathop::+ {*}[dict values $share]]
 set band_length [expr {$core_right - $core_left}]
 set middle [expr {round($die_width / 2.0 / $site_width) * $site_width}]
 set spans [dict create]
 set left $core_left
 foreach region $region_order {
     set right [expr {$region eq [lindex $region_order end] ? $core_right :
-        $left + round([dict get $island_area $region] / $total_area * $band_length / $site_width) * $site_width}]
+        $left + round([dict get $share $region] / $total_area * $band_length / $site_width) * $site_width}]
     dict set spans $region [list $left $right]
     set use [expr {[dict get $island_area $region] / (($right - $left) * $band_height)}]
     puts [format "floorplan: %-8s from x %8.2f to %8.2f um, %5d cells, %9.0f um2, %.0f%% of its rows" $region $left $right \
@@ -266,7 +278,8 @@ foreach region $region_order {
     set left $right
 }
 set order [lmap region $region_order {concat $region [dict get $spans $region]}]
-puts [format "floorplan: the synthesized cells use %.1f%% of the band" [expr {100 * $total_area / ($band_length * $band_height)}]]
+puts [format "floorplan: the synthesized cells use %.1f%% of the band" \
+    [expr {100 * [tcl::mathop::+ {*}[dict values $island_area]] / ($band_length * $band_height)}]]
 
 # Fence the islands
 # Every cell of the top belongs to one island, so the placer keeps the islands apart and the channels free.
