@@ -239,8 +239,9 @@ in each of its places.
 Each lane reads its finished bank only in idle read slots: cycles in which no
 valid sample set of that lane uses the memory read port. With the filterbank's
 four valid cycles in five, this gives one read a lane every five cycles, so
-the lanes deliver the 16 subbands of a packet in 80 cycles, while the MAC takes
-about 215 cycles to send it. When
+the lanes deliver the 16 subbands of a packet in 80 cycles, and the readout
+moves its 64 words in 128 cycles, while the MAC takes about 215 cycles to send
+it. When
 ``tx_axis_tready`` stays high, the last beat of packet 31 is accepted within
 8,000 core_clk cycles of the cycle in which the sync that ended the interval
 was on ``fb_sync``, whichever of the five positions the idle cycle takes
@@ -765,11 +766,11 @@ output comes straight from a register.
    * - ``ro_valid``
      - out
      - 1
-     - readout FIFO holds a word
+     - readout FIFO holds a word that can be popped
    * - ``ro_data``
      - out
-     - 160
-     - readout FIFO head
+     - 80
+     - half of the readout FIFO head, high half first
    * - ``ro_pop``
      - in
      - 1
@@ -810,13 +811,38 @@ in order, in idle slots only, and issues a read only when the FIFO has room for
 it and for the reads already in flight. Its first read is latched no earlier
 than the fourth edge after the edge that registered ``drain_start``.
 
-The readout FIFO holds ``READOUT_DEPTH`` words (2 to 6). ``ro_valid`` and
-``ro_data`` show its head. If the top holds ``ro_pop`` high in one cycle, the
-lane registers it at the end of that cycle and removes the head at the next
-edge, so ``ro_valid`` and ``ro_data`` show the next word two cycles after the
-top raised ``ro_pop``. The top raises ``ro_pop`` only for a word it has seen
-with ``ro_valid`` high and never in two consecutive cycles, and pops at most one
-word every three cycles from one lane.
+The readout FIFO holds ``READOUT_DEPTH`` words (2 to 6), each as two 80-bit
+halves. ``ro_data`` shows the half at its head, and ``ro_valid`` is high while
+the FIFO holds a whole word that has not started to leave. If the top holds
+``ro_pop`` high in cycle t, the lane registers it at the end of that cycle and
+sends the head word in the two cycles that follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``ro_data``
+     - ``ro_valid``
+   * - t+1
+     - bits 159:80 (XX and YY)
+     - high, not yet showing the pop
+   * - t+2
+     - bits 79:0 (Re and Im)
+     - high only if a further word can be popped
+
+The top raises ``ro_pop`` only for a word it has seen with ``ro_valid`` high,
+and pops at most one word every three cycles from one lane. For the drain, the
+popped word's place is free from cycle t+1, because the word has left the FIFO
+before a read made then reaches it.
+
+At the top, the merge register takes one beat from the lanes' readout buses in
+every cycle and passes it to a landing buffer of two 160-bit words in front of
+the packetizer. The top pops a word only when the landing buffer has room for
+it beside every word popped earlier and not yet taken by the packetizer, so a
+stalled transmit stream holds the pops back and no beat is lost. Words are
+popped from the lanes in turn, and a pop never follows another in the next
+cycle. With room in the buffer a word is popped every second cycle, so the
+readout moves 80 bits a cycle.
 
 Clock gating
 ~~~~~~~~~~~~

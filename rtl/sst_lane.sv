@@ -21,7 +21,7 @@ module sst_lane #(
     input  logic         drain_bank,
     output logic         drain_busy,
     output logic         ro_valid,
-    output logic [159:0] ro_data,
+    output logic [79:0]  ro_data,
     input  logic         ro_pop
 );
 

@@ -10,7 +10,7 @@ module sst_readout_fifo #(
     input  logic         pop,
     output logic         pop_taken,
     output logic         head_valid,
-    output logic [159:0] head_data
+    output logic [79:0]  head_data
 );
 
     localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
@@ -20,24 +20,40 @@ module sst_readout_fifo #(
     logic [COUNT_WIDTH-1:0] count;
     logic [COUNT_WIDTH-1:0] count_next;
     logic [COUNT_WIDTH-1:0] write_index;
+    logic                   low_half_q;
+    logic                   first_step;
     logic                   push_taken;
 
     // Accept a pop or push
-    // A pop of an empty FIFO or a push into a full one is ignored. Neither happens in use, because the
-    // top pops only a valid head and the drain reserves an entry before it reads.
+    // A popped word leaves in two steps. With the pop, its low half moves up into the head's high half,
+    // which drives the port. In the next cycle every entry moves down by one word. The top pops a lane at
+    // most once in two cycles, so no pop meets the second step. A pop of an empty FIFO or a push into a
+    // full one is ignored. Neither happens in use, because the top pops only a valid head and the drain
+    // reserves an entry before it reads.
     assign pop_taken = pop & head_valid;
-    assign push_taken = push & ((count != FULL) | pop_taken);
-    assign write_index = count - COUNT_WIDTH'(pop_taken);
-    assign count_next = count + COUNT_WIDTH'(push_taken) - COUNT_WIDTH'(pop_taken);
+    assign first_step = pop_taken & ~low_half_q;
+    assign push_taken = push & ((count != FULL) | low_half_q);
+    assign write_index = count - COUNT_WIDTH'(low_half_q);
+    assign count_next = count + COUNT_WIDTH'(push_taken) - COUNT_WIDTH'(low_half_q);
 
     // Move the entries
-    // Entry 0 is the head. A pop moves every entry down by one, and a push fills the first free entry.
+    // Entry 0 is the head, and its high half is the port. A push fills the first free entry.
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-        if (index < DEPTH - 1) begin : g_shift
+        if (index == 0) begin : g_head
+            always_ff @(posedge clk) begin
+                if (push_taken && write_index == '0) begin
+                    entry[index] <= push_data;
+                end else if (low_half_q) begin
+                    entry[index] <= entry[index + 1];
+                end else if (first_step) begin
+                    entry[index][159:80] <= entry[index][79:0];
+                end
+            end
+        end else if (index < DEPTH - 1) begin : g_shift
             always_ff @(posedge clk) begin
                 if (push_taken && write_index == COUNT_WIDTH'(index)) begin
                     entry[index] <= push_data;
-                end else if (pop_taken) begin
+                end else if (low_half_q) begin
                     entry[index] <= entry[index + 1];
                 end
             end
@@ -51,16 +67,21 @@ module sst_readout_fifo #(
     end
 
     // Count the words
+    // head_valid marks a whole word that has not started to leave. It stays high across the second
+    // half of a popped word while another word follows, because the top's drain flag keeps the lane
+    // clock running then, which the clock gating rules allow only while ro_valid is high.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count <= '0;
+            low_half_q <= 1'b0;
             head_valid <= 1'b0;
         end else begin
             count <= count_next;
-            head_valid <= count_next != '0;
+            low_half_q <= first_step;
+            head_valid <= (count_next > COUNT_WIDTH'(1)) | ((count_next == COUNT_WIDTH'(1)) & ~first_step);
         end
     end
 
-    assign head_data = entry[0];
+    assign head_data = entry[0][159:80];
 
 endmodule

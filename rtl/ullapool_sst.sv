@@ -90,7 +90,7 @@ module ullapool_sst (
     logic [3:0]   drain_busy;
     logic [3:0]   drain_request;
     logic [3:0]   ro_valid;
-    logic [159:0] ro_data [4];
+    logic [79:0]  ro_data [4];
     logic [3:0]   ro_pop;
     logic         merge_valid;
     logic [159:0] merge_data;
