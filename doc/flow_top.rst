@@ -30,17 +30,17 @@ Outline
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3269.76 x 2521.26 um (8,243,915 um2, 1.30 to 1)
+     - 3269.76 x 2483.46 um (8,120,318 um2, 1.32 to 1)
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
-     - 70 rows (264.60 um), from y 3.78 to 268.38 um
+     - 60 rows (226.80 um), from y 3.78 to 230.58 um
      - see `Band height`_
    * - Lane halo
      - 4 rows (15.12 um)
-     - room for the 237 wires that leave each lane's pins
+     - room for the wires that leave each lane's pins
    * - Lanes
-     - lower edge at y 283.50 um, x at 15.36, 835.20, 1655.04 and 2474.88 um
+     - lower edge at y 245.70 um, x at 15.36, 835.20, 1655.04 and 2474.88 um
      - placed by the floorplan script
 
 The specification's goal for the die is at most 8,250,000 um2: four lanes at
@@ -54,112 +54,168 @@ moves when the lane is sized again.
 Band height
 ~~~~~~~~~~~
 
-The band's buses run east and west on Metal3 and Metal5 only. A band of 70
-rows under a 4-row halo gives each of them about 670 tracks below the lanes,
-less the routing adjustments. The top's placed cells (about 407,000 um2)
-would fill a band of 58 rows at 58%, but such a band overflowed the trial
-global route, because more wires cross each cut of the band than its tracks
-hold. A count on the placed band found 900 to 1,100 nets across each cut from
-x 700 to 2,745 um, each repeater segment counted: the S1 bus, the readout, and
-the wires of the parser, the header copies, the packetizer and the TX FIFO,
-which the placer spreads along the band.
+The band's buses run east and west on Metal3 and Metal5 only, because Metal1
+holds the cells' pins and rails, TopMetal1 runs north and south and TopMetal2
+is the chip's. The band's cell area per micron of its length is fixed by the
+die's width, so a lower band only routes if fewer nets cross each vertical
+cut. ``scripts/cut_budget.py`` predicts those nets from the synthesized
+netlist and an arrangement of ``flow/top/band_plan.json``, and counts them on
+a placed DEF:
+
+.. code-block:: none
+
+   python3 scripts/cut_budget.py --plan flow/top/band_plan.json \
+     --lef STDCELL.lef --lef LANE.lef predict --netlist synth.v \
+     --liberty STDCELL.lib --liberty LANE.lib --arrangement middle_chain --rows 60
+
+   python3 scripts/cut_budget.py --plan flow/top/band_plan.json \
+     --lef STDCELL.lef --lef LANE.lef measure --def place_detail.def --rows 60 \
+     --cuts 20,40,...,3240 --arrangement middle_chain --busiest 3
+
+The supply at a cut is the Metal3 and Metal5 tracks of the band less the
+global router's adjustments and the via stacks of the TopMetal1 straps: 884
+tracks at 58 rows, 915 at 60 and 1,066 at 70. runs/band-r01.rst gives the
+model, its check against release 1.2's band and the trials.
 
 .. list-table::
    :header-rows: 1
 
-   * - Band, halo
+   * - Band
+     - Readout
      - Trial route overflow (tracks)
      - Run
-   * - 58 rows, 8 rows
-     - 1,947
-     - top-r09, first attempt
-   * - 62 rows, 4 rows
-     - 2,050
-     - top-r09, first attempt
-   * - 64 rows, 4 rows
-     - 1,626
-     - top-r09, net island
-   * - 70 rows, 4 rows
-     - 4
-     - top-r10, on the present lane
-   * - 71 rows, 3 rows
-     - 7
-     - top-r10, on the present lane
+   * - 58 rows
+     - 160 bits
+     - 361
+     - band-r01, trial 3
+   * - 60 rows
+     - 160 bits
+     - 27
+     - band-r01, trial 4
+   * - 62 rows
+     - 160 bits
+     - 0
+     - band-r01, trial 6
+   * - 58 rows
+     - 80 bits
+     - 1
+     - band-r01, trial 8
+   * - 60 rows
+     - 80 bits
+     - 3
+     - band-r01, trial 9
 
-The band was set at 70 rows and the halo at 4. It uses 47.2% of its rows at
-placement, under the specification's 58%, and the floorplan check lists that
-figure as open. The global route stage leaves up to 10 tracks of overflow to
-detailed routing, which clears them. Note that the band must be sized again
-whenever the top's RTL changes by more than a few percent. The floorplan
-script stops with a message when the east island's cells would take more
-than 62% of its rows.
+58 rows route with the narrowed readout, but the placed cells then use 60.4%
+of them, outside the floorplan check's window round 58%. The band has 60
+rows, where they use 58.4%. The global route stage leaves up to 10 tracks of
+overflow to detailed routing, which clears them. Note that the band must be
+sized again whenever the top's RTL changes by more than a few percent.
 
-Islands
+Regions
 ~~~~~~~
 
-The floorplan script puts every cell of the top into one island, by its module
-and by what it connects to, and fences each island with an inclusive region.
-The islands fill the band from edge to edge, so no bus channel is left empty.
-The figures below are those of the present netlist.
+The floorplan script puts every cell of the top into one region of the band
+plan's chosen arrangement (``chosen`` in ``flow/top/band_plan.json``), by its
+module and by what it connects to, and fences each region over the full
+height of the band. The regions are laid out west to east in the plan's
+order and share the band's length in proportion to their synthesized area,
+so all start at the same use, with a reserve for the west region's hold
+cells. The figures below are those of the present netlist, with the use
+after placement from the floorplan check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Island
+   * - Region
      - Contents
      - x (um)
      - Cells at synthesis
      - Cell area (um2)
      - Rows used after placement
-   * - West
+   * - west
      - S1 stage
-     - 4.80 to 89.28
-     - 205
-     - 12,909
-     - 66.2%
-   * - Root
+     - 4.80 to 185.76
+     - 206
+     - 12,917
+     - 37.0%
+   * - root
      - clock muxes' control, regional gate enables, sync logic, core-side
        resets, lane reset registers
-     - 89.28 to 145.44
-     - 445
-     - 8,549
-     - 55.6%
-   * - East
-     - configuration parser, header copies, offload sequencer and merge,
-       packetizer, TX FIFO, the fixed clock cluster
-     - 145.44 to 2705.28
-     - 12,619
-     - 260,406
-     - 42.8%
-   * - Net
+     - 185.76 to 246.72
+     - 345
+     - 7,492
+     - 54.7%
+   * - config
+     - configuration parser
+     - 246.72 to 709.44
+     - 2,784
+     - 56,793
+     - 59.9%
+   * - header
+     - header copies, interval index and overrun count
+     - 709.44 to 1094.88
+     - 2,069
+     - 47,265
+     - 58.4%
+   * - packetizer
+     - offload sequencer, merge register and landing buffer, packetizer,
+       the fixed clock cluster
+     - 1094.88 to 1727.52
+     - 4,212
+     - 77,627
+     - 58.5%
+   * - transmit
+     - TX FIFO
+     - 1727.52 to 2562.72
+     - 4,869
+     - 102,474
+     - 59.8%
+   * - net
      - S2 stage, TX and RX stream, RX FIFO, net-side resets, net_clk root mux
-     - 2705.28 to 3264.96
-     - 2,781
-     - 87,617
-     - 63.2%
+     - 2562.72 to 3264.96
+     - 2,625
+     - 86,120
+     - 61.6%
 
-The west, root and net islands are sized at 58% of their rows and the east
-island takes the rest. Every island spans the full height of the band. The
-sorting follows these rules:
+The order follows the buses between the regions, not the direction of the
+stream: the RX FIFO feeds the parser (76 bits), the parser the header copies
+(216), the header copies the packetizer (282) and the packetizer the TX FIFO
+(64), so each bus crosses one region edge. The RX FIFO's read data still
+crosses the band from the net region to the parser, because the RX and TX
+FIFOs both sit at the east pins. The sorting follows these rules:
 
 - A flop of ``u_passthru`` that drives a ``bf_*`` pin is S2 and goes to the
-  net island. The rest of ``u_passthru`` is S1 and goes west.
-- A cell that reads the ``ro_data`` pins of lanes joins the island under the
-  readout pins of the easternmost lane that it reads.
-- The stream modules and the RX FIFO go to the net island, and so does the
-  mux whose functional input is ``net_clk``. The parser, the header copies,
-  the offload, the packetizer and the TX FIFO go east.
-- A flop on the ``net_clk`` root goes to the net island, and so does any cell
-  of the root modules whose loads are all there. This moves the net side of
-  ``u_reset_sync`` onto the compact net tree.
-- Everything else goes to the root.
+  net region. The rest of ``u_passthru`` is S1 and goes west.
+- A cell that reads a lane's ``ro_data`` pins is a merge cell (below).
+- The mux whose functional input is ``net_clk`` goes with S2.
+- A flop on the ``net_clk`` root goes to the net region, and so does any cell
+  of the root modules whose loads are all there, pass after pass until none
+  moves. This moves the net side of ``u_reset_sync`` onto the compact net
+  tree.
+- Glue cells of the top level join the region that most of their neighbours
+  stand in.
 
-The readout merge flows east. Synthesis folds lane 0's gating into the mux
-cells of lane 1, and those 160 cells, which read lanes west of the middle,
-are fixed under lane 1's readout pins in the top 8 rows of the band, one bit
-to a row in turn. Left to the placer, they stood west of lane 1, so its 160
-readout wires ran west and the merged bus came back east across the same
-cut (top-r09). The cells of lanes 2 and 3 stay with the placer.
+The readout merges from both ends of the band: lanes 0 and 1 feed a bus that
+flows east, lanes 3 and 2 one that flows west, and an OR joins them at the
+merge register in the packetizer region. Each lane's stage is an instance of
+its own, so synthesis cannot join two lanes' stages into one cell between
+their pins. Every merge cell is fixed under the pins that it reads, in the
+top 8 rows of the band, one bit to a row in turn.
+
+The west region's reserve of 9,300 um2 covers what later stages add there
+beyond the band's usual growth. After the first tree the filterbank inputs
+carry 280 hold cells of 4,179 um2, one ``sg13g2_dlygate4sd3_1`` or more on
+each of the 203 inputs, and the region ended at 88.7% of its rows without
+the reserve. Their cause is the port budget's reference: the inputs' minimum
+delay of 0 ns counts from the early arrival of one register near the mean of
+the top's core_clk registers (1.333 ns at the fast corner on release 1.2's
+all-layer tree), while the S1 flops capture at their late arrival under OCV
+(up to 1.528 ns), and the hold uncertainty adds 50 ps against the flops' hold
+time of -0.092 ns. A path of 0.04 ns then misses hold by about 0.11 ns, and
+the repair's margin of 0.1 ns asks 0.21 ns more. No fix at the cause was
+made: clocking the S1 flops earlier would take them away from the mean that
+sign-off holds port registers to, and the budget itself is the
+specification's.
 
 The parser's and the header copies' cells are padded by one site in global
 placement, because their own wiring is dense and runs east and west.
@@ -172,9 +228,11 @@ stand in one row, four rows above the south edge of the band, centred on
 ``core_clk``. They are ordered by the x of the branch that each drives, and
 each has its enable register directly west of it. The ``core_clk`` root mux
 stands one row below them. These cells are placed FIRM by the floorplan and
-join the east island, in which they stand. The ``net_clk`` root mux and the
-RX FIFO's 8 row gates, which hang on the ``net_clk`` root, are placed freely
-in the net island.
+join the packetizer region, in which they stand. A cluster that would straddle
+a region's edge moves west until it ends there, since a cell across the edge
+fails the placer's region check. The ``net_clk`` root mux and the RX FIFO's 8
+row gates, which hang on the ``net_clk`` root, are placed freely in the net
+region.
 
 Spare cells
 ~~~~~~~~~~~
@@ -189,46 +247,47 @@ cells of at most eight pins each. Logic and data inputs are tied low and the
 flops' ``RESET_B`` high, and every logic output is left open. A cluster takes
 17 cells and 265 um2 in four rows of at most 20.16 um.
 
-Each island gets one cluster in about every 200 um of its width
+Each region gets one cluster in about every 200 um of its width
 (``spare_pitch``), with its lowest row on row 33 of the band. Every cluster is
 centred between two TopMetal1 straps, so that no via stack of the grid covers
-its pins. The cells are named ``spare_<island>_<index>_<member>``, are fixed
-as LOCKED and join the group of their island. With the present netlist the
-band holds 18 clusters, 306 cells and 36 flops.
+its pins. The cells are named ``spare_<region>_<index>_<member>``, are fixed
+as LOCKED and join the group of their region. With the present netlist the
+band holds 17 clusters, 289 cells and 34 flops.
 
 .. list-table::
    :header-rows: 1
 
-   * - Island
+   * - Region
      - Clusters
      - Lower left corners, x (um)
      - Flop clock
-     - Scan chains
-   * - West
-     - 1
-     - 45.12
+   * - west, root
+     - 1 each
+     - 95.52, 196.32
      - ``core_clk``
-     - 16
-   * - Root
-     - 1
-     - 95.52
+   * - config, header
+     - 2 each
+     - 347.52, 574.56, 801.12, 977.76
      - ``core_clk``
-     - 16
-   * - East
-     - 13
-     - 221.28 to 2590.56, 176 to 202 apart
-     - ``core_clk``
-     - 16 to 21
-   * - Net
+   * - packetizer
      - 3
-     - 2792.16, 2968.32, 3169.92
+     - 1179.36, 1405.92, 1607.52
+     - ``core_clk``
+   * - transmit
+     - 4
+     - 1834.56 to 2439.36, 201.6 apart
+     - ``core_clk``
+   * - net
+     - 4
+     - 2640.48, 2817.12, 2993.76, 3169.92
      - ``net_clk``
-     - 22 to 24
 
 Every corner lies at y 128.52 um. The flops are connected to the output of
 their clock's root mux from the start, so the clock tree stage hangs them on
-the ungated tap of their island (``core_west``, ``core_root``, ``core_east``
-or ``net_net``) like any other register of the trunk. No regional gate stands
+the ungated tap of their region (``core_west``, ``core_root``,
+``core_packetizer`` and the others, or ``net_net``) like any other register of
+the trunk. The core_clk flops stand in chains 16 to 21 and the net_clk ones in
+chains 22 to 24. No regional gate stands
 between a spare flop and its clock pin, so a change that uses the flop never
 depends on a gate's enable. The flops take ``scan_en`` on ``SCE``, and the
 stitch puts them into the chains of their tree by place, like every other
@@ -583,49 +642,66 @@ the centre of its sinks.
      - Source
      - Sinks
      - Length
+   * - ``core_west``
+     - core trunk
+     - S1, 205
+     - 1,634 um
    * - ``core_root``
      - core trunk
      - ungated root registers (sync logic, core-side resets, lane reset
-       registers), 77
-     - 1,660 um
-   * - ``core_west``
+       registers), 75
+     - 1,528 um
+   * - ``core_config``
      - core trunk
-     - S1, 203
-     - 1,711 um
-   * - ``core_east``
+     - parser and RX FIFO read side, 601
+     - 1,256 um
+   * - ``core_header``
      - core trunk
-     - parser, header copies, gate-enable registers, RX FIFO read side,
-       1,153
-     - 460 um
+     - header copies, interval index and overrun count, 555
+     - 839 um
+   * - ``core_packetizer``
+     - core trunk
+     - gate-enable registers and the other ungated registers of the region, 11
+     - 204 um
+   * - ``core_transmit``
+     - core trunk
+     - ungated registers of the TX FIFO's region, 8
+     - 636 um
    * - ``core_net``
      - core trunk
-     - S2 and the core-side registers of the net island, 220
-     - 1,351 um
-   * - ``offload_east``
+     - S2 and the core-side registers of the net region, 224
+     - 1,624 um
+   * - ``offload_packetizer``
      - offload gate
-     - offload sequencer, lane merge, packetizer, TX FIFO write side, 1,546
-     - 896 um
+     - offload sequencer, lane merge, landing buffer, packetizer, 732
+     - 316 um
+   * - ``offload_transmit``
+     - offload gate
+     - TX FIFO write side, 1,066
+     - 602 um
    * - ``u_lane0`` to ``u_lane3``
      - lane gate
      - the lane's clk pin
-     - 630 to 1,441 um
+     - 592 to 1,404 um
    * - ``net_net``
      - net trunk
-     - net-side registers of the net island outside the RX FIFO's rows, 324
-     - 311 um
-   * - ``net_east``
+     - net-side registers of the net region outside the RX FIFO's rows, 332
+     - 335 um
+   * - ``net_transmit``
      - net trunk
      - TX FIFO read side, 26
-     - 1,556 um
+     - 449 um
    * - ``net_rows``
      - net trunk
-     - the RX FIFO's 8 row gates and the 592 registers behind them
-     - 156 um
+     - the RX FIFO's 8 row gates and the registers behind them
+     - 444 um
 
-The root buffer drives the five gates and the four ungated branches, one
-more load than the fanout limit of 8, so its loads are split by place behind
-two buffers, which adds the same stage to every branch. The figures are those
-of the present layout (top-r10).
+Each region of the band plan gets its own ungated branch and, where the
+offload gate clocks cells in it, an offload branch. The root buffer drives
+the five gates and the seven ungated branches, more loads than the fanout
+limit of 8, so its loads are split by place behind two buffers, which adds the
+same stage to every branch. The figures are those of
+the present layout (release 1.3).
 
 A lane branch ends in a buffer two rows under the top of the band, right
 under the lane's clk pin. The net trunk is a ``sg13g2_buf_16`` beside the
@@ -1011,71 +1087,20 @@ few minutes. The drc check runs the kit's main and extra rules, which take
 about 23 minutes of the run on this die. The last run passed every check
 (runs/clean-r03.rst).
 
-Metal-only ECO of release 1.2
------------------------------
+Release 1.2 and its metal-only ECO
+----------------------------------
 
-Release 1.2 is built by ``TOP_FLOW=eco``, the default, and the stages above
-by ``TOP_FLOW=all_layer`` (``make top_all_layer``, in
-``build/ullapool_sst_all_layer``). The ECO takes release 1.1's final top
-as its base and changes it in metal and vias alone. Its make rules are in
-``tools/flow_eco.mk``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - Work
-   * - eco_base
-     - ``git archive`` of ``c4bfcc3``
-     - release 1.1 built by its own make files in ``build/base/src``, with
-       their default settings
-   * - eco_patch
-     - ``scripts/base_check.py``, ``flow/eco/patch.tcl``,
-       ``tests/check_spares.tcl``
-     - the four digests of ``runs/base-1.1.sha256`` checked, then the patch
-       on spare cells, the list of used spares and touched nets, and the
-       spare check with that list
-   * - eco_equivalence
-     - in ``tools/flow_eco.mk``
-     - the patched netlist proved equal to the changed RTL, before routing
-   * - eco (route)
-     - ``flow/eco/route.tcl``
-     - the touched nets routed again with every other net held, fill
-       taken out where they pass and made again
-   * - final
-     - ``flow/top/final.tcl``
-     - as above; the spare list marks each spare used or free
-   * - eco_layers
-     - ``scripts/layout_diff.py``
-     - changed layers and nets against the base, and a fault for any cell
-       added, removed, resized or moved
-
-Any change in the base's DEF or GDS stops the patch stage before it edits.
-The patch script names each spare pin it moves and comments the function
-that each edit builds. The route stage turns every other routed net into a
-special net with its shapes as fixed special wires for the detailed route,
-because the router otherwise moves other nets' wires to make way. Only
-signal nets whose Metal1 or Metal2 wire passes over a used spare's pins stay
-free, on Metal2 and Metal3. The patch's own nets keep to Metal2 to Metal4.
-``make eco-check`` runs the digest, spare and cell checks on the ECO layout,
-and ``make eco-check-bad`` sees a changed base and a moved cell fail. The
-runs are runs/eco-r01.rst (plan and estimate) and runs/eco-r02.rst (patch
-and route).
-
-The release configurations ``signoff/sst_lane.release.toml`` and
-``signoff/ullapool_sst.release.toml`` include the main ones and add
-``[frozen]`` against release 1.1's DEF of each level. ``make signoff`` runs
-them. The main configuration judges the all-layer build::
-
-    make signoff-all-layer
-
-``make release-1.2`` builds release 1.2 from its own commit ``0a938db`` with
-that commit's ``make lane top`` and default settings, and leaves the layouts
-in ``build/release-1.2/src/build`` (``tools/release.mk``).
+Release 1.2 took release 1.1's final top as its base and changed it in metal
+and vias alone, with spare cells (runs/eco-r01.rst, runs/eco-r02.rst). That
+flow patched release 1.1's base only, so it stays with release 1.2's commit
+``0a938db`` and is not part of this tree. ``make release-1.2`` builds release
+1.2 from that commit with its own ``make lane top`` and default settings, and
+leaves the layouts in ``build/release-1.2/src/build`` (``tools/release.mk``).
 ``make release-1.2-signoff`` then runs that commit's ``make signoff`` in the
 same folder, where sign-off finds no locked files to compare, and each target
-keeps a stamp so that it is not done again.
+keeps a stamp so that it is not done again. A later metal-only change starts
+from the scripts of that commit: the base digests, the patch on spares, the
+route with every other net held and the layer comparison.
 
 Not yet done
 ------------

@@ -436,6 +436,7 @@ def measure(args, plan):
             pins[match.group(1).replace("\\", "")] = float(place.group(1)) / units
     band_top = (args.rows + 1) * ROW_HEIGHT
     clocks = set(plan["clock_ports"])
+    band_left, band_right = 10 * plan["site_width"], None
     cuts = [float(cut) for cut in args.cuts.split(",")] if args.cuts else None
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
@@ -499,6 +500,16 @@ def measure(args, plan):
     if not cuts:
         fail("no cuts given")
     print(f"cut-budget: {args.def_file}, {len(nets)} signal nets, labelled by the regions of {args.arrangement or 'the modules'}")
+    if args.busiest:
+        # Keep the busiest cuts at least 150 um apart, as the prediction does
+        totals = [(sum(1 for _, points, _ in nets if min(points) < cut < max(points)), cut) for cut in cuts]
+        chosen = []
+        for total, cut in sorted(totals, reverse=True):
+            if all(abs(cut - other) > 150 for other in chosen):
+                chosen.append(cut)
+            if len(chosen) == args.busiest:
+                break
+        cuts = sorted(chosen)
     for cut in cuts:
         kinds = {}
         total = 0
@@ -549,6 +560,7 @@ def main():
     placed.add_argument("--cuts")
     placed.add_argument("--arrangement", help="label the nets by the regions of this arrangement")
     placed.add_argument("--kinds", type=int, default=8)
+    placed.add_argument("--busiest", type=int, help="show only this many of the busiest cuts")
     sub.add_parser("tcl", help="print the chosen arrangement as a Tcl dict")
     args = parser.parse_args()
     plan = json.loads(Path(args.plan).read_text())
