@@ -502,3 +502,50 @@ any script was written, with cases worked against release 1.1's layout.
      - sign-off's slack and electrical checks on the ECO layout, and the
        patched flops' slack in runs/eco-r02.rst (worst setup +1.66 ns,
        worst slew 1.78 ns)
+
+The ECO flow and its checks (``eco-check``, ``eco-check-bad``, the release
+configurations) stay with release 1.2's commit, where ``make
+release-1.2-signoff`` runs them. The main line no longer holds them.
+
+Release 1.3: area recovery of the top's band
+--------------------------------------------
+
+The plan's section on the band's area recovery was reviewed once before any
+run, by a reviewer who read the requirements, that section and release 1.2's
+records of the band and worked cases with numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - A two-beat readout under the old pop rules (no pops in consecutive
+       cycles, one lane at most once in three, one merge transfer every
+       second cycle) drains 32 bits a cycle, so 32 packets take about 10,400
+       cycles against 8,000, and a beat without a pop of its own can find the
+       TX FIFO full in a MAC stall and be lost.
+     - One ``ro_pop`` per 160-bit word. The lane sends both halves on
+       consecutive cycles from its head register, the top selects the lane's
+       merge stage for those two cycles, and a two-word landing buffer takes
+       a beat every cycle. A word is taken only when the buffer has room for
+       every beat in flight. The interface specification states the rule.
+     - the workload's ``FIGURE offload_cycles`` (6,907 against 8,000), the
+       ``stalls`` and ``overrun`` runs at intervals of 16 spectra with the
+       frame checks on every packet, all passing on the locked bench
+       (sign-off's bench check, runs/release-1.3.rst)
+   * - A2
+     - The merged readout and the configuration turn back across the band. A
+       west-to-east order counts them once too few, and a cut in the TX FIFO's
+       region carries about 820 wires against about 800 tracks at 58 rows.
+     - ``scripts/cut_budget.py`` counts each bus along its chain, twice where
+       it turns back, and orders the regions by the nets between them. The
+       parser stands beside the header copies. The merge flows from both ends
+       to the middle, and the readout is 80 bits wide.
+     - the budget's check against release 1.2's band and its comparison of
+       six arrangements, the placed counts beside the prediction at the
+       three busiest cuts, and the trial global routes from 58 rows up
+       (runs/band-r01.rst)

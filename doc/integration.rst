@@ -9,40 +9,52 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.2 and from the project's own
-checks on them, in the release run (runs/release-1.2.rst). The lane and the
-top's base layers are those of release 1.1 (lane-r11 and top-r11).
+Figures come from the layouts of release 1.3 and from the project's own
+checks on them, in the release run (runs/release-1.3.rst).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 marks every statistics frame for the scavenger class, DSCP CS1:
-byte 15 is 0x20 instead of 0x00, and the IPv4 header checksum follows. The
-interface specification gives the frame. Configuration packets are read as
-before.
-
-The change was made in metal and vias alone, on release 1.1's base layers,
-with 39 of the top's spare cells (runs/eco-r02.rst). No cell was added,
-removed, moved or resized, the fill cells included, and the lanes did not
-change.
+Release 1.3 is a revision of every layer of both levels. The statistics
+frames, the stream and the ports behave as in release 1.2, the DSCP marking
+included. What changes at the chip:
 
 .. list-table::
    :header-rows: 1
 
-   * - Layers
-     - Release 1.2 against release 1.1
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - changed: 71 nets routed again (67 of the patch and 4 that made way
-       beside the used spares), and metal fill taken out and made again
-       where they pass
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Outline
+     - 3,269.76 x 2,521.26 um
+     - 3,269.76 x 2,483.46 um, 37.80 um lower
+   * - West and east pins
+     - y 76.44 to 194.88 um
+     - unchanged, every pin at its place
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - under each lane's scan pins
+     - still under them, each 115.20 um further west (x 526.08 to 530.40,
+       1,345.92 to 1,350.24, 2,165.76 to 2,170.08 and 2,985.60 to 2,989.92
+       um), because the lane's readout pins halved
+   * - Other south pins
+     - x 310.08 to 3,244.80 um
      - unchanged
-   * - Every base layer (diffusion to contact), every cell and fill cell
+   * - Pin order of every edge
+     - as written
      - unchanged
+   * - TopMetal1 supply pins
+     - up to y 2,521.26 um
+     - follow the lower outline
+   * - Lane timing views
+     - written from nominal parasitics at every corner
+     - each corner's parasitics (capacitance times 1.12, 1.0 and 0.88)
 
-So seven masks change: Metal1 to Metal4 and Via1 to Via3. The block's
-outline, pins, pin order, abstract and clock tree are those of release 1.1.
-Its timing views and port budgets were made again from the changed layout.
+The top's band holds its cells in 60 rows instead of 70, in regions ordered
+by the buses between them (runs/band-r01.rst). Inside the block the lanes'
+readout is 80 bits wide, two beats per word, which the interface
+specification states for the lane ports. The spare cells are all free again.
+Release 1.2's metal-only change was not carried over as a patch: the RTL
+holds it, and every layer was made again.
 
 Hand-off files
 --------------
@@ -97,15 +109,15 @@ Outline and pins
      - Value
      - Source
    * - Outline
-     - 3,269.76 x 2,521.26 um, 1.30 to 1 (width to height)
-     - top-r10
+     - 3,269.76 x 2,483.46 um, 1.32 to 1 (width to height)
+     - band-r01
    * - Cell rows
      - start 4.80 um inside the west and east edges and 3.78 um above the
        south edge
-     - top-r10
+     - band-r01
    * - Pins
      - on the die edge, 1.0 um deep
-     - top-r10
+     - band-r01
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +125,7 @@ Outline and pins
    * - Edge
      - Pins
      - Layers and pitch
-     - Position (top-r10)
+     - Position (release 1.3)
    * - West
      - ``fb_valid``, ``fb_sync``, ``fb_subband[8:0]``, ``fb_data[191:0]``,
        south to north, each bus most significant bit first
@@ -389,16 +401,12 @@ constraints of their corner, less the driving cells, the views agree with
 flat timing of both levels within 10 ps at every stream and AXI port.
 
 The timing views time the paths through the lanes the way flat timing of
-both levels does. Under the numbered constraints with their driving cells,
-they agree with flat timing within 7 ps at every scan port, so use them for
-chains 0 to 15 too. The block's sign-off timed the top with each lane by a
-view of its own, written from nominal wire parasitics at every corner. Its
-figures for the lanes' scan ports differ from the timing views by up to
-129 ps at the slow corner, 72 ps at the fast corner and 18 ps at the typical
-corner (runs/handoff-scan-gap.rst, on release 1.1). Under the port budgets
-the timing views leave these ports at least 3.0 ns of setup slack in the
-functional mode and 27.5 ns in shift, and at least 0.17 ns of hold slack at
-every corner. No action is needed at the chip.
+both levels does. Up to release 1.2 the block's sign-off timed the top with
+each lane by a view written from nominal wire parasitics at every corner,
+and its figures for paths out of the lanes differed from flat timing by up
+to 129 ps at the slow corner and 72 ps at the fast corner
+(runs/handoff-scan-gap.rst). From release 1.3 each lane view is written from
+that corner's parasitics, as the block's own views are.
 
 Resets
 ------
@@ -448,10 +456,10 @@ The hand-off lists each spare cell with its cell, place and clock in
      - 136
      - 16, on the lane's ``clk``
    * - Top
-     - 18: about one every 200 um along the band in each island
-       (west 1, root 1, east 13, net 3)
-     - 306
-     - 30 on the ungated core_clk taps, 6 on net_clk in the net island
+     - 17: about one every 200 um along the band in each region (west 1,
+       root 1, config 2, header 2, packetizer 3, transmit 4, net 4)
+     - 289
+     - 26 on the ungated core_clk taps, 8 on net_clk in the net region
 
 Every logic input and every flop's data input is tied low and every reset
 high, at most eight pins to a tie cell, and every output is open. The spare
@@ -464,30 +472,8 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. Release 1.2 used 39 cells of four east clusters in the
-top, and none in the lanes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster (x in um)
-     - Used
-     - Still free
-   * - east_5 (1230)
-     - 9: NAND2 x2, NOR2 x2, INV, XOR2, MUX2, OAI21, AOI21
-     - INV, BUF, both flops
-   * - east_6 (1406)
-     - 10: NAND2 x2, NOR2, INV x2, XOR2, MUX2, OAI21, AOI21, BUF
-     - NOR2, both flops
-   * - east_7 (1608)
-     - 11: every logic cell and the BUF
-     - both flops
-   * - east_8 (1809)
-     - 9: NAND2 x2, NOR2 x2, INV x2, XOR2, OAI21, AOI21
-     - MUX2, BUF, both flops
-
-Left at the top are 195 of the 234 spare logic cells and flops: the 14
-other clusters whole, the cells above, and all 36 flops. A used spare keeps
+``free`` or ``tie``. Release 1.3 uses none, so all 221 logic cells and flops
+of the top and all 104 of each lane are free. A used spare keeps
 do-not-touch. One input of a used MUX2 may stay on its cluster's tie, which
 makes the mux an AND or an OR.
 
