@@ -339,6 +339,8 @@ built beyond the revision as reviewed, so no further review was held.
        dry inside frames and 512 subbands take about 8,200 cycles.
      - No chain stages and no landing buffer. Each lane's mux passes its head
        or the bus from the west, and the packetizer pops each lane as before.
+       Release 1.3 adds a landing buffer of two words for the narrowed
+       readout (interface specification, section Drain and readout).
      - ``workload`` (``offload_cycles`` 6,906, frame checks), ``stalls``
    * - O2
      - A TX FIFO of 8 words never starts a frame, because the net side waits

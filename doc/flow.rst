@@ -264,11 +264,11 @@ top, and the readout bus lies east of it.
      - ``clk``
      - 389.76
    * - Readout bus
-     - ``ro_pop``, ``ro_valid``, ``ro_data[159:0]``
-     - 391.20 to 623.04
+     - ``ro_pop``, ``ro_valid``, ``ro_data[79:0]``
+     - 391.20 to 507.84
    * - Status
      - ``drain_busy``, ``scan_out[0]`` to ``scan_out[3]``
-     - 624.48 to 630.24
+     - 509.28 to 515.04
 
 A bus is placed with its most significant bit furthest west.
 

@@ -42,7 +42,8 @@ Data flow
        macros, drain engine, readout FIFO
    * - ``sst_offload``
      - top
-     - drain requests, lane merge, zero fill of disabled lanes
+     - drain requests, lane merge, landing buffer, zero fill of disabled
+       lanes
    * - ``sst_packetizer``
      - top
      - Ethernet, IPv4, UDP and statistics headers, IPv4 checksum
@@ -112,18 +113,29 @@ At an interval start the sync logic swaps the banks, and the offload copy in
 ``sst_header`` keeps the lane mask and header fields of the finished
 interval. The copy stands beside the packetizer, and only the interval
 length, the lane enables, the bank and the count events come from the sync
-logic. The offload raises a drain request for each lane of the mask. Each
-lane's readout passes a mux at the lane that takes either that lane's head or
-the bus from the lane to its west, so one 160-bit bus flows east to the
-packetizer. The drains deliver one 160-bit word a lane every five
-cycles, 128 bits a cycle for four lanes. The packetizer takes 64 bits a cycle
-into the asynchronous TX FIFO, and the net side reads 64 bits every 1.56
-core cycles (5 Gb/s) and sends them as 32-bit beats. An interval is 10,752
-beats, 68.8 us or 6,881 core_clk cycles at full MAC rate. That leaves 1,119
-cycles of the 8,000-cycle target for start-up and gaps, so packets leave back
-to back. The first payload word reaches the TX FIFO 10 to 14 cycles after the
-swap, depending on the phase of the idle slot, so the net side starts a frame
-only when the header and two payload words are in the FIFO.
+logic. The offload raises a drain request for each lane of the mask. The
+drains deliver one 160-bit word a lane every five cycles, 128 bits a cycle for
+four lanes.
+
+A lane sends each popped word on its 80-bit ``ro_data`` as two beats in
+consecutive cycles, high half first. Each lane's readout passes a stage at the
+lane that takes either that lane's beat or the bus from its outer neighbour.
+Lanes 0 and 1 feed a bus that flows east and lanes 3 and 2 one that flows
+west, and an OR joins the two at the merge register in the middle of the band.
+The merge register passes one beat a cycle into a landing buffer of two
+160-bit words in front of the packetizer. The offload pops the lanes in turn,
+one word every second cycle while the landing buffer has room for every word
+in flight. The readout therefore moves 80 bits a cycle, and a stalled
+transmit stream loses no beat.
+
+The packetizer takes 64 bits a cycle into the asynchronous TX FIFO, and the
+net side reads 64 bits every 1.56 core cycles (5 Gb/s) and sends them as
+32-bit beats. An interval is 10,752 beats, 68.8 us or 6,881 core_clk cycles
+at full MAC rate. That leaves 1,119 cycles of the 8,000-cycle target for
+start-up and gaps, so packets leave back to back. In simulation the first
+payload word is written to the TX FIFO 17 to 20 cycles after the edge that
+swaps the banks, depending on the phase of the idle slot. The net side starts
+a frame only when the header and two payload words are in the FIFO.
 
 Clocks
 ------
@@ -195,8 +207,8 @@ lane's ports are all on its south edge, facing the top band.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,521.26 um. A top band
-of 70 rows runs along the whole south edge, and the four lanes stand above it
+The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,483.46 um. A top band
+of 60 rows runs along the whole south edge, and the four lanes stand above it
 side by side, lane 0 in the west, each 779.52 by 2,222.64 um, with plain
 channels of 40.32 um between them and a halo of 4 rows over the band.
 
@@ -211,13 +223,14 @@ controls, carries and drained words, about 290 nets beside macros 0 and 1.
 Utilization is 52% of the lane outside the macro footprints, and no region
 is placed above 70%.
 
-The top band holds four islands that fill it without channels: the S1 stage
-at the west pins and the root logic beside it, the net island at the east
-pins (S2, the stream modules, the RX FIFO and the net-side registers), and the
-east island between them (the parser, the header copies, the offload, the
-packetizer and the TX FIFO), over the clock cluster at the middle of the
-south edge. The band carries the 203-bit pass-through bus, the readout
-flowing east from lane to lane and the wires between the east island's units.
+The top band holds seven regions that fill it without channels, ordered by
+the buses between them: the S1 stage at the west pins, the root logic, the
+parser, the header copies, the offload and packetizer over the clock cluster
+at the middle of the south edge, the TX FIFO, and the net region at the east
+pins (S2, the stream modules, the RX FIFO and the net-side registers). The
+band carries the 203-bit pass-through bus, the two 80-bit readout buses that
+flow in from both ends to the merge register, the RX FIFO's read data to the
+parser and the buses between neighbouring regions.
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid and stays empty. A lane routes on Metal1 to Metal5 with Metal5 straps
@@ -246,11 +259,11 @@ The flow guides give every size in detail.
        back-to-back pair, 26 rows of main region, 30 of band 1 and 18 of
        band 2, in rows of 3.78 um
    * - Top band
-     - 70 rows (264.6 um)
-     - the trial global routes: the band's horizontal wires overflow below 70
-       rows
+     - 60 rows (226.8 um)
+     - the cut budget and the trial global routes: 60 rows route and hold
+       the placed cells at 58.4%
    * - Die
-     - 3,269.76 x 2,521.26 um (8,243,915 um2, 1.30 to 1)
+     - 3,269.76 x 2,483.46 um (8,120,318 um2, 1.32 to 1)
      - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
        edges across; band, a 4-row halo under the lanes, the lane and a
        15 um margin up
@@ -266,11 +279,9 @@ goals (runs/lane-r10.rst, runs/top-r10.rst).
 The lane places at 51.9% of its rows outside the macros. The spine's width is
 set by the signals between the regions: with each slice in its own region
 about 290 nets cross beside macros 0 and 1, and spines of 85 to 88 um
-overflowed the global route. The top's band places at 47.2% of its rows, under
-58%. The revision moved the TX bus and the configuration bits off the band's
-busiest cut, but the placer spreads the east island's units along the band,
-and bands of 58 to 64 rows overflowed the trial global route by 1,600 to
-6,300 tracks (runs/top-r09.rst). The lane holds about 13,000 placed cells
+overflowed the global route. Release 1.3 ordered the band's regions by the
+nets between them and narrowed the merged readout to 80 bits, and its 60 rows
+hold the top's placed cells at 58.4% (runs/band-r01.rst). The lane holds about 13,000 placed cells
 against the estimated 16,000, while the top holds about 25,000 against
 10,000.
 
@@ -279,7 +290,7 @@ Spare cells and metal fill
 
 Each lane holds eight spare clusters, one in each logic band and one in the
 spine beside each macro, and the top holds one about every 200 um along the
-band in each island. A cluster holds two NAND2, two NOR2, two inverters, an
+band in each region. A cluster holds two NAND2, two NOR2, two inverters, an
 AOI21, an OAI21, a MUX2, an XOR2, a buffer and two scan flops with reset,
 beside shared tie cells. The spare flops are clocked from the tree of their
 region from the start (the lane's clock, the ungated core_clk taps, or
@@ -307,7 +318,7 @@ flops after the floorplan and stitched by location after the first global
 placement. Each lane has 4 chains and the top 9, of which 6 hold core_clk
 registers and 3 net_clk registers, 25 in all. Each has at most 650 flops,
 none mixes the core and net trees, and none ends on a synchronizer's first
-stage. The top holds about 4,700 flops, 2,200 of them in the two
+stage. The top holds about 4,400 flops, 1,600 of them in the two
 asynchronous FIFOs, so it needs more chains than the 4 first planned.
 
 Targets

@@ -653,10 +653,15 @@ Mutants
 -------
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
-the port checks without the power checks. These are its results on release
-1.2's RTL and bench, with the frame header check, in the sign-off runs of the
-release configurations. They are the same draws and the same survivors as in
-release 1.1: no mutant fell on the changed lines of the packetizer.
+the port checks without the power checks. The top's rows below are its results
+on release 1.3's RTL, with the narrowed readout, in the sign-off run
+``build/signoff/fifo-top-full``, which ran the design, bench, coverage and
+mutant checks only. In its control draw two further mutants, 105 and 109, were
+proved equivalent and are not counted. The lane's rows are the results on
+release 1.2's RTL in the sign-off runs of the release configurations. The
+lane's mutants have not been drawn again since its readout FIFO changed. A
+mutant's number names a draw of one run, so the same number can name another
+change in another release.
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +673,11 @@ release 1.1: no mutant fell on the changed lines of the packetizer.
    * - ``ullapool_sst``
      - all
      - 26 of 30
-     - 11, 20, 23, 25
+     - 11, 21, 24, 26
    * - ``ullapool_sst``
      - control
-     - 19 of 20
-     - 99
+     - 18 of 20
+     - 99, 111
    * - ``sst_lane``
      - all
      - 30 of 30
@@ -684,25 +689,31 @@ release 1.1: no mutant fell on the changed lines of the packetizer.
 
 Four survivors break a rule of the interface specification that no port
 shows, and the power checks catch each of them on a copy of the RTL with the
-same fault (see `Showing the checks fail`_):
+same fault (see `Showing the checks fail`_). Those copies were made before the
+readout was narrowed, in files that the change left as they were.
 
 - Top 11 holds bit 2 of the transmit FIFO count at 1 in the packetizer gate's
-  term, and top 23 holds it at 1 in the FIFO's write-side count. Both keep the
+  term, and top 24 holds it at 1 in the FIFO's write-side count. Both keep the
   packetizer's gate open when nothing is pending (section Clock gating).
-  Top 23 also fills the FIFO less deep, which slows the offload of
-  ``workload`` from 6,906 to 7,057 cycles, within its limit.
-- Top 25 holds lane 0's drain wait at 0, so its first drain read is latched at
+  Top 24 also fills the FIFO less deep. Its five judged offloads of
+  ``phases`` take 7,056 to 7,062 cycles, against 6,906 to 6,909 without the
+  fault, within their limit. Without a fault, the same run's ``workload``
+  offload takes 6,907 cycles.
+- Top 26 holds lane 0's drain wait at 0, so its first drain read is latched at
   the third edge after the registered ``drain_start`` instead of the fourth
   (section Drain and readout). The read still follows the last write, so the
   sums are right.
 - Lane 103 holds the write port of macro 4 enabled in every cycle, which the
   idle power rule forbids.
 
-Two break no rule that the specification states:
+Three break no rule that the specification states:
 
-- Top 20 starts lane 0 with one read credit instead of five. The drain then
+- Top 21 starts lane 0 with one read credit instead of five. The drain then
   keeps one read in flight, which the specification allows, and every offload
   still completes within 8,000 cycles.
+- Top 111 leaves out the reset of the flag that marks the low beat in the
+  merge register. The flag copies the high-beat flag, which is reset, so it is
+  0 from the second edge of every reset and no output changes.
 - Lane 98 writes the readout FIFO's first free entry in every cycle. The entry
   is written again by the push that fills it, so no output changes.
 
@@ -746,10 +757,12 @@ that is filled less deep is invisible while every offload completes within
 open, a memory enable without an access and a drain read before the fourth
 edge are caught by the power checks, and so only through the make targets.
 
-Two lane port rules are only exercised as far as the top uses them. The top
+Three lane port rules are only exercised as far as the top uses them. The top
 keeps ``drain_bank`` stable for the whole drain, not only while
-``drain_start`` is high, and it never reads ``ro_data`` while ``ro_valid`` is
-low. A lane that relied on either would still pass.
+``drain_start`` is high. It reads ``ro_data`` only in the two cycles after its
+own ``ro_pop``, and it pops one lane at most once in eight cycles, where the
+rule allows once in three. A lane that relied on any of them would still
+pass.
 
 A receive frame word that is not the last of its frame has not been seen to
 meet a full FIFO. The FIFO fills only under one-beat and three-beat frames,
