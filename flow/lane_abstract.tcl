@@ -40,6 +40,7 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
 }
 read_sdc $sdc_copy
 source $platform_dir/setRC.tcl
+source flow/common/via_rc.tcl
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Free the scan enable

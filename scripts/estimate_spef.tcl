@@ -14,6 +14,8 @@ read_db $::env(CHECK_ODB)
 
 # Estimate the wires from the placement
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/common/via_rc.tcl
 estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
 if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} { write_verilog $::env(CHECK_NETLIST) }
 puts "estimate: wrote $::env(CHECK_SPEF) from the placement of $::env(CHECK_ODB)"

@@ -33,6 +33,7 @@ if {[catch {read_sdc $::env(FLOW_SDC)} message]} {
     lappend failures "constraints: $message"
 }
 source $platform_dir/setRC.tcl
+source flow/common/via_rc.tcl
 
 # Check the constraints
 # check_setup writes a line for each unconstrained endpoint, missing port delay, unclocked register or loop.

@@ -2,6 +2,7 @@
 
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+source flow/common/via_rc.tcl
 
 # Barred cells
 # Repair takes no clock gate, no bus keeper and no flop that the kit's own flow bars.

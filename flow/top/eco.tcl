@@ -22,6 +22,7 @@ define_scene shift_slow -mode shift -liberty [list sg13g2_stdcell_slow_1p08V_125
 define_scene shift_fast -mode shift -liberty [list sg13g2_stdcell_fast_1p32V_m40C sst_lane_fast]
 read_sdc sdc/ullapool_sst.shift.sdc
 source $platform_dir/setRC.tcl
+source flow/common/via_rc.tcl
 set_propagated_clock [all_clocks]
 set_mode func
 source flow/top/timing_report.tcl
