@@ -23,8 +23,8 @@ SIGNOFF_JOBS ?= 8
 LEVELS = sst_lane ullapool_sst
 
 # Sign-off
-# Release 1.3: the lane and the top from the sources to GDS, each judged by its main configuration, then the
-# own checks, the spare checks and the hand-off views. A failing step does not stop the ones after it, and
+# Release 1.3: the lane and the top from the sources to GDS, each judged by its main configuration, the top's
+# final netlist proved equal to its RTL, then the own checks, the spare checks and the hand-off views. A failing step does not stop the ones after it, and
 # the target fails at the end. The release bars are judged by signoff run --release on the same layouts.
 .PHONY: signoff
 
@@ -34,6 +34,8 @@ signoff:
 	echo "signoff: lane sign-off"; $(SIGNOFF) run signoff/sst_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: top layout"; $(MAKE) top || status=1; \
 	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: equivalence of the top"; $(MAKE) equivalence-top EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
+	$(MAKE) equivalence-top-bad EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
 	echo "signoff: own checks"; $(MAKE) own-checks || status=1; \
 	echo "signoff: spare checks"; $(MAKE) check-spares-bad || status=1; \
 	echo "signoff: hand-off views"; $(MAKE) handoff || status=1; \
