@@ -3,7 +3,7 @@
 # The including Makefile or the command line sets EQ_TOP_NETLIST and may set the others.
 EQ_TOP_NETLIST ?=
 EQ_TOP_SOURCES ?= $(shell sed -e '/^\#/d' -e '/^$$/d' rtl/ullapool_sst.f 2>/dev/null)
-EQ_TOP_LANE_LIB ?= build/ullapool_sst_all_layer/lane_abstract/sst_lane_slow.lib
+EQ_TOP_LANE_LIB ?= build/ullapool_sst/lane_abstract/sst_lane_slow.lib
 EQ_TOP_STAGES ?=
 EQ_TOP_SDC ?= sdc/ullapool_sst.func.sdc
 EQ_TOP_WORK ?= build/equiv_top
