@@ -72,3 +72,14 @@ eco-r02,2026-12-26,ullapool_sst,signoff,0.316,,0.113,,0,25266,452246,DSCP patch 
 all-layer-r01,2026-12-26,ullapool_sst,signoff,0.094,,0.114,,0,25009,450479,changed RTL through every layer under the main configuration: SIGNOFF PASS; recorded as the main configuration's figures
 density-r03,2026-12-26,ullapool_sst,signoff,,,,,,,,density rules on release 1.2's ECO top: only TM2.c fails; Metal1 to Metal5 36.33% to 44.05%; TopMetal1 37.16%
 release-1.2,2026-12-26,both,signoff,,,,,0,,,make signoff from a clean checkout of 0a938db in 41 min 36 s: every step passed; signoff run --release passed at both levels under the release configurations
+band-r01,2026-12-26,ullapool_sst,global_route,,,,25743,,,,trial 1: 58 rows; parser header copies offload and packetizer in one region; their buses ran along it (1281 nets at one cut)
+band-r01,2026-12-26,ullapool_sst,global_route,,,,9349,,,,trial 2: 58 rows; the three fenced apart; synthesis joined two lanes' merge stages into AOI22 cells between their pins
+band-r01,2026-12-26,ullapool_sst,global_route,,,,361,,,,trial 3: 58 rows; each lane's merge stage an instance of its own; 954 nets at the busiest cut
+band-r01,2026-12-26,ullapool_sst,global_route,,,,27,,,,trial 4: 60 rows; 160-bit readout
+band-r01,2026-12-26,ullapool_sst,signoff,-0.115,,0.11,4,0,,,trial 5: 62 rows routed; sign-off slack check only; net_flush's path across the band and back
+band-r01,2026-12-26,ullapool_sst,signoff,0.240,,0.119,0,0,,,trial 6: 62 rows; net-side reset logic moved in full; sign-off slack check only
+band-r01,2026-12-26,ullapool_sst,signoff,0.347,,0.112,1,0,,,trial 8: 58 rows with the readout narrowed to 80 bits; sign-off slack check only; placed cells use 60.4% of the band
+band-r01,2026-12-26,ullapool_sst,global_route,0.94,,0.15,3,0,,,trial 9: 60 rows narrowed; flow's final figures; band use 58.4% at placement
+lane-r12,2026-12-26,sst_lane,global_route,,,,473,,,,readout FIFO of 80-bit half entries; 473 nets across the spine beside macros 0 and 1 against 305 tracks
+lane-r12,2026-12-26,sst_lane,signoff,0.353,,0.118,,0,13625,216491,word entries with a half step at the head; vias at the LEF's resistance; sign-off slack check only
+timing-gaps-r01,2026-12-26,both,analysis,,,,,,,,reset path gap 0.265 ns on release 1.2's all-layer build (0.394 ns from via resistance); lane views' part of the top's gap to flat timing from 176 ps to 23 ps
