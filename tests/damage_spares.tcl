@@ -17,7 +17,7 @@ if {![file isfile $::env(DAMAGE_ODB)]} { stop "missing database $::env(DAMAGE_OD
 read_db $::env(DAMAGE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set cluster [dict get {lane spare_band1 top spare_east_3} $level]
+set cluster [dict get {lane spare_band1 top spare_packetizer_1} $level]
 puts "damage: $case on $cluster of $::env(DAMAGE_ODB)"
 
 # Find an instance or stop
@@ -157,7 +157,7 @@ switch $case {
         set used [concat $base_used [list ${cluster}_nand2_0]]
     }
     used_unknown {
-        set used [concat $base_used {spare_east_99_nand2_0}]
+        set used [concat $base_used {spare_packetizer_99_nand2_0}]
     }
     used {
         use_spares {nand2_0 nand2_1 nor2_0 nor2_1}

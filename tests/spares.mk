@@ -42,7 +42,7 @@ check-spares:
 
 # Damaged copies
 # Each case damages a fresh copy of the level's database with tests/damage_spares.tcl, in the cluster
-# spare_band1 of the lane or spare_east_3 of the top, and writes the copy's used list beside it. The check
+# spare_band1 of the lane or spare_packetizer_1 of the top, and writes the copy's used list beside it. The check
 # must then fail with its own list of faults, and each fault named below, separated by semicolons, must be
 # among them. The case used takes four spares into the logic and lists them, and must pass.
 SPARES_LANE_CASES = unlocked moved input_on_logic output_load master_swap tie_removed
@@ -55,19 +55,19 @@ spares_expect_lane_output_load = spare_band1_inv_0/Y drives spare_band1_inv_0_ou
 spares_expect_lane_master_swap = spare_band1_nor2_0 is a sg13g2_nor2_2
 spares_expect_lane_tie_removed = spare_band1_tielo_2_net is driven by
 
-spares_expect_top_unlocked = spare_east_3_nand2_0 is PLACED
-spares_expect_top_moved = spare_east_3_flop_1 is PLACED
-spares_expect_top_input_on_logic = spare_east_3_xor2_0/A is not on a tie net of its cluster
-spares_expect_top_output_load = spare_east_3_inv_0/Y drives spare_east_3_inv_0_out, \
+spares_expect_top_unlocked = spare_packetizer_1_nand2_0 is PLACED
+spares_expect_top_moved = spare_packetizer_1_flop_1 is PLACED
+spares_expect_top_input_on_logic = spare_packetizer_1_xor2_0/A is not on a tie net of its cluster
+spares_expect_top_output_load = spare_packetizer_1_inv_0/Y drives spare_packetizer_1_inv_0_out, \
   but the cell is not listed as used
-spares_expect_top_master_swap = spare_east_3_nor2_0 is a sg13g2_nor2_2, not a sg13g2_nor2_1
-spares_expect_top_tie_removed = tie net spare_east_3_tielo_2_net has drivers {} and 8 loads
-spares_expect_top_used_tied = used spare spare_east_3_nand2_0 has every input on a tie net;used spare \
-  spare_east_3_nand2_0 drives no load
-spares_expect_top_used_unknown = used spare spare_east_99_nand2_0 is no member of a cluster
-spares_expect_top_used_unlisted = spare_east_3_nor2_1/B is not on a tie net of its cluster;spare_east_3_nor2_1/Y drives \
-  spare_east_3_nor2_1_out, but the cell is not listed as used
-spares_expect_top_used_floating = used spare spare_east_3_nand2_1/B is on spare_east_3_floating, which has no driver
+spares_expect_top_master_swap = spare_packetizer_1_nor2_0 is a sg13g2_nor2_2, not a sg13g2_nor2_1
+spares_expect_top_tie_removed = tie net spare_packetizer_1_tielo_2_net has drivers {} and 8 loads
+spares_expect_top_used_tied = used spare spare_packetizer_1_nand2_0 has every input on a tie net;used spare \
+  spare_packetizer_1_nand2_0 drives no load
+spares_expect_top_used_unknown = used spare spare_packetizer_99_nand2_0 is no member of a cluster
+spares_expect_top_used_unlisted = spare_packetizer_1_nor2_1/B is not on a tie net of its cluster;spare_packetizer_1_nor2_1/Y drives \
+  spare_packetizer_1_nor2_1_out, but the cell is not listed as used
+spares_expect_top_used_floating = used spare spare_packetizer_1_nand2_1/B is on spare_packetizer_1_floating, which has no driver
 spares_expect_top_used = PASS
 
 # $(call spares_case,LEVEL,CASE,DATABASE) damages a copy, checks it and judges the result. A copy that
