@@ -16,6 +16,6 @@ set scan_chain_limit 650
 set scan_sync_first_stages {*.meta\[*}
 
 # Repair
-set setup_margin 0.7
+set setup_margin 0.55
 set hold_margin 0.1
 set max_wire_length 1000
