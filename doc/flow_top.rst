@@ -870,16 +870,12 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-The tables below come from the layout of release 1.0 (runs/top-r10.rst),
-which had neither spare cells nor metal fill. The layout of release 1.1
-(runs/top-r11.rst, rebuilt in runs/release-1.1.rst) ends with 25,266 cells
-and 452,246 um2, +0.37 ns of core_clk and +0.27 ns of net_clk setup at the
-slow corner and +0.10 ns of hold at the fast one, all with the fill grounded,
-and the islands use 93.7% (west), 67.2% (root), 46.6% (east) and 71.5% (net)
-of their rows. The lanes are timed by views of
-their routed database, with the lane's clock tree and extracted wires, so
-every figure that crosses a lane pin rests on an abstract. The ECO and final
-stages read the extracted wires scaled to the slow and fast RC corners.
+The table comes from the layout of release 1.3 (runs/release-1.3.rst), with
+the vias at the technology LEF's resistance. The lanes are timed by the
+views of their routed database, written at each corner from that corner's
+parasitics, so every figure that crosses a lane pin rests on an abstract.
+The ECO and final stages read the extracted wires, fill grounded, scaled to
+the slow and fast RC corners.
 
 .. list-table::
    :header-rows: 1
@@ -890,87 +886,41 @@ stages read the extracted wires scaled to the slow and fast RC corners.
      - Hold (fast)
      - Other
    * - Placement, ideal clocks
-     - +2.02 ns
-     - +0.43 ns
+     - +1.77 ns
+     - +0.41 ns
      - +0.09 ns
-     - 21,082 cells, 406,816 um2
+     - 22,286 cells, 429,389 um2
    * - Clock trees
-     - +1.39 ns
+     - +1.71 ns
      - +0.28 ns
      - +0.10 ns
-     - 22,371 cells, 426,388 um2
+     - 23,862 cells, 453,444 um2
    * - Global route
-     - +1.02 ns
-     - +0.24 ns
-     - +0.09 ns
-     - overflow 7 tracks, 23,518 cells
+     - +1.33 ns
+     - +0.58 ns
+     - +0.08 ns
+     - overflow 4 tracks, 25,127 cells
    * - Detailed route
      -
      -
      -
      - 0 router violations, 0 antenna violations
    * - ECO, both modes
-     - +0.151 ns (worst of all)
+     - +0.213 ns (worst of all)
      -
-     - +0.099 ns (worst of all)
+     - +0.088 ns (worst of all)
      - hold repair in both modes
    * - Final, extracted
-     - +0.69 ns
-     - +0.15 ns
+     - +0.21 ns
+     - +0.23 ns
      - +0.10 ns
-     - 23,995 cells, 437,454 um2, TNS 0
+     - 25,781 cells, 468,137 um2, TNS 0
 
-Every stage ends with no slew, load or fanout violation. At the final layout
-the islands use 86.2% (west), 65.3% (root), 45.2% (east) and 69.3% (net) of
-their rows. The west island holds the S1 stage, whose inputs take hold cells
-for the fast corner, which fill it beyond its planned 58%.
-
-The clock report of the final layout, with lanes counted by their views:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow
-     - Fast
-     - Target
-   * - core_clk insertion, lanes included
-     - 3.29 ns
-     - 1.44 ns
-     - at most 5.1 ns
-   * - core_clk skew across the block
-     - 0.42 ns
-     - 0.21 ns
-     - at most 0.8 ns
-   * - skew within a lane, from its view
-     - 0.33 ns
-     - 0.15 ns
-     - at most 0.5 ns
-   * - net_clk insertion
-     - 1.82 ns
-     - 0.75 ns
-     - at most 2.7 ns
-   * - net_clk skew
-     - 0.13 ns
-     - 0.08 ns
-     - at most 0.5 ns
-   * - gate-enable setup slack
-     - +2.02 ns
-     - +4.63 ns
-     - not negative
-   * - gate-enable hold slack
-     - +1.13 ns
-     - +0.42 ns
-     - not negative
-
-The project's clock report (``make clock-report``), which reads the lanes'
-own routed netlists, gave 3.533 ns of insertion, 0.335 ns of skew in a lane
-and 0.426 ns across the block at the slow corner on that layout, and gives
-3.630 ns, 0.310 ns and 0.399 ns on the layout of release 1.1.
-
-Sign-off of the present layout passes every check, with the die area goal
-met. It reads +0.113 ns of setup slack and +0.115 ns of hold slack over both
-modes and all corners, and 0.352% of static IR drop.
+Every stage ends with no slew, load or fanout violation. The worst core_clk
+path of the final stage runs from the merge stage's select register through
+lane 3's stage and back to the beat register in the middle of the band. The
+own clock report and sign-off's figures are in the README's table of
+targets.
 
 Lane abstract
 -------------
@@ -983,7 +933,11 @@ script reads the lane's functional constraints without their
 ``set_driving_cell`` lines, which would add a slow-library cell to every arc,
 and frees ``scan_en`` so that the views also hold the scan paths. A lane with a
 built tree is timed with propagated clocks, and a routed lane is extracted
-with its metal fill grounded, as in the lane's final stage. The grounded fill
+with its metal fill grounded and its vias at the technology LEF's
+resistance, as in the lane's final stage. The extraction is written out and
+read back with every capacitance scaled to the corner (1.12 slow, 1.0
+typical, 0.88 fast), as the final stages and sign-off scale it, so each view
+times the lane at its own corner's parasitics. The grounded fill
 is dropped again before the LEF is written, which would else take its net for
 a supply pin. The latest database is the last of the lane's stages that
 exists, in the order floorplan, scan_swap, pdn, place_global, scan_stitch,

@@ -658,10 +658,10 @@ on release 1.3's RTL, with the narrowed readout, in the sign-off run
 ``build/signoff/fifo-top-full``, which ran the design, bench, coverage and
 mutant checks only. In its control draw two further mutants, 105 and 109, were
 proved equivalent and are not counted. The lane's rows are the results on
-release 1.2's RTL in the sign-off runs of the release configurations. The
-lane's mutants have not been drawn again since its readout FIFO changed. A
-mutant's number names a draw of one run, so the same number can name another
-change in another release.
+release 1.3's RTL in the lane's sign-off under its main configuration, where
+four further mutants of the whole draw and one of the control draw were
+proved equivalent. A mutant's number names a draw of one run, so the same
+number can name another change in another release.
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +685,7 @@ change in another release.
    * - ``sst_lane``
      - control
      - 17 of 20
-     - 98, 102, 103
+     - 100, 103, 105
 
 Four survivors break a rule of the interface specification that no port
 shows, and the power checks catch each of them on a copy of the RTL with the
@@ -703,7 +703,7 @@ readout was narrowed, in files that the change left as they were.
   the third edge after the registered ``drain_start`` instead of the fourth
   (section Drain and readout). The read still follows the last write, so the
   sums are right.
-- Lane 103 holds the write port of macro 4 enabled in every cycle, which the
+- Lane 105 holds the write port of macro 4 enabled in every cycle, which the
   idle power rule forbids.
 
 Three break no rule that the specification states:
@@ -714,14 +714,14 @@ Three break no rule that the specification states:
 - Top 111 leaves out the reset of the flag that marks the low beat in the
   merge register. The flag copies the high-beat flag, which is reset, so it is
   0 from the second edge of every reset and no output changes.
-- Lane 98 writes the readout FIFO's first free entry in every cycle. The entry
-  is written again by the push that fills it, so no output changes.
+- Lane 100 writes the readout FIFO's first free entry in every cycle. The
+  entry is written again by the push that fills it, so no output changes.
 
 Two break a rule that no run of this bench can reach:
 
 - Top 99 holds bit 29 of the next interval index at 0. It shows only after
   2^29 interval starts, and the index cannot be set from the ports.
-- Lane 102 lets the drained-bank register follow ``drain_bank`` during the
+- Lane 103 lets the drained-bank register follow ``drain_bank`` during the
   whole drain, although ``drain_bank`` need only be stable while
   ``drain_start`` is high. The top holds ``drain_bank`` for the whole drain,
   so the lane reads the same bank, and only a bench of the lane alone could
