@@ -107,7 +107,7 @@ model, its check against release 1.2's band and the trials.
 
 58 rows route with the narrowed readout, but the placed cells then use 60.4%
 of them, outside the floorplan check's window round 58%. The band has 60
-rows, where they use 58.4%. The global route stage leaves up to 10 tracks of
+rows, where they use 58.1% in the release. The global route stage leaves up to 10 tracks of
 overflow to detailed routing, which clears them. Note that the band must be
 sized again whenever the top's RTL changes by more than a few percent.
 
@@ -134,48 +134,48 @@ after placement from the floorplan check.
      - Rows used after placement
    * - west
      - S1 stage
-     - 4.80 to 185.76
+     - 4.80 to 185.28
      - 206
      - 12,917
-     - 37.0%
+     - 37.2%
    * - root
      - clock muxes' control, regional gate enables, sync logic, core-side
        resets, lane reset registers
-     - 185.76 to 246.72
-     - 345
-     - 7,492
-     - 54.7%
+     - 185.28 to 246.72
+     - 343
+     - 7,548
+     - 54.2%
    * - config
      - configuration parser
-     - 246.72 to 709.44
-     - 2,784
-     - 56,793
-     - 59.9%
+     - 246.72 to 709.92
+     - 2,833
+     - 57,041
+     - 59.8%
    * - header
      - header copies, interval index and overrun count
-     - 709.44 to 1094.88
-     - 2,069
-     - 47,265
-     - 58.4%
+     - 709.92 to 1094.40
+     - 2,071
+     - 47,336
+     - 58.1%
    * - packetizer
      - offload sequencer, merge register and landing buffer, packetizer,
        the fixed clock cluster
-     - 1094.88 to 1727.52
-     - 4,212
-     - 77,627
-     - 58.5%
+     - 1094.40 to 1729.92
+     - 4,283
+     - 78,271
+     - 57.8%
    * - transmit
      - TX FIFO
-     - 1727.52 to 2562.72
-     - 4,869
-     - 102,474
-     - 59.8%
+     - 1729.92 to 2565.60
+     - 4,875
+     - 102,925
+     - 59.2%
    * - net
      - S2 stage, TX and RX stream, RX FIFO, net-side resets, net_clk root mux
-     - 2562.72 to 3264.96
-     - 2,625
-     - 86,120
-     - 61.6%
+     - 2565.60 to 3264.96
+     - 2,637
+     - 86,235
+     - 61.5%
 
 The order follows the buses between the regions, not the direction of the
 stream: the RX FIFO feeds the parser (76 bits), the parser the header copies
@@ -204,9 +204,10 @@ top 8 rows of the band, one bit to a row in turn.
 
 The west region's reserve of 9,300 um2 covers what later stages add there
 beyond the band's usual growth. After the first tree the filterbank inputs
-carry 280 hold cells of 4,179 um2, one ``sg13g2_dlygate4sd3_1`` or more on
-each of the 203 inputs, and the region ended at 88.7% of its rows without
-the reserve. Their cause is the port budget's reference: the inputs' minimum
+carried 280 hold cells of 4,179 um2 in a trial without the reserve, nearly
+one ``sg13g2_dlygate4sd3_1`` on each of the 203 inputs, and the region ended
+at 88.7% of its rows. With the reserve the release holds 265 hold cells of
+3,963 um2 there after the tree and ends at 55.3%. Their cause is the port budget's reference: the inputs' minimum
 delay of 0 ns counts from the early arrival of one register near the mean of
 the top's core_clk registers (1.333 ns at the fast corner on release 1.2's
 all-layer tree), while the S1 flops capture at their late arrival under OCV
@@ -252,7 +253,7 @@ Each region gets one cluster in about every 200 um of its width
 centred between two TopMetal1 straps, so that no via stack of the grid covers
 its pins. The cells are named ``spare_<region>_<index>_<member>``, are fixed
 as LOCKED and join the group of their region. With the present netlist the
-band holds 17 clusters, 289 cells and 34 flops.
+band holds 16 clusters, 272 cells and 32 flops.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,8 @@ band holds 17 clusters, 289 cells and 34 flops.
      - 1834.56 to 2439.36, 201.6 apart
      - ``core_clk``
    * - net
-     - 4
-     - 2640.48, 2817.12, 2993.76, 3169.92
+     - 3
+     - 2665.92, 2892.48, 3144.48
      - ``net_clk``
 
 Every corner lies at y 128.52 um. The flops are connected to the output of
@@ -645,16 +646,16 @@ the centre of its sinks.
    * - ``core_west``
      - core trunk
      - S1, 205
-     - 1,634 um
+     - 1,641 um
    * - ``core_root``
      - core trunk
      - ungated root registers (sync logic, core-side resets, lane reset
        registers), 75
-     - 1,528 um
+     - 1,531 um
    * - ``core_config``
      - core trunk
      - parser and RX FIFO read side, 601
-     - 1,256 um
+     - 1,263 um
    * - ``core_header``
      - core trunk
      - header copies, interval index and overrun count, 555
@@ -670,31 +671,31 @@ the centre of its sinks.
    * - ``core_net``
      - core trunk
      - S2 and the core-side registers of the net region, 224
-     - 1,624 um
+     - 1,604 um
    * - ``offload_packetizer``
      - offload gate
      - offload sequencer, lane merge, landing buffer, packetizer, 732
-     - 316 um
+     - 327 um
    * - ``offload_transmit``
      - offload gate
      - TX FIFO write side, 1,066
-     - 602 um
+     - 604 um
    * - ``u_lane0`` to ``u_lane3``
      - lane gate
      - the lane's clk pin
      - 592 to 1,404 um
    * - ``net_net``
      - net trunk
-     - net-side registers of the net region outside the RX FIFO's rows, 332
-     - 335 um
+     - net-side registers of the net region outside the RX FIFO's rows, 330
+     - 355 um
    * - ``net_transmit``
      - net trunk
      - TX FIFO read side, 26
-     - 449 um
+     - 444 um
    * - ``net_rows``
      - net trunk
      - the RX FIFO's 8 row gates and the registers behind them
-     - 444 um
+     - 257 um
 
 Each region of the band plan gets its own ungated branch and, where the
 offload gate clocks cells in it, an offload branch. The root buffer drives

@@ -192,7 +192,7 @@ block.
      - 0.269% (top-r11)
    * - Each lane's grid
      - 2.0%
-     - 0.078% (lane-r11)
+     - 0.060% (lane-r12)
 
 The chip's own grid and bumps come on top of these figures.
 
@@ -210,18 +210,19 @@ Clocks
    * - ``core_clk``
      - 10.0 ns
      - south edge, middle
-     - at most 3.630 / 1.502 ns (clock-report)
-     - 3.246 / 1.320 ns
+     - at most 3.870 / 1.626 ns (clock-report)
+     - 3.385 / 1.415 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 1.977 / 0.804 ns (clock-report)
-     - 1.754 / 0.724 ns
+     - at most 1.588 / 0.670 ns (clock-report)
+     - 1.381 / 0.583 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - 3.189 to 3.659 / 1.221 to 1.494 ns (timing views, smallest input slew)
-     - 3.481 / 1.387 ns
+     - 3.279 to 4.416 / 1.286 to 1.875 ns (timing views, from the least
+       to the most of their clock tree arcs)
+     - 3.721 / 1.511 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the
@@ -295,8 +296,8 @@ number is therefore the budget moved by the late or the early arrival:
 The credit is the pessimism that the timer removes on the part of the clock
 tree that an output's launching register shares with the reference register.
 It depends on the launching register, so the output numbers differ from port
-to port, by a credit of 0.028 to 0.393 ns at the slow corner and 0.011 to
-0.166 ns at the fast corner. Inputs, and ports that have no path in a mode,
+to port, by a credit of 0.035 to 0.381 ns at the slow corner and 0.013 to
+0.168 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and
@@ -318,30 +319,30 @@ margin of +0.113 ns.
      - Input delay of every input of the clock, max / min (ns)
    * - func, slow
      - core_clk
-     - 3.084 / 3.501
-     - 8.001 / 3.084
+     - 3.220 / 3.616
+     - 8.116 / 3.220
    * - func, fast
      - core_clk
-     - 1.264 / 1.448
-     - 5.948 / 1.264
+     - 1.334 / 1.515
+     - 6.015 / 1.334
    * - func, slow
      - net_clk
-     - 1.683 / 1.906
-     - 5.406 / 1.683
+     - 1.322 / 1.522
+     - 5.022 / 1.322
    * - func, fast
      - net_clk
-     - 0.689 / 0.787
-     - 4.287 / 0.689
+     - 0.560 / 0.640
+     - 4.140 / 0.560
    * - shift, slow
      - scan_clk
-     - 3.289 / 3.732
-     - 13.732 / 3.289
+     - 3.524 / 3.956
+     - 13.956 / 3.524
    * - shift, fast
      - scan_clk
-     - 1.309 / 1.496
-     - 11.496 / 1.309
+     - 1.406 / 1.593
+     - 11.593 / 1.406
 
-The figures come from ``make handoff`` on the layouts of release 1.1. The typical
+The figures come from ``make handoff`` on the layouts of release 1.3. The typical
 corner, the outputs and the reference register of each clock are in the
 table file.
 
@@ -354,15 +355,13 @@ register of each clock and times every budgeted port at its worst path for
 the credit. ``check-handoff`` times the top in the same way once with the
 sign-off constraints and once with the numbered ones, and every port's worst
 setup and hold slack must agree within 10 ps in both modes at every corner.
-On the layouts of release 1.1 the largest gap was 0.1 ps.
+On the layouts of release 1.3 the largest gap was 0.1 ps.
 
 The sign-off extracts parasitics of its own, which count no metal fill, so it
-picks other registers near the same mean. In the top's sign-off run of
-release 1.1 the late reference arrival that its setup reports show for the
-inputs was earlier than the one here by 44.7 ps for core_clk and 73.5 ps for
-scan_clk at the slow corner, and within 31 ps at the typical and fast
-corners, where core_clk and net_clk came out up to 10 ps later than here. The
-numbers follow the flow's parasitics, fill included, as the timing views do.
+picks other registers near the same mean, and reads the vias, the cell views
+and the wire capacitance a little differently (runs/timing-gaps-r01.rst).
+The numbers follow the flow's parasitics, fill included, as the timing views
+do.
 
 Timing views
 ------------
@@ -456,10 +455,10 @@ The hand-off lists each spare cell with its cell, place and clock in
      - 136
      - 16, on the lane's ``clk``
    * - Top
-     - 17: about one every 200 um along the band in each region (west 1,
-       root 1, config 2, header 2, packetizer 3, transmit 4, net 4)
-     - 289
-     - 26 on the ungated core_clk taps, 8 on net_clk in the net region
+     - 16: about one every 200 um along the band in each region (west 1,
+       root 1, config 2, header 2, packetizer 3, transmit 4, net 3)
+     - 272
+     - 26 on the ungated core_clk taps, 6 on net_clk in the net region
 
 Every logic input and every flop's data input is tied low and every reset
 high, at most eight pins to a tie cell, and every output is open. The spare
@@ -472,7 +471,7 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. Release 1.3 uses none, so all 221 logic cells and flops
+``free`` or ``tie``. Release 1.3 uses none, so all 208 logic cells and flops
 of the top and all 104 of each lane are free. A used spare keeps
 do-not-touch. One input of a used MUX2 may stay on its cluster's tie, which
 makes the mux an AND or an OR.
@@ -486,9 +485,7 @@ in the top, over the lanes too on TopMetal1. TopMetal2 carries no fill, so
 its minimum density (TM2.c) must be met by the chip's grid and fill. The
 block's parasitics and timing views count the fill as grounded shapes. The
 kit's density rules give the global density of each layer in
-runs/density-r02.rst for the lane and in runs/density-r03.rst for release
-1.2's top, whose refill after the change kept every layer within 0.02 points
-of release 1.1.
+runs/release-1.3.rst.
 
 Straps
 ------
@@ -513,7 +510,7 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - Chains
      - Registers
      - Domain in functional mode
-     - Length (scan-shift, lane-r11 and top-r11)
+     - Length (scan-shift, release 1.3)
    * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
      - the lanes' registers
      - core_clk
@@ -521,7 +518,7 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - 16 to 21
      - the top's core_clk registers
      - core_clk
-     - 538 or 539
+     - 579 or 580
    * - 22 to 24
      - the top's net_clk registers
      - net_clk

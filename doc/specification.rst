@@ -261,7 +261,7 @@ The flow guides give every size in detail.
    * - Top band
      - 60 rows (226.8 um)
      - the cut budget and the trial global routes: 60 rows route and hold
-       the placed cells at 58.4%
+       the placed cells at 58.1%
    * - Die
      - 3,269.76 x 2,483.46 um (8,120,318 um2, 1.32 to 1)
      - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
@@ -281,7 +281,7 @@ set by the signals between the regions: with each slice in its own region
 about 290 nets cross beside macros 0 and 1, and spines of 85 to 88 um
 overflowed the global route. Release 1.3 ordered the band's regions by the
 nets between them and narrowed the merged readout to 80 bits, and its 60 rows
-hold the top's placed cells at 58.4% (runs/band-r01.rst). The lane holds about 13,000 placed cells
+hold the top's placed cells at 58.1% (runs/band-r01.rst). The lane holds about 13,000 placed cells
 against the estimated 16,000, while the top holds about 25,000 against
 10,000.
 

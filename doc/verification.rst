@@ -654,10 +654,11 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
 the port checks without the power checks. The top's rows below are its results
-on release 1.3's RTL, with the narrowed readout, in the sign-off run
-``build/signoff/fifo-top-full``, which ran the design, bench, coverage and
-mutant checks only. In its control draw two further mutants, 105 and 109, were
-proved equivalent and are not counted. The lane's rows are the results on
+on release 1.3's RTL, with the narrowed readout, in the top's sign-off under
+its main configuration, which drew the same mutants and left the same
+survivors as an earlier run of the design, bench, coverage and mutant checks
+alone. In its control draw two further mutants, 105 and 109, were proved
+equivalent and are not counted. The lane's rows are the results on
 release 1.3's RTL in the lane's sign-off under its main configuration, where
 four further mutants of the whole draw and one of the control draw were
 proved equivalent. A mutant's number names a draw of one run, so the same

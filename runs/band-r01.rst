@@ -195,7 +195,8 @@ Trial 8 routed 58 rows, but the narrowed top holds about 20,000 um2 more
 cells than the netlist that sized the band (the landing buffer, the beat
 register and repeaters), and the floorplan check measured 60.4% of the
 band's rows against 58% within one row's share. The band therefore has 60
-rows, where the check measures 58.4% and passes.
+rows, where the check measures 58.4% and passes, and 58.1% on the release
+layout.
 
 Placed counts beside the prediction
 -----------------------------------
@@ -234,7 +235,7 @@ Results
      - 60 rows (226.80 um)
    * - Band use at placement (floorplan check)
      - 47.7%
-     - 58.4%
+     - 58.1%
    * - Die
      - 3,269.76 x 2,521.26 um (8,243,915 um2)
      - 3,269.76 x 2,483.46 um (8,120,318 um2)

@@ -32,7 +32,10 @@ offload. The FIFO needs one flop more than lane-r11, the flag of the second
 beat.
 
 The lane then routed with no router violation. With the vias at the
-technology LEF's resistance (runs/timing-gaps-r01.rst) its figures are:
+technology LEF's resistance (runs/timing-gaps-r01.rst), placement's repair
+reached its setup margin of 0.7 ns for the first time, added 308 cells and
+placed the lane at 53.23% of its room, outside the floorplan check's window
+of 52% within one row. With a margin of 0.55 ns it places at 52.49%:
 
 .. list-table::
    :header-rows: 1
@@ -45,20 +48,22 @@ technology LEF's resistance (runs/timing-gaps-r01.rst) its figures are:
      - 80 (x 394.08 to 507.84 um)
    * - Spine crossings beside macro 1 (FIFO words, read data)
      - 109, 55
-     - 124, 52
+     - 120, 52
+   * - Use at placement (floorplan check)
+     - 52.09%
+     - 52.49%
    * - Cells besides the macros and fill
      - 13,596
-     - 13,625
+     - 13,481
    * - Flow setup and hold (slow, fast)
      - +0.153 ns, +0.097 ns
-     - +0.158 ns, +0.114 ns
-   * - Sign-off setup and hold, slack check alone
+     - +0.146 ns, +0.112 ns
+   * - Sign-off setup and hold
      - +0.387 ns, +0.104 ns
-     - +0.353 ns, +0.118 ns
+     - +0.492 ns, +0.124 ns (SIGNOFF PASS)
    * - Skew at the slow corner (flow), macro advance
      - 0.315 ns, 0.221 ns
-     - 0.476 ns, 0.361 ns
+     - 0.475 ns, 0.322 ns
 
-The lane's skew rose with its macro advance and stands 24 ps under the
-specification's 0.5 ns. The lane's whole sign-off is recorded in
-runs/release-1.3.rst.
+The lane's skew rose with its macro advance and stands 25 ps under the
+specification's 0.5 ns.

@@ -83,3 +83,4 @@ band-r01,2026-12-26,ullapool_sst,global_route,0.94,,0.15,3,0,,,trial 9: 60 rows 
 lane-r12,2026-12-26,sst_lane,global_route,,,,473,,,,readout FIFO of 80-bit half entries; 473 nets across the spine beside macros 0 and 1 against 305 tracks
 lane-r12,2026-12-26,sst_lane,signoff,0.353,,0.118,,0,13625,216491,word entries with a half step at the head; vias at the LEF's resistance; sign-off slack check only
 timing-gaps-r01,2026-12-26,both,analysis,,,,,,,,reset path gap 0.265 ns on release 1.2's all-layer build (0.394 ns from via resistance); lane views' part of the top's gap to flat timing from 176 ps to 23 ps
+lane-r12,2026-12-26,sst_lane,signoff,0.492,,0.124,,0,13481,216416,placement repair margin 0.55 ns; 52.49% at placement; SIGNOFF PASS under the main configuration
