@@ -189,7 +189,7 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.269% (top-r11)
+     - 0.286% (release 1.3)
    * - Each lane's grid
      - 2.0%
      - 0.060% (lane-r12)
@@ -305,10 +305,10 @@ the number.
 
 One arrival per clock and corner, such as the mean, cannot stand for both
 sides, because the early and late arrivals of the reference register lie
-0.098 to 0.443 ns apart. A budget at the mean would be optimistic by half of
-that, up to 0.221 ns at the slow corner, two thirds of the top's setup
-margin of +0.319 ns, and 0.093 ns at the fast corner, most of its hold
-margin of +0.113 ns.
+0.080 to 0.431 ns apart. A budget at the mean would be optimistic by half of
+that, up to 0.216 ns at the slow corner, most of the top's setup margin of
++0.263 ns, and 0.094 ns at the fast corner, most of its hold margin of
++0.120 ns.
 
 .. list-table::
    :header-rows: 1
