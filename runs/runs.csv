@@ -84,3 +84,5 @@ lane-r12,2026-12-26,sst_lane,global_route,,,,473,,,,readout FIFO of 80-bit half 
 lane-r12,2026-12-26,sst_lane,signoff,0.353,,0.118,,0,13625,216491,word entries with a half step at the head; vias at the LEF's resistance; sign-off slack check only
 timing-gaps-r01,2026-12-26,both,analysis,,,,,,,,reset path gap 0.265 ns on release 1.2's all-layer build (0.394 ns from via resistance); lane views' part of the top's gap to flat timing from 176 ps to 23 ps
 lane-r12,2026-12-26,sst_lane,signoff,0.492,,0.124,,0,13481,216416,placement repair margin 0.55 ns; 52.49% at placement; SIGNOFF PASS under the main configuration
+release-1.3,2026-12-26,both,signoff,0.263,,0.120,4,0,79705,468137,make signoff from a clean checkout of a901d48 in 40 min 4 s: every step passed; signoff run --release passed at both levels; band 60 rows at 58.1%
+density-r04,2026-12-26,both,signoff,,,,,,,,density rules on release 1.3: TM2.c fails at both levels and TM1.c in the lane; top Metal1 to Metal5 36.18% to 44.22%; TopMetal1 37.20%
