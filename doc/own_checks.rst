@@ -524,7 +524,7 @@ runs it on the patched netlist before routing (``eco_equivalence``).
      - the files of ``rtl/ullapool_sst.f``
      - the RTL
    * - ``EQ_TOP_LANE_LIB``
-     - the all-layer build's slow lane Liberty
+     - the top build's slow lane Liberty
      - the lane view, compared at its pins
    * - ``EQ_TOP_SDC``
      - ``sdc/ullapool_sst.func.sdc``

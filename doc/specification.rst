@@ -154,7 +154,7 @@ Clocks
    * - ``net_clk``
      - 6.4 ns
      - 10GbE MAC, east edge
-     - compact tree in the east island, under 2 ns
+     - compact tree in the net region, under 2 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
