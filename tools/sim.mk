@@ -21,7 +21,7 @@ KIT_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
              $(CELL_VERILOG)/sg13g2_udp.v
 BENCH_FILES = tb/sst_model_pkg.sv tb/tb_ullapool_sst.sv tb/sst_power_checks.sv
 DESIGN_LISTS = rtl/sst_lane.f rtl/ullapool_sst.f
-DESIGN_FILES = $(shell sed -e '/^\#/d' -e '/^$$/d' $(DESIGN_LISTS) 2>/dev/null)
+DESIGN_FILES = $(shell sed -e '/^\#/d' -e '/^$$/d' $(DESIGN_LISTS) 2>/dev/null | awk '!seen[$$0]++')
 SIM_FILE_LIST = $(SIM_BUILD)/files.f
 
 # Random start state for the run that asks for it
@@ -50,7 +50,7 @@ sim-files: $(SIM_FILE_LIST)
 $(SIM_FILE_LIST): $(DESIGN_LISTS) tools/sim.mk
 	mkdir -p $(SIM_BUILD)
 	( echo '+define+FUNCTIONAL'; \
-	  sed -e '/^#/d' -e '/^$$/d' $(DESIGN_LISTS); \
+	  sed -e '/^#/d' -e '/^$$/d' $(DESIGN_LISTS) | awk '!seen[$$0]++'; \
 	  for file in $(KIT_MODELS) $(BENCH_FILES); do echo $$file; done ) > $@
 
 # Verilator
