@@ -5,6 +5,7 @@
     "rtl/sst_bank_mem.sv",
     "rtl/sst_correlator.sv",
     "rtl/sst_accumulator.sv",
+    "rtl/sst_clock_gate.sv",
     "rtl/sst_readout_fifo.sv",
     "rtl/sst_lane.sv"
   ],
@@ -31,7 +32,6 @@
       "rtl/sst_rx_stream.sv",
       "rtl/sst_config.sv",
       "rtl/sst_clock_mux.sv",
-      "rtl/sst_clock_gate.sv",
       "rtl/sst_clock_ctrl.sv",
       "rtl/sst_passthru.sv",
       "rtl/sst_interval.sv",

@@ -186,6 +186,121 @@ ends at a gate near the root, its path loses most of the insertion delay.
 It is budgeted at 10 - 3 - 0.3 ns and its logic is kept to one or two
 levels.
 
+Local gating
+~~~~~~~~~~~~
+
+A register bank of 16 flops or more whose load enable is high in under a
+third of the cycles that its clock runs, on the workload run, has a gate of
+its own in place of a hold path. The pass-through registers, the
+configuration parser and the sync logic get no local gate. The local gates
+use the same wrapper and cell as the regional gates, with ``scan_en`` as test
+enable, so every bank shifts with its chain. A gated bank has no load enable.
+Its flops take their next value at every edge of the gated clock, and the
+gate opens only in a cycle that loads the bank.
+
+In each lane the readout FIFO holds ``READOUT_DEPTH`` (5) entries of 160 bits,
+which load only while a bank drains. Each entry is one bank, except the head,
+which is split into two banks of 80 bits because its high half also loads on
+the first step of a pop. A pop leaves in two steps. The first moves the head's
+low half into its high half, and the second (the shift, ``low_half_q``) moves
+every entry down by one word. The FIFO's count and flags load every cycle and
+stay on the lane clock. You find the six gates of a lane as the
+``sg13g2_slgcp_1`` cells under ``u_fifo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gate
+     - Flops
+     - Enable
+   * - readout FIFO head, bits 159:80
+     - ``u_fifo.g_entry[0].g_head.u_gate_high``
+     - 80
+     - push into entry 0, first step of a pop or shift
+   * - readout FIFO head, bits 79:0
+     - ``u_fifo.g_entry[0].g_head.u_gate_low``
+     - 80
+     - push into entry 0 or shift
+   * - readout FIFO entries 1 to 3
+     - ``u_fifo.g_entry[n].g_shift.u_gate``
+     - 160 each
+     - push into the entry or shift
+   * - readout FIFO entry 4
+     - ``u_fifo.g_entry[4].g_last.u_gate``
+     - 160
+     - push into the entry
+   * - TX FIFO rows 0 to 15
+     - ``u_tx_fifo.g_row[n].g_gated.u_gate``
+     - 65 each
+     - write of the row
+   * - RX FIFO rows 0 to 7
+     - ``u_rx_fifo.g_row[n].g_gated.u_gate``
+     - 74 each
+     - write of the row
+   * - landing buffer entries 2 and 3
+     - ``u_offload.g_landing[n].g_last.u_gate``
+     - 80 each
+     - beat landing in the entry
+   * - packetizer ``current_q``
+     - ``u_packetizer.u_gate_current``
+     - 128
+     - ``merge_take``
+   * - header ``index_q``
+     - ``u_header.u_gate_index``
+     - 32
+     - ``advance_index`` or reset
+   * - header ``overrun_q``
+     - ``u_header.u_gate_overrun``
+     - 16
+     - ``count_overrun`` or reset
+   * - header ``active_*_q``
+     - ``u_header.u_gate_active``
+     - 216
+     - ``cfg_apply`` or reset
+   * - TX stream ``next_word``
+     - ``u_tx_stream.u_gate_next``
+     - 65
+     - FIFO read (``rd_en``)
+   * - TX stream ``upper_data``, ``upper_last``
+     - ``u_tx_stream.u_gate_upper``
+     - 33
+     - ``take_next``
+   * - RX stream ``low_data``, ``low_keep``
+     - ``u_rx_stream.u_gate_low``
+     - 36
+     - first beat of a pair
+   * - RX stream ``word``
+     - ``u_rx_stream.u_gate_word``
+     - 73
+     - ``emit``
+
+The four lanes hold 24 local gates in front of 3,200 flops. The TX FIFO rows
+take their clock from the offload branch, so a row's clock passes the
+regional gate and then its own. The RX FIFO rows hang on the ``net_clk``
+root.
+
+The top's own banks add ten gates in front of 759 flops. Each gate takes the
+clock that its bank had before: the offload branch for the landing buffer and
+``current_q``, the ``core_clk`` root for the header, and the ``net_clk`` root
+for the two streams. The header's banks have a synchronous reset, so their
+gates also open while ``core_rst`` is asserted. ``u_gate_upper`` is the one
+local gate whose enable starts at a port (``tx_axis_tready``). The head
+entries of the landing buffer, the header's offload copy, the packetizer's
+``fifo_wr_data`` and the TX stream's ``beat_data`` load in a third of the
+cycles or more and keep their hold paths.
+
+The macros' read port is not enabled for a sample of the first spectrum of an
+interval, because that sample's sum starts from its term alone and the read
+word would be discarded. The sample still holds port A for its cycle, and the
+drain reads only in slots without a valid sample. At an interval of N spectra
+this removes one sample read in N.
+
+The lane's operand registers ahead of the multipliers (``in_x_q`` and
+``in_y_q``, 48 flops) load only while ``in_valid`` is high, so the multipliers
+see no new operands on an invalid cycle. They load on about four cycles in
+five and keep a hold path. The pass-through's registers are unchanged.
+
 Resets
 ~~~~~~
 

@@ -73,9 +73,11 @@ module sst_accumulator #(
 
     // Share the read port
     // A valid sample at L0 always takes port A, and a drain read takes the slot otherwise. The L0 valid
-    // register is the mux select itself, which keeps address and enable one gate from the macros.
+    // register is the mux select itself, which keeps address and enable one gate from the macros. A
+    // first-spectrum sample keeps its slot but leaves the port disabled, because its sum starts from zero
+    // and the read word would be discarded.
     assign drain_issue = drain_ready & ~valid;
-    assign read_enable = valid | drain_ready;
+    assign read_enable = valid ? ~first : drain_ready;
     assign read_addr = valid ? {bank, subband} : {drained_bank, drain_count[8:0]};
 
     // Advance the sample valids

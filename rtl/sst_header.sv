@@ -3,6 +3,7 @@
 module sst_header (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic [4:0]  chip_id,
     input  logic [7:0]  cfg_ttl,
     input  logic [15:0] cfg_station_id,
@@ -44,24 +45,52 @@ module sst_header (
     logic [31:0] active_own_ip_q;
     logic [15:0] active_src_port_q;
     logic [15:0] active_dst_port_q;
+    logic        index_clk;
+    logic        overrun_clk;
+    logic        active_clk;
 
     // Count intervals and overruns
-    always_ff @(posedge clk) begin
+    // The counts and the active fields have clock gates of their own in place of hold paths. Each gate
+    // also opens in reset, because the reset is synchronous.
+    sst_clock_gate u_gate_index (
+        .clk(clk),
+        .enable(rst | advance_index),
+        .test_enable(scan_en),
+        .gated_clk(index_clk)
+    );
+
+    sst_clock_gate u_gate_overrun (
+        .clk(clk),
+        .enable(rst | count_overrun),
+        .test_enable(scan_en),
+        .gated_clk(overrun_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
         if (rst) begin
             index_q <= '0;
+        end else begin
+            index_q <= index_q + 32'd1;
+        end
+    end
+
+    always_ff @(posedge overrun_clk) begin
+        if (rst) begin
             overrun_q <= '0;
         end else begin
-            if (advance_index) begin
-                index_q <= index_q + 32'd1;
-            end
-            if (count_overrun) begin
-                overrun_q <= overrun_q + 16'd1;
-            end
+            overrun_q <= overrun_q + 16'd1;
         end
     end
 
     // Load the active header fields
-    always_ff @(posedge clk) begin
+    sst_clock_gate u_gate_active (
+        .clk(clk),
+        .enable(rst | cfg_apply),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
         if (rst) begin
             active_ttl_q <= 8'd64;
             active_station_id_q <= '0;
@@ -71,7 +100,7 @@ module sst_header (
             active_own_ip_q <= {24'h0A_53_54, 8'd32 + {3'b000, chip_id}};
             active_src_port_q <= 16'h5354;
             active_dst_port_q <= 16'h5354;
-        end else if (cfg_apply) begin
+        end else begin
             active_ttl_q <= cfg_ttl;
             active_station_id_q <= cfg_station_id;
             active_dst_mac_q <= cfg_dst_mac;

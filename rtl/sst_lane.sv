@@ -76,10 +76,17 @@ module sst_lane #(
         end
     end
 
+    // Hold the operands on invalid cycles
+    // The multipliers then see no new data while no sample is valid.
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            in_x_q <= in_x;
+            in_y_q <= in_y;
+        end
+    end
+
     always_ff @(posedge clk) begin
         in_subband_q <= in_subband;
-        in_x_q <= in_x;
-        in_y_q <= in_y;
         in_bank_q <= in_bank;
         in_first_q <= in_first;
         drain_bank_q <= drain_bank;
@@ -142,6 +149,7 @@ module sst_lane #(
     ) u_fifo (
         .clk(clk),
         .rst_n(rst_n_q),
+        .scan_en(scan_en),
         .push(fifo_push),
         .push_data(read_data),
         .pop(ro_pop_q),

@@ -3,6 +3,7 @@
 module sst_offload (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         offload_active,
     input  logic [3:0]   offload_mask,
     input  logic         offload_bank,
@@ -53,7 +54,9 @@ module sst_offload (
     logic                     low_beat_q;
     logic                     beat_valid_q;
     logic [79:0]              beat_q;
+    // verilator lint_off MULTIDRIVEN
     logic [79:0]              landing [LANDING_HALVES];
+    // verilator lint_on MULTIDRIVEN
     logic [LANDED_WIDTH-1:0]  landed_q;
     logic [LANDED_WIDTH-1:0]  landed_next;
     logic [LANDED_WIDTH-1:0]  land_index;
@@ -191,24 +194,36 @@ module sst_offload (
 
     // Land the beats
     // The landing buffer holds two words as four halves, entry 0 at the head. The packetizer's take
-    // moves every entry down by two, and a beat fills the first free entry.
+    // moves every entry down by two, and a beat fills the first free entry. The two tail entries load
+    // only from a beat, so each has a clock gate of its own in place of a hold path.
     assign land_index = landed_q - (merge_take ? LANDED_WIDTH'(2) : '0);
     assign landed_next = land_index + LANDED_WIDTH'(beat_valid_q);
 
     for (genvar index = 0; index < LANDING_HALVES; index++) begin : g_landing
+        logic land_here;
+
+        assign land_here = beat_valid_q & (land_index == LANDED_WIDTH'(index));
+
         if (index < LANDING_HALVES - 2) begin : g_shift
             always_ff @(posedge clk) begin
-                if (beat_valid_q && land_index == LANDED_WIDTH'(index)) begin
+                if (land_here) begin
                     landing[index] <= beat_q;
                 end else if (merge_take) begin
                     landing[index] <= landing[index + 2];
                 end
             end
         end else begin : g_last
-            always_ff @(posedge clk) begin
-                if (beat_valid_q && land_index == LANDED_WIDTH'(index)) begin
-                    landing[index] <= beat_q;
-                end
+            logic land_clk;
+
+            sst_clock_gate u_gate (
+                .clk(clk),
+                .enable(land_here),
+                .test_enable(scan_en),
+                .gated_clk(land_clk)
+            );
+
+            always_ff @(posedge land_clk) begin
+                landing[index] <= beat_q;
             end
         end
     end

@@ -3,6 +3,7 @@
 module sst_packetizer (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         flush,
     input  logic         packet_start,
     input  logic [4:0]   chip_id,
@@ -39,6 +40,7 @@ module sst_packetizer (
     logic [7:0]   word_q;
     logic [2:0]   phase_q;
     logic [127:0] current_q;
+    logic         current_clk;
     logic         discard_q;
 
     logic [18:0]  base_sum_q;
@@ -192,10 +194,16 @@ module sst_packetizer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (merge_take) begin
-            current_q <= merge_data[127:0];
-        end
+    // Keep the rest of the merge word
+    sst_clock_gate u_gate_current (
+        .clk(clk),
+        .enable(merge_take),
+        .test_enable(scan_en),
+        .gated_clk(current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+        current_q <= merge_data[127:0];
     end
 
     // Discard after a net-side flush

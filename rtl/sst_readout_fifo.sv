@@ -5,6 +5,7 @@ module sst_readout_fifo #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         push,
     input  logic [159:0] push_data,
     input  logic         pop,
@@ -16,7 +17,9 @@ module sst_readout_fifo #(
     localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
     localparam logic [COUNT_WIDTH-1:0] FULL = COUNT_WIDTH'(DEPTH);
 
+    // verilator lint_off MULTIDRIVEN
     logic [159:0]           entry [DEPTH];
+    // verilator lint_on MULTIDRIVEN
     logic [COUNT_WIDTH-1:0] count;
     logic [COUNT_WIDTH-1:0] count_next;
     logic [COUNT_WIDTH-1:0] write_index;
@@ -37,31 +40,84 @@ module sst_readout_fifo #(
     assign count_next = count + COUNT_WIDTH'(push_taken) - COUNT_WIDTH'(low_half_q);
 
     // Move the entries
-    // Entry 0 is the head, and its high half is the port. A push fills the first free entry.
+    // Entry 0 is the head, and its high half is the port. A push fills the first free entry. No entry has
+    // a hold path. Each bank has its own clock gate, which opens only in a cycle that loads the bank, and
+    // always in scan shift. The head's halves are separate banks, because the high half also loads on the
+    // first step of a pop.
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic push_here;
+
+        assign push_here = push_taken & (write_index == COUNT_WIDTH'(index));
+
         if (index == 0) begin : g_head
-            always_ff @(posedge clk) begin
-                if (push_taken && write_index == '0) begin
-                    entry[index] <= push_data;
-                end else if (low_half_q) begin
-                    entry[index] <= entry[index + 1];
-                end else if (first_step) begin
-                    entry[index][159:80] <= entry[index][79:0];
-                end
+            logic        high_load;
+            logic        low_load;
+            logic        high_clk;
+            logic        low_clk;
+            logic [79:0] high_next;
+            logic [79:0] low_next;
+
+            // Select the head halves
+            assign high_load = push_here | low_half_q | first_step;
+            assign low_load = push_here | low_half_q;
+            assign high_next = push_here ? push_data[159:80]
+                             : low_half_q ? entry[index + 1][159:80]
+                             : entry[index][79:0];
+            assign low_next = push_here ? push_data[79:0] : entry[index + 1][79:0];
+
+            sst_clock_gate u_gate_high (
+                .clk(clk),
+                .enable(high_load),
+                .test_enable(scan_en),
+                .gated_clk(high_clk)
+            );
+
+            sst_clock_gate u_gate_low (
+                .clk(clk),
+                .enable(low_load),
+                .test_enable(scan_en),
+                .gated_clk(low_clk)
+            );
+
+            always_ff @(posedge high_clk) begin
+                entry[index][159:80] <= high_next;
+            end
+
+            always_ff @(posedge low_clk) begin
+                entry[index][79:0] <= low_next;
             end
         end else if (index < DEPTH - 1) begin : g_shift
-            always_ff @(posedge clk) begin
-                if (push_taken && write_index == COUNT_WIDTH'(index)) begin
-                    entry[index] <= push_data;
-                end else if (low_half_q) begin
-                    entry[index] <= entry[index + 1];
-                end
+            logic         load;
+            logic         entry_clk;
+            logic [159:0] next_value;
+
+            // Take a push or the entry above
+            assign load = push_here | low_half_q;
+            assign next_value = push_here ? push_data : entry[index + 1];
+
+            sst_clock_gate u_gate (
+                .clk(clk),
+                .enable(load),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                entry[index] <= next_value;
             end
         end else begin : g_last
-            always_ff @(posedge clk) begin
-                if (push_taken && write_index == COUNT_WIDTH'(index)) begin
-                    entry[index] <= push_data;
-                end
+            logic entry_clk;
+
+            // Take a push only
+            sst_clock_gate u_gate (
+                .clk(clk),
+                .enable(push_here),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                entry[index] <= push_data;
             end
         end
     end

@@ -3,6 +3,7 @@
 module sst_rx_stream (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        close,
     input  logic [31:0] rx_axis_tdata,
     input  logic [3:0]  rx_axis_tkeep,
@@ -38,6 +39,8 @@ module sst_rx_stream (
     logic        discard;
     logic        emit;
     logic [72:0] emit_word;
+    logic        low_clk;
+    logic        word_clk;
 
     // Drive tready from the close register through one inverter
     // A register of its own would close the port four net_clk cycles after net_rst_n falls, one more than allowed.
@@ -103,11 +106,16 @@ module sst_rx_stream (
     end
 
     // Keep the first beat of a pair
-    always_ff @(posedge clk) begin
-        if (beat_valid & ~high_half) begin
-            low_data <= beat_data;
-            low_keep <= beat_keep;
-        end
+    sst_clock_gate u_gate_low (
+        .clk(clk),
+        .enable(beat_valid & ~high_half),
+        .test_enable(scan_en),
+        .gated_clk(low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        low_data <= beat_data;
+        low_keep <= beat_keep;
     end
 
     // Register the packed word
@@ -119,10 +127,15 @@ module sst_rx_stream (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (emit) begin
-            word <= emit_word;
-        end
+    sst_clock_gate u_gate_word (
+        .clk(clk),
+        .enable(emit),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        word <= emit_word;
     end
 
     // Write the word, or the bad end marker when space appears

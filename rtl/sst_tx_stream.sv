@@ -3,6 +3,7 @@
 module sst_tx_stream (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        close,
     input  logic [64:0] rd_data,
     input  logic        rd_empty,
@@ -40,6 +41,8 @@ module sst_tx_stream (
     logic        take_next;
     logic [31:0] beat_data_on_accept;
     logic [31:0] beat_data_on_wait;
+    logic        next_clk;
+    logic        upper_clk;
 
     // Prefetch one word
     // The FIFO is read from registered state alone to keep tready out of its pointer logic.
@@ -55,10 +58,15 @@ module sst_tx_stream (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rd_en) begin
-            next_word <= rd_data;
-        end
+    sst_clock_gate u_gate_next (
+        .clk(clk),
+        .enable(rd_en),
+        .test_enable(scan_en),
+        .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+        next_word <= rd_data;
     end
 
     // Drop tvalid at once on a net reset
@@ -138,11 +146,18 @@ module sst_tx_stream (
     end
 
     // Hold the high half of the word in flight
-    always_ff @(posedge clk) begin
-        if (take_next) begin
-            upper_data <= next_word[63:32];
-            upper_last <= next_word[64];
-        end
+    // The enable carries tready from its pin, and the gate takes its edge ahead of the flops behind it, so
+    // this path has less room than tready's paths to the other registers.
+    sst_clock_gate u_gate_upper (
+        .clk(clk),
+        .enable(take_next),
+        .test_enable(scan_en),
+        .gated_clk(upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+        upper_data <= next_word[63:32];
+        upper_last <= next_word[64];
     end
 
     // Hold the beat data until it is taken

@@ -211,6 +211,7 @@ module ullapool_sst (
     sst_header u_header (
         .clk(core_root_clk),
         .rst(core_rst),
+        .scan_en(scan_en),
         .chip_id(chip_id),
         .cfg_ttl(cfg_ttl),
         .cfg_station_id(cfg_station_id),
@@ -332,6 +333,7 @@ module ullapool_sst (
     sst_offload u_offload (
         .clk(offload_clk),
         .rst(core_rst),
+        .scan_en(scan_en),
         .offload_active(offload_active),
         .offload_mask(offload_mask),
         .offload_bank(offload_bank),
@@ -357,6 +359,7 @@ module ullapool_sst (
     sst_packetizer u_packetizer (
         .clk(offload_clk),
         .rst(core_rst),
+        .scan_en(scan_en),
         .flush(core_flush | core_net_down),
         .packet_start(packet_start),
         .chip_id(chip_id),
@@ -384,7 +387,8 @@ module ullapool_sst (
     // Cross to the MAC
     sst_async_fifo #(
         .WIDTH(65),
-        .DEPTH(16)
+        .DEPTH(16),
+        .GATED_ROWS(1'b1)
     ) u_tx_fifo (
         .test_enable(scan_en),
         .wr_clk(offload_clk),
@@ -405,6 +409,7 @@ module ullapool_sst (
     sst_tx_stream u_tx_stream (
         .clk(net_root_clk),
         .rst(net_rst),
+        .scan_en(scan_en),
         .close(net_close),
         .rd_data(tx_rd_data),
         .rd_empty(tx_rd_empty),
@@ -421,6 +426,7 @@ module ullapool_sst (
     sst_rx_stream u_rx_stream (
         .clk(net_root_clk),
         .rst(net_rst),
+        .scan_en(scan_en),
         .close(net_close),
         .rx_axis_tdata(rx_axis_tdata),
         .rx_axis_tkeep(rx_axis_tkeep),

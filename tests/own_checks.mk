@@ -242,11 +242,11 @@ scan-shift-bad:
 # Four-state reset
 # $(call four_state,OUT,PASSTHRU_SOURCE) runs the RTL from an all-X start.
 CHECK_RTL_LISTS = rtl/sst_lane.f rtl/ullapool_sst.f
-CHECK_RTL_FILES = $(shell sed -e '/^\#/d' -e '/^$$/d' $(CHECK_RTL_LISTS) 2>/dev/null)
+CHECK_RTL_FILES = $(shell sed -e '/^\#/d' -e '/^$$/d' $(CHECK_RTL_LISTS) 2>/dev/null | awk '!seen[$$0]++')
 
 define four_state
 mkdir -p $(1); rm -f $(1)/sim.log; \
-( sed -e '/^#/d' -e '/^$$/d' -e 's|^rtl/sst_passthru.sv$$|$(2)|' $(CHECK_RTL_LISTS); \
+( sed -e '/^#/d' -e '/^$$/d' -e 's|^rtl/sst_passthru.sv$$|$(2)|' $(CHECK_RTL_LISTS) | awk '!seen[$$0]++'; \
   for file in $(CHECK_MODELS) tb/sst_model_pkg.sv tests/four_state_tb.sv; do echo $$file; done ) > $(1)/files.f; \
 $(call check_run,$(call check_sim_zero_delay,$(1)/files.f,four_state_tb),$(1)/sim.log,four-state) \
   && grep -q '^four-state: PASS' $(1)/sim.log
@@ -279,7 +279,7 @@ CHECK_LEAST_SHARE = 0.95
 
 $(CHECK_POWER)/%_rtl.log: $(CHECK_RTL_FILES) $(CHECK_BENCH)
 	@mkdir -p $(@D)
-	@( echo '+define+FUNCTIONAL'; sed -e '/^#/d' -e '/^$$/d' $(CHECK_RTL_LISTS); \
+	@( echo '+define+FUNCTIONAL'; sed -e '/^#/d' -e '/^$$/d' $(CHECK_RTL_LISTS) | awk '!seen[$$0]++'; \
 	  for file in $(CHECK_MODELS) $(CHECK_BENCH); do echo $$file; done ) > $(@D)/rtl.f
 	@echo "power-ratio: RTL run $*"
 	@timeout $(CHECK_TIMEOUT) $(call check_sim,$(@D)/rtl.f,tb_ullapool_sst) +test=$* +period_ns=10 > $@.part 2>&1; \
