@@ -54,8 +54,10 @@ module sst_offload (
     logic                     low_beat_q;
     logic                     beat_valid_q;
     logic [79:0]              beat_q;
+    // The halves form one packed vector, not an array, so that no tool infers a memory from banks on
+    // clocks of their own.
     // verilator lint_off MULTIDRIVEN
-    logic [79:0]              landing [LANDING_HALVES];
+    logic [LANDING_HALVES-1:0][79:0] landing;
     // verilator lint_on MULTIDRIVEN
     logic [LANDED_WIDTH-1:0]  landed_q;
     logic [LANDED_WIDTH-1:0]  landed_next;

@@ -17,8 +17,10 @@ module sst_readout_fifo #(
     localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
     localparam logic [COUNT_WIDTH-1:0] FULL = COUNT_WIDTH'(DEPTH);
 
+    // The entries form one packed vector, not an array, so that no tool infers a memory from banks on
+    // clocks of their own.
     // verilator lint_off MULTIDRIVEN
-    logic [159:0]           entry [DEPTH];
+    logic [DEPTH-1:0][159:0] entry;
     // verilator lint_on MULTIDRIVEN
     logic [COUNT_WIDTH-1:0] count;
     logic [COUNT_WIDTH-1:0] count_next;
