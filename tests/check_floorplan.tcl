@@ -182,7 +182,7 @@ foreach {name region} $regions {
     lassign $region x1 y1 x2 y2
     puts [format "check: region %-5s %8.0f um2 of cells in %8.0f um2 of rows: %.1f%% (box %.1f %.1f %.1f %.1f)" \
         $name $used($name) $room($name) $share [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}]]
-    if {$share > $region_limit} { fail [format "region %s is %.1f%% full, over %.0f%%" $name $share $region_limit] }
+    if {$share > $region_limit} { fail [format "region %s is %.1f%% full, over %.0f%%" $name $share $region_limit] region_$name }
 }
 
 # Pins

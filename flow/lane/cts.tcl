@@ -36,8 +36,45 @@ set macro_root [insert_buffer -load_pins $macro_pins -buffer_cell $macro_root_ce
 set macro_net [get_full_name [get_nets -of_objects [get_pins -of_objects $macro_root -filter "direction == output"]]]
 puts "cts: [llength $macro_pins] macro clock pins on $macro_net"
 
+# Place the local gates
+# A latch-based gate hung on a leaf of the register tree would clock its bank a gate and a branch late, so
+# each gate stands at the centre of its bank and takes its clock from a driver of its own at the clock pin.
+set local_gates [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $local_gate_masters} continue
+    set inst
+}]
+set gated_nets {}
+set gated_root NULL
+if {[llength $local_gates]} {
+    foreach gate $local_gates {
+        set net [[$gate findITerm GCLK] getNet]
+        lappend gated_nets [$net getName]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+        $gate setPlacementStatus PLACED
+    }
+    detailed_placement
+    set gate_pins [lmap gate $local_gates { get_pins [$gate getName]/CLK }]
+    set gated_root [insert_buffer -load_pins $gate_pins -buffer_cell $gated_root_cell \
+        -buffer_name clock_gated_root -net_name clock_gated -location [list $root_x $root_y]]
+    set gated_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gated_root -filter "direction == output"]]]
+    puts "cts: [llength $local_gates] local gates on $gated_net"
+}
+
 # Build the trees
-clock_tree_synthesis -clk_nets [list $clock_net_name $macro_net] -sink_clustering_size $cts_cluster_size \
+# The gated branch's root drives its few gates unbuffered, so that every bank comes early and can be padded.
+set tree_nets [list $clock_net_name $macro_net]
+if {$gated_root ne "NULL"} { lappend tree_nets {*}$gated_nets }
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
     -apply_ndr $cts_apply_ndr -root_buf $cts_root_cell {*}[tool_cts_options $cts_max_skew]
 
 # Tap the macro branch at the clock pin
@@ -47,15 +84,30 @@ set root_input [lindex [get_pins -of_objects $macro_root -filter "direction == i
 set root_iterm [[$block findInst [get_full_name $macro_root]] findITerm [get_property $root_input name]]
 $root_iterm disconnect
 $root_iterm connect [$clock_port getNet]
+if {$gated_root ne "NULL"} {
+    set root_input [lindex [get_pins -of_objects $gated_root -filter "direction == input"] 0]
+    set root_iterm [[$block findInst [get_full_name $gated_root]] findITerm [get_property $root_input name]]
+    $root_iterm disconnect
+    $root_iterm connect [$clock_port getNet]
+}
 estimate_parasitics -placement
 set summary [latency_summary slow $macro_pins]
 print_latencies cts $summary
 
+# Balance the macros and the gated banks
+# The macro nearest the root and each gated bank come early. Pads bring each macro to the latest one and each
+# bank to the free registers' mean, and the macro advance then counts from balanced means.
+balance_macros $macro_masters $macro_clock_pin_names
+if {$gated_root ne "NULL"} { balance_gates $local_gates $macro_pins }
+set summary [latency_summary slow $macro_pins]
+
 # Set the macro advance
 # A buffer after the branch root delays every macro alike, and a buffer ahead of the register tree delays
 # every register alike. Either is added until the advance lies within its tolerance.
+set branch_roots [list [get_full_name $macro_root]]
+if {$gated_root ne "NULL"} { lappend branch_roots [get_full_name $gated_root] }
 set register_roots [lmap pin [get_pins -of_objects [get_nets $clock_net_name] -filter "direction == input"] {
-    if {[get_full_name [get_property $pin instance]] eq [get_full_name $macro_root]} continue
+    if {[get_full_name [get_property $pin instance]] in $branch_roots} continue
     set pin
 }]
 set pads 0
@@ -76,6 +128,8 @@ while {abs([dict get $summary advance] - $macro_advance) > $macro_advance_tolera
 if {abs([dict get $summary advance] - $macro_advance) > $macro_advance_tolerance} {
     puts [format "cts: WARNING the macros are %.3f ns early, planned %.3f ns" [dict get $summary advance] $macro_advance]
 }
+if {$gated_root ne "NULL"} { balance_gates $local_gates $macro_pins }
+
 detailed_placement
 
 # Read the constraints again

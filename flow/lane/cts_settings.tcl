@@ -23,6 +23,17 @@ set macro_pad_limit 6
 set macro_advance 0.3
 set macro_advance_tolerance 0.06
 
+# Gated branch
+# The local gates of the readout FIFO take their clock from a buffer of their own at the clock pin, ahead of
+# the register tree. Pads after it bring the gated registers to the others' mean arrival.
+set local_gate_masters {sg13g2_slgcp_1}
+set gated_root_cell sg13g2_buf_8
+set gated_pad_cell sg13g2_buf_2
+set gated_pad_limit 12
+set gated_tolerance 0.03
+set macro_balance_cell sg13g2_buf_4
+set macro_balance_tolerance 0.03
+
 # Insertion budget
 # The top may take 3.3 ns of the 5.1 ns from its clock pin, so the lane keeps 1.8 ns from its own.
 set lane_insertion_limit 1.8

@@ -10,8 +10,8 @@ set edge_margin_x 1.92
 set edge_margin_y 3.78
 set spine_width 90
 set main_rows 26
-set band1_rows 30
-set band2_rows 18
+set band1_rows 29
+set band2_rows 16
 
 # Macro column
 # Each macro takes a slot of 102 rows (385.56 um), so every macro starts on a row boundary.
@@ -65,10 +65,10 @@ set spare_cluster_width 40
 set spare_clusters {
     main     30.0   4
     band1   320.0 244
-    band2   320.0 473
+    band2   320.0 471
     spine0  737.6  77
     spine1  737.6 180
-    spine2  737.6 271
-    spine3  737.6 415
-    spine4  737.6 535
+    spine2  737.6 270
+    spine3  737.6 414
+    spine4  737.6 532
 }
