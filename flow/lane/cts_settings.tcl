@@ -20,7 +20,8 @@ set macro_root_cell sg13g2_buf_8
 set macro_pad_cell sg13g2_buf_8
 set register_pad_cell sg13g2_buf_4
 set macro_pad_limit 6
-set macro_advance 0.3
+# The routed lane's advance came out 0.02 to 0.05 ns below the placed tree's, so the placed tree aims higher.
+set macro_advance 0.33
 set macro_advance_tolerance 0.06
 
 # Gated branch
