@@ -35,7 +35,8 @@ Data flow
    * - ``sst_header``
      - top
      - active header fields, interval and overrun counts, offload copy of
-       the header and lane mask
+       the header and lane mask, Ethernet, IPv4, UDP and statistics header
+       words, IPv4 checksum
    * - ``sst_lane``
      - lane
      - capture, correlator, accumulator with forwarding, bank memory of five
@@ -46,7 +47,8 @@ Data flow
        lanes
    * - ``sst_packetizer``
      - top
-     - Ethernet, IPv4, UDP and statistics headers, IPv4 checksum
+     - word and packet counts, payload words, FIFO room, discard after a
+       flush
    * - ``sst_async_fifo``
      - top
      - TX FIFO (16 words of 64 bits) and RX FIFO (8 words)
@@ -113,9 +115,14 @@ At an interval start the sync logic swaps the banks, and the offload copy in
 ``sst_header`` keeps the lane mask and header fields of the finished
 interval. The copy stands beside the packetizer, and only the interval
 length, the lane enables, the bank and the count events come from the sync
-logic. The offload raises a drain request for each lane of the mask. The
-drains deliver one 160-bit word a lane every five cycles, 128 bits a cycle for
-four lanes.
+logic. The header unit also builds the frame header from the copy and
+computes its IPv4 checksum. The packetizer sends it the word and packet
+counts and takes back the one 64-bit header word that they select, so 72
+nets cross between the two in place of the 286 bits of the copy. The
+checksum registers run on the packetizer's clock, and the packetizer waits
+three cycles at an offload start for them to settle. The offload raises a
+drain request for each lane of the mask. The drains deliver one 160-bit word
+a lane every five cycles, 128 bits a cycle for four lanes.
 
 A lane sends each popped word on its 80-bit ``ro_data`` as two beats in
 consecutive cycles, high half first. Each lane's readout passes a stage at the

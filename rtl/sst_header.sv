@@ -2,6 +2,7 @@
 
 module sst_header (
     input  logic        clk,
+    input  logic        offload_clk,
     input  logic        rst,
     input  logic        scan_en,
     input  logic [4:0]  chip_id,
@@ -22,18 +23,13 @@ module sst_header (
     input  logic        offload_active,
     output logic [3:0]  offload_mask,
     output logic        offload_bank,
-    output logic [31:0] offload_index,
-    output logic [17:0] offload_length,
-    output logic [15:0] offload_overrun,
-    output logic [7:0]  offload_ttl,
-    output logic [15:0] offload_station_id,
-    output logic [47:0] offload_dst_mac,
-    output logic [47:0] offload_own_mac,
-    output logic [31:0] offload_dst_ip,
-    output logic [31:0] offload_own_ip,
-    output logic [15:0] offload_src_port,
-    output logic [15:0] offload_dst_port
+    input  logic [2:0]  word_index,
+    input  logic [4:0]  packet_count,
+    output logic [63:0] header_word
 );
+
+    // DSCP CS1 (scavenger class) and ECN 0 in header byte 15
+    localparam logic [7:0] DSCP_ECN = 8'h20;
 
     logic [31:0] index_q;
     logic [15:0] overrun_q;
@@ -48,6 +44,27 @@ module sst_header (
     logic        index_clk;
     logic        overrun_clk;
     logic        active_clk;
+
+    logic [31:0] offload_index;
+    logic [17:0] offload_length;
+    logic [15:0] offload_overrun;
+    logic [7:0]  offload_ttl;
+    logic [15:0] offload_station_id;
+    logic [47:0] offload_dst_mac;
+    logic [47:0] offload_own_mac;
+    logic [31:0] offload_dst_ip;
+    logic [31:0] offload_own_ip;
+    logic [15:0] offload_src_port;
+    logic [15:0] offload_dst_port;
+
+    logic [18:0]  base_sum_q;
+    logic [16:0]  base_fold_q;
+    logic [17:0]  ident_sum_q;
+    logic [15:0]  checksum_q;
+    logic [16:0]  ident_fold;
+    logic [15:0]  ident_final;
+    logic [15:0]  ident;
+    logic [511:0] header;
 
     // Count intervals and overruns
     // The counts and the active fields have clock gates of their own in place of hold paths. Each gate
@@ -133,5 +150,63 @@ module sst_header (
             offload_dst_port <= active_dst_port_q;
         end
     end
+
+    // Sum the IPv4 header
+    // These registers run on offload_clk, because the packetizer counts three of its own cycles for them
+    // to settle at an offload start. The fixed words 0x4520, 0x0532, 0x4000 and 0x0011 sum to 0x8A63. The
+    // first sum takes 0x8A43, the words with DSCP 0, and the DSCP's 0x20 is added at the folded sum, where
+    // release 1.2 put it in metal with spare cells. The offload fields are folded first, and the
+    // identification of each packet is added two registers ahead of header word 3.
+    assign ident = {offload_index[10:0], packet_count};
+
+    always_ff @(posedge offload_clk) begin
+        base_sum_q <= 19'h08A43 + {3'd0, offload_ttl, 8'h00}
+            + {3'd0, offload_own_ip[31:16]} + {3'd0, offload_own_ip[15:0]}
+            + {3'd0, offload_dst_ip[31:16]} + {3'd0, offload_dst_ip[15:0]};
+        base_fold_q <= {1'b0, base_sum_q[15:0]} + {14'd0, base_sum_q[18:16]} + {9'd0, DSCP_ECN};
+        ident_sum_q <= {1'b0, base_fold_q} + {2'd0, ident};
+        checksum_q <= ~ident_final;
+    end
+
+    assign ident_fold = {1'b0, ident_sum_q[15:0]} + {15'd0, ident_sum_q[17:16]};
+    assign ident_final = ident_fold[15:0] + {15'd0, ident_fold[16]};
+
+    // Build the header
+    // The words are built and selected here, beside the offload copy, so that one 64-bit word crosses to
+    // the packetizer's region instead of the copy's 287 bits.
+    assign header = {
+        offload_dst_mac,
+        offload_own_mac,
+        16'h0800,
+        8'h45,
+        DSCP_ECN,
+        16'd1330,
+        ident,
+        16'h4000,
+        offload_ttl,
+        8'd17,
+        checksum_q,
+        offload_own_ip,
+        offload_dst_ip,
+        offload_src_port,
+        offload_dst_port,
+        16'd1310,
+        16'h0000,
+        8'h53,
+        8'h01,
+        offload_station_id,
+        {3'b000, chip_id},
+        {4'h0, offload_mask},
+        {3'b000, packet_count},
+        8'd16,
+        offload_index,
+        {14'd0, offload_length},
+        {7'd0, packet_count, 4'h0},
+        offload_overrun,
+        16'h0000
+    };
+
+    // Select the header word
+    assign header_word = header[511 - 64*word_index -: 64];
 
 endmodule

@@ -6,19 +6,9 @@ module sst_packetizer (
     input  logic         scan_en,
     input  logic         flush,
     input  logic         packet_start,
-    input  logic [4:0]   chip_id,
-    input  logic [3:0]   offload_mask,
-    input  logic [31:0]  offload_index,
-    input  logic [17:0]  offload_length,
-    input  logic [15:0]  offload_overrun,
-    input  logic [7:0]   offload_ttl,
-    input  logic [15:0]  offload_station_id,
-    input  logic [47:0]  offload_dst_mac,
-    input  logic [47:0]  offload_own_mac,
-    input  logic [31:0]  offload_dst_ip,
-    input  logic [31:0]  offload_own_ip,
-    input  logic [15:0]  offload_src_port,
-    input  logic [15:0]  offload_dst_port,
+    output logic [2:0]   word_index,
+    output logic [4:0]   packet_count,
+    input  logic [63:0]  header_word,
     input  logic         merge_valid,
     input  logic [159:0] merge_data,
     output logic         merge_take,
@@ -31,9 +21,6 @@ module sst_packetizer (
     localparam logic [7:0] LAST_WORD = 8'd167;
     localparam logic [7:0] HEADER_WORDS = 8'd8;
 
-    // DSCP CS1 (scavenger class) and ECN 0 in header byte 15
-    localparam logic [7:0] DSCP_ECN = 8'h20;
-
     logic         active_q;
     logic [1:0]   settle_q;
     logic [4:0]   packet_q;
@@ -43,16 +30,6 @@ module sst_packetizer (
     logic         current_clk;
     logic         discard_q;
 
-    logic [18:0]  base_sum_q;
-    logic [16:0]  base_fold_q;
-    logic [17:0]  ident_sum_q;
-    logic [15:0]  checksum_q;
-    logic [16:0]  ident_fold;
-    logic [15:0]  ident_final;
-    logic [15:0]  ident;
-
-    logic [511:0] header;
-    logic [63:0]  header_word;
     logic [63:0]  payload_word;
     logic [63:0]  stream_word;
     logic         in_header;
@@ -70,59 +47,9 @@ module sst_packetizer (
         end
     endfunction
 
-    // Sum the IPv4 header
-    // The fixed words 0x4520, 0x0532, 0x4000 and 0x0011 sum to 0x8A63. The first sum takes 0x8A43, the
-    // words with DSCP 0, and the DSCP's 0x20 is added at the folded sum, where release 1.2 put it in metal
-    // with spare cells. The offload fields are folded first, and the identification of each packet is added
-    // two registers ahead of header word 3.
-    assign ident = {offload_index[10:0], packet_q};
-
-    always_ff @(posedge clk) begin
-        base_sum_q <= 19'h08A43 + {3'd0, offload_ttl, 8'h00}
-            + {3'd0, offload_own_ip[31:16]} + {3'd0, offload_own_ip[15:0]}
-            + {3'd0, offload_dst_ip[31:16]} + {3'd0, offload_dst_ip[15:0]};
-        base_fold_q <= {1'b0, base_sum_q[15:0]} + {14'd0, base_sum_q[18:16]} + {9'd0, DSCP_ECN};
-        ident_sum_q <= {1'b0, base_fold_q} + {2'd0, ident};
-        checksum_q <= ~ident_final;
-    end
-
-    assign ident_fold = {1'b0, ident_sum_q[15:0]} + {15'd0, ident_sum_q[17:16]};
-    assign ident_final = ident_fold[15:0] + {15'd0, ident_fold[16]};
-
-    // Build the header
-    assign header = {
-        offload_dst_mac,
-        offload_own_mac,
-        16'h0800,
-        8'h45,
-        DSCP_ECN,
-        16'd1330,
-        ident,
-        16'h4000,
-        offload_ttl,
-        8'd17,
-        checksum_q,
-        offload_own_ip,
-        offload_dst_ip,
-        offload_src_port,
-        offload_dst_port,
-        16'd1310,
-        16'h0000,
-        8'h53,
-        8'h01,
-        offload_station_id,
-        {3'b000, chip_id},
-        {4'h0, offload_mask},
-        {3'b000, packet_q},
-        8'd16,
-        offload_index,
-        {14'd0, offload_length},
-        {7'd0, packet_q, 4'h0},
-        offload_overrun,
-        16'h0000
-    };
-
-    assign header_word = header[511 - 64*word_q[2:0] -: 64];
+    // Ask for the header word
+    assign word_index = word_q[2:0];
+    assign packet_count = packet_q;
 
     // Cut the payload into words
     // Two 20-byte lane words fill five FIFO words. Phases 0 and 2 take a new merge word, which is kept
@@ -158,8 +85,8 @@ module sst_packetizer (
     assign stream_word = in_header ? header_word : payload_word;
 
     // Count words and packets
-    // An offload waits three cycles before its first word, until the checksum registers hold the new
-    // offload fields.
+    // An offload waits three cycles before its first word, until the header unit's checksum registers
+    // hold the new offload fields.
     always_ff @(posedge clk) begin
         if (rst) begin
             active_q <= 1'b0;

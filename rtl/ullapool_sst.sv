@@ -73,17 +73,9 @@ module ullapool_sst (
     logic         offload_done;
     logic [3:0]   offload_mask;
     logic         offload_bank;
-    logic [31:0]  offload_index;
-    logic [17:0]  offload_length;
-    logic [15:0]  offload_overrun;
-    logic [7:0]   offload_ttl;
-    logic [15:0]  offload_station_id;
-    logic [47:0]  offload_dst_mac;
-    logic [47:0]  offload_own_mac;
-    logic [31:0]  offload_dst_ip;
-    logic [31:0]  offload_own_ip;
-    logic [15:0]  offload_src_port;
-    logic [15:0]  offload_dst_port;
+    logic [2:0]   word_index;
+    logic [4:0]   packet_count;
+    logic [63:0]  header_word;
 
     logic [3:0]   drain_start;
     logic         drain_bank;
@@ -207,9 +199,11 @@ module ullapool_sst (
 
     // Keep the header of the offload
     // The header copies and both counts stand beside the packetizer, so only the interval length, the lane
-    // enables, the bank and two events cross from the interval logic.
+    // enables, the bank and two events cross from the interval logic. The header words are built here too,
+    // so one 64-bit word crosses the band to the packetizer in place of the 286 bits of the offload copy.
     sst_header u_header (
         .clk(core_root_clk),
+        .offload_clk(offload_clk),
         .rst(core_rst),
         .scan_en(scan_en),
         .chip_id(chip_id),
@@ -230,17 +224,9 @@ module ullapool_sst (
         .offload_active(offload_active),
         .offload_mask(offload_mask),
         .offload_bank(offload_bank),
-        .offload_index(offload_index),
-        .offload_length(offload_length),
-        .offload_overrun(offload_overrun),
-        .offload_ttl(offload_ttl),
-        .offload_station_id(offload_station_id),
-        .offload_dst_mac(offload_dst_mac),
-        .offload_own_mac(offload_own_mac),
-        .offload_dst_ip(offload_dst_ip),
-        .offload_own_ip(offload_own_ip),
-        .offload_src_port(offload_src_port),
-        .offload_dst_port(offload_dst_port)
+        .word_index(word_index),
+        .packet_count(packet_count),
+        .header_word(header_word)
     );
 
     // Connect the lanes
@@ -362,19 +348,9 @@ module ullapool_sst (
         .scan_en(scan_en),
         .flush(core_flush | core_net_down),
         .packet_start(packet_start),
-        .chip_id(chip_id),
-        .offload_mask(offload_mask),
-        .offload_index(offload_index),
-        .offload_length(offload_length),
-        .offload_overrun(offload_overrun),
-        .offload_ttl(offload_ttl),
-        .offload_station_id(offload_station_id),
-        .offload_dst_mac(offload_dst_mac),
-        .offload_own_mac(offload_own_mac),
-        .offload_dst_ip(offload_dst_ip),
-        .offload_own_ip(offload_own_ip),
-        .offload_src_port(offload_src_port),
-        .offload_dst_port(offload_dst_port),
+        .word_index(word_index),
+        .packet_count(packet_count),
+        .header_word(header_word),
         .merge_valid(merge_valid),
         .merge_data(merge_data),
         .merge_take(merge_take),
