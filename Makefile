@@ -14,6 +14,7 @@ include tools/sim.mk
 include tests/floorplan.mk
 include tests/own_checks.mk
 include tests/spares.mk
+include tests/bank_duty.mk
 include tools/handoff.mk
 include tests/handoff.mk
 include tools/release.mk

@@ -4,7 +4,7 @@ Own checks
 Sign-off judges most of what the block must meet. A few targets of the
 specification are measured by short scripts of the project's own: the clock
 tree per region, timing across the lane boundary, the scan chains, the reset
-state, the power ratio, the metal fill and the spare cells. This guide tells you what each
+state, the power ratio and its breakdown, the metal fill and the spare cells. This guide tells you what each
 script measures, from which files, and how you run it. The tools behind the timer and the
 simulator are listed in ``tools/README.rst``, and their command lines are in
 ``tools/checks.mk``.
@@ -42,6 +42,9 @@ the targets that failed.
    * - ``power-ratio``
      - idle to full standard-cell power
      - final netlist and parasitics of both levels, testbench
+   * - ``power-breakdown``
+     - standard-cell and macro power of both runs by group
+     - the activity and views of ``power-ratio``
    * - ``check-fill``
      - metal fill on every layer of each level, and counted in the parasitics
      - final DEF, database and parasitics of both levels
@@ -269,6 +272,77 @@ The damaged twin ``power-ratio-bad`` reports two damaged activities of the idle
 run. The workload's activity in its place must fail on the ratio, which comes
 out near 100%, and the simulator's own dump, with nets only, must fail on the
 share of annotated pins. It uses the dumps of ``power-ratio``.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``power-breakdown`` splits the power of both runs by group, from the same
+activity and views as ``power-ratio``. ``scripts/power_breakdown.tcl`` reports
+every instance's internal, switching and leakage power at the typical corner,
+twice. The second evaluation sets every register pin except the clock, and the
+macros' write-port pins, to zero activity at their own duty. What a flop still
+draws then is the power of its clock pin, and what a macro still draws is its
+read port. ``scripts/power_breakdown.py`` groups the instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+   * - trunk
+     - the top's trunk cells (the clock tree script's pattern) and clock pads
+   * - tree buffers
+     - every other cell that drives a clock, clock muxes and port buffers
+       included, top and lanes apart
+   * - clock gates
+     - ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``
+   * - register clock pins, register data
+     - the flops, split by the second evaluation, data with the leakage
+   * - combinational logic
+     - by unit, the first part of the cell's name, or for a cell without one
+       the unit of the registers and macros it drives
+   * - hold delay cells
+     - ``sg13g2_dlygate*`` and the repair's ``hold``, ``sync_hold`` and
+       ``shift_delay`` cells
+   * - spare cells, antenna diodes
+     - by the spare list and the diode master
+   * - macros
+     - read port (A), write port (B) and leakage
+
+Every instance falls in exactly one group. The check fails if the groups do not
+sum to the timer's total within 0.1%, if an instance of the netlists is
+missing or a line of the instance table cannot be read. You can run it on
+saved inputs with ``CHECK_POWER_SAVED=DIR``, a folder that holds ``views/``
+and both runs' ``*_pins.saif``, which runs no simulation. The damaged twin
+``power-breakdown-bad`` removes the first macro from the workload's table,
+and adds a line that is no row to another copy. Both must fail.
+
+Bank duty
+~~~~~~~~~
+
+``make bank-duty`` (``tests/bank_duty.mk``) counts, in the RTL runs
+``workload`` and ``idle``, how often each register bank of 16 flops or more
+loads in the cycles that its clock runs, and the share of ``core_clk`` cycles
+in which its regional gate is open. A bind module, ``tests/bank_duty.sv``,
+samples the enables through the design's hierarchy at every rising clock edge
+and writes a table per run to ``build/bank_duty``. It counts release 1.3's
+RTL, from commit ``61158e9``, because those are the banks whose hold paths the
+local gates replace. ``BANK_DUTY_COMMIT`` names another commit, and
+``BANK_DUTY_LISTS`` the file lists of the working tree. The module checks its
+regional gate counts against the gated clocks' own edges and fails on any
+difference. ``bank-duty-bad`` runs two damaged copies, an enable that does not
+resolve and a window that counts no cycle, and both must fail.
+
+Strict antenna deck
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/strict_antenna.sh GDS TOPCELL DIR`` runs a copy of the kit's
+antenna deck in which a diode protects a gate only on the metal where it joins
+the gate's net, as the sign-off command's notes on this kit give it. The copy
+is made at run time in ``DIR`` and checked for all three edits, and
+``scripts/antenna_summary.py`` lists the markers of every rule. A ratio up to
+220 against the limit of 200 may stand. It is run by hand, once a release,
+because it took 5 minutes on the lane and 17 on the top of release 1.3.
 
 Top floorplan
 -------------
@@ -704,6 +778,10 @@ Damaged twins
    * - ``power-ratio-bad``
      - the idle run with the workload's activity, and with nets only
      - the ratio and the share of annotated pins both fail
+   * - ``power-breakdown-bad``
+     - the workload's instance table without its first macro, and with a
+       stray line
+     - both fail
    * - ``check-handoff-bad``
      - a moved pin, a wider outline and TopMetal2 in the abstract,
        TopMetal2 in the GDS, the fast view as the slow one, the slow

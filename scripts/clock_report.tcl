@@ -78,24 +78,32 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {$registers != $counted} { check_fail "[expr {$registers - $counted}] of $registers register clock pins get no clock" }
 
 # Time the gate enables
-# Each regional gate's enable comes from a register beside it, which must meet the gate's setup and hold.
-if {$flat} {
-    set gates {}
-    foreach inst [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
-        if {[regexp {u_clock_ctrl\.u_gate_(\w+)} [get_full_name $inst] -> label]} { dict set gates $label $inst }
-    }
-    if {[dict size $gates] != 5} { check_fail "found [dict size $gates] regional gates, not 5: [dict keys $gates]" }
-    foreach label [lsort [dict keys $gates]] {
-        set pin [get_pins [get_full_name [dict get $gates $label]]/GATE]
-        foreach {kind side} {setup max hold min} {
-            set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
-            if {$path eq ""} { check_fail "no timed path reaches [get_full_name $pin]" }
-            set start [get_full_name [get_property $path startpoint]]
-            if {$kind eq "setup"} { puts "$check_name: gate $label is enabled from $start" }
-            figure "gate enable $kind slack of $label" [get_property $path slack] 0.0 min
-        }
+# Each regional gate's enable comes from a register beside it, and each local gate's from its bank's control.
+# Both must meet the gate's setup and hold.
+proc gate_enable {label inst} {
+    set pin [get_pins [get_full_name $inst]/GATE]
+    foreach {kind side} {setup max hold min} {
+        set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+        if {$path eq ""} { check_fail "no timed path reaches [get_full_name $pin]" }
+        set start [get_full_name [get_property $path startpoint]]
+        if {$kind eq "setup"} { puts "$::check_name: gate $label is enabled from $start" }
+        figure "gate enable $kind slack of $label" [get_property $path slack] 0.0 min
     }
 }
+
+set regional {}
+set local {}
+foreach inst [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    if {[regexp {u_clock_ctrl\.u_gate_(\w+)} [get_full_name $inst] -> label]} {
+        dict set regional $label $inst
+    } else {
+        dict set local [get_full_name $inst] $inst
+    }
+}
+if {$flat && [dict size $regional] != 5} { check_fail "found [dict size $regional] regional gates, not 5: [dict keys $regional]" }
+foreach label [lsort [dict keys $regional]] { gate_enable $label [dict get $regional $label] }
+puts "$check_name: [dict size $local] local gates"
+foreach name [lsort [dict keys $local]] { gate_enable $name [dict get $local $name] }
 
 puts $figures "complete\t$corner"
 close $figures

@@ -43,11 +43,11 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist
 CHECK_RC_slow = 1.12
 CHECK_RC_fast = 0.88
 
-CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio check-top-floorplan check-fill
+CHECK_TARGETS = clock-report flat-timing scan-shift four-state power-ratio power-breakdown check-top-floorplan check-fill
 CHECK_BAD_TARGETS = $(addsuffix -bad,$(CHECK_TARGETS)) bare-driver-bad
 
 .PHONY: own-checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) clock-report-lane flat-timing-lane scan-shift-lane \
-  check-lane-parasitics check-top-parasitics power-inputs check-fill-lane
+  check-lane-parasitics check-top-parasitics power-inputs check-fill-lane power-breakdown power-breakdown-bad
 
 # Run a command with a time limit
 # $(call check_run,COMMAND,LOG,NAME) keeps the whole output in LOG, shows the lines of NAME as they come, and
@@ -350,6 +350,65 @@ power-ratio-bad: power-inputs $(CHECK_POWER)/workload_power.tsv $(CHECK_POWER)/w
 	  echo "power-ratio-bad: the swapped and the thin activity both fail, as they must"; \
 	else \
 	  echo "power-ratio-bad: a damaged activity passed"; exit 1; \
+	fi
+
+# Power breakdown
+# Both runs are split by group from the power inputs of power-ratio, or from a folder of saved ones given as
+# CHECK_POWER_SAVED (its views/ and the runs' *_pins.saif), which runs no simulation. The results go to
+# CHECK_BREAKDOWN. The instance tables are measured again on every call, because a saved folder may change
+# under the same results folder.
+CHECK_POWER_SAVED ?=
+CHECK_BREAKDOWN ?= $(if $(CHECK_POWER_SAVED),$(CHECK_BUILD)/breakdown,$(CHECK_POWER))
+CHECK_BREAKDOWN_FROM = $(or $(CHECK_POWER_SAVED),$(CHECK_POWER))
+CHECK_BREAKDOWN_VIEWS = $(addprefix $(CHECK_BREAKDOWN_FROM)/views/,sst_lane.v sst_lane.spef ullapool_sst.v ullapool_sst.spef)
+
+# $(call power_table,RUN,TABLE) writes the power of every instance of one run, as simulated and with the
+# data side quiet.
+define power_table
+$(call check_run,CHECK_RUN=$(1) CHECK_SAIF=$(CHECK_BREAKDOWN_FROM)/$(1)_pins.saif CHECK_SAIF_SCOPE=tb_ullapool_sst/dut \
+  CHECK_CORNER=typ CHECK_LANE_NETLIST=$(CHECK_BREAKDOWN_FROM)/views/sst_lane.v \
+  CHECK_LANE_SPEF=$(CHECK_BREAKDOWN_FROM)/views/sst_lane.spef CHECK_TOP_NETLIST=$(CHECK_BREAKDOWN_FROM)/views/ullapool_sst.v \
+  CHECK_TOP_SPEF=$(CHECK_BREAKDOWN_FROM)/views/ullapool_sst.spef CHECK_SDC=sdc/ullapool_sst.func.sdc CHECK_CASE= \
+  CHECK_TABLE=$(2) $(call check_timer,scripts/power_breakdown.tcl),$(basename $(2)).log,power-breakdown)
+endef
+
+# $(call power_split,WORKLOAD_TABLE,IDLE_TABLE,OUT) groups both runs and writes OUT.txt and OUT.tsv.
+define power_split
+$(CHECK_PYTHON) scripts/power_breakdown.py --run workload=$(1) --run idle=$(2) --top ullapool_sst --lane sst_lane \
+  --netlist $(CHECK_BREAKDOWN_FROM)/views/ullapool_sst.v --netlist $(CHECK_BREAKDOWN_FROM)/views/sst_lane.v \
+  --liberty $(CHECK_CELL_LIB) --liberty $(CHECK_SRAM_LIB) --spares flow/common/spares.tcl --clock-tree flow/top/cts.tcl \
+  --text $(3).txt --table $(3).tsv
+endef
+
+power-breakdown: $(if $(CHECK_POWER_SAVED),,power-inputs $(CHECK_POWER)/workload_pins.saif $(CHECK_POWER)/idle_pins.saif)
+	@$(call check_need,$(CHECK_BREAKDOWN_VIEWS) $(CHECK_BREAKDOWN_FROM)/workload_pins.saif \
+	  $(CHECK_BREAKDOWN_FROM)/idle_pins.saif,power-breakdown)
+	@mkdir -p $(CHECK_BREAKDOWN); rm -f $(CHECK_BREAKDOWN)/breakdown.txt $(CHECK_BREAKDOWN)/breakdown.tsv
+	@for run in workload idle; do \
+	  echo "power-breakdown: $$run run from $(CHECK_BREAKDOWN_FROM)"; \
+	  $(call power_table,$${run},$(CHECK_BREAKDOWN)/$${run}_instances.tsv) || exit 1; \
+	done
+	@$(call power_split,$(CHECK_BREAKDOWN)/workload_instances.tsv,$(CHECK_BREAKDOWN)/idle_instances.tsv,$(CHECK_BREAKDOWN)/breakdown)
+
+# Two damaged copies of the workload's instance table must each fail: one without the row of its first macro
+# and with its count lowered to match, as if the timer had skipped that instance, and one with a line that
+# is no row.
+power-breakdown-bad: power-breakdown
+	@mkdir -p $(CHECK_BREAKDOWN)/bad; rm -f $(CHECK_BREAKDOWN)/bad/*
+	@awk -F '\t' -v OFS='\t' '$$1 == "instance" && $$4 == "macro" && !done { done = 1; next } \
+	  $$1 == "end" { $$2 = $$2 - 1 } { print }' $(CHECK_BREAKDOWN)/workload_instances.tsv > $(CHECK_BREAKDOWN)/bad/removed_instances.tsv
+	@awk '{ print } NR == 20 { print "instance u_lane0/damaged sg13g2_buf_1" }' \
+	  $(CHECK_BREAKDOWN)/workload_instances.tsv > $(CHECK_BREAKDOWN)/bad/unparsed_instances.tsv
+	@for case in removed unparsed; do \
+	  $(call power_split,$(CHECK_BREAKDOWN)/bad/$${case}_instances.tsv,$(CHECK_BREAKDOWN)/idle_instances.tsv,$(CHECK_BREAKDOWN)/bad/$$case) \
+	    > $(CHECK_BREAKDOWN)/bad/$$case.log; \
+	done; grep -h -E '^power-breakdown: (fault|FAIL)' $(CHECK_BREAKDOWN)/bad/removed.log $(CHECK_BREAKDOWN)/bad/unparsed.log || true
+	@if grep -q '^power-breakdown: fault: workload run: the groups sum to .* from report_power' $(CHECK_BREAKDOWN)/bad/removed.log \
+	  && grep -q "^power-breakdown: fault: the workload table misses 1 of the netlists' instances" $(CHECK_BREAKDOWN)/bad/removed.log \
+	  && grep -q '^power-breakdown: FAIL, .* line 21 is unparsed' $(CHECK_BREAKDOWN)/bad/unparsed.log; then \
+	  echo "power-breakdown-bad: the table without a macro and the table with a stray line both fail, as they must"; \
+	else \
+	  echo "power-breakdown-bad: a damaged instance table passed"; exit 1; \
 	fi
 
 # Metal fill
