@@ -25,8 +25,8 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Find the clock cells
 # The root muxes are known by the clock port on their functional input. The regional gates hang on the
-# core_clk root, and the lane gates are known by the lane that their output drives. Other gates, such as the
-# RX FIFO's row gates, belong to the leaf trees.
+# core_clk root, and the lane gates are known by the lane that their output drives. Other gates, the local
+# gates of the register banks and the FIFO rows, belong to the leaf trees.
 proc driven_net {inst pin} { [$inst findITerm $pin] getNet }
 set core_mux NULL
 set net_mux NULL
@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
         foreach iterm [[driven_net $inst GCLK] getITerms] {
             if {[[[$iterm getInst] getMaster] getName] eq $lane_master} { set lane [$iterm getInst] }
         }
-        if {$lane eq "NULL"} {
+        if {$lane ne "NULL"} {
+            lappend lane_gates [list [$lane getName] $inst]
+        } elseif {[string match *u_clock_ctrl.u_gate_offload* [$inst getName]]} {
             set offload_gate $inst
         } else {
-            lappend lane_gates [list [$lane getName] $inst]
+            lappend gated_nets [[driven_net $inst GCLK] getName]
         }
     }
 }
@@ -197,6 +199,38 @@ proc split_fanout {net_name limit cell} {
     return $clusters
 }
 
+# Local gates of a clock on a driver of their own
+# Returns the group's name, tap, first cell and the registers behind the gates, and the tap's net, or
+# nothing if the net drives no local gate. Each gate's bank is kept for the balance.
+set row_banks [dict create]
+proc row_branch {name net start} {
+    global cts_cluster_size tap_cell
+    set row_gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[string match *u_clock_ctrl.u_gate_* [[$iterm getInst] getName]]} continue
+        lappend row_gates $iterm
+    }
+    if {![llength $row_gates]} { return {} }
+    set loads [lmap iterm $row_gates { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set island [[[lindex $row_gates 0] getInst] getGroup]
+    set island [expr {$island eq "NULL" ? "channel" : [$island getName]}]
+    lassign [build_branch $name $loads $start [tap_place $row_gates $island]] tap tap_net first
+    set split [split_fanout $tap_net $cts_cluster_size $tap_cell]
+    set row_sinks {}
+    foreach iterm $row_gates {
+        set bank {}
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { lappend bank $load }
+        }
+        dict set ::row_banks $name [[$iterm getInst] getName] \
+            [lmap load $bank { string cat [[$load getInst] getName]/[[$load getMTerm] getName] }]
+        lappend row_sinks {*}$bank
+    }
+    puts "cts: $name, [llength $row_gates] row gates on a driver of their own, split into $split clusters"
+    list $name $tap $first $row_sinks $tap_net
+}
+
 # Root buffer
 # One strong buffer beside the core mux drives the five gates and the first cell of each ungated branch.
 lassign [inst_xy $core_mux] mux_x mux_y
@@ -214,6 +248,14 @@ dict for {island iterms} [sinks_by_island $trunk_net] {
     lassign [build_branch core_$island $loads $root_xy [tap_place $iterms $island]] tap tap_net first
     lappend taps [list core_$island $tap $first $iterms]
     lappend tap_nets $tap_net
+}
+
+# Local gate branch of the core clock
+# The header's gates hang on the ungated trunk through a driver of their own, like the FIFO rows below.
+set rows [row_branch core_rows $trunk_net $root_xy]
+if {[llength $rows]} {
+    lappend taps [lrange $rows 0 3]
+    lappend tap_nets [lindex $rows 4]
 }
 
 # Keep the root buffer within the fanout limit
@@ -240,30 +282,25 @@ set net_buffer [insert_buffer -net [$net_root getName] -buffer_cell $trunk_root_
     -location [list $mux_x [expr {$mux_y + $row_height}]] -buffer_name clock_net_root -net_name clock_net_trunk]
 set net_trunk [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $net_buffer -filter "direction == output"]]]]
 set net_xy [inst_xy [$block findInst [get_full_name $net_buffer]]]
-set row_gates {}
-foreach iterm [$net_trunk getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} { lappend row_gates $iterm }
-}
 dict for {island iterms} [sinks_by_island $net_trunk] {
     set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     lassign [build_branch net_$island $loads $net_xy [tap_place $iterms $island]] tap tap_net first
     lappend taps [list net_$island $tap $first $iterms]
     lappend tap_nets $tap_net
 }
-if {[llength $row_gates]} {
-    set loads [lmap iterm $row_gates { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    set island [[[lindex $row_gates 0] getInst] getGroup]
-    set island [expr {$island eq "NULL" ? "channel" : [$island getName]}]
-    lassign [build_branch net_rows $loads $net_xy [tap_place $row_gates $island]] tap tap_net first
-    set split [split_fanout $tap_net $cts_cluster_size $tap_cell]
-    set row_sinks {}
-    foreach iterm $row_gates {
-        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
-            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { lappend row_sinks $load }
-        }
-    }
-    lappend taps [list net_rows $tap $first $row_sinks]
-    puts "cts: [llength $row_gates] row gates on a driver of their own, split into $split clusters"
+set rows [row_branch net_rows $net_trunk $net_xy]
+if {[llength $rows]} {
+    lappend taps [lrange $rows 0 3]
+    lappend tap_nets [lindex $rows 4]
+}
+
+# TX FIFO row branch
+# The TX FIFO's row gates hang on the offload gate through a driver of their own, as the RX FIFO's rows do on
+# net_clk, so that the balance below brings their rows to the other core_clk groups.
+set rows [row_branch offload_rows [driven_net $offload_gate GCLK] $offload_xy]
+if {[llength $rows]} {
+    lappend taps [lrange $rows 0 3]
+    lappend tap_nets [lindex $rows 4]
 }
 
 # Lane branches
@@ -332,7 +369,10 @@ foreach entry $taps {
     dict set group_pins $name [lmap iterm $iterms { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 }
 proc latency_of {name} {
-    global group_pins lane_middle
+    global group_pins lane_middle row_banks
+    if {[dict exists $row_banks $name]} {
+        return [tcl::mathfunc::max {*}[lmap pins [dict values [dict get $row_banks $name]] { group_latency slow $pins }]]
+    }
     if {[dict exists $group_pins $name]} { return [group_latency slow [dict get $group_pins $name]] }
     expr {[pin_latency slow [get_pins $name/clk]] + $lane_middle}
 }
@@ -383,6 +423,28 @@ dict for {name latency} $latencies {
     puts [format "cts: %-16s latency %.3f ns, %2d pad cells, then %.3f ns" $name [dict get $latencies $name] $count $latency]
 }
 puts "cts: $pads pad cells in all"
+
+# Balance the local gates
+# A group of gates is padded until its latest bank meets the target. Each earlier bank then gets pads of its
+# own ahead of its gate's clock pin, since banks of a few to a few hundred flops get trees of unequal depth.
+set gate_pads 0
+dict for {group banks} $row_banks {
+    set target [dict get $targets [expr {[string match net_* $group] ? "net" : "core"}]]
+    dict for {gate pins} $banks {
+        set latency [group_latency slow $pins]
+        set count 0
+        while {$count < $pad_limit && $target - $latency > $balance_tolerance} {
+            insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $pad_fine_cell \
+                -location [inst_xy [$block findInst $gate]] -buffer_name ${group}_pad -net_name ${group}_pad
+            incr count
+            estimate_parasitics -placement
+            set latency [group_latency slow $pins]
+        }
+        incr gate_pads $count
+        puts [format "cts: gate %-48s %4d registers, %2d pad cells, then %.3f ns" $gate [llength $pins] $count $latency]
+    }
+}
+puts "cts: $gate_pads pad cells ahead of the local gates"
 puts "cts: [join_islands_in_place] pad cells joined their islands"
 detailed_placement
 foreach inst [trunk_cells] { $inst setPlacementStatus FIRM }

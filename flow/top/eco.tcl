@@ -96,11 +96,15 @@ puts "eco: $violations router violations from the detailed route"
 # and its reference then lands later. The net chains' scan outputs and the transmit data outputs, on the
 # compact net tree, missed output hold in shift by up to 0.12 ns there (flat timing of top-r07), with
 # slack left in the layout's own view. A delay cell ahead of each of their port buffers keeps it. The
-# transmit data outputs have 1.39 ns of setup in func at the slow corner, of which the cell takes about
-# 0.6 ns.
+# transmit data outputs take the shorter cell: with the longer one their func setup at the slow corner fell
+# to +0.061 ns in flat timing of top-r12, where their shift hold at the fast corner had 0.30 ns to spare.
 set shift_delay_cell sg13g2_dlygate4sd3_1
+set shift_delay_cells [dict create]
 set shift_delay_ports {scan_out[22] scan_out[23] scan_out[24]}
-for {set bit 0} {$bit < 32} {incr bit} { lappend shift_delay_ports "tx_axis_tdata\[$bit\]" }
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend shift_delay_ports "tx_axis_tdata\[$bit\]"
+    dict set shift_delay_cells "tx_axis_tdata\[$bit\]" sg13g2_dlygate4sd2_1
+}
 
 # Repair in place
 # Fill cells and metal fill are taken out for the new cells and wires, the touched nets are routed again,
@@ -121,10 +125,10 @@ if {[llength $faults] || $violations > 0 || [llength $shift_delay_ports]} {
         }
         # Free the port buffer for the one new connection, then hold it again
         unset_dont_touch [get_cells [$port_buffer getName]]
-        insert_buffer -buffer_cell $shift_delay_cell -load_pins [list $buffer_input] \
-            -buffer_name shift_delay -net_name shift_delay
+        set cell [expr {[dict exists $shift_delay_cells $port] ? [dict get $shift_delay_cells $port] : $shift_delay_cell}]
+        insert_buffer -buffer_cell $cell -load_pins [list $buffer_input] -buffer_name shift_delay -net_name shift_delay
         set_dont_touch [get_cells [$port_buffer getName]]
-        puts "eco: $shift_delay_cell ahead of $buffer_input for $port"
+        puts "eco: $cell ahead of $buffer_input for $port"
     }
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -315,8 +315,8 @@ puts "floorplan: $channels bus channels blocked"
 # Place the clock cluster
 # The five regional gates stand in one row at the middle of the south edge, each with its enable register
 # beside it, and the core_clk mux stands one row below them. The gates are ordered by the x of the branch
-# they drive. Only the gates on the core_clk root are regional. Others, such as the RX FIFO's row gates on
-# net_clk, stay in their island.
+# they drive. The regional gates are those of the clock controller on the core_clk root. Others, such as the
+# header's local gates on the same root and the RX FIFO's row gates on net_clk, stay in their island.
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
         if {[[$row getBBox] yMin] == $y} { return $row }
@@ -344,6 +344,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $core_mux eq "NULL"} continue
     if {[[$inst findITerm CLK] getNet] ne [[$core_mux findITerm X] getNet]} continue
+    if {![string match *u_clock_ctrl.u_gate_* [$inst getName]]} continue
     set target $middle
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[[[$load getInst] getMaster] getName] eq $lane_master} {

@@ -11,7 +11,7 @@ set lane_chain_count 4
 set row_height 3.78
 set site_width 0.48
 set edge_margin 15.0
-set band_rows 60
+set band_rows 56
 set lane_halo_rows 4
 set lane_channel 40.0
 
