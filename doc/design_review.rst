@@ -551,3 +551,66 @@ records of the band and worked cases with numbers.
        six arrangements, the placed counts beside the prediction at the
        three busiest cuts, and the trial global routes from 58 rows up
        (runs/band-r01.rst)
+
+Release 1.4: power recovery at full load
+----------------------------------------
+
+The plan's section on power recovery was reviewed once before any run, by a
+reviewer who read the requirements, that section and release 1.3's records,
+and worked cases with numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - A lane skew cap below release 1.3's 0.481 ns, with its register spread
+       of 0.159 ns, leaves the macro advance too little room, and each of
+       about 1,100 macro inputs would then need more hold delay.
+     - The lane's skew stays within 0.5 ns and no higher than 0.481 ns, and
+       no saving is predicted from the macro inputs.
+     - the lane's clock check (0.403 ns slow in the flow, 0.402 ns in the
+       clock report), the breakdown's hold-cell line and the macro inputs'
+       delay cells, 201 a lane against 229 (runs/power-r01.rst)
+   * - W2
+     - Gates left to the tree builder become sinks, so their banks arrive a
+       gate and a tree late, and padding the free registers instead lifts
+       the lane's insertion past its 1.8 ns share.
+     - The gated branches are built by script at both levels, each gate at
+       its bank and padded on its own, and the 5.1 ns split stays, since the
+       lane's insertion is 1.724 ns.
+     - the lane's clock check (insertion 1.724 ns), the clock report with
+       every local gate's enable slack at both corners and the five regional
+       gates by name, sign-off's timing at both levels (runs/lane-r13.rst,
+       runs/top-r12.rst)
+   * - W3
+     - A list of held banks from the RTL alone counts savings that cannot
+       occur: the RX FIFO rows are gated already, the TX FIFO storage is
+       clocked only while the offload gate is open, and the header's offload
+       copy loads on most cycles.
+     - Banks are counted from the workload's enable duty and gate-open share
+       before any estimate (``make bank-duty``), and the readout FIFOs carry
+       most of the saving.
+     - the duty table and the estimate beside the measured saving of each
+       change (runs/power-r01.rst)
+   * - W4
+     - The first-spectrum read saving is macro power and vanishes at long
+       intervals.
+     - It counts toward no part of the 10%, and is reported at both
+       interval lengths.
+     - the read port's power at 16 spectra, 79.96 to 74.27 mW, and the
+       figure worked out for 1 s, about 0.6 uW (runs/power-r01.rst)
+   * - W5
+     - A band lowered to the window alone may not route, since it loses
+       about 15.5 tracks a row.
+     - The band's height is chosen from the cut budget on the new netlist
+       and the window before the outline is fixed, and the nets per cut are
+       reduced first where no height meets both.
+     - the budget at 56 rows before and after the header words moved into
+       the header unit (877 and 829 nets against 852 tracks), the placed
+       counts beside the prediction, and the global route of every trial
+       (runs/top-r12.rst)

@@ -25,12 +25,12 @@ Outline
      - Size
      - Derivation
    * - Die
-     - 779.52 x 2222.64 um
+     - 779.52 x 2211.30 um
      - core plus 1.92 um (4 sites) on the west and east and 3.78 um (one
        row) on the south and north
    * - Core
-     - 775.68 x 2215.08 um
-     - 1616 sites of 0.48 um by 586 rows of 3.78 um
+     - 775.68 x 2203.74 um
+     - 1616 sites of 0.48 um by 583 rows of 3.78 um
    * - Macro slot
      - 102 rows (385.56 um)
      - the macro is 685.49 x 385.37 um, so every macro starts on a row edge
@@ -41,17 +41,22 @@ Outline
      - 26 rows (98.28 um)
      - from the core's south edge to macro 0
    * - Band 1
-     - 30 rows (113.40 um)
+     - 29 rows (109.62 um)
      - between macros 1 and 2
    * - Band 2
-     - 18 rows (68.04 um)
+     - 16 rows (60.48 um)
      - between macros 3 and 4
    * - Macro halo
      - 5.0 um across, 3.78 um along the column
      - rows are cut back by this much round every macro
 
-The heights add up as 26 + 30 + 18 + 5 x 102 + 2 = 586 rows, and the die
-takes 1,732,592 um2 against the specification's goal of at most 1,740,000 um2.
+The heights add up as 26 + 29 + 16 + 5 x 102 + 2 = 583 rows, and the die
+takes 1,723,752 um2 against the specification's goal of at most 1,740,000 um2.
+Release 1.4 took three rows from the bands when the readout FIFO's local gates
+removed its hold multiplexers, so that the lane still places at 52% within one
+row (runs/lane-r13.rst). Band 2's rows between macros 3 and 4 are then 75.4%
+full, over the floorplan check's 70%, and that miss stands in
+``signoff/pending``.
 Macros 0 and 1,
 and macros 2 and 3, stand back to back with one row between them, because their
 Metal4 pins need 0.21 um and their n-wells 1.8 um of space
@@ -81,15 +86,15 @@ every pin edge faces a logic region:
    * - 2
      - N
      - band 1
-     - 990.36 um
+     - 986.58 um
    * - 3
      - FS
      - band 2
-     - 1379.70 um
+     - 1375.92 um
    * - 4
      - N
      - band 2
-     - 1833.30 um
+     - 1821.96 um
 
 The macros leave gaps in their own Metal4 obstruction. The flow blocks Metal2
 to Metal4 over each macro and over the margin west of it, so signals cross the
@@ -460,8 +465,9 @@ Clock tree
 ----------
 
 The clock enters at pin ``clk`` in the middle of the south edge. From there
-the lane has two trees. The register tree clocks the 1,670 flops, 16 of them
-spare, and the macro branch clocks the ten clock pins (``A_CLK`` and
+the lane has three branches. The register tree clocks 871 of the 1,671 flops,
+16 of them spare, the gated branch the readout FIFO's 800 flops behind six
+gates, and the macro branch the ten clock pins (``A_CLK`` and
 ``B_CLK``) of the five macros. The macro branch starts at its own buffer (``sg13g2_buf_8``) two rows
 above the clock pin, on the net of the pin itself, so it never passes through
 the register tree.
@@ -469,6 +475,27 @@ the register tree.
 The tree builder takes the root of the macro branch for one more sink and
 hangs it on a leaf of the register tree. The script therefore builds both
 trees first and then moves the root's input back to the clock pin's net.
+
+Gated branch
+~~~~~~~~~~~~
+
+The readout FIFO's six banks each have a latch-based gate of their own
+(specification, local gating). Left to the tree builder, a gate is taken
+for a sink and hung on a leaf, which clocks its bank a gate and a whole tree
+late. The script therefore places each gate at the centre of its bank and
+gives the six gates a buffer of their own (``sg13g2_buf_8``) on the clock
+pin's net, beside the macro branch's root. The tree builder grows a tree
+behind each gate and none on the gates' own net, so the buffer drives the
+gates directly, and its input is moved back to the clock pin with the macro
+branch's.
+
+The macro nearest the clock pin is then padded until it arrives with the
+latest macro, and each gate that comes early gets pads (``sg13g2_buf_2``)
+ahead of its clock pin until its bank's mean arrival is within 0.03 ns of the
+free registers' mean. A pad can only delay a bank. A bank that comes late is
+brought level by the pad that the macro advance puts ahead of the register
+tree. On the final lane the gated banks came 0.14 to 0.25 ns late at first,
+and that one pad brought them level without a gate pad.
 
 Budgets
 ~~~~~~~
@@ -490,9 +517,10 @@ Budgets
      - 0.2 ns
      - the bound given to the tree builder, which covers what routing adds
    * - Macro advance
-     - 0.3 ns, within 0.06 ns
+     - 0.33 ns at the placed tree, within 0.06 ns
      - chosen so that the advance and the register skew together stay inside
-       the lane skew
+       the lane skew. Routing took 0.02 to 0.08 ns off the placed advance in
+       every trial of lane-r13, and the routed lane has 0.248 ns
    * - Lane skew
      - 0.5 ns
      - register skew plus the macro advance
@@ -518,7 +546,7 @@ Setting the macro advance
 
 After both trees are built, the script measures the mean clock latency of the
 registers and of the macros at the slow corner. It then adds one buffer at a
-time until the advance lies within 0.06 ns of 0.3 ns:
+time until the advance lies within 0.06 ns of 0.33 ns:
 
 - a buffer after the macro branch root (``sg13g2_buf_8``) if the macros are
   too early,
@@ -555,17 +583,20 @@ last buffer of the readout outputs, and sign-off read setup at +0.19 ns.
      - Registers
      - Macros
    * - Mean latency
-     - 1.390 ns
-     - 1.086 ns
+     - 1.405 ns
+     - 1.083 ns
    * - Range
-     - 1.346 to 1.419 ns
-     - 1.080 to 1.091 ns
+     - 1.360 to 1.502 ns
+     - 1.069 to 1.092 ns
    * - Macro advance
-     - 0.303 ns, after one pad
+     - 0.323 ns, after one pad ahead of the register tree
      -
    * - Skew over all sinks
-     - 0.339 ns
+     - 0.433 ns
      -
+
+The routed lane gives the registers 1.455 to 1.724 ns and the macros 1.321 to
+1.364 ns, a skew of 0.403 ns (lane-r13).
 
 Routing
 -------

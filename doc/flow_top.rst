@@ -23,24 +23,24 @@ Outline
      - Size
      - Derivation
    * - Lane
-     - 779.52 x 2222.64 um
+     - 779.52 x 2211.30 um
      - the lane's own outline, read from its abstract
    * - Lane pitch
      - 819.84 um
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3269.76 x 2483.46 um (8,120,318 um2, 1.32 to 1)
+     - 3269.76 x 2457.00 um (8,033,800 um2, 1.33 to 1)
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band
-     - 60 rows (226.80 um), from y 3.78 to 230.58 um
+     - 56 rows (211.68 um), from y 3.78 to 215.46 um
      - see `Band height`_
    * - Lane halo
      - 4 rows (15.12 um)
      - room for the wires that leave each lane's pins
    * - Lanes
-     - lower edge at y 245.70 um, x at 15.36, 835.20, 1655.04 and 2474.88 um
+     - lower edge at y 230.58 um, x at 15.36, 835.20, 1655.04 and 2474.88 um
      - placed by the floorplan script
 
 The specification's goal for the die is at most 8,250,000 um2: four lanes at
@@ -74,8 +74,9 @@ a placed DEF:
 
 The supply at a cut is the Metal3 and Metal5 tracks of the band less the
 global router's adjustments and the via stacks of the TopMetal1 straps: 884
-tracks at 58 rows, 915 at 60 and 1,066 at 70. runs/band-r01.rst gives the
-model, its check against release 1.2's band and the trials.
+tracks at 56 rows, 884 at 58, 915 at 60 and 1,066 at 70. runs/band-r01.rst
+gives the model, its check against release 1.2's band and the trials, and
+runs/top-r12.rst the choice of release 1.4's band.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +106,15 @@ model, its check against release 1.2's band and the trials.
      - 3
      - band-r01, trial 9
 
-58 rows route with the narrowed readout, but the placed cells then use 60.4%
-of them, outside the floorplan check's window round 58%. The band has 60
-rows, where they use 58.1% in the release. The global route stage leaves up to 10 tracks of
+Release 1.3 had 60 rows, where its cells used 58.1%. The local gates of
+release 1.4 took their banks' hold multiplexers out, and its cells used 54.8%
+of 59 rows, so the window of 58% asks for 55 or 56 rows. At 56 rows the budget
+first predicted 877 nets at the busiest cut, in the header region, against
+852 tracks, because the offload copy's 275 bits ran on to the packetizer. The
+header unit now builds and selects the header words itself, so 72 nets join
+the two units, and the budget predicts 829 nets at the busiest cut, against
+852. The band has 56 rows, where the placed cells use 57.9% and the busiest
+placed cut carries 832 nets. The global route stage leaves up to 10 tracks of
 overflow to detailed routing, which clears them. Note that the band must be
 sized again whenever the top's RTL changes by more than a few percent.
 
@@ -134,53 +141,54 @@ after placement from the floorplan check.
      - Rows used after placement
    * - west
      - S1 stage
-     - 4.80 to 185.28
+     - 4.80 to 201.60
      - 206
      - 12,917
-     - 37.2%
+     - 36.6%
    * - root
      - clock muxes' control, regional gate enables, sync logic, core-side
        resets, lane reset registers
-     - 185.28 to 246.72
-     - 343
-     - 7,548
-     - 54.2%
+     - 201.60 to 268.32
+     - 344
+     - 7,517
+     - 53.0%
    * - config
      - configuration parser
-     - 246.72 to 709.92
-     - 2,833
-     - 57,041
-     - 59.8%
+     - 268.32 to 769.92
+     - 2,790
+     - 56,631
+     - 59.9%
    * - header
-     - header copies, interval index and overrun count
-     - 709.92 to 1094.40
-     - 2,071
-     - 47,336
-     - 58.1%
+     - header copies, interval index and overrun count, header words and
+       their checksum
+     - 769.92 to 1270.08
+     - 2,505
+     - 56,491
+     - 58.7%
    * - packetizer
      - offload sequencer, merge register and landing buffer, packetizer,
        the fixed clock cluster
-     - 1094.40 to 1729.92
-     - 4,283
-     - 78,271
-     - 57.8%
+     - 1270.08 to 1802.40
+     - 2,658
+     - 60,131
+     - 56.8%
    * - transmit
      - TX FIFO
-     - 1729.92 to 2565.60
-     - 4,875
-     - 102,925
-     - 59.2%
+     - 1802.40 to 2533.92
+     - 2,423
+     - 82,644
+     - 59.6%
    * - net
      - S2 stage, TX and RX stream, RX FIFO, net-side resets, net_clk root mux
-     - 2565.60 to 3264.96
-     - 2,637
-     - 86,235
-     - 61.5%
+     - 2533.92 to 3264.96
+     - 2,180
+     - 82,599
+     - 61.1%
 
 The order follows the buses between the regions, not the direction of the
 stream: the RX FIFO feeds the parser (76 bits), the parser the header copies
-(216), the header copies the packetizer (282) and the packetizer the TX FIFO
-(64), so each bus crosses one region edge. The RX FIFO's read data still
+(216), the header words the packetizer (64, with 8 back) and the packetizer
+the TX FIFO (64), so each bus crosses one region edge. The RX FIFO's read data still
 crosses the band from the net region to the parser, because the RX and TX
 FIFOs both sit at the east pins. The sorting follows these rules:
 
@@ -203,20 +211,23 @@ their pins. Every merge cell is fixed under the pins that it reads, in the
 top 8 rows of the band, one bit to a row in turn.
 
 The west region's reserve of 9,300 um2 covers what later stages add there
-beyond the band's usual growth. After the first tree the filterbank inputs
-carried 280 hold cells of 4,179 um2 in a trial without the reserve, nearly
-one ``sg13g2_dlygate4sd3_1`` on each of the 203 inputs, and the region ended
-at 88.7% of its rows. With the reserve the release holds 265 hold cells of
-3,963 um2 there after the tree and ends at 55.3%. Their cause is the port budget's reference: the inputs' minimum
-delay of 0 ns counts from the early arrival of one register near the mean of
-the top's core_clk registers (1.333 ns at the fast corner on release 1.2's
-all-layer tree), while the S1 flops capture at their late arrival under OCV
-(up to 1.528 ns), and the hold uncertainty adds 50 ps against the flops' hold
-time of -0.092 ns. A path of 0.04 ns then misses hold by about 0.11 ns, and
-the repair's margin of 0.1 ns asks 0.21 ns more. No fix at the cause was
-made: clocking the S1 flops earlier would take them away from the mean that
-sign-off holds port registers to, and the budget itself is the
-specification's.
+beyond the band's usual growth. In release 1.3 the filterbank inputs carried
+265 hold cells of 3,963 um2 after the tree. Release 1.4 clocks the S1 flops
+as one group on the trunk's west tap, where their arrival spreads over
+0.011 ns at the slow corner, and the final layout holds 320 delay cells of
+4,155 um2 on the inputs, counted along each input's path on the final
+database (557 in release 1.3 by the same count). The region ends at 36.6%.
+What remains is the derate on the two clock paths of each input's hold
+check. On ``fb_data[100]`` at the fast corner in flat timing, the port budget
+counts from the mean-arrival register ``u_lane0/u_corr.yy[12]``, whose clock
+arrives at 1.280 ns with the early derate, while ``s1_data[100]`` captures at
+1.432 ns with the late one. The two paths share only the root, so no
+pessimism is credited back, and with the hold uncertainty of 50 ps and a hold
+time of -0.094 ns an input path of 0.08 ns needs 0.13 ns more with the
+repair's margin. Clocking the S1 group that much earlier at the fast corner
+would take about 0.3 ns at the slow corner, where sign-off holds the
+registers on port paths to 2% of the period or 300 ps of the mean, so no
+change was made (runs/top-r12.rst).
 
 The parser's and the header copies' cells are padded by one site in global
 placement, because their own wiring is dense and runs east and west.
@@ -646,63 +657,86 @@ the centre of its sinks.
    * - ``core_west``
      - core trunk
      - S1, 205
-     - 1,641 um
+     - 1,625 um
    * - ``core_root``
      - core trunk
      - ungated root registers (sync logic, core-side resets, lane reset
        registers), 75
-     - 1,531 um
+     - 1,506 um
    * - ``core_config``
      - core trunk
-     - parser and RX FIFO read side, 601
-     - 1,263 um
+     - parser and RX FIFO read side, 603
+     - 1,213 um
    * - ``core_header``
      - core trunk
-     - header copies, interval index and overrun count, 555
-     - 839 um
+     - header's offload copy and other free registers of the region, 293
+     - 716 um
    * - ``core_packetizer``
      - core trunk
      - gate-enable registers and the other ungated registers of the region, 11
-     - 204 um
+     - 130 um
    * - ``core_transmit``
      - core trunk
      - ungated registers of the TX FIFO's region, 8
-     - 636 um
+     - 655 um
    * - ``core_net``
      - core trunk
      - S2 and the core-side registers of the net region, 224
-     - 1,604 um
+     - 1,611 um
+   * - ``core_rows``
+     - core trunk
+     - the header's 3 local gates and their 264 registers
+     - 959 um
+   * - ``offload_header``
+     - offload gate
+     - the header words' checksum registers, 70
+     - 474 um
    * - ``offload_packetizer``
      - offload gate
-     - offload sequencer, lane merge, landing buffer, packetizer, 732
-     - 327 um
+     - offload sequencer, lane merge, landing buffer's head, packetizer, 374
+     - 221 um
    * - ``offload_transmit``
      - offload gate
-     - TX FIFO write side, 1,066
-     - 604 um
+     - ungated registers of the TX FIFO's write side, 26
+     - 395 um
+   * - ``offload_rows``
+     - offload gate
+     - the TX FIFO's 16 row gates, the landing buffer's 2 and the packetizer's, with
+       1,328 registers
+     - 313 um
    * - ``u_lane0`` to ``u_lane3``
      - lane gate
      - the lane's clk pin
-     - 592 to 1,404 um
+     - 577 to 1,389 um
    * - ``net_net``
      - net trunk
-     - net-side registers of the net region outside the RX FIFO's rows, 330
-     - 355 um
+     - net-side registers of the net region outside the gated banks, 125
+     - 405 um
    * - ``net_transmit``
      - net trunk
      - TX FIFO read side, 26
-     - 444 um
+     - 771 um
    * - ``net_rows``
      - net trunk
-     - the RX FIFO's 8 row gates and the registers behind them
-     - 257 um
+     - the RX FIFO's 8 row gates and the streams' 4 gates, with 799 registers
+     - 340 um
 
 Each region of the band plan gets its own ungated branch and, where the
 offload gate clocks cells in it, an offload branch. The root buffer drives
 the five gates and the seven ungated branches, more loads than the fanout
 limit of 8, so its loads are split by place behind two buffers, which adds the
 same stage to every branch. The figures are those of
-the present layout (release 1.3).
+the present layout (release 1.4).
+
+The local gates of each clock hang on a branch of their own (``core_rows``,
+``offload_rows`` and ``net_rows``), whose tap is split by place into clusters
+of 8. The tree builder grows a tree behind each gate. The balance pads such a
+group until its latest bank meets its tree's target, and then pads each
+earlier gate on its own with ``sg13g2_buf_2`` cells ahead of its clock pin,
+since banks of 16 to 216 flops get trees of unequal depth (26 pads in the
+present layout). The regional gates are found by name
+(``u_clock_ctrl.u_gate_*``), because the header's gates hang on the same
+root.
 
 A lane branch ends in a buffer two rows under the top of the band, right
 under the lane's clk pin. The net trunk is a ``sg13g2_buf_16`` beside the
@@ -713,8 +747,8 @@ later.
 Leaf trees
 ~~~~~~~~~~
 
-The tree builder works on the tap nets and on the nets behind the RX FIFO's
-row gates, with clusters of 8 sinks at most, no non-default rule and a skew
+The tree builder works on the tap nets and on the nets behind the local
+gates, with clusters of 8 sinks at most, no non-default rule and a skew
 bound of 0.15 ns. It may still hang more than 8 leaf buffers on a tap, so any
 tap above the kit's fanout limit of 8 is split by place into clusters of 8
 behind buffers of its own.

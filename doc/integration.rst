@@ -9,52 +9,48 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.3 and from the project's own
-checks on them, in the release run (runs/release-1.3.rst).
+Figures come from the layouts of release 1.4 and from the project's own
+checks on them, in the release run (runs/release-1.4.rst).
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a revision of every layer of both levels. The statistics
-frames, the stream and the ports behave as in release 1.2, the DSCP marking
-included. What changes at the chip:
+Release 1.4 is a revision of every layer of both levels that recovers
+standard-cell power at full load. The statistics frames, the stream and the
+ports behave as in release 1.3. What changes at the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - Outline
-     - 3,269.76 x 2,521.26 um
-     - 3,269.76 x 2,483.46 um, 37.80 um lower
-   * - West and east pins
-     - y 76.44 to 194.88 um
-     - unchanged, every pin at its place
-   * - ``scan_out[0]`` to ``scan_out[15]``
-     - under each lane's scan pins
-     - still under them, each 115.20 um further west (x 526.08 to 530.40,
-       1,345.92 to 1,350.24, 2,165.76 to 2,170.08 and 2,985.60 to 2,989.92
-       um), because the lane's readout pins halved
-   * - Other south pins
-     - x 310.08 to 3,244.80 um
-     - unchanged
-   * - Pin order of every edge
-     - as written
-     - unchanged
+     - 3,269.76 x 2,483.46 um
+     - 3,269.76 x 2,457.00 um, 26.46 um lower
+   * - Signal pins
+     - as written below
+     - every pin of every edge at its place
    * - TopMetal1 supply pins
-     - up to y 2,521.26 um
+     - up to y 2,483.46 um
      - follow the lower outline
-   * - Lane timing views
-     - written from nominal parasitics at every corner
-     - each corner's parasitics (capacitance times 1.12, 1.0 and 0.88)
+   * - Standard-cell power at full load, typical corner
+     - 84.82 mW
+     - 67.54 mW
+   * - Macro power at full load, typical corner
+     - 156.86 mW
+     - 150.89 mW, the read port being off for first-spectrum samples
 
-The top's band holds its cells in 60 rows instead of 70, in regions ordered
-by the buses between them (runs/band-r01.rst). Inside the block the lanes'
-readout is 80 bits wide, two beats per word, which the interface
-specification states for the lane ports. The spare cells are all free again.
-Release 1.2's metal-only change was not carried over as a patch: the RTL
-holds it, and every layer was made again.
+The top's band holds its cells in 56 rows instead of 60, and the lanes are
+11.34 um lower (runs/top-r12.rst, runs/lane-r13.rst). Register banks that
+hold most cycles have clock gates of their own, which the specification
+lists under local gating. The gates open in scan shift, so every chain shifts
+as before.
+
+Release 1.3 changed the outline from release 1.2's 3,269.76 x 2,521.26 um
+and moved ``scan_out[0]`` to ``scan_out[15]`` 115.20 um west each, under each
+lane's scan pins (x 526.08 to 530.40, 1,345.92 to 1,350.24, 2,165.76 to
+2,170.08 and 2,985.60 to 2,989.92 um). Release 1.4 keeps those places.
 
 Hand-off files
 --------------
@@ -109,8 +105,8 @@ Outline and pins
      - Value
      - Source
    * - Outline
-     - 3,269.76 x 2,483.46 um, 1.32 to 1 (width to height)
-     - band-r01
+     - 3,269.76 x 2,457.00 um, 1.33 to 1 (width to height)
+     - top-r12
    * - Cell rows
      - start 4.80 um inside the west and east edges and 3.78 um above the
        south edge
@@ -125,7 +121,7 @@ Outline and pins
    * - Edge
      - Pins
      - Layers and pitch
-     - Position (release 1.3)
+     - Position (releases 1.3 and 1.4)
    * - West
      - ``fb_valid``, ``fb_sync``, ``fb_subband[8:0]``, ``fb_data[191:0]``,
        south to north, each bus most significant bit first

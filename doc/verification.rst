@@ -653,16 +653,13 @@ Mutants
 -------
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
-the port checks without the power checks. The top's rows below are its results
-on release 1.3's RTL, with the narrowed readout, in the top's sign-off under
-its main configuration, which drew the same mutants and left the same
-survivors as an earlier run of the design, bench, coverage and mutant checks
-alone. In its control draw two further mutants, 105 and 109, were proved
-equivalent and are not counted. The lane's rows are the results on
-release 1.3's RTL in the lane's sign-off under its main configuration, where
-four further mutants of the whole draw and one of the control draw were
-proved equivalent. A mutant's number names a draw of one run, so the same
-number can name another change in another release.
+the port checks without the power checks. The rows below are the results on
+release 1.4's RTL, with the local gates, in each level's sign-off under its
+main configuration. In the lane's draws four mutants of the whole draw and
+one of the control draw were proved equivalent and one of each set aside by
+rule, and in the top's control draw one was proved equivalent and one set
+aside. A mutant's number names a draw of one run, so the same number can
+name another change in another release.
 
 .. list-table::
    :header-rows: 1
@@ -674,59 +671,54 @@ number can name another change in another release.
    * - ``ullapool_sst``
      - all
      - 26 of 30
-     - 11, 21, 24, 26
+     - 10, 21, 24, 26
    * - ``ullapool_sst``
      - control
-     - 18 of 20
-     - 99, 111
+     - 19 of 20
+     - 111
    * - ``sst_lane``
      - all
      - 30 of 30
      -
    * - ``sst_lane``
      - control
-     - 17 of 20
-     - 100, 103, 105
+     - 18 of 20
+     - 105, 110
 
-Four survivors break a rule of the interface specification that no port
+Three survivors break a rule of the interface specification that no port
 shows, and the power checks catch each of them on a copy of the RTL with the
 same fault (see `Showing the checks fail`_). Those copies were made before the
 readout was narrowed, in files that the change left as they were.
 
-- Top 11 holds bit 2 of the transmit FIFO count at 1 in the packetizer gate's
+- Top 10 holds bit 2 of the transmit FIFO count at 1 in the packetizer gate's
   term, and top 24 holds it at 1 in the FIFO's write-side count. Both keep the
   packetizer's gate open when nothing is pending (section Clock gating).
-  Top 24 also fills the FIFO less deep. Its five judged offloads of
-  ``phases`` take 7,056 to 7,062 cycles, against 6,906 to 6,909 without the
-  fault, within their limit. Without a fault, the same run's ``workload``
-  offload takes 6,907 cycles.
+  Top 24 also fills the FIFO less deep, which costs an offload time but keeps
+  it within its limit.
 - Top 26 holds lane 0's drain wait at 0, so its first drain read is latched at
   the third edge after the registered ``drain_start`` instead of the fourth
   (section Drain and readout). The read still follows the last write, so the
   sums are right.
-- Lane 105 holds the write port of macro 4 enabled in every cycle, which the
-  idle power rule forbids.
-
-Three break no rule that the specification states:
-
-- Top 21 starts lane 0 with one read credit instead of five. The drain then
-  keeps one read in flight, which the specification allows, and every offload
-  still completes within 8,000 cycles.
-- Top 111 leaves out the reset of the flag that marks the low beat in the
-  merge register. The flag copies the high-beat flag, which is reset, so it is
-  0 from the second edge of every reset and no output changes.
-- Lane 100 writes the readout FIFO's first free entry in every cycle. The
-  entry is written again by the push that fills it, so no output changes.
-
-Two break a rule that no run of this bench can reach:
-
-- Top 99 holds bit 29 of the next interval index at 0. It shows only after
-  2^29 interval starts, and the index cannot be set from the ports.
-- Lane 103 lets the drained-bank register follow ``drain_bank`` during the
+- Lane 105 lets the drained-bank register follow ``drain_bank`` during the
   whole drain, although ``drain_bank`` need only be stable while
   ``drain_start`` is high. The top holds ``drain_bank`` for the whole drain,
   so the lane reads the same bank, and only a bench of the lane alone could
   tell.
+
+Two break no rule that the specification states:
+
+- Top 21 starts lane 0 with one read credit instead of five. The drain then
+  keeps one read in flight, which the specification allows, and every offload
+  still completes within 8,000 cycles.
+- Lane 110 makes the readout FIFO's last entry load on every push. That entry
+  holds a word only when the FIFO is full, and a push is then taken only
+  together with the shift, when it writes that entry anyway, so no output can
+  change.
+
+One breaks a rule that no run of this bench can reach:
+
+- Top 111 holds bit 23 of the interval index at 0. It shows only after 2^23
+  interval starts, and the index cannot be set from the ports.
 
 Limits of the bench
 -------------------
