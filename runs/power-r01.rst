@@ -232,7 +232,11 @@ Hold cells
 cells. In a lane the repair left 201 delay cells on the paths into the macro
 inputs (release 1.3: 229) and 551 elsewhere (104), counted by following each
 cell's output to a macro pin or a flop on the final database. The lanes' hold
-cells draw 0.786 mW (0.904 mW). The top's grew from 1,857 to 2,609 cells,
+cells draw 0.786 mW (0.904 mW). In the four lanes together the macro
+inputs' 804 delay cells draw 0.637 mW at full load and the other 2,204 draw
+0.150 mW (release 1.3: 916 cells of 0.705 mW and 416 of 0.199 mW), summed
+from the breakdown's instance tables. No saving was estimated for the macro
+inputs. The top's grew from 1,857 to 2,609 cells,
 most of them on paths into banks that now have gates of their own or come
 from them (ending in the header 712 cells, in the landing buffer and the
 packetizer 559, against 183 and 140 in release 1.3), and draw 0.731 mW
