@@ -185,10 +185,10 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.286% (release 1.3)
+     - 0.325% (release 1.4)
    * - Each lane's grid
      - 2.0%
-     - 0.060% (lane-r12)
+     - 0.069% (lane-r13)
 
 The chip's own grid and bumps come on top of these figures.
 
@@ -206,19 +206,19 @@ Clocks
    * - ``core_clk``
      - 10.0 ns
      - south edge, middle
-     - at most 3.870 / 1.626 ns (clock-report)
-     - 3.385 / 1.415 ns
+     - at most 3.719 / 1.569 ns (clock-report)
+     - 3.256 / 1.362 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 1.588 / 0.670 ns (clock-report)
-     - 1.381 / 0.583 ns
+     - at most 2.008 / 0.849 ns (clock-report)
+     - 1.768 / 0.737 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - 3.279 to 4.416 / 1.286 to 1.875 ns (timing views, from the least
+     - 3.263 to 4.312 / 1.250 to 1.833 ns (timing views, from the least
        to the most of their clock tree arcs)
-     - 3.721 / 1.511 ns
+     - 3.621 / 1.465 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the
@@ -292,8 +292,8 @@ number is therefore the budget moved by the late or the early arrival:
 The credit is the pessimism that the timer removes on the part of the clock
 tree that an output's launching register shares with the reference register.
 It depends on the launching register, so the output numbers differ from port
-to port, by a credit of 0.035 to 0.381 ns at the slow corner and 0.013 to
-0.168 ns at the fast corner. Inputs, and ports that have no path in a mode,
+to port, by a credit of 0.037 to 0.374 ns at the slow corner and 0.014 to
+0.175 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and
@@ -301,10 +301,10 @@ the number.
 
 One arrival per clock and corner, such as the mean, cannot stand for both
 sides, because the early and late arrivals of the reference register lie
-0.080 to 0.431 ns apart. A budget at the mean would be optimistic by half of
-that, up to 0.216 ns at the slow corner, most of the top's setup margin of
-+0.263 ns, and 0.094 ns at the fast corner, most of its hold margin of
-+0.120 ns.
+0.098 to 0.433 ns apart. A budget at the mean would be optimistic by half of
+that, up to 0.217 ns at the slow corner, about half of the top's setup margin
+of +0.454 ns, and 0.091 ns at the fast corner, most of its hold margin of
++0.117 ns.
 
 .. list-table::
    :header-rows: 1
@@ -315,30 +315,30 @@ that, up to 0.216 ns at the slow corner, most of the top's setup margin of
      - Input delay of every input of the clock, max / min (ns)
    * - func, slow
      - core_clk
-     - 3.220 / 3.616
-     - 8.116 / 3.220
+     - 3.128 / 3.528
+     - 8.028 / 3.128
    * - func, fast
      - core_clk
-     - 1.334 / 1.515
-     - 6.015 / 1.334
+     - 1.287 / 1.467
+     - 5.967 / 1.287
    * - func, slow
      - net_clk
-     - 1.322 / 1.522
-     - 5.022 / 1.322
+     - 1.696 / 1.919
+     - 5.419 / 1.696
    * - func, fast
      - net_clk
-     - 0.560 / 0.640
-     - 4.140 / 0.560
+     - 0.701 / 0.799
+     - 4.299 / 0.701
    * - shift, slow
      - scan_clk
-     - 3.524 / 3.956
-     - 13.956 / 3.524
+     - 3.433 / 3.866
+     - 13.866 / 3.433
    * - shift, fast
      - scan_clk
-     - 1.406 / 1.593
-     - 11.593 / 1.406
+     - 1.349 / 1.548
+     - 11.548 / 1.349
 
-The figures come from ``make handoff`` on the layouts of release 1.3. The typical
+The figures come from ``make handoff`` on the layouts of release 1.4. The typical
 corner, the outputs and the reference register of each clock are in the
 table file.
 
@@ -351,7 +351,7 @@ register of each clock and times every budgeted port at its worst path for
 the credit. ``check-handoff`` times the top in the same way once with the
 sign-off constraints and once with the numbered ones, and every port's worst
 setup and hold slack must agree within 10 ps in both modes at every corner.
-On the layouts of release 1.3 the largest gap was 0.1 ps.
+On the layouts of release 1.4 the largest gap was 0.1 ps.
 
 The sign-off extracts parasitics of its own, which count no metal fill, so it
 picks other registers near the same mean, and reads the vias, the cell views
@@ -451,10 +451,10 @@ The hand-off lists each spare cell with its cell, place and clock in
      - 136
      - 16, on the lane's ``clk``
    * - Top
-     - 16: about one every 200 um along the band in each region (west 1,
-       root 1, config 2, header 2, packetizer 3, transmit 4, net 3)
-     - 272
-     - 26 on the ungated core_clk taps, 6 on net_clk in the net region
+     - 19: about one every 200 um along the band in each region (west 1,
+       root 1, config 3, header 3, packetizer 3, transmit 4, net 4)
+     - 323
+     - 30 on the ungated core_clk taps, 8 on net_clk in the net region
 
 Every logic input and every flop's data input is tied low and every reset
 high, at most eight pins to a tie cell, and every output is open. The spare
@@ -467,7 +467,7 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. Release 1.3 uses none, so all 208 logic cells and flops
+``free`` or ``tie``. Release 1.4 uses none, so all 247 logic cells and flops
 of the top and all 104 of each lane are free. A used spare keeps
 do-not-touch. One input of a used MUX2 may stay on its cluster's tie, which
 makes the mux an AND or an OR.
@@ -481,7 +481,7 @@ in the top, over the lanes too on TopMetal1. TopMetal2 carries no fill, so
 its minimum density (TM2.c) must be met by the chip's grid and fill. The
 block's parasitics and timing views count the fill as grounded shapes. The
 kit's density rules give the global density of each layer in
-runs/release-1.3.rst.
+runs/release-1.4.rst.
 
 Straps
 ------
@@ -506,7 +506,7 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - Chains
      - Registers
      - Domain in functional mode
-     - Length (scan-shift, release 1.3)
+     - Length (scan-shift, release 1.4)
    * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
      - the lanes' registers
      - core_clk
@@ -514,12 +514,12 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - 16 to 21
      - the top's core_clk registers
      - core_clk
-     - 579 or 580
+     - 580 or 581
    * - 22 to 24
      - the top's net_clk registers
      - net_clk
-     - 316
+     - 316 or 317
 
 No chain holds more than 650 registers or mixes the two clock trees. The
 spare flops are among them: 16 in each lane's four chains, 30 in chains 16 to
-21 and 6 in chains 22 to 24.
+21 and 8 in chains 22 to 24.

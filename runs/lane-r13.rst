@@ -138,7 +138,9 @@ places at 52% +- 0.75 and routes:
      - global route stopped: 405 nets across the spine beside macros 0 and 1
        on 305 tracks
 
-The lane keeps 26, 29 and 16 rows. Its die is 779.52 x 2211.30 um
+The lane keeps 26, 29 and 16 rows. Its global placement now warns that the
+cells take 28,495 um2 more than the rows hold at the placement density of
+0.55 (GPL-9031), and leaves buffers out there, which repair adds later. Its die is 779.52 x 2211.30 um
 (1,723,752 um2, release 1.3: 1,732,592 um2), and every pin keeps its place
 on the south edge. Band 2's rows between macros 3 and 4 are then 75.4% full
 against the floorplan check's 70%, so that miss stands in
