@@ -329,9 +329,9 @@ lane's ports are all on its south edge, facing the top band.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,483.46 um. A top band
-of 60 rows runs along the whole south edge, and the four lanes stand above it
-side by side, lane 0 in the west, each 779.52 by 2,222.64 um, with plain
+The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,457.00 um. A top band
+of 56 rows runs along the whole south edge, and the four lanes stand above it
+side by side, lane 0 in the west, each 779.52 by 2,211.30 um, with plain
 channels of 40.32 um between them and a halo of 4 rows over the band.
 
 In each lane the five macros form one column with orientations N and FS
@@ -343,11 +343,12 @@ macro's read registers, select, adders and history registers are placed in
 the region that its pins face, so the spine carries the products, addresses,
 controls, carries and drained words, about 290 nets beside macros 0 and 1.
 Utilization is 52% of the lane outside the macro footprints, and no region
-is placed above 70%.
+is placed above 70% but band 2's rows between macros 3 and 4, at 75.4% in
+release 1.4, which stands open in ``signoff/pending``.
 
 The top band holds seven regions that fill it without channels, ordered by
 the buses between them: the S1 stage at the west pins, the root logic, the
-parser, the header copies, the offload and packetizer over the clock cluster
+parser, the header copies and words, the offload and packetizer over the clock cluster
 at the middle of the south edge, the TX FIFO, and the net region at the east
 pins (S2, the stream modules, the RX FIFO and the net-side registers). The
 band carries the 203-bit pass-through bus, the two 80-bit readout buses that
@@ -375,17 +376,17 @@ The flow guides give every size in detail.
      - Size
      - Derivation
    * - Lane
-     - 779.52 x 2,222.64 um (1,732,592 um2)
+     - 779.52 x 2,211.30 um (1,723,752 um2)
      - macro width 685.49 um, 5 um halos, a 90 um spine and 1.92 um edges
        across; five macro slots of 102 rows, one row between each
-       back-to-back pair, 26 rows of main region, 30 of band 1 and 18 of
+       back-to-back pair, 26 rows of main region, 29 of band 1 and 16 of
        band 2, in rows of 3.78 um
    * - Top band
-     - 60 rows (226.8 um)
-     - the cut budget and the trial global routes: 60 rows route and hold
-       the placed cells at 58.1%
+     - 56 rows (211.68 um)
+     - the cut budget on the synthesized netlist and the window of 58%: 56
+       rows route and hold the placed cells at 57.9%
    * - Die
-     - 3,269.76 x 2,483.46 um (8,120,318 um2, 1.32 to 1)
+     - 3,269.76 x 2,457.00 um (8,033,800 um2, 1.33 to 1)
      - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
        edges across; band, a 4-row halo under the lanes, the lane and a
        15 um margin up
@@ -398,14 +399,16 @@ band across the die, the 40 um channels, an 8-row halo and the edges give
 about 3,310 by 2,491 um, at most 8,250,000 um2. Both outlines meet their
 goals (runs/lane-r10.rst, runs/top-r10.rst).
 
-The lane places at 51.9% of its rows outside the macros. The spine's width is
+The lane places at 51.71% of its rows outside the macros. The spine's width is
 set by the signals between the regions: with each slice in its own region
 about 290 nets cross beside macros 0 and 1, and spines of 85 to 88 um
 overflowed the global route. Release 1.3 ordered the band's regions by the
-nets between them and narrowed the merged readout to 80 bits, and its 60 rows
-hold the top's placed cells at 58.1% (runs/band-r01.rst). The lane holds about 13,000 placed cells
-against the estimated 16,000, while the top holds about 25,000 against
-10,000.
+nets between them and narrowed the merged readout to 80 bits (runs/band-r01.rst).
+Release 1.4's local gates took the held banks' multiplexers out, the lane lost
+three band rows and the band four rows, and the header words moved into the
+header unit so that 56 rows route (runs/lane-r13.rst, runs/top-r12.rst). The
+lane holds about 13,200 placed cells against the estimated 16,000, while the
+top holds about 22,200 against 10,000.
 
 Spare cells and metal fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,13 +464,19 @@ also at the fast corner.
    * - core_clk insertion delay
      - at most 5.1 ns to every flop and macro clock pin
    * - core_clk skew
-     - 0.5 ns within a lane, 0.8 ns across the block
+     - 0.5 ns within a lane, and no higher than release 1.3's 0.481 ns; 0.8 ns
+       across the block
    * - net_clk insertion delay and skew
      - 2.7 ns and 0.5 ns
    * - Gate-enable slack
      - not negative at both corners
-   * - Idle to full standard-cell power
-     - at most 15%
+   * - Standard-cell power at full load, typical corner, workload run
+     - at most 76.3 mW, 10% below release 1.3's 84.82 mW
+   * - Idle standard-cell power
+     - at most 9.84 mW and at most 15% of full load
+   * - Sign-off's power figure
+     - below release 1.3's at both levels (56.84 mW a lane, 256.99 mW the
+       block)
    * - Stream latency
      - constant, at most 5 cycles (2 as built)
    * - Offload
