@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Summary of an antenna report database: markers per rule and every marker's values
+# Antenna report summary
 
 import sys
 import xml.etree.ElementTree as ET
