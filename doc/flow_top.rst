@@ -905,7 +905,7 @@ the GDS from the DEF, the kit's cell layouts and the lane's own GDS
 Results
 -------
 
-The table comes from the layout of release 1.3 (runs/release-1.3.rst), with
+The table comes from the layout of release 1.4 (runs/release-1.4.rst), with
 the vias at the technology LEF's resistance. The lanes are timed by the
 views of their routed database, written at each corner from that corner's
 parasitics, so every figure that crosses a lane pin rests on an abstract.
@@ -921,41 +921,38 @@ the slow and fast RC corners.
      - Hold (fast)
      - Other
    * - Placement, ideal clocks
-     - +1.77 ns
-     - +0.41 ns
-     - +0.09 ns
-     - 22,286 cells, 429,389 um2
-   * - Clock trees
-     - +1.71 ns
-     - +0.28 ns
+     - +2.22 ns
+     - +0.30 ns
      - +0.10 ns
-     - 23,862 cells, 453,444 um2
+     - 17,950 cells, 399,297 um2
+   * - Clock trees
+     - +1.93 ns
+     - +0.28 ns
+     - +0.01 ns
+     - 19,218 cells, 424,707 um2
    * - Global route
-     - +1.33 ns
-     - +0.58 ns
-     - +0.08 ns
-     - overflow 4 tracks, 25,127 cells
+     - +1.01 ns
+     - +0.47 ns
+     - +0.07 ns
+     - overflow 1 track after repair, 21,174 cells
    * - Detailed route
      -
      -
      -
      - 0 router violations, 0 antenna violations
    * - ECO, both modes
-     - +0.213 ns (worst of all)
+     - +0.296 ns (worst of all)
      -
-     - +0.088 ns (worst of all)
-     - hold repair in both modes
+     - +0.103 ns (worst of all)
+     - hold repair in shift, the transmit outputs' delay cells
    * - Final, extracted
-     - +0.21 ns
-     - +0.23 ns
+     - +0.30 ns
+     - +0.31 ns
      - +0.10 ns
-     - 25,781 cells, 468,137 um2, TNS 0
+     - 22,219 cells, 449,011 um2, TNS 0
 
-Every stage ends with no slew, load or fanout violation. The worst core_clk
-path of the final stage runs from the merge stage's select register through
-lane 3's stage and back to the beat register in the middle of the band. The
-own clock report and sign-off's figures are in the README's table of
-targets.
+Every stage ends with no slew, load or fanout violation. The own clock
+report and sign-off's figures are in the README's table of targets.
 
 Lane abstract
 -------------
