@@ -146,7 +146,8 @@ miss.
      - every flop of net_clk
      - at most 2.7 ns and 0.5 ns
    * - Gate-enable setup and hold slack
-     - the GATE pin of each regional gate ``u_clock_ctrl.u_gate_*``
+     - the GATE pin of each regional gate ``u_clock_ctrl.u_gate_*`` and of
+       every local gate of the level that is timed
      - at least 0 ns
 
 The insertion delay of a sink is the late arrival of the rising clock edge at
@@ -159,8 +160,11 @@ register clock pin must be reached by core_clk or net_clk, or the check
 fails.
 
 The gate-enable paths are timed against the setup and hold checks of the gate
-cell, and the report names the register that launches each of the five. The
-check fails unless exactly five regional gates are found.
+cell, and the report names the register that launches each gate. The check
+fails unless exactly five regional gates are found in the block. Every other
+``sg13g2_slgcp_1`` is a local gate and is listed by its name: the top's 34 in
+the block's run, and the lane's six in ``clock-report-lane``, because the
+block's run finds cells of the top level only.
 
 ``clock-report-lane`` runs the lane alone with the lane's own constraints. It
 measures the insertion delay from the lane's ``clk`` pin and the skew in the
