@@ -23,7 +23,8 @@ module sst_config (
 );
 
     localparam logic [17:0] INTERVAL_MIN = 18'd16;
-    localparam logic [17:0] INTERVAL_MAX = 18'd156250;
+    localparam logic [17:0] INTERVAL_MAX = 18'd171875;
+    localparam logic [17:0] INTERVAL_RESET = 18'd156250;
     localparam logic [3:0]  INDEX_CAP = 4'd10;
 
     logic        word_valid;
@@ -235,7 +236,7 @@ module sst_config (
     // Commit the staged set
     always_ff @(posedge clk) begin
         if (rst) begin
-            cfg_interval_length <= INTERVAL_MAX;
+            cfg_interval_length <= INTERVAL_RESET;
             cfg_lane_enable <= 4'h0;
             cfg_ttl <= 8'd64;
             cfg_station_id <= 16'h0000;
