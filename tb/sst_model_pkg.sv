@@ -13,7 +13,8 @@ package sst_model_pkg;
   localparam int CONFIG_MIN_BYTES = 78;
   localparam int COMMIT_WINDOW_CYCLES = 64;
   localparam int INTERVAL_MIN = 16;
-  localparam int INTERVAL_MAX = 156250;
+  localparam int INTERVAL_MAX = 171875;
+  localparam int INTERVAL_RESET = 156250;
   localparam int CONFIG_PORT = 16'h5353;
 
   // DSCP CS1 (scavenger class) and ECN 0 in byte 15 of every statistics frame
@@ -51,7 +52,7 @@ package sst_model_pkg;
   // Register reset values
   function automatic sst_config_t reset_config(bit [4:0] chip_id);
     sst_config_t config_value;
-    config_value.interval_length = INTERVAL_MAX;
+    config_value.interval_length = INTERVAL_RESET;
     config_value.lane_enable = 4'h0;
     config_value.ttl = 8'd64;
     config_value.station_id = 16'h0000;
@@ -290,7 +291,7 @@ package sst_model_pkg;
       pending_time.delete();
       running = 1'b0;
       spectra = 0;
-      interval_length = INTERVAL_MAX;
+      interval_length = INTERVAL_RESET;
       interval_index = 0;
       bank = 1'b0;
       overrun_count = 0;

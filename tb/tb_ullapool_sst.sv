@@ -1090,7 +1090,7 @@ module tb_ullapool_sst;
     other_ip = {24'h0a_53_54, 8'd32 + {3'b000, chip + 5'd1}};
     interval_field = 32'(fields.interval_length);
     if (fault == "interval 15") interval_field = 15;
-    if (fault == "interval 156251") interval_field = 156251;
+    if (fault == "interval 171876") interval_field = 171876;
     if (fault == "interval 0x1000010") interval_field = 32'h0100_0010;
     label_seed++;
     frame = config_frame(fields, target_mac, target_ip, interval_field, label_seed);
@@ -1464,7 +1464,7 @@ module tb_ullapool_sst;
     faults.push_back("wrong marker");
     faults.push_back("wrong version");
     faults.push_back("interval 15");
-    faults.push_back("interval 156251");
+    faults.push_back("interval 171876");
     faults.push_back("interval 0x1000010");
     faults.push_back("ethertype");
     faults.push_back("ihl");
@@ -1495,9 +1495,18 @@ module tb_ullapool_sst;
     // Enter test mode in mid-interval, which must leave the sums alone
     wait_sync(5);
     capture_in_test_mode(8);
+
+    // Commit the longest interval with every lane on, so that a 16-spectrum interval 1 would end in an offload
+    fields = make_config(4'hf, 16'h0c06);
+    fields.interval_length = 18'd171875;
+    configure(fields, "interval 171875");
     wait_sync(interval_sync(1));
     note("interval 0 ended, offload running");
     wait_frames_done(9000);
+
+    // Run past the 16th spectrum of interval 1, which must send nothing
+    wait_sync(interval_sync(2) + 2);
+    note("interval 1 still running after 16 spectra");
   endtask
 
   task automatic run_lanes();
