@@ -1,8 +1,14 @@
 # Synthesis and layout commands of the top
 
-# The including Makefile may set TOP_BUILD, LANE_BUILD, TOP_THREADS and LANE_ODB.
+# The including Makefile may set TOP_FLOW, TOP_BUILD, LANE_BUILD, TOP_THREADS and LANE_ODB.
+# TOP_FLOW eco builds release 1.5 as released, release 1.4's top from its own commit with the metal-only
+# interval bound patch (tools/flow_eco.mk). TOP_FLOW all_layer places and routes the changed RTL through
+# every layer, for the next all-layer revision.
 TOP_LEVEL = ullapool_sst
-TOP_BUILD ?= build/$(TOP_LEVEL)
+TOP_FLOW ?= eco
+TOP_BUILD_eco = build/$(TOP_LEVEL)
+TOP_BUILD_all_layer = build/$(TOP_LEVEL)_all_layer
+TOP_BUILD ?= $(TOP_BUILD_$(TOP_FLOW))
 LANE_BUILD ?= build/sst_lane
 TOP_THREADS ?= 4
 
@@ -14,10 +20,15 @@ TOP_SOURCES = $(shell sed -e '/^#/d' -e '/^$$/d' $(TOP_FILE_LIST) 2>/dev/null)
 TOP_SDC_FUNC = sdc/$(TOP_LEVEL).func.sdc
 STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 
-TOP_STAGES = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail \
+TOP_STAGES_all_layer = floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global fill route_detail \
   metal_fill eco final
+TOP_STAGES_eco = final
+TOP_STAGES = $(TOP_STAGES_$(TOP_FLOW))
+ifeq ($(TOP_STAGES),)
+$(error TOP_FLOW must be eco or all_layer, not $(TOP_FLOW))
+endif
 
-.PHONY: lane_abstract top_synth top_layout top_routed top top_gds top_picture top_band_picture top_force \
+.PHONY: lane_abstract top_synth top_layout top_routed top top_all_layer top_gds top_picture top_band_picture top_force \
   $(addprefix top_,$(TOP_STAGES))
 
 # Content stamps
@@ -112,6 +123,7 @@ TOP_COMMON = flow/common/libraries.tcl flow/common/timing_setup.tcl flow/top/lan
 TOP_ROUTE_COMMON = $(TOP_COMMON) flow/top/place_settings.tcl flow/top/route_settings.tcl flow/top/clock_report.tcl \
   flow/top/timing_report.tcl tools/layout_hooks.tcl flow/common/rc_corners.tcl scripts/spef_corner.py
 
+ifeq ($(TOP_FLOW),all_layer)
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_BUILD)/synth/synth.v $(LANE_LEF) flow/top/floorplan.tcl flow/top/pin_order.tcl \
   flow/top/band_plan.json scripts/cut_budget.py $(TOP_COMMON)
 $(TOP_STAMPS)/scan_swap.sha256: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl flow/common/scan.tcl $(TOP_COMMON)
@@ -132,6 +144,7 @@ $(TOP_STAMPS)/metal_fill.sha256: $(TOP_BUILD)/route_detail.odb flow/top/metal_fi
   $(TOP_ROUTE_COMMON)
 $(TOP_STAMPS)/eco.sha256: $(TOP_BUILD)/metal_fill.odb flow/top/eco.tcl flow/top/spare_checks.tcl flow/common/fill_parasitics.tcl \
   sdc/ullapool_sst.shift.sdc $(TOP_ROUTE_COMMON)
+endif
 $(TOP_STAMPS)/final.sha256: $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/spare_checks.tcl flow/top/cts_settings.tcl \
   flow/common/fill_parasitics.tcl $(TOP_ROUTE_COMMON)
 
@@ -188,4 +201,11 @@ top_band_picture: $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/islands.tsv
 
 # Whole top
 top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
-	@echo "top: $(TOP_BUILD)/final.def, final.v and final.gds are up to date"
+	@echo "top: $(TOP_BUILD)/final.def, final.v and final.gds are up to date ($(TOP_FLOW))"
+
+top_all_layer:
+	$(MAKE) TOP_FLOW=all_layer top
+
+ifeq ($(TOP_FLOW),eco)
+include tools/flow_eco.mk
+endif
