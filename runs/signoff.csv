@@ -12,6 +12,19 @@ sst_lane,setup_slack_ns,0.180489
 sst_lane,synth_cells,8521
 sst_lane,timed_endpoints,7111
 sst_lane,wire_length_um,1.11619e+06
+sst_lane-eco,bench_offload_cycles,6907
+sst_lane-eco,cell_area_um2,214549
+sst_lane-eco,core_area_um2,1.7094e+06
+sst_lane-eco,die_area_um2,1.72375e+06
+sst_lane-eco,excepted_endpoints,0
+sst_lane-eco,exceptions,4
+sst_lane-eco,hold_slack_ns,0.143857
+sst_lane-eco,period_ns,10
+sst_lane-eco,power_mw,50.5842
+sst_lane-eco,setup_slack_ns,0.180489
+sst_lane-eco,synth_cells,8521
+sst_lane-eco,timed_endpoints,7111
+sst_lane-eco,wire_length_um,1.11619e+06
 ullapool_sst,bench_offload_cycles,6907
 ullapool_sst,cell_area_um2,449011
 ullapool_sst,core_area_um2,690111
