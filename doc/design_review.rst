@@ -614,3 +614,42 @@ and worked cases with numbers.
        the header unit (877 and 829 nets against 852 tracks), the placed
        counts beside the prediction, and the global route of every trial
        (runs/top-r12.rst)
+
+Release 1.5: the interval bound at a 110 MHz core clock
+-------------------------------------------------------
+
+These findings concern a core clock of 110 MHz, a planned speed grade. G1 is
+fixed in release 1.5. G2 and G3 belong to the 110 MHz revision, which this
+release does not make, and they stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - A 1 s interval cannot be set at 110 MHz. There 1 s is 171,875
+       spectra, and the parser dropped every interval above 156,250, so the
+       longest was 0.909 s against the required 16 spectra to 1 s.
+     - The bound rises to 171,875 spectra, which is under 2^18 and fits the
+       18-bit field, and the model and the bench cases move with it. Release
+       1.5 makes the change as a metal-only change of release 1.4's top.
+     - ``config`` (intervals of 171,875 and 171,876 spectra), release 1.5's
+       sign-off (runs/release-1.5.rst)
+   * - G2
+     - The fallback pipeline stage for 110 MHz fits neither the area nor the
+       power. A carry-save product register stage costs about 350 scan flops
+       and 22,000 um2 a lane (estimate), against about 8,400 um2 of cells
+       left under the lane's outline goal, and about 7 mW against 2.0 mW of
+       power headroom.
+     - Planned: a faster multiplier structure first, a carry-save product
+       register second, a full pipeline stage last.
+     - open
+   * - G3
+     - Removing the operand hold multiplexer would spend the power headroom,
+       because it saves 1.66 mW at 100 MHz.
+     - Planned: the multiplexer stays.
+     - open

@@ -1073,20 +1073,82 @@ few minutes. The drc check runs the kit's main and extra rules, which take
 about 23 minutes of the run on this die. The last run passed every check
 (runs/clean-r03.rst).
 
-Release 1.2 and its metal-only ECO
-----------------------------------
+Metal-only ECO of release 1.5
+-----------------------------
 
-Release 1.2 took release 1.1's final top as its base and changed it in metal
-and vias alone, with spare cells (runs/eco-r01.rst, runs/eco-r02.rst). That
-flow patched release 1.1's base only, so it stays with release 1.2's commit
-``0a938db`` and is not part of this tree. ``make release-1.2`` builds release
-1.2 from that commit with its own ``make lane top`` and default settings, and
-leaves the layouts in ``build/release-1.2/src/build`` (``tools/release.mk``).
-``make release-1.2-signoff`` then runs that commit's ``make signoff`` in the
-same folder, where sign-off finds no locked files to compare, and each target
-keeps a stamp so that it is not done again. A later metal-only change starts
-from the scripts of that commit: the base digests, the patch on spares, the
-route with every other net held and the layer comparison.
+Release 1.5 is built by ``TOP_FLOW=eco``, the default, and the stages above
+by ``TOP_FLOW=all_layer`` (``make top_all_layer``, in
+``build/ullapool_sst_all_layer``). The ECO takes release 1.4's final top as
+its base and changes it in metal and vias alone, to move the configuration
+parser's interval bound from 156,250 to 171,875 spectra. Its make rules are
+in ``tools/flow_eco.mk`` and its scripts in ``flow/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - eco_base
+     - ``tools/release.mk``
+     - release 1.4 built from ``d5023c0`` by its own make files in
+       ``build/release-1.4/src``, with their default settings
+   * - eco_cut
+     - ``scripts/base_check.py``, ``flow/eco/find_cut.py``
+     - the four digests of ``runs/base-1.4.sha256`` checked, then the base
+       net that carries the old bound, found over all 2^18 interval values,
+       and the copies of each interval bit that the cone may tap
+   * - eco_cone
+     - synthesis in ``tools/flow_eco.mk``
+     - ``flow/eco/interval_cone.sv`` mapped onto the cells of the base's free
+       logic spares alone
+   * - eco_map
+     - ``flow/eco/map_cone.py``
+     - each gate of the cone on a free spare of its cell, by the nets'
+       half-perimeter and twice the longest chain, and the edit list
+   * - eco_patch
+     - ``flow/eco/patch.tcl``, ``tests/check_spares.tcl``
+     - the edits on the base's database, the used spares and touched nets,
+       and the spare check with that list
+   * - eco_equivalence
+     - in ``tools/flow_eco.mk``
+     - the patched netlist proved equal to the changed RTL, before routing
+   * - eco (route)
+     - ``flow/eco/route.tcl``
+     - the touched nets routed again with every other net held, fill taken
+       out where they pass and made again
+   * - final
+     - ``flow/top/final.tcl``
+     - as above; the spare list marks each spare used or free
+   * - eco_layers
+     - ``scripts/layout_diff.py``
+     - changed layers and nets against the base, and a fault for any cell
+       added, removed, resized or moved
+
+Any change in the base's DEF or GDS stops the patch before it edits. A bit
+is tapped from its flop, or from a buffered or inverted copy of it, whose
+base wire stays on Metal4 or below, because a touched net is routed again
+whole and a tap on a net that reaches Metal5 would change that mask. The
+route turns every other routed net into a special net with its shapes as
+fixed special wires, since the router otherwise moves other nets' wires to
+make way. Signal nets whose Metal1 or Metal2 wire passes over a used
+spare's pins stay free, on Metal2 to Metal4, if they use no higher layer,
+and the patch's own nets keep to Metal2 to Metal4. ``make eco-check`` runs
+the digest, spare and cell checks on the ECO layout, and ``make
+eco-check-bad`` sees a changed base, a moved cell and a wrong bound fail. The
+run is runs/eco-r03.rst.
+
+The ECO configurations ``signoff/sst_lane.eco.toml`` and
+``signoff/ullapool_sst.eco.toml`` include the main ones and add ``[frozen]``
+against release 1.4's layout of each level. ``make signoff`` runs them. The
+main configuration judges the all-layer build::
+
+    make signoff-all-layer
+
+Releases 1.4, 1.3 and 1.2 are built from their own commits with ``make
+release-1.4`` and so on, and signed off there with ``make
+release-1.4-signoff`` (``tools/release.mk``). Release 1.2's metal-only flow,
+whose scripts this one grew from, stays with its commit ``0a938db``.
 
 Not yet done
 ------------

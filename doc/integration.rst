@@ -467,8 +467,12 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. Release 1.4 uses none, so all 247 logic cells and flops
-of the top and all 104 of each lane are free. A used spare keeps
+``free`` or ``tie``. Release 1.5 uses 15 logic cells of the top for the
+interval bound, in ``spare_config_0`` (six), ``spare_config_1`` (eight) and
+``spare_config_2`` (one), so 232 of the top's 247 logic cells and flops and
+all 104 of each lane are free. The config region's three clusters keep 3
+NAND2, 2 NOR2, 2 inverters, an AOI21, an OAI21, 3 MUX2, 3 XOR2, 3 buffers
+and their 6 flops free, most of them in ``spare_config_2``. A used spare keeps
 do-not-touch. One input of a used MUX2 may stay on its cluster's tie, which
 makes the mux an AND or an OR.
 

@@ -191,8 +191,9 @@ that carries the first-spectrum flag writes its sign-extended terms alone. Any
 other sample set adds its terms to the stored sums of its subband. This holds
 for sample sets of one subband in consecutive cycles too, so a subband that
 repeats within the first spectrum keeps only its last term. Sums wrap modulo
-2^40. With one sample set per subband and spectrum and at most 2^18 spectra in
-an interval they cannot overflow.
+2^40. With one sample set per subband and spectrum they cannot overflow in any
+interval that the block accepts (Ullapool-SST specification, section Lane
+pipeline).
 
 A subband that receives no first-spectrum sample set in an interval reports
 an unspecified value for that interval.
@@ -207,6 +208,12 @@ An interval is N spectra long, where N is taken at its start. The N-th sync
 after the one that started it starts the next interval. The sample sets of the
 first spectrum of every interval carry the first-spectrum flag. Sample sets
 before the first sync after reset are passed through but not integrated.
+
+A spectrum is 640 core_clk cycles at any clock. The longest interval that a
+configuration packet can set, 171,875 spectra, is therefore 1.1 s at 100 MHz
+and 1 s at a core clock of 110 MHz. The reset value of 156,250 spectra is 1 s
+at 100 MHz. At 110 MHz you set a 1 s interval with a configuration packet
+whose interval length is 171,875.
 
 At each interval start the block looks at the mask of lanes that were enabled
 during the interval that just ended:
@@ -468,15 +475,16 @@ been taken, if all of these hold:
 7. The destination IP (bytes 30 to 33) equals the committed ``own_ip``.
 8. The UDP destination port (bytes 36, 37) is 0x5353 (21331).
 9. The payload marker (byte 42) is 0x43 and its version (byte 43) is 0x01.
-10. The interval length (bytes 46 to 49) lies from 16 to 156,250.
+10. The interval length (bytes 46 to 49) lies from 16 to 171,875.
 
-Every other frame is dropped without effect. Bytes past 77 are ignored, and so
-are the IPv4 total length, the fragment fields and the UDP length and
-checksum. Byte 15 (DSCP and ECN) is not checked either, so a configuration
-packet can carry any marking, 0x20 as the statistics packets do or 0x00. Its
-word still counts in the header checksum of rule 6. Because the addresses must
-match the block's own, a packet for another chip of the station is dropped even
-if a switch floods it.
+Every other frame is dropped without effect. A packet whose interval length
+is out of range is dropped whole, and its lane enables and header fields are
+not taken either. Bytes past 77 are ignored, and so are the IPv4 total length,
+the fragment fields and the UDP length and checksum. Byte 15 (DSCP and ECN) is
+not checked either, so a configuration packet can carry any marking, 0x20 as
+the statistics packets do or 0x00. Its word still counts in the header
+checksum of rule 6. Because the addresses must match the block's own, a packet
+for another chip of the station is dropped even if a switch floods it.
 
 Configuration payload, at frame offset 42:
 

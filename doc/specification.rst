@@ -6,9 +6,10 @@ beamformer chip, built in IHP SG13G2. Each chip serves four dual-polarized
 antennas, so a station of 96 antennas uses 24 chips. The block passes the
 filterbank's subband stream to the beamformer at a fixed latency of two
 cycles. For each antenna it integrates XX*, YY* and the complex XY* of every
-subband over a programmable interval of 16 spectra to 1 s, and sends the
-result to the 10GbE MAC as 32 UDP packets. Configuration arrives as UDP
-packets on the MAC's receive stream.
+subband over a programmable interval of 16 to 171,875 spectra, which reaches
+1 s at a core clock of 100 MHz and of 110 MHz, and sends the result to the
+10GbE MAC as 32 UDP packets. Configuration arrives as UDP packets on the MAC's
+receive stream.
 
 The block is one top level, ``ullapool_sst``, that holds four copies of one
 hardened lane, ``sst_lane``. What you see at the ports, the packet formats,
@@ -98,6 +99,17 @@ of sample n+2 coincides with it. The macro has no conflict handling, so the
 lane keeps the last two writes and forwards them when bank and subband match.
 The drain engine reads the other bank in idle slots (no valid sample at L0)
 into the readout FIFO of ``READOUT_DEPTH`` words.
+
+The 40-bit sums cannot overflow in an interval of fewer than 2^18 spectra.
+A product rounded to 20 bits has a magnitude of at most 2^18, the full-scale
+square 2^22 divided by 16. A term is the sum or difference of two such
+products, so its magnitude is at most 2^19. With one sample set per subband
+and spectrum, an interval of N spectra adds N terms into each sum, which then
+stays within N x 2^19, below 2^37 for N under 2^18. A 40-bit two's complement
+sum holds any magnitude below 2^39, four times that bound. The interval length
+register and the spectrum counter are 18 bits wide, so every interval that the
+parser accepts is shorter than 2^18 spectra. At the longest, 171,875 spectra,
+a sum stays within 171,875 x 2^19 (90,112,000,000), about a sixth of 2^39.
 
 Timing of the lane is set by the macro. At the slow corner its read data
 arrives 7.4 to 7.55 ns after the clock, 7.93 ns with the 5% derate, which
@@ -434,6 +446,11 @@ or its ties.
 Each level carries its own metal fill, Metal1 to Metal5 in a lane and Metal1
 to TopMetal1 at the top, made before the ECO and the final extraction so that
 the parasitics count it. TopMetal2 is left to the chip.
+
+Release 1.5 is a metal-only change of release 1.4's top, which raises the
+parser's interval bound to 171,875 spectra. The lanes are release 1.4's
+layouts unchanged. The top's change is made on spare cells and touches Metal1
+to Metal4 and Via1 to Via3 only.
 
 Test
 ----

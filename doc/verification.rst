@@ -352,7 +352,7 @@ no control output is unknown after reset (R1, R9).
    * - ``config``
      - Packets with a wrong MAC, a wrong IP, both for another chip, a wrong
        port, a bad checksum, 77 bytes, a wrong marker or version, interval
-       lengths 15, 156,251 and 0x1000010, a wrong EtherType, IHL or protocol,
+       lengths 15, 171,876 and 0x1000010, a wrong EtherType, IHL or protocol,
        a tkeep hole and a cut frame, all dropped. Each carries a new own
        address, so a wrong acceptance also drops every later packet. A packet
        that moves the address is followed at once by one to the new address,
@@ -364,10 +364,14 @@ no control output is unknown after reset (R1, R9).
        first sync and must apply whole at that start or at the next one. All
        lanes are enabled at the first sync. In the fifth spectrum of the
        interval a scan capture with ``test_mode`` high presents 24 sample
-       sets, which must leave the sums unchanged.
+       sets, which must leave the sums unchanged. A packet then commits an
+       interval of exactly 171,875 spectra with every lane on. Interval 0
+       must still end and offload at 16 spectra, and interval 1, which takes
+       the new length at its start, must pass its 16th spectrum (the 32nd of
+       the run) without an offload.
      - Configuration packets, Configuration registers, Configuration commit
-       against the interval start, Scan
-     - R1, R3
+       against the interval start, Intervals, Scan
+     - R1, R3, G1
    * - ``lanes``
      - Interval 0 runs with no lane and sends nothing. Lanes 0 and 1 are
        enabled at the next start and checked in subbands 0 to 511. At the
@@ -476,6 +480,24 @@ no control output is unknown after reset (R1, R9).
        reset must be taken, and the last offload must be complete.
      - Resets
      - R4, R5, R9
+
+The two ``config`` cases at the interval bound were seen to fail in Verilator
+on copies of the RTL that differ only in the parser's upper bound, built with
+the make include and a changed file list (``DESIGN_LISTS=``). The RTL as
+committed passes the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound of the copy
+     - Step that fails
+     - First error
+   * - 156,250, the previous parser
+     - the interval of 171,875
+     - ``frame sent while the model expects none``
+   * - 171,876
+     - the fault ``interval 171876``
+     - ``offload incomplete: 32 frames still expected``
 
 Power checks
 ------------
@@ -742,11 +764,14 @@ drops more frames than it must after a net reset still passes, as long as the
 frames that follow are whole and expected.
 
 The bench does not exercise scan shift or the 32-bit wrap of the interval
-index, and it runs intervals of 16 spectra only, so the upper bits of the
-40-bit sums are always the sign. ``test_mode`` is 1 only in the scan capture
-of ``config``, and ``scan_en`` is never 1. A memory that is enabled in scan
-shift but neither read nor written changes no port, so the bench cannot check
-that the memories are disabled in shift.
+index, and it completes intervals of 16 spectra only, so the upper bits of the
+40-bit sums are always the sign. The interval of 171,875 spectra in ``config``
+is never completed, and no statistics header is seen with an interval length
+of 171,875. The reset value of ``interval_length`` is not observable either,
+because every run configures the block before its first sync. ``test_mode``
+is 1 only in the scan capture of ``config``, and ``scan_en`` is never 1. A
+memory that is enabled in scan shift but neither read nor written changes no
+port, so the bench cannot check that the memories are disabled in shift.
 
 Faults that change only speed pass as long as the ports stay within the
 specification. A drain that keeps fewer reads in flight or a transmit FIFO
