@@ -86,3 +86,13 @@ timing-gaps-r01,2026-12-26,both,analysis,,,,,,,,reset path gap 0.265 ns on relea
 lane-r12,2026-12-26,sst_lane,signoff,0.492,,0.124,,0,13481,216416,placement repair margin 0.55 ns; 52.49% at placement; SIGNOFF PASS under the main configuration
 release-1.3,2026-12-26,both,signoff,0.263,,0.120,4,0,79705,468137,make signoff from a clean checkout of a901d48 in 40 min 4 s: every step passed; signoff run --release passed at both levels; band 60 rows at 58.1%
 density-r04,2026-12-26,both,signoff,,,,,,,,density rules on release 1.3: TM2.c fails at both levels and TM1.c in the lane; top Metal1 to Metal5 36.18% to 44.22%; TopMetal1 37.20%
+lane-r13,2026-12-26,sst_lane,signoff,0.180,,0.144,,0,13241,214549,local gates on the readout FIFO; outline of 26/29/16 rows; SIGNOFF PASS under the main configuration
+top-r12,2026-12-26,ullapool_sst,signoff,0.454,,0.117,,0,22219,449011,local gates on 10 banks and the TX FIFO rows; band of 56 rows at 57.9%; SIGNOFF PASS under the main configuration
+release-1.4,2026-12-26,both,signoff,0.454,,0.117,,0,75183,449011,make signoff from a clean checkout of d5023c0 in 45 min 14 s: every step passed; signoff run --release passed at both levels
+base-1.4,2026-12-27,both,rebuild,,,,,,,,release 1.4 rebuilt from d5023c0 in 4 min 23 s; both final DEFs and both cleared GDS digests equal the record
+eco-r03,2026-12-27,ullapool_sst,eco_route,0.30,0.000,0.10,,0,22219,449011,taps on the flops' nets: 14 spares; Metal1 to Metal5 and Via1 to Via4 changed
+eco-r03,2026-12-27,ullapool_sst,eco_route,,,,,,,,taps on low copies with bit 7 inverted: DRT-0073 at spare_config_1_inv_1/Y; not routed
+eco-r03,2026-12-27,ullapool_sst,eco_route,0.16,0.000,0.10,,0,22219,449011,nets beside the used spares freed up to Metal4: 15 spares; Metal1 to Metal4 and Via1 to Via3 changed; worst path on the patch
+eco-r03,2026-12-27,ullapool_sst,eco_route,0.30,0.000,0.10,,0,22219,449011,cost with twice the longest chain (release): patch +1.58 ns setup and +0.70 ns hold; worst path the base's
+lane-eco,2026-12-27,sst_lane,signoff,0.180,,0.144,,0,13241,214549,release 1.4's lane under the ECO configuration with frozen netlist checks; SIGNOFF PASS in 9 min 13 s
+top-eco,2026-12-27,ullapool_sst,signoff,0.454,,0.117,,0,22219,449011,release 1.4's top with the interval bound patch under the ECO configuration: frozen 12 of 12 (39 nets rerouted); SIGNOFF PASS in 27 min 35 s

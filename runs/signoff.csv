@@ -39,3 +39,17 @@ ullapool_sst,setup_slack_ns,0.453512
 ullapool_sst,synth_cells,13106
 ullapool_sst,timed_endpoints,18796
 ullapool_sst,wire_length_um,2.63749e+06
+ullapool_sst-eco,bench_offload_cycles,6907
+ullapool_sst-eco,cell_area_um2,449011
+ullapool_sst-eco,core_area_um2,690111
+ullapool_sst-eco,die_area_um2,8.0338e+06
+ullapool_sst-eco,excepted_endpoints,326
+ullapool_sst-eco,exceptions,12
+ullapool_sst-eco,hold_slack_ns,0.117459
+ullapool_sst-eco,max_delays_ns,5
+ullapool_sst-eco,period_ns,10
+ullapool_sst-eco,power_mw,227.634
+ullapool_sst-eco,setup_slack_ns,0.453512
+ullapool_sst-eco,synth_cells,13093
+ullapool_sst-eco,timed_endpoints,18796
+ullapool_sst-eco,wire_length_um,2.63944e+06
