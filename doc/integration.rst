@@ -9,8 +9,25 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.4 and from the project's own
-checks on them, in the release run (runs/release-1.4.rst).
+Figures come from the layouts of release 1.5 and from the project's own
+checks on them, in the release run (runs/release-1.5.rst), where not named
+as release 1.4's.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change of release 1.4. The configuration parser
+accepts intervals of 16 to 171,875 spectra (1.1 s at 100 MHz, 1 s at a core
+clock of 110 MHz), and drops a packet that asks for more or fewer whole. The
+reset value stays 156,250 spectra. Nothing else changes at the chip: the
+lanes are release 1.4's layouts, and the top keeps release 1.4's cells,
+outline, pins, pin order, clock tree, supply grid and every shape on Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The change uses 15 spare
+cells of the config region and changes wires on Metal1 to Metal4 and Via1 to
+Via3 (runs/eco-r03.rst). The hand-off views, timing and power are those of
+release 1.4 within the figures of the release run, so a chip floorplan or
+grid made for release 1.4 takes release 1.5 unchanged. The numbered
+constraints moved by up to 5 ps (section Port budgets).
 
 Release 1.4
 -----------
@@ -211,14 +228,14 @@ Clocks
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 2.008 / 0.849 ns (clock-report)
+     - at most 2.009 / 0.849 ns (clock-report)
      - 1.768 / 0.737 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
      - 3.263 to 4.312 / 1.250 to 1.833 ns (timing views, from the least
        to the most of their clock tree arcs)
-     - 3.621 / 1.465 ns
+     - 3.621 / 1.466 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the
@@ -292,7 +309,7 @@ number is therefore the budget moved by the late or the early arrival:
 The credit is the pessimism that the timer removes on the part of the clock
 tree that an output's launching register shares with the reference register.
 It depends on the launching register, so the output numbers differ from port
-to port, by a credit of 0.037 to 0.374 ns at the slow corner and 0.014 to
+to port, by a credit of 0.037 to 0.375 ns at the slow corner and 0.014 to
 0.175 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
@@ -315,12 +332,12 @@ of +0.454 ns, and 0.091 ns at the fast corner, most of its hold margin of
      - Input delay of every input of the clock, max / min (ns)
    * - func, slow
      - core_clk
-     - 3.128 / 3.528
-     - 8.028 / 3.128
+     - 3.129 / 3.529
+     - 8.029 / 3.129
    * - func, fast
      - core_clk
-     - 1.287 / 1.467
-     - 5.967 / 1.287
+     - 1.286 / 1.469
+     - 5.969 / 1.286
    * - func, slow
      - net_clk
      - 1.696 / 1.919
@@ -331,16 +348,21 @@ of +0.454 ns, and 0.091 ns at the fast corner, most of its hold margin of
      - 4.299 / 0.701
    * - shift, slow
      - scan_clk
-     - 3.433 / 3.866
-     - 13.866 / 3.433
+     - 3.438 / 3.871
+     - 13.871 / 3.438
    * - shift, fast
      - scan_clk
      - 1.349 / 1.548
      - 11.548 / 1.349
 
-The figures come from ``make handoff`` on the layouts of release 1.4. The typical
+The figures come from ``make handoff`` on the layouts of release 1.5. The typical
 corner, the outputs and the reference register of each clock are in the
-table file.
+table file. Against release 1.4's files the core_clk and scan_clk numbers
+moved by 1 to 5 ps, because the patch's wires and fill changed the clock
+arrivals in the config region a little and sign-off's constraints then pick
+another reference register (``cfg_station_id[0]`` for ``cfg_dst_port[1]``
+in func at the slow corner). The net_clk numbers and the shift numbers at
+the fast corner are unchanged. Use release 1.5's files with its layout.
 
 ``make handoff`` writes the constraints with ``scripts/handoff_sdc.tcl``.
 For each mode and corner the layout tool reads the top's final netlist with
@@ -351,7 +373,7 @@ register of each clock and times every budgeted port at its worst path for
 the credit. ``check-handoff`` times the top in the same way once with the
 sign-off constraints and once with the numbered ones, and every port's worst
 setup and hold slack must agree within 10 ps in both modes at every corner.
-On the layouts of release 1.4 the largest gap was 0.1 ps.
+On the layouts of release 1.5 the largest gap was 0.1 ps.
 
 The sign-off extracts parasitics of its own, which count no metal fill, so it
 picks other registers near the same mean, and reads the vias, the cell views

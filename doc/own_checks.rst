@@ -754,6 +754,34 @@ On the final databases of release 1.1 both targets passed, and the 17 cases
 of the twin took 6 s together. The eco databases of both levels pass the
 check as well.
 
+Metal-only ECO
+--------------
+
+Release 1.5 is made on release 1.4's rebuilt layout, and three checks of the
+ECO flow guard it (``tools/flow_eco.mk``).
+
+- Before the cut search and again before the patch, ``scripts/base_check.py``
+  compares the base's final DEFs and GDS with ``runs/base-1.4.sha256``. A GDS
+  is digested with its time stamps cleared. Any other difference stops the
+  flow before it edits.
+- ``flow/eco/find_cut.py`` evaluates every net of ``u_config`` whose cone
+  holds only the interval value's flops over all 2^18 values, and needs
+  exactly one net at the edge of the old comparator that carries the old
+  bound. Anything else fails.
+- After the final stage, ``scripts/layout_diff.py`` compares the final DEF
+  with the base's and fails on any cell added, removed, resized or moved. It
+  lists the nets with changed wires and the changed layers in
+  ``build/ullapool_sst/reports/eco_layers.txt``.
+
+``make eco-check`` runs the digest checks of the base and of the lane as
+built, the spare check of both levels with the patch's used list, and needs
+the cell comparison to have passed. ``make eco-check-bad`` runs the patch's
+first steps on copies of the base with one byte of the top's DEF changed,
+with one byte of its GDS changed, and with the GDS time stamps alone
+changed, compares a copy of the final DEF with one cell moved, and searches
+the base for a bound of 156,251. The first two and the last two must fail
+and the stamps must pass.
+
 Damaged twins
 -------------
 
@@ -800,6 +828,12 @@ Damaged twins
      - ``tests/cases/top_floorplan_bad.tcl`` on the top's layouts, and a GDS
        with a TopMetal2 strap
      - every damaged item fails
+   * - ``eco-check-bad``
+     - the base with a changed byte in its DEF or GDS, or its GDS time
+       stamps alone changed; the final DEF with one cell moved; a bound of
+       156,251
+     - the changed bases stop the patch, the stamps pass, the moved cell
+       fails and the search finds no cut
    * - ``check-spares-bad``
      - ``tests/damage_spares.tcl`` on copies of both levels' final
        databases, one damage to a copy
