@@ -228,8 +228,8 @@ during the interval that just ended:
 3. If the mask is zero, nothing is sent.
 
 In every case a pending configuration, if one was committed, then becomes
-active for the new interval (see
-`Configuration commit against the interval start`_).
+active for the new interval (see the configuration commit against the
+interval start under `Where requests meet`_).
 
 The interval index is a 32-bit count of interval starts since core reset,
 from 0, that wraps. It increments at every start, whether the interval is
