@@ -96,3 +96,5 @@ eco-r03,2026-12-27,ullapool_sst,eco_route,0.16,0.000,0.10,,0,22219,449011,nets b
 eco-r03,2026-12-27,ullapool_sst,eco_route,0.30,0.000,0.10,,0,22219,449011,cost with twice the longest chain (release): patch +1.58 ns setup and +0.70 ns hold; worst path the base's
 lane-eco,2026-12-27,sst_lane,signoff,0.180,,0.144,,0,13241,214549,release 1.4's lane under the ECO configuration with frozen netlist checks; SIGNOFF PASS in 9 min 13 s
 top-eco,2026-12-27,ullapool_sst,signoff,0.454,,0.117,,0,22219,449011,release 1.4's top with the interval bound patch under the ECO configuration: frozen 12 of 12 (39 nets rerouted); SIGNOFF PASS in 27 min 35 s
+release-1.5,2026-12-27,both,signoff,0.454,,0.117,,0,75183,449011,make signoff from a clean checkout of 6ab669e in 54 min 5 s: every step passed; signoff run --release passed at both levels; main configurations passed on the same layouts
+density-r05,2026-12-27,both,signoff,,,,,,,,density rules on release 1.5: TM2.c fails at both levels and TM1.c in the lane; top Metal1 to Metal5 36.60% to 44.38%; TopMetal1 37.21%; lane as release 1.4
