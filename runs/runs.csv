@@ -98,3 +98,4 @@ lane-eco,2026-12-27,sst_lane,signoff,0.180,,0.144,,0,13241,214549,release 1.4's 
 top-eco,2026-12-27,ullapool_sst,signoff,0.454,,0.117,,0,22219,449011,release 1.4's top with the interval bound patch under the ECO configuration: frozen 12 of 12 (39 nets rerouted); SIGNOFF PASS in 27 min 35 s
 release-1.5,2026-12-27,both,signoff,0.454,,0.117,,0,75183,449011,make signoff from a clean checkout of 6ab669e in 54 min 5 s: every step passed; signoff run --release passed at both levels; main configurations passed on the same layouts
 density-r05,2026-12-27,both,signoff,,,,,,,,density rules on release 1.5: TM2.c fails at both levels and TM1.c in the lane; top Metal1 to Metal5 36.60% to 44.38%; TopMetal1 37.21%; lane as release 1.4
+grade-r01,2026-12-27,both,trial,-0.744,-97.249,0.000,,,75183,449011,release 1.5's final layouts timed at 9.091 ns before any change: flat 324 failing setup endpoints (worst -0.744 operand to product), lane alone 142 (worst -0.823 capture from the top), top with lane views 12 (worst -0.613 header); hold met

@@ -1,7 +1,16 @@
 # ullapool_sst functional mode
 
 # core_clk
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
+# The period is release 1.6's 110 MHz grade, 9.091 ns. The configurations that sign the same layouts off at
+# the requirements' 100 MHz set CORE_PERIOD to 10.0, as a Tcl variable or in the environment.
+if {[info exists CORE_PERIOD]} {
+    set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 9.091
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # The enable register of each regional gate sits beside the gate on the ungated trunk, so once the tree is

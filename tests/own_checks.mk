@@ -452,3 +452,34 @@ check-fill-bad:
 	else \
 	  echo "check-fill-bad: a damaged lane was not found out"; exit 1; \
 	fi
+
+# Trial timing
+# Every setup endpoint under TRIAL_MARGIN of slack and every failing one, at both corners, on the final views:
+# the lane alone, the top with the lanes' timing views, and flat. The table sorts them into the classes of
+# scripts/trial_table.py and fails on a failing endpoint that no class takes. The period is the constraints'
+# own unless CORE_PERIOD names another.
+TRIAL_BUILD ?= $(CHECK_BUILD)/trial_timing
+TRIAL_MARGIN ?= 1.0
+TRIAL_LANE_VIEWS ?= $(CHECK_TOP_DIR)/lane_abstract
+
+define trial_view
+$(call check_run,CHECK_CORNER=$(2) CHECK_TRIAL_MARGIN=$(TRIAL_MARGIN) \
+  CHECK_TRIAL_OUT=$(TRIAL_BUILD)/$(1)_$(2).tsv $(3) $(call check_timer,scripts/trial_timing.tcl),$(TRIAL_BUILD)/$(1)_$(2).log,trial-timing)
+endef
+
+trial-timing: check-lane-parasitics check-top-parasitics
+	@mkdir -p $(TRIAL_BUILD) && rm -f $(TRIAL_BUILD)/*.tsv
+	@for corner in slow fast; do \
+	  $(call trial_view,lane,$$corner,CHECK_LANE_NETLIST=$(CHECK_VIEWS)/lane.v CHECK_LANE_SPEF=$(CHECK_VIEWS)/lane_$$corner.spef \
+	    CHECK_SDC=sdc/sst_lane.func.sdc); \
+	  $(call trial_view,top,$$corner,CHECK_LANE_LIB=$(TRIAL_LANE_VIEWS)/sst_lane_$$corner.lib CHECK_TOP_NETLIST=$(CHECK_VIEWS)/top.v \
+	    CHECK_TOP_SPEF=$(CHECK_VIEWS)/top_$$corner.spef CHECK_SDC=sdc/ullapool_sst.func.sdc); \
+	  $(call trial_view,flat,$$corner,CHECK_LANE_NETLIST=$(CHECK_VIEWS)/lane.v CHECK_LANE_SPEF=$(CHECK_VIEWS)/lane_$$corner.spef \
+	    CHECK_TOP_NETLIST=$(CHECK_VIEWS)/top.v CHECK_TOP_SPEF=$(CHECK_VIEWS)/top_$$corner.spef CHECK_SDC=sdc/ullapool_sst.func.sdc); \
+	done
+	@for view in lane top flat; do for corner in slow fast; do \
+	  grep -q '^trial-timing: wrote' $(TRIAL_BUILD)/$${view}_$$corner.log || \
+	    { echo "trial-timing: FAIL the $$view view at the $$corner corner did not complete"; exit 1; }; \
+	done; done
+	@$(CHECK_PYTHON) scripts/trial_table.py $(foreach view,lane top flat,$(foreach corner,slow fast,$(view)_$(corner)=$(TRIAL_BUILD)/$(view)_$(corner).tsv)) \
+	  | tee $(TRIAL_BUILD)/table.txt; test $${PIPESTATUS[0]} -eq 0
