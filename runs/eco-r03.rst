@@ -118,6 +118,15 @@ Result
   before the route, and the same netlist fails against the previous parser
   (NOT-EQUIVALENT at ``u_config._2490_``).
 
+The frozen check of release 1.5's sign-off counts 39 rerouted nets
+(``nets_rerouted`` in the top's ECO report) where the layout diff counts 38.
+The check keeps the shapes of the DEF's FILLS section under one more net,
+named ``fill``, and the fill taken out and put back beside the new wires
+changed on Metal1 to Metal4. Compared net by net from the check's start and
+final DEF, its other 38 nets are exactly those of the layout diff's list
+(``eco/changed_nets.txt``), so no signal net differs. The layout diff counts
+fill in a column of its own.
+
 .. list-table:: Paths through the cut, flow's extraction
    :header-rows: 1
 
