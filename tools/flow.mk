@@ -21,6 +21,10 @@ MACRO_LEFS_sst_lane = $(SRAM_LEF)
 MACRO_LIBS_ullapool_sst ?=
 MACRO_LEFS_ullapool_sst ?=
 
+# Modules that synthesis builds apart: the lane's Im cross products, which its layout places in band 2
+KEEP_MODULES_sst_lane = sst_multiplier
+KEEP_MODULES_ullapool_sst =
+
 FLOW_DIR_sst_lane = flow/lane
 FLOW_DIR_ullapool_sst = flow/top
 FLOW_DIR = $(FLOW_DIR_$(LEVEL))
@@ -51,11 +55,11 @@ FORCE:
 
 # Synthesis
 SOURCES = $(shell sed -e '/^#/d' -e '/^$$/d' $(FILE_LIST) 2>/dev/null)
-$(STAMPS)/synth.sha256: $(FILE_LIST) $(SOURCES) $(SDC_FUNC) tools/synth.tcl
+$(STAMPS)/synth.sha256: $(FILE_LIST) $(SOURCES) $(SDC_FUNC) $(wildcard sdc/$(LEVEL).synth.sdc) tools/synth.tcl
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(LEVEL))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(LEVEL))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" SYNTH_KEEP_MODULES="$(KEEP_MODULES_$(LEVEL))" \
 	  $(SYNTH) tools/synth.tcl $(LEVEL) $(FILE_LIST) $(SDC_FUNC) $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1; \
 	  status=$$?; grep -E '^(synth:|ERROR|Note: \[FLOW-04)' $(BUILD)/synth/synth.log; exit $$status
 

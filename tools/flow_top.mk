@@ -1,13 +1,13 @@
 # Synthesis and layout commands of the top
 
 # The including Makefile may set TOP_FLOW, TOP_BUILD, LANE_BUILD, TOP_THREADS and LANE_ODB.
-# TOP_FLOW eco builds release 1.5 as released, release 1.4's top from its own commit with the metal-only
-# interval bound patch (tools/flow_eco.mk). TOP_FLOW all_layer places and routes the changed RTL through
-# every layer, for the next all-layer revision.
+# TOP_FLOW all_layer places and routes the RTL through every layer, as release 1.6 is built. TOP_FLOW eco
+# builds release 1.5's top, release 1.4's top from its own commit with the metal-only interval bound patch
+# (tools/flow_eco.mk).
 TOP_LEVEL = ullapool_sst
-TOP_FLOW ?= eco
-TOP_BUILD_eco = build/$(TOP_LEVEL)
-TOP_BUILD_all_layer = build/$(TOP_LEVEL)_all_layer
+TOP_FLOW ?= all_layer
+TOP_BUILD_eco = build/$(TOP_LEVEL)_eco
+TOP_BUILD_all_layer = build/$(TOP_LEVEL)
 TOP_BUILD ?= $(TOP_BUILD_$(TOP_FLOW))
 LANE_BUILD ?= build/sst_lane
 TOP_THREADS ?= 4

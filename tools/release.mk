@@ -3,13 +3,15 @@
 RELEASE_COMMIT_1.2 = 0a938db
 RELEASE_COMMIT_1.3 = a901d48
 RELEASE_COMMIT_1.4 = d5023c0
+RELEASE_COMMIT_1.5 = 6ab669e
 RELEASE_GIT_DIR := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 # Settings not passed on
 RELEASE_UNSET = -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u THREADS -u TOP_THREADS -u TOP_BUILD \
   -u LANE_BUILD -u TOP_FLOW -u LANE_ODB -u SIGNOFF_JOBS
 
-.PHONY: release-1.2 release-1.2-signoff release-1.3 release-1.3-signoff release-1.4 release-1.4-signoff
+.PHONY: release-1.2 release-1.2-signoff release-1.3 release-1.3-signoff release-1.4 release-1.4-signoff release-1.5 \
+  release-1.5-signoff release-1.5-check
 
 # $(call release_rules,VERSION) builds and signs off one release from its commit
 # The commit's files and a build folder of their own go under build/, and the commit's make builds them with
@@ -39,4 +41,9 @@ build/release-$(1)/signoff.done: build/release-$(1)/built
 release-$(1)-signoff: build/release-$(1)/signoff.done
 endef
 
-$(foreach version,1.2 1.3 1.4,$(eval $(call release_rules,$(version))))
+$(foreach version,1.2 1.3 1.4 1.5,$(eval $(call release_rules,$(version))))
+
+# Release 1.5's digests
+# The rebuilt layouts of release 1.5 must equal its recorded final DEFs and cleared GDS streams.
+release-1.5-check: build/release-1.5/built
+	$(or $(PYTHON_EXE),python3) scripts/base_check.py --digests runs/base-1.5.sha256 --root build/release-1.5/src/build

@@ -37,6 +37,13 @@ foreach line [split [read $list_file] \n] {
 close $list_file
 read_rtl -top $top {*}$sources
 
+# Modules built apart
+# SYNTH_KEEP_MODULES names modules whose logic is shared with no other. The netlist is written flat.
+foreach module [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : {}}] {
+    puts "synth: $module built apart"
+    set_keep_hierarchy $module
+}
+
 # Register rules
 # Registers keep their names and polarity and none is merged, so the rtl check and the equivalence check pair them.
 set_register_policy keep
@@ -44,7 +51,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
+# A level's synthesis margins, where it has them, follow its functional constraints.
 read_sdc -read_dir /opt/signoff $sdc_file
+set margins [file join [file dirname $sdc_file] [file rootname [file rootname [file tail $sdc_file]]].synth.sdc]
+if {[file exists $margins]} {
+    puts "synth: margins from $margins"
+    read_sdc -read_dir /opt/signoff $margins
+}
 
 # Build
 synthesize -stages $out_dir/stages
@@ -55,5 +68,5 @@ report_cell_usage -flat > $out_dir/synth_stat.txt
 report_estimate > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.tsv
-write_netlist $out_dir/synth.v
+write_netlist -flat $out_dir/synth.v
 puts "synth: wrote $out_dir/synth.v"
