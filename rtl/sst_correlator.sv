@@ -48,14 +48,17 @@ module sst_correlator (
     assign y_q = y[11:0];
 
     // Multiply
+    // The Im cross products are modules of their own, which synthesis builds apart, because the layout
+    // places them in another band than the others, and logic shared with those would cross between them.
     assign xi_xi = x_i * x_i;
     assign xq_xq = x_q * x_q;
     assign yi_yi = y_i * y_i;
     assign yq_yq = y_q * y_q;
     assign xi_yi = x_i * y_i;
     assign xq_yq = x_q * y_q;
-    assign xq_yi = x_q * y_i;
-    assign xi_yq = x_i * y_q;
+
+    sst_multiplier u_mul_xq_yi (.a(x_q), .b(y_i), .product(xq_yi));
+    sst_multiplier u_mul_xi_yq (.a(x_i), .b(y_q), .product(xi_yq));
 
     // Register the products at L1
     // Each product is registered as p / 16 rounded down, with its round-up bit beside it. The increment

@@ -27,13 +27,15 @@ set macro_regions {main band1 band1 band2 band2}
 set region_slabs {main {south 1} band1 {1 2} band2 {2 north}}
 
 # Region moves
-# Registers of a pattern go from one region to another, with the cells that feed them alone. The readout
-# FIFO of macros 3 and 4 joins the main region, near the readout pins, so its outputs meet their 3 ns share
-# and the read data crosses the lane instead, with a whole cycle for it. The Im products go to band 2 in
-# exchange, which keeps the spine beside macros 0 and 1 nearly free of cells.
+# Registers of a pattern go from the listed regions to another, with the cells that feed them alone. The
+# readout FIFO of macros 3 and 4 joins the main region, near the readout pins, so its outputs meet their
+# share of the cycle and the read data crosses the lane instead, with a whole cycle for it. The Im products
+# go to band 2 in exchange, which keeps the spine beside macros 0 and 1 nearly free of cells. The netlist
+# built for 9.091 ns ties a few of the Im sum's top bits to band 1, whose write data they carry, so the Im
+# move takes them from band 1 too.
 set region_moves {
-    u_fifo.*     band2 main
-    u_corr.im*   main  band2
+    u_fifo.*     band2          main
+    u_corr.im*   {main band1}   band2
 }
 
 # Back-to-back pairs

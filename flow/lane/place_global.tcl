@@ -105,7 +105,7 @@ spread_regions [dict keys $region_of] backward
 foreach {pattern from to} $region_moves {
     set moved 0
     dict for {inst region} $region_of {
-        if {$region eq $from && ![$inst isFixed] && [is_register $inst] &&
+        if {$region in $from && ![$inst isFixed] && [is_register $inst] &&
             [string match $pattern [string map {\\ {}} [$inst getName]]]} {
             dict set region_of $inst $to
             incr moved
@@ -114,7 +114,7 @@ foreach {pattern from to} $region_moves {
     for {set changed 1} {$changed} {} {
         set changed 0
         dict for {inst region} $region_of {
-            if {$region ne $from || [$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $pinned $inst]} continue
+            if {$region ni $from || [$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $pinned $inst]} continue
             set loads 0
             set outside 0
             foreach iterm [$inst getITerms] {
@@ -133,7 +133,7 @@ foreach {pattern from to} $region_moves {
             }
         }
     }
-    puts "place_global: $moved cells of $pattern moved from $from to $to"
+    puts "place_global: $moved cells of $pattern moved from [join $from { and }] to $to"
 }
 
 # Size the regions
