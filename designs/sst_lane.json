@@ -3,6 +3,7 @@
   "files": [
     "rtl/sst_sram_2p.sv",
     "rtl/sst_bank_mem.sv",
+    "rtl/sst_multiplier.sv",
     "rtl/sst_correlator.sv",
     "rtl/sst_accumulator.sv",
     "rtl/sst_clock_gate.sv",
@@ -13,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 9.091,
+      "target_ns": 9.091
     }
   ],
   "reset": {

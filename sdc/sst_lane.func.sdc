@@ -33,11 +33,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 $lane_outputs
 
 # Top-to-lane budgets
-# Every path between the levels runs from a register of one to a register of the other in one cycle.
-# The top keeps 7.0 ns for its clock-to-output and the wire along the top band, and the lane keeps 3.0 ns
-# for the wire and buffer between its pin and its boundary register.
+# Every path between the levels runs from a register of one to a register of the other in one cycle. At
+# 9.091 ns the top keeps 6.1 ns for its clock-to-output and the wire along the top band, and the lane keeps
+# 2.991 ns for the wire and buffer between its pin and its boundary register. The split is in nanoseconds,
+# so the 10.0 ns configurations give the lane the rest of the longer cycle.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 7.0 $lane_inputs
+set_input_delay {*}$outside -max 6.1 $lane_inputs
 set_input_delay {*}$outside -min 0.0 $lane_inputs
-set_output_delay {*}$outside -max 7.0 $lane_outputs
+set_output_delay {*}$outside -max 6.1 $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
