@@ -274,6 +274,8 @@ CHECK_POWER = $(CHECK_BUILD)/power$(if $(filter 1,$(TRIAL)),_trial)
 CHECK_POWER_VIEWS = $(addprefix $(CHECK_POWER)/views/,sst_lane.v sst_lane.spef ullapool_sst.v ullapool_sst.spef)
 CHECK_BENCH = tb/sst_model_pkg.sv tb/tb_ullapool_sst.sv
 CHECK_LEAST_SHARE = 0.95
+# The runs take core_clk at release 1.6's 9.091 ns. CHECK_POWER_PERIOD=10 gives the requirements' 100 MHz.
+CHECK_POWER_PERIOD ?= 9.091
 
 .SECONDARY: $(addprefix $(CHECK_POWER)/,workload_rtl.log idle_rtl.log workload.saif idle.saif workload_pins.saif idle_pins.saif)
 
@@ -282,7 +284,7 @@ $(CHECK_POWER)/%_rtl.log: $(CHECK_RTL_FILES) $(CHECK_BENCH)
 	@( echo '+define+FUNCTIONAL'; sed -e '/^#/d' -e '/^$$/d' $(CHECK_RTL_LISTS) | awk '!seen[$$0]++'; \
 	  for file in $(CHECK_MODELS) $(CHECK_BENCH); do echo $$file; done ) > $(@D)/rtl.f
 	@echo "power-ratio: RTL run $*"
-	@timeout $(CHECK_TIMEOUT) $(call check_sim,$(@D)/rtl.f,tb_ullapool_sst) +test=$* +period_ns=10 > $@.part 2>&1; \
+	@timeout $(CHECK_TIMEOUT) $(call check_sim,$(@D)/rtl.f,tb_ullapool_sst) +test=$* +period_ns=$(CHECK_POWER_PERIOD) > $@.part 2>&1; \
 	  if $(call check_bench_passed,$@.part); then mv $@.part $@; \
 	  else echo "power-ratio: FAIL, the RTL run $* does not pass the testbench, see $@.part"; exit 1; fi
 
@@ -295,7 +297,7 @@ $(CHECK_POWER)/%.saif: $(CHECK_POWER)/%_rtl.log $(CHECK_POWER)/views/sst_lane.v 
 	  from=$$(awk -v ns=$$start 'BEGIN { printf "%d", ns * 1000 }'); \
 	  echo "power-ratio: gate-level run $*, activity from $$start ns"; \
 	  { timeout $(CHECK_TIMEOUT) $(call check_sim_zero_delay,$(@D)/gates.f,tb_ullapool_sst) \
-	    $(call check_activity,$@.part,tb_ullapool_sst.dut,$$from) +test=$* +period_ns=10; } > $(@D)/$*_gates.log 2>&1; \
+	    $(call check_activity,$@.part,tb_ullapool_sst.dut,$$from) +test=$* +period_ns=$(CHECK_POWER_PERIOD); } > $(@D)/$*_gates.log 2>&1; \
 	  if ! $(call check_bench_passed,$(@D)/$*_gates.log); then \
 	    echo "power-ratio: FAIL, the gate-level run $* does not pass the testbench, see $(@D)/$*_gates.log"; exit 1; fi; \
 	  if ! grep -q "^$$start ns: configuration .* committed" $(@D)/$*_gates.log; then \
@@ -310,7 +312,7 @@ $(CHECK_POWER)/%_pins.saif: $(CHECK_POWER)/%.saif scripts/saif_pins.py scripts/n
 
 # $(call power_report,RUN,SAIF,FIGURES) reports the standard-cell power of one run at the typical corner.
 define power_report
-$(call check_run,CHECK_RUN=$(1) CHECK_SAIF=$(2) CHECK_SAIF_SCOPE=tb_ullapool_sst/dut CHECK_CORNER=typ \
+$(call check_run,CHECK_RUN=$(1) CHECK_SAIF=$(2) CHECK_SAIF_SCOPE=tb_ullapool_sst/dut CHECK_CORNER=typ CORE_PERIOD=$(CHECK_POWER_PERIOD) \
   CHECK_LANE_NETLIST=$(CHECK_POWER)/views/sst_lane.v CHECK_LANE_SPEF=$(CHECK_POWER)/views/sst_lane.spef \
   CHECK_TOP_NETLIST=$(CHECK_POWER)/views/ullapool_sst.v CHECK_TOP_SPEF=$(CHECK_POWER)/views/ullapool_sst.spef \
   CHECK_SDC=sdc/ullapool_sst.func.sdc CHECK_CASE= CHECK_FIGURES=$(3) \
@@ -366,7 +368,7 @@ CHECK_BREAKDOWN_VIEWS = $(addprefix $(CHECK_BREAKDOWN_FROM)/views/,sst_lane.v ss
 # data side quiet.
 define power_table
 $(call check_run,CHECK_RUN=$(1) CHECK_SAIF=$(CHECK_BREAKDOWN_FROM)/$(1)_pins.saif CHECK_SAIF_SCOPE=tb_ullapool_sst/dut \
-  CHECK_CORNER=typ CHECK_LANE_NETLIST=$(CHECK_BREAKDOWN_FROM)/views/sst_lane.v \
+  CHECK_CORNER=typ CORE_PERIOD=$(CHECK_POWER_PERIOD) CHECK_LANE_NETLIST=$(CHECK_BREAKDOWN_FROM)/views/sst_lane.v \
   CHECK_LANE_SPEF=$(CHECK_BREAKDOWN_FROM)/views/sst_lane.spef CHECK_TOP_NETLIST=$(CHECK_BREAKDOWN_FROM)/views/ullapool_sst.v \
   CHECK_TOP_SPEF=$(CHECK_BREAKDOWN_FROM)/views/ullapool_sst.spef CHECK_SDC=sdc/ullapool_sst.func.sdc CHECK_CASE= \
   CHECK_TABLE=$(2) $(call check_timer,scripts/power_breakdown.tcl),$(basename $(2)).log,power-breakdown)
