@@ -24,41 +24,46 @@ SIGNOFF_JOBS ?= 8
 LEVELS = sst_lane ullapool_sst
 
 # Sign-off
-# Release 1.5 as released: the lane from the sources to GDS, which must equal release 1.4's lane, and the top
-# as release 1.4's base, rebuilt from its commit, with the metal-only interval bound change. Each level is
-# judged by its ECO configuration, which holds the frozen checks against release 1.4, and the top's final
-# netlist is proved equal to its RTL. Then come the own checks, the ECO's checks, the spare checks and the
-# hand-off views. A failing step does not stop the ones after it, and the target fails at the end. The
-# release bars are judged by signoff run --release on the same layouts.
-.PHONY: signoff signoff-all-layer
+# Release 1.6: both levels from the sources to GDS at core_clk 9.091 ns, each judged by its main
+# configuration, the top's final netlist proved equal to its RTL, the own checks, the spare checks and the
+# hand-off views, and then the same layouts judged at 10.0 ns by the 100 MHz configurations. A failing step
+# does not stop the ones after it, and the target fails at the end. The release bars are judged by signoff
+# run --release on the same layouts.
+.PHONY: signoff signoff-100mhz signoff-eco
 
 signoff:
 	@status=0; \
 	echo "signoff: lane layout"; $(MAKE) lane || status=1; \
-	echo "signoff: release 1.4 base"; $(MAKE) eco_base_check || status=1; \
-	echo "signoff: lane sign-off"; $(SIGNOFF) run signoff/sst_lane.eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: lane sign-off"; $(SIGNOFF) run signoff/sst_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: top layout"; $(MAKE) top || status=1; \
-	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: equivalence of the top"; $(MAKE) equivalence-top EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
 	$(MAKE) equivalence-top-bad EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
 	echo "signoff: own checks"; $(MAKE) own-checks || status=1; \
-	echo "signoff: ECO checks"; $(MAKE) eco-check || status=1; $(MAKE) eco-check-bad || status=1; \
 	echo "signoff: spare checks"; $(MAKE) check-spares-bad || status=1; \
 	echo "signoff: hand-off views"; $(MAKE) handoff || status=1; \
 	echo "signoff: hand-off check"; $(MAKE) check-handoff || status=1; $(MAKE) check-handoff-bad || status=1; \
+	echo "signoff: 100 MHz configurations"; $(MAKE) signoff-100mhz || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some step failed"; fi; \
 	exit $$status
 
-# All-layer revision
-# The changed RTL through every layer, judged by the main configuration, for the next all-layer revision.
-ALL_LAYER_BUILD = build/ullapool_sst_all_layer
-signoff-all-layer:
-	$(MAKE) top_all_layer
-	$(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) -D top_build=$(ALL_LAYER_BUILD) \
-	  -D lane_views=$(ALL_LAYER_BUILD)/lane_abstract --out build/signoff/ullapool_sst-all_layer
+signoff-100mhz:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level at 10.0 ns"; $(SIGNOFF) run signoff/$$level.100mhz.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; exit $$status
+
+# ECO revision
+# Release 1.5's metal-only patch of release 1.4's top, judged by its ECO configuration, for the next
+# metal-only revision.
+ECO_BUILD = build/ullapool_sst_eco
+signoff-eco:
+	$(MAKE) TOP_FLOW=eco top
+	$(SIGNOFF) run signoff/ullapool_sst.eco.toml -j $(SIGNOFF_JOBS) -D top_build=$(ECO_BUILD) \
+	  -D lane_views=$(ECO_BUILD)/lane_abstract --out build/signoff/ullapool_sst-eco
 
 # Continuous integration
-# Sources, bench, coverage and mutants at both levels, the bench runs with the bound gate and memory checker,
+# Sources, bench, coverage and mutants at both levels and both periods, the bench runs with the bound gate and memory checker,
 # the lane's flow through placement with its gate and equivalence check, the early sign-off of each level,
 # and the floorplan check.
 .PHONY: ci ci-signoff ci-early ci-top-synth
@@ -70,6 +75,8 @@ ci-signoff:
 	@for level in $(LEVELS); do \
 	  echo "ci: sign-off of sources, bench, coverage and mutants for $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level || exit 1; \
+	  echo "ci: the same at 10.0 ns for $$level"; \
+	  $(SIGNOFF) run signoff/$$level.100mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$$level-100mhz || exit 1; \
 	done
 
 ci-top-synth: ci-lane-flow

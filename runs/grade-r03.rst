@@ -1,0 +1,179 @@
+grade-r03: release 1.6's fixes, predicted and measured
+======================================================
+
+Each failing class of runs/grade-r01.rst got one fix at its cause. This
+record gives what was predicted for each before its layout was run, and what
+the layouts built with all of them measure at 9.091 ns: the lane
+``build/sst_lane`` (final DEF 0f966a15...) and the top ``build/ullapool_sst``,
+both from the sources through every layer, and ``make trial-timing`` on
+their final views (table in ``runs/excerpts/grade-r03_table.txt``).
+
+The multipliers
+---------------
+
+The planned fix was a faster structure. Radix-4 Booth forms were written and
+synthesized inside the correlator with the lane's operand registers in
+front, at the slow corner with the technology LEF's wire estimate and the
+constraints' uncertainty and derate. None beat the plain product:
+
+.. list-table:: Worst arrival into the product registers, synthesis alone
+   :header-rows: 1
+
+   * - Form
+     - Period (ns)
+     - Arrival (ns)
+     - Cells
+     - Area (um2)
+   * - plain product
+     - 9.091
+     - 9.122
+     - 4,228
+     - 52,005
+   * - Booth rows in one sum
+     - 9.091
+     - 9.208
+     - 5,227
+     - 63,902
+   * - Booth, carry-save tree, sum
+     - 9.091
+     - 9.538
+     - 5,376
+     - 64,274
+   * - Booth, carry-save tree, Kogge-Stone adder
+     - 9.091
+     - 9.528
+     - 5,562
+     - 66,071
+   * - plain product, bounded at 8.0 ns
+     - 9.091
+     - 8.224
+     - 4,209
+     - 51,442
+   * - plain product, bounded at 7.0 ns
+     - 9.091
+     - 6.967
+     - 4,271
+     - 51,904
+
+The plain product was also the fastest at 6, 5 and 4 ns. Synthesis had the
+fast structure at hand and did not use it, because its own layout estimate
+met 9.091 ns (0.03 ns to spare) while its timer gave -0.545 ns. The fix is
+therefore chosen by the synthesis settings: ``sdc/sst_lane.synth.sdc`` bounds
+the operand-to-product paths at 7.0 ns for synthesis alone. Predicted before
+the layout: 2.15 ns faster in synthesis for 43 more cells and about the same
+area. The Booth module, its proof and its bench were not kept.
+
+The first layouts with this netlist failed global routing. The netlist built
+for 9.091 ns shared the operands' recoding between the Im products, which
+the lane places in band 2, and the others, so that 339 to 345 nets had to
+cross 305 tracks beside macro 2 (release 1.5: 326). The Im cross products
+are now two instances of ``sst_multiplier``, a plain signed product that
+synthesis builds apart (``SYNTH_KEEP_MODULES``). Predicted from the
+placement: 291 crossing nets, for 142 more cells and 1,492 um2 in synthesis.
+Building all eight products apart was tried first and cost 1,786 cells and
+16,700 um2, because the squares lose their folding. The region move of the
+Im registers also takes the two that band 1 held, which had stopped the
+cone from following them (40 cells moved instead of about 1,200).
+
+The proof that the products are the RTL's plain ones is the equivalence of
+the placed lane with its RTL, ``make equivalence`` (EQUIVALENT, exit 0), and
+its damaged twin, ``make equivalence-lane-bad``. Sign-off's own equivalence
+check passes too, with 92 of 6,627 compare points, product register bits,
+resting on 20,000 random cycles.
+
+Fixes and results
+-----------------
+
+.. list-table:: Worst setup slack at 9.091 ns, slow corner, flat
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Predicted
+     - Release 1.5
+     - Release 1.6
+   * - operand to product
+     - synthesis bound of 7.0 ns, Im products built apart
+     - +1.4 ns from synthesis, +43 and +142 cells
+     - -0.744
+     - +0.293
+   * - term
+     - synthesis at 9.091 ns
+     - met by synthesis's estimate
+     - -0.250
+     - +0.204
+   * - accumulate and write
+     - synthesis at 9.091 ns
+     - met by synthesis's estimate
+     - -0.643
+     - +0.185
+   * - drain and readout
+     - placement and repair at 9.091 ns
+     - met
+     - -0.299
+     - +0.364
+   * - packetizer and header
+     - placement and repair at 9.091 ns
+     - met
+     - -0.613
+     - +0.356
+   * - paths out of the lanes
+     - repair at 9.091 ns
+     - met
+     - -0.124
+     - +0.954
+   * - paths into the lanes
+     - split of the cycle, 6.1 ns top and 2.991 ns lane
+     - lane alone +0.077 on release 1.5's lane
+     - +0.188
+     - +0.401
+   * - capture from the top, lane alone
+     - the same split
+     - +0.077
+     - -0.823
+     - +0.126
+   * - readout, lane alone
+     - the same split
+     - +0.324
+     - -0.576
+     - +0.251
+   * - macro read into rd_q
+     - none
+     - unchanged
+     - +0.712
+     - +0.721
+
+Nothing fails at either corner in any view, and hold is met everywhere. The
+flow's final stages give the lane +0.185 ns of setup and +0.115 ns of hold,
+and the top +0.36 ns and +0.11 ns on core_clk and +0.27 ns and +0.11 ns on
+net_clk. The own check ``flat-timing``, with the fill, gives setup +0.185 ns
+and +1.716 ns and hold +0.293 ns and +0.077 ns at the slow and fast
+corners.
+
+The area and power of each fix were not predicted from the release 1.4
+breakdown before it was laid out; only synthesis's cell and area figures
+above were. Measured in all: the lane has 13,020 cells and 213,388 um2
+(release 1.5: 13,241 and 214,549), the top 22,718 cells and 452,537 um2
+(22,219 and 449,011). The standard cells draw 74.60 mW at 110 MHz on the
+workload run (ceiling 76.3 mW) and 68.10 mW at 100 MHz (release 1.5:
+67.55 mW), and 8.88 mW idle at 110 MHz, a ratio of 11.9%.
+
+Hold cells
+----------
+
+The local gates were not moved toward the leaves. The power breakdown counts
+every hold delay cell: 3,044 in the top and 3,216 in the four lanes (release
+1.5: 2,609 and 3,008), the lanes' counts including those at the macro
+inputs. The cells between gated and free banks were not counted apart.
+
+Not done
+--------
+
+- Local gates near the leaves, and the hold cells between banks before and
+  after.
+- The outlines were not derived again: both are release 1.5's. The lane's
+  cells take 51.56% of its area outside the macros (one row is 0.75%), and
+  its band 2 is 77.2% full against the floorplan check's 70% (release 1.5:
+  75.4%), because the Im cross products now move there whole. The bands
+  were not balanced again.
+- Area and power were not predicted per fix from the release 1.4 breakdown.
