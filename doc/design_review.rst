@@ -615,12 +615,11 @@ and worked cases with numbers.
        counts beside the prediction, and the global route of every trial
        (runs/top-r12.rst)
 
-Release 1.5: the interval bound at a 110 MHz core clock
--------------------------------------------------------
+Releases 1.5 and 1.6: a 110 MHz core clock
+------------------------------------------
 
-These findings concern a core clock of 110 MHz, a planned speed grade. G1 is
-fixed in release 1.5. G2 and G3 belong to the 110 MHz revision, which this
-release does not make, and they stay open.
+These findings concern a core clock of 110 MHz. G1 is fixed in release 1.5,
+and G2 and G3 in release 1.6, which runs core_clk at 9.091 ns.
 
 .. list-table::
    :header-rows: 1
@@ -645,11 +644,20 @@ release does not make, and they stay open.
        and 22,000 um2 a lane (estimate), against about 8,400 um2 of cells
        left under the lane's outline goal, and about 7 mW against 2.0 mW of
        power headroom.
-     - Planned: a faster multiplier structure first, a carry-save product
-       register second, a full pipeline stage last.
-     - open
+     - No stage is added. Booth forms came out slower than the plain product
+       in synthesis, so synthesis is given a 7.0 ns bound on the products
+       alone, and the Im cross products are built apart so that no logic
+       crosses between the bands.
+     - the trial table of release 1.5 at 9.091 ns (runs/grade-r01.rst), the
+       multiplier forms measured and each fix's predicted and measured slack
+       (runs/grade-r03.rst): operand to product -0.744 to +0.293 ns flat,
+       lane cells 13,241 to 13,020, standard cells 74.60 mW at 110 MHz
    * - G3
      - Removing the operand hold multiplexer would spend the power headroom,
        because it saves 1.66 mW at 100 MHz.
-     - Planned: the multiplexer stays.
-     - open
+     - The multiplexer stays, and the split of each top-to-lane cycle is
+       derived from flat figures at 9.091 ns: 6.1 ns for the top and
+       2.991 ns for the lane.
+     - the split in the lane's constraints and configuration (flat +0.188 ns
+       into the lanes before, +0.401 ns after), and the power breakdown at
+       110 MHz (74.60 mW, idle 11.9%, runs/grade-r03.rst)
