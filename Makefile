@@ -24,29 +24,32 @@ SIGNOFF_JOBS ?= 8
 LEVELS = sst_lane ullapool_sst
 
 # Sign-off
-# Release 1.6: both levels from the sources to GDS at core_clk 9.091 ns, each judged by its main
-# configuration, the top's final netlist proved equal to its RTL, the own checks, the spare checks and the
-# hand-off views, and then the same layouts judged at 10.0 ns by the 100 MHz configurations. A failing step
-# does not stop the ones after it, and the target fails at the end. The release bars are judged by signoff
-# run --release on the same layouts.
+# Release 1.6: both levels from the sources to GDS at core_clk 9.091 ns. Each level is judged by its main
+# configuration at 9.091 ns and by its 100 MHz configuration at 10.0 ns, the lane first, because the top's
+# checks of the lane inside it need a lane run that passed. Then come the top's final netlist proved equal
+# to its RTL, the own checks, the spare checks and the hand-off views. A failing step does not stop the
+# ones after it, and the target fails at the end. The release bars are judged by signoff run --release on
+# the same layouts.
 .PHONY: signoff signoff-100mhz signoff-eco
 
 signoff:
 	@status=0; \
 	echo "signoff: lane layout"; $(MAKE) lane || status=1; \
-	echo "signoff: lane sign-off"; $(SIGNOFF) run signoff/sst_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: lane sign-off at 9.091 ns"; $(SIGNOFF) run signoff/sst_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: lane sign-off at 10.0 ns"; $(SIGNOFF) run signoff/sst_lane.100mhz.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: top layout"; $(MAKE) top || status=1; \
-	echo "signoff: top sign-off"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: top sign-off at 9.091 ns"; $(SIGNOFF) run signoff/ullapool_sst.toml -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: top sign-off at 10.0 ns"; $(SIGNOFF) run signoff/ullapool_sst.100mhz.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "signoff: equivalence of the top"; $(MAKE) equivalence-top EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
 	$(MAKE) equivalence-top-bad EQ_TOP_NETLIST=$(TOP_BUILD)/final.v || status=1; \
 	echo "signoff: own checks"; $(MAKE) own-checks || status=1; \
 	echo "signoff: spare checks"; $(MAKE) check-spares-bad || status=1; \
 	echo "signoff: hand-off views"; $(MAKE) handoff || status=1; \
 	echo "signoff: hand-off check"; $(MAKE) check-handoff || status=1; $(MAKE) check-handoff-bad || status=1; \
-	echo "signoff: 100 MHz configurations"; $(MAKE) signoff-100mhz || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some step failed"; fi; \
 	exit $$status
 
+# The 100 MHz configurations alone, on layouts already built
 signoff-100mhz:
 	@status=0; \
 	for level in $(LEVELS); do \
