@@ -55,8 +55,8 @@ takes 1,723,752 um2 against the specification's goal of at most 1,740,000 um2.
 Release 1.4 took three rows from the bands when the readout FIFO's local gates
 removed its hold multiplexers, so that the lane still places at 52% within one
 row (runs/lane-r13.rst). Band 2's rows between macros 3 and 4 are then 75.4%
-full, over the floorplan check's 70%, and that miss stands in
-``signoff/pending``.
+full, over the floorplan check's 70%, and 77.2% in release 1.6, whose Im
+products move there whole. That miss stands in ``signoff/pending``.
 Macros 0 and 1,
 and macros 2 and 3, stand back to back with one row between them, because their
 Metal4 pins need 0.21 um and their n-wells 1.8 um of space
@@ -202,8 +202,18 @@ pins face (``macro_regions``):
 Two moves follow (``region_moves``). The readout FIFO of macros 3 and 4 joins
 the main region, so that its heads stand near the readout pins and the read
 data crosses the lane with a whole cycle. The Im products go to band 2 in
-exchange. A moved register takes along every cell that feeds it alone, but
-never a port buffer or an input register.
+exchange, from the main region and from band 1, which holds the top bits of
+the Im sum in the netlist built for 9.091 ns. A moved register takes along
+every cell that feeds it alone, but never a port buffer or an input register.
+The two Im cross products are instances of ``sst_multiplier``, which synthesis
+builds apart, so that the logic they take along shares nothing with the
+products that stay: with shared operand recoding, 339 nets had to cross
+305 tracks beside macro 2, and with the products apart 291 cross
+(runs/grade-r03.rst). Band 2's rows then hold 77.2% of cells, over the
+floorplan check's 70% and above release 1.5's 75.4%. Keeping the Im
+multipliers, or one of them, in the main region empties band 2 to 63.6% but
+overflows the main region's spine at global routing, so the move stays whole
+and band 2 stands in ``signoff/pending``.
 
 Each region is fenced in a slab of the core across its full width
 (``region_slabs``):
@@ -308,6 +318,16 @@ The Metal5 straps are the lane's supply pins, where the top's TopMetal1 straps
 land. They also cross the macros, whose VDD, VDDARRAY and VSS pins run upright
 on Metal4, and a macro grid joins the two. The pitch of 25.2 um puts at least one
 strap of each net across the 47 um tall VDD pin of every macro.
+
+Synthesis margins
+-----------------
+
+Synthesis reads ``sdc/sst_lane.synth.sdc`` after the functional constraints.
+It bounds the paths from the operand registers into the product registers at
+7.0 ns, because synthesis builds for area wherever its own layout estimate
+shows slack, and at 9.091 ns that estimate met the products while the flat
+layout of release 1.5 missed by 0.744 ns. Layout and sign-off do not read the
+file.
 
 Scan
 ----
@@ -444,9 +464,9 @@ between the levels as follows:
      - Lane's share
      - Minimum delay
    * - func
-     - 10 ns
-     - 7.0 ns
-     - 3.0 ns
+     - 9.091 ns
+     - 6.1 ns
+     - 2.991 ns
      - 0.0 ns
    * - shift
      - 40 ns
@@ -456,7 +476,11 @@ between the levels as follows:
 
 The top needs most of the cycle for its clock-to-output and the wire along the
 top band, which reaches the east lane from the west pins. The lane needs only
-the wire and buffer between its pin and its boundary register. Port delays
+the wire and buffer between its pin and its boundary register. The split was
+derived at 9.091 ns from flat timing of release 1.5's layouts, where the paths
+into the lanes had +0.188 ns and the lane alone needed up to 2.91 ns of the cycle
+(runs/grade-r01.rst). It stays in nanoseconds under the 100 MHz
+configurations, which give the lane the rest of the 10.0 ns cycle. Port delays
 count from the mean clock arrival at the lane's registers (``at_mean_arrival``),
 so the lane's own insertion delay takes nothing from either share. Every input
 is driven by ``sg13g2_buf_4`` and every output sees 10 fF.

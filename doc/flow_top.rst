@@ -527,8 +527,8 @@ Cycle split with the lanes
 
 Every lane input is registered at the lane boundary and every lane output
 comes straight from a register, so each path between the levels takes one
-cycle. The lane's constraints give the top 7.0 ns of each core_clk cycle (28.0 ns
-of each scan_clk cycle) and keep the rest. The top times these paths against
+cycle. The lane's constraints give the top 6.1 ns of each 9.091 ns core_clk cycle
+(28.0 ns of each scan_clk cycle) and keep the rest. The top times these paths against
 the lane's Liberty view, which carries the lane's own clock tree and boundary
 logic.
 
@@ -539,11 +539,11 @@ logic.
      - Top's share
      - Lane's share
    * - top register to lane register
-     - clock-to-output and the band wire to the lane pin, 7.0 ns
-     - pin to boundary register, 3.0 ns
+     - clock-to-output and the band wire to the lane pin, 6.1 ns
+     - pin to boundary register, 2.991 ns
    * - lane register to top register
-     - lane pin through the band to the top register, 7.0 ns
-     - boundary register to pin, 3.0 ns
+     - lane pin through the band to the top register, 6.1 ns
+     - boundary register to pin, 2.991 ns
 
 The S1 bus reaches lane 3 from the west island across about 2,900 um, which
 is the longest of these paths.
@@ -555,7 +555,7 @@ Each enable register sits beside its gate at the root and is clocked from the
 ungated trunk. Once the tree is built the register's clock carries the full
 insertion delay, while the gate's clock pin, near the root, does not. The enable
 path therefore loses most of the insertion delay. With the 3.1 ns of the
-present tree it keeps about 10 - 3.1 - 0.3 = 6.6 ns, less its own logic. The
+present tree it keeps about 9.091 - 3.1 - 0.3 = 5.7 ns, less its own logic. The
 RX FIFO's row gates are enabled on the net tree, whose 6.4 ns period leaves
 them less, and they set the worst enable slack of the report.
 

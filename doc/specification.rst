@@ -167,7 +167,7 @@ Clocks
      - Source
      - Tree
    * - ``core_clk``
-     - 10.0 ns
+     - 9.091 ns (10.0 ns in the requirements)
      - chip clock generator, middle of the south edge
      - trunk to a root cluster of five regional gates
    * - ``net_clk``
