@@ -148,7 +148,7 @@ lane-picture: $(BUILD)/final.def
 # Flow gate
 # The placed design is held to its constraints in each mode, and to legal placement and joined supplies.
 GATE_STAGE ?= place_detail
-SDC_MODES = $(wildcard sdc/$(LEVEL).*.sdc)
+SDC_MODES = $(filter-out %.synth.sdc,$(wildcard sdc/$(LEVEL).*.sdc))
 
 gate: $(BUILD)/$(GATE_STAGE).odb
 	for sdc in $(SDC_MODES); do \
