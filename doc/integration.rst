@@ -11,7 +11,57 @@ in the interface specification.
 
 Figures come from the layouts of release 1.5 and from the project's own
 checks on them, in the release run (runs/release-1.5.rst), where not named
-as release 1.4's.
+as release 1.4's or release 1.6's.
+
+Release 1.6 (not yet released)
+------------------------------
+
+Release 1.6 is a 110 MHz speed grade: core_clk may run at 9.091 ns, and the
+same layouts are signed off at the requirements' 10.0 ns as well. It is a
+revision of every layer of both levels, with the function, ports and pin
+order of release 1.5; the outlines of both levels are release 1.5's. What
+changes at the chip, from the working tree's layouts and own checks
+(runs/grade-r03.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - core_clk period
+     - 10.0 ns
+     - 9.091 ns at most, 10.0 ns signed off too
+   * - core_clk insertion, slow / fast
+     - 3.719 / 1.569 ns
+     - 3.602 / 1.538 ns
+   * - core_clk skew, lane / block, slow corner
+     - 0.402 / 0.563 ns
+     - 0.374 / 0.487 ns
+   * - net_clk insertion, slow / fast
+     - 2.009 / 0.849 ns
+     - 1.998 / 0.832 ns
+   * - Standard-cell power at full load, typical corner
+     - 67.55 mW at 100 MHz
+     - 74.60 mW at 110 MHz, 68.10 mW at 100 MHz
+   * - Idle to full
+     - 12.2%
+     - 11.9%
+   * - Offload, core_clk cycles
+     - 6,907 at 100 MHz
+     - 7,591 at 110 MHz, 6,907 at 100 MHz
+   * - Lane port budgets (top's share of a cycle)
+     - 7.0 ns of 10.0 ns
+     - 6.1 ns of 9.091 ns, the same 6.1 ns at 10.0 ns
+   * - Spare logic cells and flops free
+     - top 232 of 247, lanes all 104
+     - top all 247, lanes all 104; every spare is free again
+
+The requirements' port delays are unchanged in nanoseconds, so the
+filterbank, the beamformer and the MAC see the same budgets at either
+period. ``check-handoff`` passed on these layouts: abstract, GDS and timing
+views agree with the layout, and the numbered constraints with sign-off,
+within 10 ps.
 
 Release 1.5
 -----------
@@ -489,7 +539,8 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. Release 1.5 uses 15 logic cells of the top for the
+``free`` or ``tie``. In release 1.6 every spare is free: the interval bound
+is in the RTL, and the layouts are new. Release 1.5 uses 15 logic cells of the top for the
 interval bound, in ``spare_config_0`` (six), ``spare_config_1`` (eight) and
 ``spare_config_2`` (one), so 232 of the top's 247 logic cells and flops and
 all 104 of each lane are free. The config region's three clusters keep 3
