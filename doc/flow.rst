@@ -41,22 +41,23 @@ Outline
      - 26 rows (98.28 um)
      - from the core's south edge to macro 0
    * - Band 1
-     - 29 rows (109.62 um)
+     - 28 rows (105.84 um)
      - between macros 1 and 2
    * - Band 2
-     - 16 rows (60.48 um)
+     - 17 rows (64.26 um)
      - between macros 3 and 4
    * - Macro halo
      - 5.0 um across, 3.78 um along the column
      - rows are cut back by this much round every macro
 
-The heights add up as 26 + 29 + 16 + 5 x 102 + 2 = 583 rows, and the die
+The heights add up as 26 + 28 + 17 + 5 x 102 + 2 = 583 rows, and the die
 takes 1,723,752 um2 against the specification's goal of at most 1,740,000 um2.
 Release 1.4 took three rows from the bands when the readout FIFO's local gates
 removed its hold multiplexers, so that the lane still places at 52% within one
-row (runs/lane-r13.rst). Band 2's rows between macros 3 and 4 are then 75.4%
-full, over the floorplan check's 70%, and 77.2% in release 1.6, whose Im
-products move there whole. That miss stands in ``signoff/pending``.
+row (runs/lane-r13.rst). Band 2's rows between macros 3 and 4 were then 75.4%
+full, over the floorplan check's 70%. Release 1.6 moves one row from band 1 to
+band 2, which its Im cross products, built apart, let the spine beside macro 2
+route, and band 2 is 74.3% full. That miss stands in ``signoff/pending``.
 Macros 0 and 1,
 and macros 2 and 3, stand back to back with one row between them, because their
 Metal4 pins need 0.21 um and their n-wells 1.8 um of space
@@ -86,11 +87,11 @@ every pin edge faces a logic region:
    * - 2
      - N
      - band 1
-     - 986.58 um
+     - 982.80 um
    * - 3
      - FS
      - band 2
-     - 1375.92 um
+     - 1372.14 um
    * - 4
      - N
      - band 2
@@ -209,11 +210,10 @@ The two Im cross products are instances of ``sst_multiplier``, which synthesis
 builds apart, so that the logic they take along shares nothing with the
 products that stay: with shared operand recoding, 339 nets had to cross
 305 tracks beside macro 2, and with the products apart 291 cross
-(runs/grade-r03.rst). Band 2's rows then hold 77.2% of cells, over the
-floorplan check's 70% and above release 1.5's 75.4%. Keeping the Im
-multipliers, or one of them, in the main region empties band 2 to 63.6% but
-overflows the main region's spine at global routing, so the move stays whole
-and band 2 stands in ``signoff/pending``.
+(runs/grade-r03.rst). With 16 rows, band 2 then held 77.2% of cells. Keeping
+the Im multipliers, or one of them, in the main region empties band 2 to 63.6%
+but overflows the main region's spine at global routing, so the move stays
+whole, and band 2 takes a row from band 1 instead (74.3%).
 
 Each region is fenced in a slab of the core across its full width
 (``region_slabs``):
@@ -226,13 +226,13 @@ Each region is fenced in a slab of the core across its full width
      - Cells at global placement
    * - Main region
      - south edge to the top of macro 1 (876.96 um)
-     - 64,950 um2 in 139,458 um2 of rows
+     - 55,337 um2 in 139,458 um2 of rows
    * - Band 1
-     - to the top of macro 2 (1375.92 um)
-     - 56,943 um2 in 115,497 um2 of rows
+     - to the top of macro 2 (1368.36 um)
+     - 54,965 um2 in 109,633 um2 of rows
    * - Band 2
      - to one row under the north edge
-     - 47,037 um2 in 113,070 um2 of rows
+     - 52,400 um2 in 110,138 um2 of rows
 
 The main region's slab holds the spine beside macros 0 and 1, and its cells
 stay near the south edge. The top row stays out of every slab, because the

@@ -158,6 +158,36 @@ above were. Measured in all: the lane has 13,020 cells and 213,388 um2
 workload run (ceiling 76.3 mW) and 68.10 mW at 100 MHz (release 1.5:
 67.55 mW), and 8.88 mW idle at 110 MHz, a ratio of 11.9%.
 
+Band 2
+------
+
+With the lane's rows at 26 + 29 + 16, as in release 1.5, the Im products moved
+to band 2 whole left its rows 77.2% full (release 1.5: 75.4%, floorplan
+check's limit 70%). Three attempts followed, each laid out to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Band 2
+     - Global route
+   * - Im multipliers and product registers stay in the main region, only the
+       Im sum moves
+     - 63.6%
+     - 8,243 tracks of overflow in the main region's spine
+   * - one Im multiplier moves, the other stays
+     - not measured
+     - 5,503 tracks of overflow
+   * - rows 26 + 28 + 17, one row from band 1 to band 2
+     - 74.3%
+     - routes; 287 nets cross beside macro 2, against 339 in release 1.4's
+       trial of the same rows
+
+The third is taken: the lane still holds 51.48% of its area outside the
+macros (one row is 0.75%), band 1 is 67.6% full, and the flow's final stage
+gives setup +0.151 ns and hold +0.116 ns, with skew 0.483 ns at the slow
+corner. Band 2 stays over 70% and in ``signoff/pending``.
+
 Hold cells
 ----------
 
@@ -171,9 +201,5 @@ Not done
 
 - Local gates near the leaves, and the hold cells between banks before and
   after.
-- The outlines were not derived again: both are release 1.5's. The lane's
-  cells take 51.56% of its area outside the macros (one row is 0.75%), and
-  its band 2 is 77.2% full against the floorplan check's 70% (release 1.5:
-  75.4%), because the Im cross products now move there whole. The bands
-  were not balanced again.
+- The outlines were not derived again: both dies are release 1.5's.
 - Area and power were not predicted per fix from the release 1.4 breakdown.

@@ -10,8 +10,8 @@ set edge_margin_x 1.92
 set edge_margin_y 3.78
 set spine_width 90
 set main_rows 26
-set band1_rows 29
-set band2_rows 16
+set band1_rows 28
+set band2_rows 17
 
 # Macro column
 # Each macro takes a slot of 102 rows (385.56 um), so every macro starts on a row boundary.
