@@ -34,19 +34,19 @@ changes at the chip, from the working tree's layouts and own checks
      - 9.091 ns at most, 10.0 ns signed off too
    * - core_clk insertion, slow / fast
      - 3.719 / 1.569 ns
-     - 3.602 / 1.538 ns
+     - 3.702 / 1.567 ns
    * - core_clk skew, lane / block, slow corner
      - 0.402 / 0.563 ns
-     - 0.374 / 0.487 ns
+     - 0.487 / 0.605 ns
    * - net_clk insertion, slow / fast
      - 2.009 / 0.849 ns
-     - 1.998 / 0.832 ns
+     - 1.997 / 0.820 ns
    * - Standard-cell power at full load, typical corner
      - 67.55 mW at 100 MHz
-     - 74.60 mW at 110 MHz, 68.10 mW at 100 MHz
+     - 73.18 mW at 110 MHz, 66.81 mW at 100 MHz
    * - Idle to full
      - 12.2%
-     - 11.9%
+     - 12.3%
    * - Offload, core_clk cycles
      - 6,907 at 100 MHz
      - 7,591 at 110 MHz, 6,907 at 100 MHz
@@ -59,9 +59,15 @@ changes at the chip, from the working tree's layouts and own checks
 
 The requirements' port delays are unchanged in nanoseconds, so the
 filterbank, the beamformer and the MAC see the same budgets at either
-period. ``check-handoff`` passed on these layouts: abstract, GDS and timing
-views agree with the layout, and the numbered constraints with sign-off,
-within 10 ps.
+period. ``check-handoff`` fails on these layouts on two ports alone. The
+abstract and GDS agree with the layout, and every other port's timing views
+and numbered budgets agree with flat timing and sign-off within 10 ps, but
+the views give ``tx_axis_tvalid`` and ``tx_axis_tlast`` their late arcs
+from net_clk 71 ps later than flat timing at the slow corner (3.926 against
+3.855 ns for ``tx_axis_tvalid``) and 50 ps later at the typical one. Both
+leave through a hold buffer and the output buffer after a slow NOR2B. The
+cause in the view was not found; the views err on the late side there, so
+the chip sees these two outputs later than they are.
 
 Release 1.5
 -----------

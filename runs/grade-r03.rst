@@ -4,9 +4,10 @@ grade-r03: release 1.6's fixes, predicted and measured
 Each failing class of runs/grade-r01.rst got one fix at its cause. This
 record gives what was predicted for each before its layout was run, and what
 the layouts built with all of them measure at 9.091 ns: the lane
-``build/sst_lane`` (final DEF 0f966a15...) and the top ``build/ullapool_sst``,
-both from the sources through every layer, and ``make trial-timing`` on
-their final views (table in ``runs/excerpts/grade-r03_table.txt``).
+``build/sst_lane`` and the top ``build/ullapool_sst``, both from the sources
+through every layer at commit 92e222e, with the lane's rows at 26 + 28 + 17
+(section Band 2), and ``make trial-timing`` on their final views (table in
+``runs/excerpts/grade-r03_table.txt``).
 
 The multipliers
 ---------------
@@ -96,67 +97,71 @@ Fixes and results
      - synthesis bound of 7.0 ns, Im products built apart
      - +1.4 ns from synthesis, +43 and +142 cells
      - -0.744
-     - +0.293
+     - +0.484
    * - term
      - synthesis at 9.091 ns
      - met by synthesis's estimate
      - -0.250
-     - +0.204
+     - +0.676
    * - accumulate and write
      - synthesis at 9.091 ns
      - met by synthesis's estimate
      - -0.643
-     - +0.185
+     - +0.160
    * - drain and readout
      - placement and repair at 9.091 ns
      - met
      - -0.299
-     - +0.364
+     - +0.284
    * - packetizer and header
      - placement and repair at 9.091 ns
      - met
      - -0.613
-     - +0.356
+     - +0.298
    * - paths out of the lanes
      - repair at 9.091 ns
      - met
      - -0.124
-     - +0.954
+     - +0.358
    * - paths into the lanes
      - split of the cycle, 6.1 ns top and 2.991 ns lane
      - lane alone +0.077 on release 1.5's lane
      - +0.188
-     - +0.401
+     - +0.390
    * - capture from the top, lane alone
      - the same split
      - +0.077
      - -0.823
-     - +0.126
+     - +0.227
    * - readout, lane alone
      - the same split
      - +0.324
      - -0.576
-     - +0.251
+     - +0.267
    * - macro read into rd_q
      - none
      - unchanged
      - +0.712
-     - +0.721
+     - +0.791
 
 Nothing fails at either corner in any view, and hold is met everywhere. The
-flow's final stages give the lane +0.185 ns of setup and +0.115 ns of hold,
-and the top +0.36 ns and +0.11 ns on core_clk and +0.27 ns and +0.11 ns on
-net_clk. The own check ``flat-timing``, with the fill, gives setup +0.185 ns
-and +1.716 ns and hold +0.293 ns and +0.077 ns at the slow and fast
-corners.
+flow's final stages give the lane +0.151 ns of setup and +0.116 ns of hold,
+and the top +0.30 ns and +0.11 ns on core_clk and +0.35 ns and +0.10 ns on
+net_clk. The own check ``flat-timing``, with the fill, gives setup +0.160 ns
+and +1.776 ns and hold +0.262 ns and +0.064 ns at the slow and fast
+corners. The first layouts, with band 2 at 16 rows, gave +0.185 ns and
++0.077 ns flat.
 
 The area and power of each fix were not predicted from the release 1.4
 breakdown before it was laid out; only synthesis's cell and area figures
-above were. Measured in all: the lane has 13,020 cells and 213,388 um2
-(release 1.5: 13,241 and 214,549), the top 22,718 cells and 452,537 um2
-(22,219 and 449,011). The standard cells draw 74.60 mW at 110 MHz on the
-workload run (ceiling 76.3 mW) and 68.10 mW at 100 MHz (release 1.5:
-67.55 mW), and 8.88 mW idle at 110 MHz, a ratio of 11.9%.
+above were. Measured in all: the lane has 13,679 cells and 217,684 um2
+(release 1.5: 13,241 and 214,549), the top 22,613 cells and 449,599 um2
+(22,219 and 449,011). The standard cells draw 73.18 mW at 110 MHz on the
+workload run (ceiling 76.3 mW) and 66.81 mW at 100 MHz (release 1.5:
+67.55 mW), and 9.01 mW idle at 110 MHz, a ratio of 12.3%. The power report
+times the activity against the constraints' period: on the first layouts, the
+workload run simulated at 10.0 ns and reported against 9.091 ns gave the same
+74.60 mW as the run simulated at 9.091 ns.
 
 Band 2
 ------
@@ -192,9 +197,28 @@ Hold cells
 ----------
 
 The local gates were not moved toward the leaves. The power breakdown counts
-every hold delay cell: 3,044 in the top and 3,216 in the four lanes (release
+every hold delay cell: 2,980 in the top and 3,368 in the four lanes (release
 1.5: 2,609 and 3,008), the lanes' counts including those at the macro
-inputs. The cells between gated and free banks were not counted apart.
+inputs. The cells between gated and free banks were not counted apart. The
+lane's skew rose to 0.483 ns at the slow corner (release 1.5: 0.402 ns),
+close to its 0.5 ns limit, and its hold repair added cells with it.
+
+Own checks
+----------
+
+``make own-checks`` passed on the final layouts: the clock report at
+9.091 ns (core_clk insertion 3.702 and 1.567 ns, lane skew 0.487 and
+0.241 ns, block skew 0.605 and 0.313 ns, net_clk 1.997 and 0.820 ns; gate
+enables: regional setup +5.146 ns and hold +1.208 ns, the top's 34 local
+gates +0.502 ns and +0.405 ns), flat timing, scan shift, four-state, the
+power ratio and breakdown, the top floorplan and the fill, each with its
+damaged twin. ``make equivalence`` proved the placed lane equal to its RTL.
+``make check-handoff`` failed on two ports: the top's timing views give
+``tx_axis_tvalid`` and ``tx_axis_tlast`` late arcs from net_clk 71 ps
+(slow) and 50 ps (typical) later than flat timing, against its 10 ps, and
+their budgets differ from sign-off's by as much. Release 1.5's views agreed
+within 6.8 ps. Both outputs leave through a hold buffer and the port buffer
+after a NOR2B of 0.70 ns; the cause in the view was not found.
 
 Not done
 --------
@@ -203,3 +227,4 @@ Not done
   after.
 - The outlines were not derived again: both dies are release 1.5's.
 - Area and power were not predicted per fix from the release 1.4 breakdown.
+- The hand-off views of two outputs (section Own checks).
