@@ -81,6 +81,13 @@ Clocks and drive
 ----------------
 
 core_clk takes its period from ``+period_ns`` and net_clk runs at 6.4 ns.
+Sign-off appends the design file's period: 9.091 ns under the main
+configurations and 10.0 ns under the 100 MHz ones. At 9.091 ns the ``bypass``
+run fails its wait for a frame that waits for data, because the spectrum
+valid in every cycle that it asks for begins just after the lanes have read a
+whole packet, so no frame is in flight to starve. It fails so from about 9.02
+to 9.11 ns and passes at 9.0, 9.2 and 10.0 ns; the other eleven runs pass at
+9.091 ns (runs/grade-r02.rst).
 ``scan_en`` and ``scan_in`` stay 0, and so do scan_clk and ``test_mode`` except
 in the scan capture of the ``config`` run. net_clk starts at an odd multiple of 0.1 ns, so
 its edges never meet a core_clk edge and both sides sample cleanly. The bench
