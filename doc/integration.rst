@@ -64,10 +64,14 @@ abstract and GDS agree with the layout, and every other port's timing views
 and numbered budgets agree with flat timing and sign-off within 10 ps, but
 the views give ``tx_axis_tvalid`` and ``tx_axis_tlast`` their late arcs
 from net_clk 71 ps later than flat timing at the slow corner (3.926 against
-3.855 ns for ``tx_axis_tvalid``) and 50 ps later at the typical one. Both
-leave through a hold buffer and the output buffer after a slow NOR2B. The
-cause in the view was not found; the views err on the late side there, so
-the chip sees these two outputs later than they are.
+3.855 ns for ``tx_axis_tvalid``) and 50 ps later at the typical one. Two
+net_clk registers reach each of these ports: ``u_tx_fifo.rd_empty_q`` gives
+the worst slack in flat timing and ``u_reset_sync.net_flush`` the latest
+arrival, 0.07 ns later, but with more clock reconvergence credit (flat, slow
+corner: 3.899 ns and +0.540 ns against 3.968 ns and +0.593 ns). A timing view
+carries no reconvergence credit, so its arc follows the latest arrival. The
+views err on the late side there: the chip sees these two outputs up to
+71 ps later than they are.
 
 Release 1.5
 -----------

@@ -217,8 +217,14 @@ damaged twin. ``make equivalence`` proved the placed lane equal to its RTL.
 ``tx_axis_tvalid`` and ``tx_axis_tlast`` late arcs from net_clk 71 ps
 (slow) and 50 ps (typical) later than flat timing, against its 10 ps, and
 their budgets differ from sign-off's by as much. Release 1.5's views agreed
-within 6.8 ps. Both outputs leave through a hold buffer and the port buffer
-after a NOR2B of 0.70 ns; the cause in the view was not found.
+within 6.8 ps. Two net_clk registers reach each port: in flat timing at the
+slow corner, with the sign-off constraints, ``u_tx_fifo.rd_empty_q`` arrives
+at ``tx_axis_tvalid`` at 3.899 ns with +0.540 ns of slack, and
+``u_reset_sync.net_flush`` at 3.968 ns with +0.593 ns, because its clock path
+shares more with the output budget's reference and earns more reconvergence
+credit. A timing view has no such credit, so its arc follows the latest
+arrival. The views are pessimistic there, not optimistic; the check's 10 ps
+stands, and the miss is listed.
 
 Not done
 --------
