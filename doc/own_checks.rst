@@ -196,6 +196,27 @@ without the first net that has a load, which on the present lane is a macro's
 first on the clean file and then on the copy, and passes only if the clean
 file passes and the copy fails on one bare driver with a load.
 
+Trial timing
+------------
+
+``make trial-timing`` lists every setup endpoint under 1.0 ns of slack
+(``TRIAL_MARGIN``) and every failing hold endpoint, at both corners, in three
+views: the lane alone, the top with the lanes' timing views, and flat. For
+each endpoint ``scripts/trial_timing.tcl`` writes the figures that its cause
+is read from: cells and their delay, the part of it in buffers and
+inverters, wire delay, delay cells, and the clock's arrival at the launching
+register against the capturing one after the common path's credit.
+``scripts/trial_table.py`` sorts the endpoints into the classes of the lane
+(capture from the top, operand to product, term, macro read into rd_q,
+accumulate and write, drain and readout) and of the top (paths into and out
+of the lanes, pass-through, ports, packetizer and header, configuration,
+gate enables, crossings, scan), and gives each its failing count, worst and
+total negative slack. A failing endpoint that no class takes fails the
+table, and a view whose session stopped fails the target. With
+``CORE_PERIOD`` set, the same layouts are timed at another core_clk period.
+It failed so on its first runs, and with a missing lane view
+(``TRIAL_LANE_VIEWS`` pointing nowhere).
+
 Scan shift
 ----------
 
