@@ -1,17 +1,30 @@
 name,figure,value
-sst_lane,bench_offload_cycles,6907
-sst_lane,cell_area_um2,214549
+sst_lane,bench_offload_cycles,7591
+sst_lane,cell_area_um2,217684
 sst_lane,core_area_um2,1.7094e+06
 sst_lane,die_area_um2,1.72375e+06
 sst_lane,excepted_endpoints,0
 sst_lane,exceptions,4
-sst_lane,hold_slack_ns,0.143857
-sst_lane,period_ns,10
-sst_lane,power_mw,50.5842
-sst_lane,setup_slack_ns,0.180489
-sst_lane,synth_cells,8521
+sst_lane,hold_slack_ns,0.134837
+sst_lane,period_ns,9.091
+sst_lane,power_mw,55.532
+sst_lane,setup_slack_ns,0.321462
+sst_lane,synth_cells,8697
 sst_lane,timed_endpoints,7111
-sst_lane,wire_length_um,1.11619e+06
+sst_lane,wire_length_um,1.11639e+06
+sst_lane-100mhz,bench_offload_cycles,6907
+sst_lane-100mhz,cell_area_um2,217684
+sst_lane-100mhz,core_area_um2,1.7094e+06
+sst_lane-100mhz,die_area_um2,1.72375e+06
+sst_lane-100mhz,excepted_endpoints,0
+sst_lane-100mhz,exceptions,4
+sst_lane-100mhz,hold_slack_ns,0.134837
+sst_lane-100mhz,period_ns,10
+sst_lane-100mhz,power_mw,50.4626
+sst_lane-100mhz,setup_slack_ns,1.23046
+sst_lane-100mhz,synth_cells,8697
+sst_lane-100mhz,timed_endpoints,7111
+sst_lane-100mhz,wire_length_um,1.11639e+06
 sst_lane-eco,bench_offload_cycles,6907
 sst_lane-eco,cell_area_um2,214549
 sst_lane-eco,core_area_um2,1.7094e+06
@@ -25,20 +38,34 @@ sst_lane-eco,setup_slack_ns,0.180489
 sst_lane-eco,synth_cells,8521
 sst_lane-eco,timed_endpoints,7111
 sst_lane-eco,wire_length_um,1.11619e+06
-ullapool_sst,bench_offload_cycles,6907
-ullapool_sst,cell_area_um2,449011
+ullapool_sst,bench_offload_cycles,7591
+ullapool_sst,cell_area_um2,449599
 ullapool_sst,core_area_um2,690111
 ullapool_sst,die_area_um2,8.0338e+06
 ullapool_sst,excepted_endpoints,326
 ullapool_sst,exceptions,12
-ullapool_sst,hold_slack_ns,0.117459
+ullapool_sst,hold_slack_ns,0.115885
 ullapool_sst,max_delays_ns,5
-ullapool_sst,period_ns,10
-ullapool_sst,power_mw,227.631
-ullapool_sst,setup_slack_ns,0.453512
-ullapool_sst,synth_cells,13106
+ullapool_sst,period_ns,9.091
+ullapool_sst,power_mw,229.08
+ullapool_sst,setup_slack_ns,0.453362
+ullapool_sst,synth_cells,13097
 ullapool_sst,timed_endpoints,18796
-ullapool_sst,wire_length_um,2.63749e+06
+ullapool_sst,wire_length_um,2.63575e+06
+ullapool_sst-100mhz,bench_offload_cycles,6907
+ullapool_sst-100mhz,cell_area_um2,449599
+ullapool_sst-100mhz,core_area_um2,690111
+ullapool_sst-100mhz,die_area_um2,8.0338e+06
+ullapool_sst-100mhz,excepted_endpoints,326
+ullapool_sst-100mhz,exceptions,12
+ullapool_sst-100mhz,hold_slack_ns,0.115885
+ullapool_sst-100mhz,max_delays_ns,5
+ullapool_sst-100mhz,period_ns,10
+ullapool_sst-100mhz,power_mw,226.893
+ullapool_sst-100mhz,setup_slack_ns,0.453362
+ullapool_sst-100mhz,synth_cells,13097
+ullapool_sst-100mhz,timed_endpoints,18796
+ullapool_sst-100mhz,wire_length_um,2.63575e+06
 ullapool_sst-eco,bench_offload_cycles,6907
 ullapool_sst-eco,cell_area_um2,449011
 ullapool_sst-eco,core_area_um2,690111
