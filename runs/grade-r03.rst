@@ -203,6 +203,26 @@ inputs. The cells between gated and free banks were not counted apart. The
 lane's skew rose to 0.483 ns at the slow corner (release 1.5: 0.402 ns),
 close to its 0.5 ns limit, and its hold repair added cells with it.
 
+Sign-off
+--------
+
+Each configuration ran whole on these layouts in the working tree, the lane's
+runs first (the top's checks of the lane inside it need a lane run that
+passed on the same GDS)::
+
+    SIGNOFF OPEN sst_lane (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sst_lane-100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN ullapool_sst (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ullapool_sst-100mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The open items at 9.091 ns are the bench's bypass run and the checks that
+run the bench (runs/grade-r02.rst). Sign-off's figures at 9.091 ns: lane
+setup +0.321 ns and hold +0.135 ns, top +0.453 ns and +0.116 ns; the bench's
+offload takes 7,591 cycles at 9.091 ns and 6,907 at 10.0 ns. A first top run
+at 9.091 ns, before any lane run had passed, ended with an error in its LVS
+check (``inside/sst_lane``: nothing showed that the lane was clean), which
+is why the lane runs go first.
+
 Own checks
 ----------
 
