@@ -196,12 +196,34 @@ corner. Band 2 stays over 70% and in ``signoff/pending``.
 Hold cells
 ----------
 
-The local gates were not moved toward the leaves. The power breakdown counts
-every hold delay cell: 2,980 in the top and 3,368 in the four lanes (release
-1.5: 2,609 and 3,008), the lanes' counts including those at the macro
-inputs. The cells between gated and free banks were not counted apart. The
-lane's skew rose to 0.483 ns at the slow corner (release 1.5: 0.402 ns),
-close to its 0.5 ns limit, and its hold repair added cells with it.
+The local gates were not moved toward the leaves. ``scripts/hold_cells.tcl``
+counts the delay cells (``sg13g2_dlygate*`` and the repair's ``hold`` cells)
+of a final database and follows each one's output to a macro input or a
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Release 1.5
+     - Release 1.6
+   * - lane, into the macro inputs
+     - 202
+     - 191
+   * - lane, elsewhere
+     - 550
+     - 651
+   * - top
+     - 2,637
+     - 3,009
+
+Release 1.4's record counted 201 and 551 in a lane by the same rule. The power
+breakdown, whose rule also takes ``sync_hold`` and ``shift_delay`` cells and
+leaves out some repair names, counts 2,609 and 2,980 in the top and 3,008 and
+3,368 in the four lanes. The lane's skew rose to 0.483 ns at the slow corner
+(release 1.5: 0.402 ns), close to its 0.5 ns limit, and its hold repair added
+cells with it. The hold cells between gated and free banks were not counted
+apart from the others.
 
 Sign-off
 --------
