@@ -197,9 +197,9 @@ Hold cells
 ----------
 
 The local gates were not moved toward the leaves. ``scripts/hold_cells.tcl``
-counts the delay cells (``sg13g2_dlygate*`` and the repair's ``hold`` cells)
-of a final database and follows each one's output to a macro input or a
-register:
+counts the delay cells (``sg13g2_dlygate*`` and the repair's ``hold`` cells,
+the clock trees' pads aside) of a final database and follows each one's
+output to a macro input or a register:
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +213,12 @@ register:
    * - lane, elsewhere
      - 550
      - 651
-   * - top
-     - 2,637
-     - 3,009
+   * - top (into the lanes' inputs)
+     - 2,609 (0)
+     - 2,980 (17)
 
-Release 1.4's record counted 201 and 551 in a lane by the same rule. The power
-breakdown, whose rule also takes ``sync_hold`` and ``shift_delay`` cells and
-leaves out some repair names, counts 2,609 and 2,980 in the top and 3,008 and
-3,368 in the four lanes. The lane's skew rose to 0.483 ns at the slow corner
+Release 1.4's record counted 201 and 551 in a lane, and the power breakdown
+gives the same totals (four lanes: 3,008 and 3,368). The lane's skew rose to 0.483 ns at the slow corner
 (release 1.5: 0.402 ns), close to its 0.5 ns limit, and its hold repair added
 cells with it. The hold cells between gated and free banks were not counted
 apart from the others.

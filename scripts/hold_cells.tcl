@@ -1,7 +1,8 @@
 # Hold delay cells of a layout
 #
 # Counts the sg13g2_dlygate cells and the repair's hold cells of the database that HOLD_CELLS_DB names, and
-# sorts each by where its output leads through combinational cells: into a macro input, or elsewhere.
+# sorts each by where its output leads through combinational cells: into a macro input, or elsewhere. The
+# clock trees' pads (_pad in the name) are delay cells too, and are left out.
 
 read_db $::env(HOLD_CELLS_DB)
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ set counts [dict create macro 0 elsewhere 0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {!([string match sg13g2_dlygate* $master] || [regexp {^hold[0-9]+$} [$inst getName]])} continue
+    if {[string match *_pad* [$inst getName]]} continue
 
     # Follow the output to the first macro or the registers
     set front [list $inst]
