@@ -99,3 +99,11 @@ top-eco,2026-12-27,ullapool_sst,signoff,0.454,,0.117,,0,22219,449011,release 1.4
 release-1.5,2026-12-27,both,signoff,0.454,,0.117,,0,75183,449011,make signoff from a clean checkout of 6ab669e in 54 min 5 s: every step passed; signoff run --release passed at both levels; main configurations passed on the same layouts
 density-r05,2026-12-27,both,signoff,,,,,,,,density rules on release 1.5: TM2.c fails at both levels and TM1.c in the lane; top Metal1 to Metal5 36.60% to 44.38%; TopMetal1 37.21%; lane as release 1.4
 grade-r01,2026-12-27,both,trial,-0.744,-97.249,0.000,,,75183,449011,release 1.5's final layouts timed at 9.091 ns before any change: flat 324 failing setup endpoints (worst -0.744 operand to product), lane alone 142 (worst -0.823 capture from the top), top with lane views 12 (worst -0.613 header); hold met
+grade-r02,2026-12-27,both,bench,,,,,,,,release 1.5's bench at 9.091 ns: 11 of 12 runs pass in both simulators; bypass fails from about 9.02 to 9.11 ns by its spectrum's alignment with the frames; offload 7591 cycles
+grade-r03,2026-12-27,sst_lane,global_route,,,,13438,,12225,201707,all three datapath groups bounded at 7.0 ns in synthesis: products shared across bands; global route overflows beside macro 2
+grade-r03,2026-12-27,sst_lane,global_route,,,,2798,,12443,203137,products alone bounded at 7.0 ns: 339 nets cross beside macro 2 on 305 tracks; global route overflows
+grade-r03,2026-12-27,sst_lane,final,0.185,0.000,0.115,0,0,13020,213388,Im cross products built apart: 291 nets cross; rows 26/29/16; band 2 77.2%
+grade-r03,2026-12-27,sst_lane,global_route,,,,8243,,,200740,Im multipliers kept in the main region: band 2 63.6%; the main region's spine overflows
+grade-r03,2026-12-27,sst_lane,global_route,,,,5503,,,,one Im multiplier kept in the main region: overflows
+grade-r03,2026-12-27,sst_lane,signoff,0.321,,0.135,,0,13679,217684,rows 26/28/17: band 2 74.3%; SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns
+grade-r03,2026-12-27,ullapool_sst,signoff,0.453,,0.116,,0,22613,449599,SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns; flat with fill +0.160 setup +0.064 hold; 73.18 mW at 110 MHz
