@@ -107,4 +107,4 @@ grade-r03,2026-12-27,sst_lane,global_route,,,,8243,,,200740,Im multipliers kept 
 grade-r03,2026-12-27,sst_lane,global_route,,,,5503,,,,one Im multiplier kept in the main region: overflows
 grade-r03,2026-12-27,sst_lane,signoff,0.321,,0.135,,0,13679,217684,rows 26/28/17: band 2 74.3%; SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns
 grade-r03,2026-12-27,ullapool_sst,signoff,0.453,,0.116,,0,22613,449599,SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns; flat with fill +0.160 setup +0.064 hold; 73.18 mW at 110 MHz
-grade-r04,2026-12-27,both,signoff,0.453,,0.116,,0,75329,449599,make signoff from a clean checkout of f718b1b in 73 min 17 s: every step but check-handoff passed; OPEN at 9.091 ns (bench bypass), PASS at 10.0 ns; --release PASS at both levels at 10.0 ns
+grade-r04,2026-12-27,both,signoff,0.453,,0.116,,0,77329,449599,make signoff from a clean checkout of f718b1b in 73 min 17 s: every step but check-handoff passed; OPEN at 9.091 ns (bench bypass), PASS at 10.0 ns; --release PASS at both levels at 10.0 ns
