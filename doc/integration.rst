@@ -59,19 +59,22 @@ changes at the chip, from the working tree's layouts and own checks
 
 The requirements' port delays are unchanged in nanoseconds, so the
 filterbank, the beamformer and the MAC see the same budgets at either
-period. ``check-handoff`` fails on these layouts on two ports alone. The
-abstract and GDS agree with the layout, and every other port's timing views
-and numbered budgets agree with flat timing and sign-off within 10 ps, but
-the views give ``tx_axis_tvalid`` and ``tx_axis_tlast`` their late arcs
-from net_clk 71 ps later than flat timing at the slow corner (3.926 against
-3.855 ns for ``tx_axis_tvalid``) and 50 ps later at the typical one. Two
-net_clk registers reach each of these ports: ``u_tx_fifo.rd_empty_q`` gives
-the worst slack in flat timing and ``u_reset_sync.net_flush`` the latest
-arrival, 0.07 ns later, but with more clock reconvergence credit (flat, slow
-corner: 3.899 ns and +0.540 ns against 3.968 ns and +0.593 ns). A timing view
-carries no reconvergence credit, so its arc follows the latest arrival. The
-views err on the late side there: the chip sees these two outputs up to
-71 ps later than they are.
+period. On release 1.6's layouts of commit 92e222e ``check-handoff`` first
+failed on two ports alone: the views gave ``tx_axis_tvalid`` and
+``tx_axis_tlast`` their late arcs from net_clk 71 ps later than flat timing
+at the slow corner (3.926 against 3.855 ns for ``tx_axis_tvalid``) and 50 ps
+later at the typical one, and their numbered budgets left them 69 ps and
+49 ps short of their sign-off slack. Two net_clk registers reach each of
+these ports: ``u_tx_fifo.rd_empty_q`` gives the worst slack and
+``u_reset_sync.net_flush`` the latest arrival, 0.069 ns later, but with
+0.121 ns more clock reconvergence credit (flat, slow corner: +0.540 ns
+against +0.593 ns). A timing view carries no reconvergence credit, so its
+arc follows the latest arrival, and one number per port can carry only one
+credit. The check now takes its flat figures with the credit off, as the
+views have none, and the numbers fold in the credit that gives each port its
+sign-off slack (below). On the same layouts the check then passed, with the
+largest gap 3.0 ps in the views and 0.1 ps in the budgets, and its damaged
+twin failed as it must.
 
 Release 1.5
 -----------
@@ -369,8 +372,11 @@ number is therefore the budget moved by the late or the early arrival:
 The credit is the pessimism that the timer removes on the part of the clock
 tree that an output's launching register shares with the reference register.
 It depends on the launching register, so the output numbers differ from port
-to port, by a credit of 0.037 to 0.375 ns at the slow corner and 0.014 to
-0.175 ns at the fast corner. Inputs, and ports that have no path in a mode,
+to port. Where a port has several registers, the credit folded in is the
+port's worst slack with the credit less its worst slack without it, so that
+the number gives the port its sign-off slack whichever register arrives
+latest. The credits range from 0.037 to 0.375 ns at the slow corner and from
+0.014 to 0.175 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and

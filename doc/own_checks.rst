@@ -529,7 +529,16 @@ time it. Each figure counts from the clock edge at the block's clock pin,
 and the launch time at an input is taken off, so the port budgets and their
 reference registers drop out. Setup is the period less the slack, hold the
 slack's complement, and clock-to-output the arrival at the port, each at
-the worst path.
+the worst path. A timing view has one arc for each port and clock and no
+clock reconvergence credit, so its arc follows the port's latest register,
+while flat timing credits each path with the part of the tree that its
+register shares with the budget's reference register. Flat figures are
+therefore taken with the credit switched off in the timer, and the port
+slacks with it on. On release 1.6's layouts of commit 92e222e the views gave
+``tx_axis_tvalid`` and ``tx_axis_tlast`` late arcs 71 ps after the flat
+figure of the worst path (slow corner), whose register,
+``u_tx_fifo.rd_empty_q``, arrives 0.07 ns before ``u_reset_sync.net_flush``
+but earns 0.121 ns less credit; with the credit off the gap fell to 2 ps.
 
 For the numbered constraints the same script times the top as the sign-off
 times it, with the final netlist, the top's parasitics of the corner and the
@@ -540,7 +549,13 @@ lanes as macros. The top is timed once under the sign-off constraints, which
 pick their reference registers in that session, and once under the numbered
 ones, and the worst slack of every port at each clock is recorded for setup
 and for hold. A port that has a slack under one set of constraints and not
-under the other fails. The numbers are written to 0.1 ps. On the
+under the other fails. The numbers are written to 0.1 ps. The credit folded
+into an output's number is the port's worst slack with the credit less its
+worst slack without it, which gives the port its sign-off slack even where
+the latest register is not the one with the least slack; before release
+1.6 it was the credit of the worst path alone, and on the layouts of commit
+92e222e the numbers left ``tx_axis_tvalid`` and ``tx_axis_tlast`` 69 ps
+short of their sign-off slack (slow corner). On the
 layouts of release 1.0 the largest gap was 0.4 ps, and on those of release
 1.1 it was 0.1 ps (runs/release-1.1.rst). Every run reads its
 constraints strictly: a line that the timer cannot parse, a port or pin that

@@ -42,11 +42,14 @@ proc reference_of {clock} {
     return [list [get_full_name $pin] $early $late]
 }
 
-# Find the worst sign-off path of a port
-# Returns the pessimism that the timer removes on the clock path shared with the reference register, in ns and
-# as a credit to the port, or an empty string when the port has no path of this clock. An output path must end
-# on the reference register.
-proc port_credit {port direction side clock reference} {
+# Find the credit of a port
+# The credit is the pessimism that the timer removes on the clock path that a register shares with the reference
+# register. It differs from one register of a port to another, and a number holds one credit for the port, so the
+# credit folded in is the one that gives the port its sign-off slack: the port's worst slack with the credit less
+# its worst slack without it. Where the latest register also earns the most credit, that is the credit of the worst
+# path. Returns it in ns as a credit to the port, or an empty string when the port has no path of this clock. An
+# output path must end on the reference register.
+proc worst_own_path {port direction side clock reference} {
     if {$direction eq "input"} {
         set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
     } else {
@@ -63,8 +66,47 @@ proc port_credit {port direction side clock reference} {
         }
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
     }
-    if {$worst eq ""} { return "" }
-    return [expr {($side eq "max" ? 1 : -1) * [$worst crpr] * 1e9 + 0.0}]
+    return $worst
+}
+
+# The slacks without the credit are taken for every port at once, because each switch of the credit times the
+# block again.
+proc slacks_without_credit {} {
+    set ::sta_crpr_enabled 0
+    if {$::sta_crpr_enabled} { check_fail "the timer keeps the reconvergence credit on" }
+    set ::without_credit {}
+    foreach port [get_ports *] {
+        set direction [get_property $port direction]
+        foreach side {max min} {
+            if {$direction eq "input"} {
+                set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            } else {
+                set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            }
+            foreach path $paths {
+                set own [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+                if {$own eq ""} continue
+                set key [list [get_full_name $port] $side [get_name $own]]
+                set slack [get_property $path slack]
+                if {![dict exists $::without_credit $key] || $slack < [dict get $::without_credit $key]} {
+                    dict set ::without_credit $key $slack
+                }
+            }
+        }
+    }
+    set ::sta_crpr_enabled 1
+    if {!$::sta_crpr_enabled} { check_fail "the timer keeps the reconvergence credit off" }
+}
+
+proc port_credit {port direction side clock reference} {
+    set with [worst_own_path $port $direction $side $clock $reference]
+    if {$with eq ""} { return "" }
+    if {![info exists ::without_credit]} { slacks_without_credit }
+    set key [list [get_full_name $port] $side $clock]
+    if {![dict exists $::without_credit $key]} { check_fail "[lindex $key 0] has no $side path of $clock without the reconvergence credit" }
+    set credit [expr {[get_property $with slack] - [dict get $::without_credit $key]}]
+    if {$credit < -1e-6} { check_fail "[lindex $key 0] loses $side slack to the reconvergence credit" }
+    return [expr {max(0.0, $credit)}]
 }
 
 # Number one budget

@@ -69,6 +69,13 @@ proc figure {port clock kind value} {
 }
 
 # Measure the stream and AXI ports
+# A timing view has one arc per port and clock, with no clock reconvergence credit, so it gives the latest
+# arrival and the largest setup over all the port's registers. Flat timing credits each path with the clock
+# tree that its register shares with the budget's reference register, and its worst path can start at another
+# register than the latest one. The flat figures are therefore taken with the credit off, as a view has none;
+# the port slacks below are taken with it on, as sign-off times them.
+if {$view eq "flat"} { set ::sta_crpr_enabled 0 }
+if {$view eq "flat" && $::sta_crpr_enabled} { check_fail "the timer keeps the reconvergence credit on" }
 set pattern {fb_* bf_* tx_axis_* rx_axis_*}
 set inputs [get_ports -filter "direction == input" $pattern]
 set outputs [get_ports -filter "direction == output" $pattern]
@@ -98,6 +105,8 @@ foreach port $outputs {
     }
 }
 if {$measured == 0} { check_fail "no port path is timed in mode $mode" }
+set ::sta_crpr_enabled 1
+if {!$::sta_crpr_enabled} { check_fail "the timer keeps the reconvergence credit off" }
 
 # Record the slack of every port
 # Each port is timed at its worst path of each clock, under whatever budgets the constraints give it.
