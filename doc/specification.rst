@@ -217,13 +217,13 @@ enable, so every bank shifts with its chain. A gated bank has no load enable.
 Its flops take their next value at every edge of the gated clock, and the
 gate opens only in a cycle that loads the bank.
 
-In each lane the readout FIFO holds ``READOUT_DEPTH`` (5) entries of 160 bits,
+In each lane the readout FIFO holds ``READOUT_DEPTH`` (4) entries of 160 bits,
 which load only while a bank drains. Each entry is one bank, except the head,
 which is split into two banks of 80 bits because its high half also loads on
 the first step of a pop. A pop leaves in two steps. The first moves the head's
 low half into its high half, and the second (the shift, ``low_half_q``) moves
 every entry down by one word. The FIFO's count and flags load every cycle and
-stay on the lane clock. You find the six gates of a lane as the
+stay on the lane clock. You find the five gates of a lane as the
 ``sg13g2_slgcp_1`` cells under ``u_fifo``.
 
 .. list-table::
@@ -294,7 +294,7 @@ stay on the lane clock. You find the six gates of a lane as the
      - 73
      - ``emit``
 
-The four lanes hold 24 local gates in front of 3,200 flops. The TX FIFO rows
+The four lanes hold 20 local gates in front of 2,560 flops. The TX FIFO rows
 take their clock from the offload branch, so a row's clock passes the
 regional gate and then its own. The RX FIFO rows hang on the ``net_clk``
 root.

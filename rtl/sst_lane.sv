@@ -1,7 +1,7 @@
 // Ullapool-SST lane
 
 module sst_lane #(
-    parameter int READOUT_DEPTH = 5
+    parameter int READOUT_DEPTH = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
