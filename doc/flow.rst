@@ -25,12 +25,12 @@ Outline
      - Size
      - Derivation
    * - Die
-     - 779.52 x 2211.30 um
+     - 779.52 x 2177.28 um
      - core plus 1.92 um (4 sites) on the west and east and 3.78 um (one
        row) on the south and north
    * - Core
-     - 775.68 x 2203.74 um
-     - 1616 sites of 0.48 um by 583 rows of 3.78 um
+     - 775.68 x 2169.72 um
+     - 1616 sites of 0.48 um by 574 rows of 3.78 um
    * - Macro slot
      - 102 rows (385.56 um)
      - the macro is 685.49 x 385.37 um, so every macro starts on a row edge
@@ -38,10 +38,10 @@ Outline
      - 90.19 um
      - core width less the macro width
    * - Main region
-     - 26 rows (98.28 um)
+     - 18 rows (68.04 um)
      - from the core's south edge to macro 0
    * - Band 1
-     - 28 rows (105.84 um)
+     - 27 rows (102.06 um)
      - between macros 1 and 2
    * - Band 2
      - 17 rows (64.26 um)
@@ -50,14 +50,20 @@ Outline
      - 5.0 um across, 3.78 um along the column
      - rows are cut back by this much round every macro
 
-The heights add up as 26 + 28 + 17 + 5 x 102 + 2 = 583 rows, and the die
-takes 1,723,752 um2 against the specification's goal of at most 1,740,000 um2.
+The heights add up as 18 + 27 + 17 + 5 x 102 + 2 = 574 rows, and the die
+takes 1,697,233 um2 against the specification's goal of at most 1,740,000 um2.
 Release 1.4 took three rows from the bands when the readout FIFO's local gates
 removed its hold multiplexers, so that the lane still places at 52% within one
 row (runs/lane-r13.rst). Band 2's rows between macros 3 and 4 were then 75.4%
 full, over the floorplan check's 70%. Release 1.6 moves one row from band 1 to
 band 2, which its Im cross products, built apart, let the spine beside macro 2
 route, and band 2 is 74.3% full. That miss stands in ``signoff/pending``.
+Release 1.6 then set ``READOUT_DEPTH`` to 4, and the lane placed 48.0% on
+that outline. The main region gave eight rows and band 1 one: at 17 rows
+the main region's nets to the spine overflowed the global route, and at 19
+rows with band 1 at 26 the lane's clock insertion reached 1.869 ns, over the
+flow's 1.8 ns. At 18 + 27 + 17 the lane places at 51.6% and band 2 is again
+74.3% full (runs/grade-r05.rst).
 Macros 0 and 1,
 and macros 2 and 3, stand back to back with one row between them, because their
 Metal4 pins need 0.21 um and their n-wells 1.8 um of space
@@ -151,10 +157,12 @@ the halo (runs/lane-r10.rst):
 
 At 88 um the flow's global route after the clock tree left 1,379 gcell edges
 without a free track, and at 90 um none. The main region took 26 rows, which
-brings the use of the rows outside the macros to the target. The heights of
+brought the use of the rows outside the macros to the target (18 rows since
+release 1.6's readout depth of 4). The heights of
 the bands are those of lane-r07 less two rows of band 1 (runs/lane-r09.rst).
 
-Each region's use is measured on the placed lane by the floorplan check:
+Each region's use is measured on the placed lane by the floorplan check
+(release 1.6, runs/grade-r05.rst):
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +172,25 @@ Each region's use is measured on the placed lane by the floorplan check:
      - Rows (um2)
      - Use
    * - Main region
-     - 43,488
-     - 73,623
-     - 59.1%
+     - 28,951
+     - 50,166
+     - 57.7%
    * - Band 1
-     - 49,751
-     - 72,552
-     - 68.6%
+     - 42,907
+     - 64,779
+     - 66.2%
    * - Band 2
-     - 27,882
-     - 41,458
-     - 67.3%
+     - 28,880
+     - 38,867
+     - 74.3%
    * - Spine
-     - 84,908
-     - 180,697
-     - 47.0%
+     - 86,041
+     - 179,333
+     - 48.0%
 
-The cells take 206,029 um2 of the 397,357 um2 outside the macro footprints,
-which is 51.9%. The outline moves in whole rows, and one row across the core
-is 0.74% of the area outside the macros, so the floorplan check accepts 52%
+The cells take 186,778 um2 of the 362,172 um2 outside the macro footprints,
+which is 51.6%. The outline moves in whole rows, and one row across the core
+is 0.80% of the area outside the macros, so the floorplan check accepts 52%
 within that share and no region above 70%. Note that the outline must be sized
 again if the RTL grows or ``READOUT_DEPTH`` changes.
 
@@ -370,7 +378,8 @@ The logic cells, the tie cells and the tie nets are under ``dont_touch``. The
 flops are not, because the tree builder must reach them. They hang on the net
 of ``clk`` and take ``scan_en``, so the register tree clocks them and the
 stitch puts them into the chains with the other flops. The lane then has
-1,670 scan flops, 417 or 418 to a chain.
+1,511 scan flops, 377 or 378 to a chain (1,670 before release 1.6's readout
+depth of 4).
 
 .. list-table::
    :header-rows: 1
@@ -384,17 +393,18 @@ stitch puts them into the chains with the other flops. The lane then has
      - 30.24, 18.90
    * - ``band1``, ``band2``
      - middle of band 1 and band 2
-     - 320.16, 926.10 and 320.16, 1791.72
+     - 320.16, 895.86 and 320.16, 1750.14
    * - ``spine0``, ``spine1``, ``spine3``, ``spine4``
      - east edge of the spine, beside the middle of macros 0, 1, 3 and 4
-     - 737.76, and 294.84, 684.18, 1572.48, 2026.08
+     - 737.76, and 264.60, 653.94, 1534.68, 1980.72
    * - ``spine2``
      - east edge of the spine, low beside macro 2, clear of the most
        crowded part of the global route
-     - 737.76, 1028.16
+     - 737.76, 990.36
 
-The clusters take 2,119 um2, which is 0.53 points of the use outside the
-macros, so they leave little of the floorplan check's 0.74 points. The use at
+The clusters take 2,119 um2, which is 0.59 points of the use outside the
+macros on release 1.6's outline, so they leave little of the floorplan
+check's 0.80 points (0.53 of 0.74 before). The use at
 placement also moves with the places of the clusters, because they change
 global placement and the repair after it. Ten trial layouts that differed only
 in those places placed at 52.05 to 53.17%, and four of them missed the check.
@@ -489,8 +499,8 @@ Clock tree
 ----------
 
 The clock enters at pin ``clk`` in the middle of the south edge. From there
-the lane has three branches. The register tree clocks 871 of the 1,671 flops,
-16 of them spare, the gated branch the readout FIFO's 800 flops behind six
+the lane has three branches. The register tree clocks 871 of the 1,511 flops,
+16 of them spare, the gated branch the readout FIFO's 640 flops behind five
 gates, and the macro branch the ten clock pins (``A_CLK`` and
 ``B_CLK``) of the five macros. The macro branch starts at its own buffer (``sg13g2_buf_8``) two rows
 above the clock pin, on the net of the pin itself, so it never passes through
@@ -503,11 +513,11 @@ trees first and then moves the root's input back to the clock pin's net.
 Gated branch
 ~~~~~~~~~~~~
 
-The readout FIFO's six banks each have a latch-based gate of their own
+The readout FIFO's five banks each have a latch-based gate of their own
 (specification, local gating). Left to the tree builder, a gate is taken
 for a sink and hung on a leaf, which clocks its bank a gate and a whole tree
 late. The script therefore places each gate at the centre of its bank and
-gives the six gates a buffer of their own (``sg13g2_buf_8``) on the clock
+gives the five gates a buffer of their own (``sg13g2_buf_8``) on the clock
 pin's net, beside the macro branch's root. The tree builder grows a tree
 behind each gate and none on the gates' own net, so the buffer drives the
 gates directly, and its input is moved back to the clock pin with the macro

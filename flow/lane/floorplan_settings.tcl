@@ -9,8 +9,8 @@ set row_height 3.78
 set edge_margin_x 1.92
 set edge_margin_y 3.78
 set spine_width 90
-set main_rows 26
-set band1_rows 28
+set main_rows 18
+set band1_rows 27
 set band2_rows 17
 
 # Macro column
@@ -66,11 +66,11 @@ set strap5_offset 6.0
 set spare_cluster_width 40
 set spare_clusters {
     main     30.0   4
-    band1   320.0 244
-    band2   320.0 471
-    spine0  737.6  77
-    spine1  737.6 180
-    spine2  737.6 270
-    spine3  737.6 414
-    spine4  737.6 532
+    band1   320.0 236
+    band2   320.0 462
+    spine0  737.6  69
+    spine1  737.6 172
+    spine2  737.6 261
+    spine3  737.6 405
+    spine4  737.6 523
 }
