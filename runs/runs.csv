@@ -108,3 +108,11 @@ grade-r03,2026-12-27,sst_lane,global_route,,,,5503,,,,one Im multiplier kept in 
 grade-r03,2026-12-27,sst_lane,signoff,0.321,,0.135,,0,13679,217684,rows 26/28/17: band 2 74.3%; SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns
 grade-r03,2026-12-27,ullapool_sst,signoff,0.453,,0.116,,0,22613,449599,SIGNOFF OPEN at 9.091 ns (bench bypass and the checks that need it); SIGNOFF PASS at 10.0 ns; flat with fill +0.160 setup +0.064 hold; 73.18 mW at 110 MHz
 grade-r04,2026-12-27,both,signoff,0.453,,0.116,,0,77329,449599,make signoff from a clean checkout of f718b1b in 73 min 17 s: every step but check-handoff passed; OPEN at 9.091 ns (bench bypass), PASS at 10.0 ns; --release PASS at both levels at 10.0 ns
+grade-r05,2026-12-27,sst_lane,final,0.204,0.000,0.113,,,,,READOUT_DEPTH 4 on rows 26/28/17: placed 48.00%
+grade-r05,2026-12-27,sst_lane,global_route,,,,3297,,,,READOUT_DEPTH 4 on rows 17/27/17: 295 nets across 212 tracks under macro 0; stopped
+grade-r05,2026-12-27,sst_lane,final,0.229,0.000,0.112,,,,,READOUT_DEPTH 4 on rows 22/27/17: placed 49.87%
+grade-r05,2026-12-27,sst_lane,final,0.177,0.000,0.115,,,,,READOUT_DEPTH 4 on rows 20/27/17: placed 50.54%
+grade-r05,2026-12-27,sst_lane,final,0.149,0.000,0.118,,,12471,199749,READOUT_DEPTH 4 on rows 19/26/17: placed 51.73%; band 2 76.5%; insertion 1.869 ns over 1.8
+grade-r05,2026-12-27,sst_lane,final,0.159,0.000,0.116,,0,12487,199139,READOUT_DEPTH 4 on rows 18/27/17: placed 51.57%; band 2 74.3%; insertion 1.796 ns; taken
+grade-r05,2026-12-27,ullapool_sst,final,0.43,0.000,0.11,,0,22866,452324,on the lane of rows 18/27/17: die 3269.76 x 2422.98 um
+grade-r05,2026-12-27,sst_lane,signoff,0.234,,0.139,,0,12487,199139,SIGNOFF PASS at 9.091 ns (29 checks)
