@@ -651,7 +651,9 @@ and G2 and G3 in release 1.6, which runs core_clk at 9.091 ns.
      - the trial table of release 1.5 at 9.091 ns (runs/grade-r01.rst), the
        multiplier forms measured and each fix's predicted and measured slack
        (runs/grade-r03.rst): operand to product -0.744 to +0.293 ns flat,
-       lane cells 13,241 to 13,679, standard cells 73.18 mW at 110 MHz
+       lane cells 13,241 to 13,679, standard cells 73.18 mW at 110 MHz; on
+       the final layouts with the readout depth of 4 (runs/grade-r05.rst)
+       +0.272 ns flat, 12,487 cells a lane, 73.26 mW
    * - G3
      - Removing the operand hold multiplexer would spend the power headroom,
        because it saves 1.66 mW at 100 MHz.
@@ -660,4 +662,6 @@ and G2 and G3 in release 1.6, which runs core_clk at 9.091 ns.
        2.991 ns for the lane.
      - the split in the lane's constraints and configuration (flat +0.188 ns
        into the lanes before, +0.390 ns after), and the power breakdown at
-       110 MHz (73.18 mW, idle 12.3%, runs/grade-r03.rst)
+       110 MHz (73.18 mW, idle 12.3%, runs/grade-r03.rst; on the final
+       layouts +0.437 ns flat into the lanes, 73.26 mW, idle 12.1%,
+       runs/grade-r05.rst)

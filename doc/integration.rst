@@ -13,15 +13,16 @@ Figures come from the layouts of release 1.5 and from the project's own
 checks on them, in the release run (runs/release-1.5.rst), where not named
 as release 1.4's or release 1.6's.
 
-Release 1.6 (not yet released)
-------------------------------
+Release 1.6
+-----------
 
 Release 1.6 is a 110 MHz speed grade: core_clk may run at 9.091 ns, and the
 same layouts are signed off at the requirements' 10.0 ns as well. It is a
 revision of every layer of both levels, with the function, ports and pin
-order of release 1.5; the outlines of both levels are release 1.5's. What
-changes at the chip, from the working tree's layouts and own checks
-(runs/grade-r03.rst):
+order of release 1.5. The readout FIFO holds 4 words instead of 5, which the
+chip does not see, and both outlines are lower: the lane by nine rows
+(34.02 um) and the top with it. What changes at the chip, from the layouts
+and own checks of runs/grade-r05.rst:
 
 .. list-table::
    :header-rows: 1
@@ -32,21 +33,25 @@ changes at the chip, from the working tree's layouts and own checks
    * - core_clk period
      - 10.0 ns
      - 9.091 ns at most, 10.0 ns signed off too
+   * - Die
+     - 3,269.76 x 2,457.00 um
+     - 3,269.76 x 2,422.98 um; every pin of the west, south and east edges
+       at its place
    * - core_clk insertion, slow / fast
      - 3.719 / 1.569 ns
-     - 3.702 / 1.567 ns
+     - 3.735 / 1.593 ns
    * - core_clk skew, lane / block, slow corner
      - 0.402 / 0.563 ns
-     - 0.487 / 0.605 ns
+     - 0.447 / 0.599 ns
    * - net_clk insertion, slow / fast
      - 2.009 / 0.849 ns
-     - 1.997 / 0.820 ns
+     - 2.044 / 0.844 ns
    * - Standard-cell power at full load, typical corner
      - 67.55 mW at 100 MHz
-     - 73.18 mW at 110 MHz, 66.81 mW at 100 MHz
+     - 73.26 mW at 110 MHz, 66.88 mW at 100 MHz
    * - Idle to full
      - 12.2%
-     - 12.3%
+     - 12.1% at 110 MHz, 12.4% at 100 MHz
    * - Offload, core_clk cycles
      - 6,907 at 100 MHz
      - 7,591 at 110 MHz, 6,907 at 100 MHz
@@ -74,7 +79,9 @@ credit. The check now takes its flat figures with the credit off, as the
 views have none, and the numbers fold in the credit that gives each port its
 sign-off slack (below). On the same layouts the check then passed, with the
 largest gap 3.0 ps in the views and 0.1 ps in the budgets, and its damaged
-twin failed as it must.
+twin failed as it must. On the final layouts of release 1.6
+(runs/grade-r05.rst) it passes with the largest gap 7.0 ps in the views
+(``rx_axis_tready``, shift mode, slow corner) and 0.1 ps in the budgets.
 
 Release 1.5
 -----------
@@ -375,8 +382,8 @@ It depends on the launching register, so the output numbers differ from port
 to port. Where a port has several registers, the credit folded in is the
 port's worst slack with the credit less its worst slack without it, so that
 the number gives the port its sign-off slack whichever register arrives
-latest. The credits range from 0.037 to 0.375 ns at the slow corner and from
-0.014 to 0.175 ns at the fast corner. Inputs, and ports that have no path in a mode,
+latest. On release 1.6's layouts the credits range from 0.036 to 0.190 ns at
+the slow corner and from 0.013 to 0.166 ns at the fast corner. Inputs, and ports that have no path in a mode,
 get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and

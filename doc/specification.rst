@@ -418,9 +418,10 @@ overflowed the global route. Release 1.3 ordered the band's regions by the
 nets between them and narrowed the merged readout to 80 bits (runs/band-r01.rst).
 Release 1.4's local gates took the held banks' multiplexers out, the lane lost
 three band rows and the band four rows, and the header words moved into the
-header unit so that 56 rows route (runs/lane-r13.rst, runs/top-r12.rst). The
-lane holds about 13,200 placed cells against the estimated 16,000, while the
-top holds about 22,200 against 10,000.
+header unit so that 56 rows route (runs/lane-r13.rst, runs/top-r12.rst). With
+release 1.6's readout depth of 4 the lane holds 12,487 placed cells against
+the estimated 16,000, while the top holds 22,866 against 10,000; the block's
+72,814 lie nearer the planned 74,000 than depth 5's 77,329 (runs/grade-r05.rst).
 
 Spare cells and metal fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,12 +82,15 @@ Clocks and drive
 
 core_clk takes its period from ``+period_ns`` and net_clk runs at 6.4 ns.
 Sign-off appends the design file's period: 9.091 ns under the main
-configurations and 10.0 ns under the 100 MHz ones. At 9.091 ns the ``bypass``
-run fails its wait for a frame that waits for data, because the spectrum
-valid in every cycle that it asks for begins just after the lanes have read a
-whole packet, so no frame is in flight to starve. It fails so from about 9.02
-to 9.11 ns and passes at 9.0, 9.2 and 10.0 ns; the other eleven runs pass at
-9.091 ns (runs/grade-r02.rst).
+configurations and 10.0 ns under the 100 MHz ones. The ``bypass`` run
+waits for a frame that waits for data while the spectrum valid in every
+cycle that it asks for takes the read port, and whether a frame is in flight
+then depends on the period. With a readout FIFO of 5 words the spectrum began
+just after the lanes had read a whole packet from about 9.02 to 9.11 ns, so
+no frame was in flight to starve and the run failed there, while it passed at
+9.0, 9.2 and 10.0 ns (runs/grade-r02.rst). With release 1.6's 4 words every
+run passes at 9.091 and 10.0 ns; swept from 8.5 to 13.0 ns in steps of
+2 ps, ``bypass`` fails from 9.234 to 9.312 ns alone (runs/grade-r05.rst).
 ``scan_en`` and ``scan_in`` stay 0, and so do scan_clk and ``test_mode`` except
 in the scan capture of the ``config`` run. net_clk starts at an odd multiple of 0.1 ns, so
 its edges never meet a core_clk edge and both sides sample cleanly. The bench
