@@ -185,6 +185,42 @@ product +0.272 ns, ports +0.283 ns, drain and readout +0.395 ns, term
 and header +0.454 ns, gate enables +0.528 ns, macro read into rd_q
 +0.792 ns.
 
+Hold cells between banks
+------------------------
+
+The local gates were not moved toward the leaves in this run either.
+``scripts/hold_banks.tcl`` sorts the delay cells that
+``scripts/hold_cells.tcl`` counts by the clocks of the registers before and
+after each one, for a count to compare when they are. A register is gated
+when its clock pin leads back through buffers and inverters to a local gate
+(in the top, any gate but the regional ones in ``u_clock_ctrl``), and free
+otherwise; macros and lanes count as free. On the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Lane (769)
+     - Top (3,187)
+   * - gated, free
+     - 159
+     - 712
+   * - free, gated
+     - 21
+     - 670
+   * - gated, gated of another gate
+     - 299
+     - 320
+   * - free, free
+     - 190
+     - 349
+   * - a port or registers of both kinds on one side
+     - 100
+     - 1,136
+
+The script ran outside ``make`` on both final databases, in the layout
+tool's session; it has no damaged twin, because it counts and does not judge.
+
 Own checks
 ----------
 
