@@ -116,3 +116,4 @@ grade-r05,2026-12-27,sst_lane,final,0.149,0.000,0.118,,,12471,199749,READOUT_DEP
 grade-r05,2026-12-27,sst_lane,final,0.159,0.000,0.116,,0,12487,199139,READOUT_DEPTH 4 on rows 18/27/17: placed 51.57%; band 2 74.3%; insertion 1.796 ns; taken
 grade-r05,2026-12-27,ullapool_sst,final,0.43,0.000,0.11,,0,22866,452324,on the lane of rows 18/27/17: die 3269.76 x 2422.98 um
 grade-r05,2026-12-27,sst_lane,signoff,0.234,,0.139,,0,12487,199139,SIGNOFF PASS at 9.091 ns (29 checks)
+release-1.6,2026-12-27,both,signoff,0.415,,0.116,,0,72814,452324,make signoff from a clean checkout of 027bf4f in 77 min 4 s: every step passed but the record of ullapool_sst-100mhz (lane power from a 9.091 ns lane release run started beside it); run again after the lane's 10.0 ns run it passed; --release PASS at both levels
