@@ -10,7 +10,8 @@ module sst_reset_sync (
     output logic core_net_down,
     output logic net_rst,
     output logic net_flush,
-    output logic net_close
+    output logic net_close,
+    output logic net_down_q
 );
 
     logic       core_pin_high;
@@ -87,11 +88,13 @@ module sst_reset_sync (
 
     // Close the ports before any flush or reset
     // net_close also covers the request itself and stays high one edge past net_rst, so the net logic is out of
-    // reset before the ports open.
+    // reset before the ports open. net_down_q is the same register for the net reset alone, so the transmit
+    // stream tells a net reset from a core reset by the request itself.
     always_ff @(posedge net_clk) begin
         net_rst <= net_rst_next;
         net_flush <= net_rst_next | core_down_seen;
         net_close <= net_req | net_rst | core_down_seen;
+        net_down_q <= net_req | net_rst;
     end
 
 endmodule

@@ -5,6 +5,7 @@ module sst_tx_stream (
     input  logic        rst,
     input  logic        scan_en,
     input  logic        close,
+    input  logic        net_down,
     input  logic [64:0] rd_data,
     input  logic        rd_empty,
     input  logic [4:0]  rd_count,
@@ -70,9 +71,10 @@ module sst_tx_stream (
     end
 
     // Drop tvalid at once on a net reset
-    // Both resets raise close, but only a core reset flushes this side of the FIFO, which then reads empty.
-    // A close with the FIFO still live comes from a net reset, which resets the MAC and its open frame too.
-    assign drop = close & ~rd_empty;
+    // Both resets raise close. net_down comes from the net reset request alone and rises with close, so on a
+    // net reset, which resets the MAC and its open frame too, tvalid falls with rx_axis_tready whatever the
+    // FIFO holds. On a core reset alone the presented beat is completed and the frame ended with a zero beat.
+    assign drop = net_down;
 
     assign tx_axis_tvalid = beat_valid & ~drop;
     assign tx_axis_tdata = beat_data;

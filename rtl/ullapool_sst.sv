@@ -43,6 +43,7 @@ module ullapool_sst (
     logic         net_rst;
     logic         net_flush;
     logic         net_close;
+    logic         net_down_q;
     logic [3:0]   lane_rst_n;
 
     logic [8:0]   s1_subband;
@@ -151,7 +152,8 @@ module ullapool_sst (
         .core_net_down(core_net_down),
         .net_rst(net_rst),
         .net_flush(net_flush),
-        .net_close(net_close)
+        .net_close(net_close),
+        .net_down_q(net_down_q)
     );
 
     // Register the lane resets
@@ -387,6 +389,7 @@ module ullapool_sst (
         .rst(net_rst),
         .scan_en(scan_en),
         .close(net_close),
+        .net_down(net_down_q),
         .rd_data(tx_rd_data),
         .rd_empty(tx_rd_empty),
         .rd_count(tx_rd_count),
