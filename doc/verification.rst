@@ -354,9 +354,10 @@ no control output is unknown after reset (R1, R9).
      - R1, R6
    * - ``idle``
      - Reset, a configuration that enables all lanes, then 2,500 cycles with
-       ``fb_valid`` low, ``fb_data`` and ``fb_subband`` constant and no
-       receive traffic. Checks the pass-through and that no frame is sent.
-       This run gives the idle activity for power.
+       ``fb_valid`` low and no receive traffic, while ``fb_sync``,
+       ``fb_subband`` and ``fb_data`` take new random values in every cycle,
+       as in the invalid cycles of a spectrum. Checks the pass-through and
+       that no frame is sent. This run gives the idle activity for power.
      - Pass-through
      - R6
    * - ``config``

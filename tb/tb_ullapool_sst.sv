@@ -529,8 +529,9 @@ module tb_ullapool_sst;
 
     case (stream_mode)
       STREAM_OFF: begin
-        subband = idle_subband;
-        data = idle_data;
+        // No valid sample set, while fb_sync, fb_subband and fb_data change in every cycle as in the
+        // invalid cycles of a spectrum
+        sync = 1'($urandom);
       end
       STREAM_NOSYNC: begin
         // The first sample set that the block must pass after a core reset is always valid
@@ -1416,7 +1417,7 @@ module tb_ullapool_sst;
   task automatic run_idle();
     begin_run(5'd7, 30, 40, STREAM_OFF);
     configure(make_config(4'hf, 16'h0701), "all lanes");
-    note("idle for 2500 cycles");
+    note("idle for 2500 cycles, fb_valid low while fb_sync, fb_subband and fb_data change in every cycle");
     core_cycles(2500);
   endtask
 
