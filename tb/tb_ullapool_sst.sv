@@ -201,6 +201,23 @@ module tb_ullapool_sst;
   bit abort_window;
   bit abort_short_seen;
 
+  // Transmit port at a net reset: the case watched, and what the port showed from the fall of net_rst_n.
+  // Edges are the net_clk rising edges counted from the fall, and a value seen after edge k is sampled
+  // on the falling edge that follows it.
+  bit tx_ready_in_net_reset;
+  string close_case;
+  bit close_fall_valid;
+  int close_tx_low_from;
+  int close_rx_low_from;
+  int close_late_edge;
+  logic close_late_last;
+  logic [31:0] close_late_data;
+  int close_late_taken;
+  int close_cases_judged;
+  int close_cases_failed;
+  real close_fall_ns;
+  string close_results[$];
+
   // Receive driver and monitor
   sst_rx_frame rx_queue[$];
   sst_rx_frame rx_current;
@@ -344,6 +361,18 @@ module tb_ullapool_sst;
     tx_gaps_allowed = 1'b0;
     abort_window = 1'b0;
     abort_short_seen = 1'b0;
+    tx_ready_in_net_reset = 1'b0;
+    close_case = "";
+    close_fall_valid = 1'b0;
+    close_tx_low_from = 0;
+    close_rx_low_from = 0;
+    close_late_edge = -1;
+    close_late_last = 1'b0;
+    close_late_data = '0;
+    close_late_taken = 0;
+    close_cases_judged = 0;
+    close_cases_failed = 0;
+    close_fall_ns = 0.0;
     rx_current = null;
     rx_beat = 0;
     rx_wait = 0;
@@ -647,7 +676,8 @@ module tb_ullapool_sst;
     end else if (valid_run >= 5 && !tx_gaps_allowed) begin
       tx_gaps_allowed = 1'b1;
       note("five valid cycles in a row during the offload, gaps within frames allowed until it ends");
-      if (test_name != "bypass") fail("bench: five valid cycles in a row during an offload outside the bypass run");
+      if (test_name != "bypass" && test_name != "net_reset_tx")
+        fail("bench: five valid cycles in a row during an offload outside the bypass and net_reset_tx runs");
     end
     feed_valid = fb_valid;
     feed_sync = fb_sync;
@@ -833,6 +863,10 @@ module tb_ullapool_sst;
       ready = choose_ready();
       accepted = valid_now && ready;
       if (accepted) transmit_beat();
+    end else if (tx_ready_in_net_reset) begin
+      // A MAC that keeps tx_axis_tready high through its reset and discards what it takes
+      ready = 1'b1;
+      accepted = valid_now;
     end
     tx_axis_tready = ready;
     tx_prev_valid = valid_now;
@@ -840,6 +874,72 @@ module tb_ullapool_sst;
     tx_prev_data = tx_axis_tdata;
     tx_prev_keep = tx_axis_tkeep;
     tx_prev_last = tx_axis_tlast;
+  endfunction
+
+  // Net reset of a watched case: both ports must be closed from edge NET_CLOSE_CYCLES after the fall of
+  // net_rst_n to the end of the reset, so no transmit beat may be presented in that time. Called on every
+  // falling edge of net_clk, with the pin as it was before this edge drove it. The falling edge that raises
+  // the pin again still shows the port as the last edge of the reset left it, and ends the case.
+  function automatic void watch_close(bit pin_was_low);
+    int edges;
+    if (close_case == "" || !(pin_was_low || net_pin_low)) return;
+    edges = net_edges_since_fall;
+    if (!pin_was_low) begin
+      close_fall_ns = $realtime;
+      close_fall_valid = (tx_axis_tvalid === 1'b1);
+      close_tx_low_from = 0;
+      close_rx_low_from = 0;
+      close_late_edge = -1;
+      close_late_taken = 0;
+    end
+    if (tx_axis_tvalid !== 1'b0) begin
+      close_tx_low_from = edges + 1;
+      if (edges >= NET_CLOSE_CYCLES) begin
+        if (close_late_edge < 0) begin
+          close_late_edge = edges;
+          close_late_last = tx_axis_tlast;
+          close_late_data = tx_axis_tdata;
+        end
+        if (tx_axis_tready === 1'b1) close_late_taken++;
+      end
+    end
+    if (rx_axis_tready !== 1'b0) close_rx_low_from = edges + 1;
+    if (!net_pin_low) judge_close(edges);
+  endfunction
+
+  function automatic void judge_close(int last_edge);
+    string tx_text;
+    string rx_text;
+    string verdict;
+    bit bad;
+    bad = 1'b0;
+    if (close_tx_low_from > last_edge)
+      tx_text = $sformatf("tx_axis_tvalid still high after edge %0d, when net_rst_n rose", last_edge);
+    else
+      tx_text = $sformatf("tx_axis_tvalid low from edge %0d", close_tx_low_from);
+    if (close_rx_low_from > last_edge)
+      rx_text = $sformatf("rx_axis_tready still high after edge %0d, when net_rst_n rose", last_edge);
+    else
+      rx_text = $sformatf("rx_axis_tready low from edge %0d", close_rx_low_from);
+    if (close_late_edge >= 0) begin
+      bad = 1'b1;
+      fail($sformatf("net reset %s: tx_axis_tvalid high after edge %0d from the fall of net_rst_n, %0d at most allowed, presenting a beat with tx_axis_tlast %b and tx_axis_tdata %h%s; %s",
+                     close_case, close_late_edge, NET_CLOSE_CYCLES, close_late_last, close_late_data,
+                     close_late_taken > 0 ? $sformatf(", %0d taken during the reset", close_late_taken) : "",
+                     tx_text));
+    end
+    if (close_rx_low_from > NET_CLOSE_CYCLES) begin
+      bad = 1'b1;
+      fail($sformatf("net reset %s: rx_axis_tready high after edge %0d from the fall of net_rst_n, %0d at most allowed; %s",
+                     close_case, close_rx_low_from - 1, NET_CLOSE_CYCLES, rx_text));
+    end
+    verdict = bad ? "FAIL" : "pass";
+    close_results.push_back($sformatf("%s %s: tx_axis_tvalid %b at the fall, %s, %s", verdict, close_case,
+                                      close_fall_valid, tx_text, rx_text));
+    note($sformatf("net reset %s judged: %s, %s", close_case, tx_text, rx_text));
+    close_cases_judged++;
+    if (bad) close_cases_failed++;
+    close_case = "";
   endfunction
 
   function automatic sst_rx_frame background_frame();
@@ -956,10 +1056,12 @@ module tb_ullapool_sst;
   always @(negedge net_clk) begin : net_negedge
     bit closed_net;
     bit must_high;
+    bit pin_was_low;
     if ($realtime == 0.0) disable net_negedge;
     net_cycle++;
 
     // Reset pin
+    pin_was_low = net_pin_low;
     if (net_reset_hold > 0) begin
       if (!net_pin_low) begin
         net_pin_low = 1'b1;
@@ -994,6 +1096,7 @@ module tb_ullapool_sst;
       fail("rx_axis_tready low although neither reset is active");
 
     transmit_side(closed_net);
+    watch_close(pin_was_low);
 
     // The frame cut short by a core reset must come before the port opens again
     if (abort_window && must_high && !tx_in_frame && !tx_prev_valid) begin
@@ -1947,6 +2050,206 @@ module tb_ullapool_sst;
     if (limit == 0) fail("no whole frame after the net reset");
   endtask
 
+  // Net resets that must close the transmit port
+
+  function automatic real distance_ns(real a, real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  function automatic string ready_text(bit ready_high);
+    string text;
+    text = "tx_axis_tready low from the fall";
+    if (ready_high) text = "tx_axis_tready high throughout";
+    return text;
+  endfunction
+
+  // Packet number of the frame being taken, from its byte 48, or -1 before that byte
+  function automatic int packet_in_flight();
+    if (!tx_in_frame || tx_beats < 13) return -1;
+    return int'(tx_bytes[48]);
+  endfunction
+
+  // Lower net_rst_n at the next falling edge of net_clk and watch both ports. Returns after the fall.
+  task automatic start_close_case(string name, bit ready_high);
+    close_case = name;
+    tx_ready_in_net_reset = ready_high;
+    net_reset_hold = NET_RESET_CYCLES;
+    @(posedge net_clk);
+    if (!net_pin_low) fail($sformatf("bench: net_rst_n did not fall for %s", name));
+  endtask
+
+  task automatic wait_close_judged();
+    int limit;
+    limit = 4 * NET_RESET_CYCLES;
+    while (close_case != "" && limit > 0) begin
+      @(posedge net_clk);
+      limit--;
+    end
+    if (limit == 0) fail("bench: a net reset case was never judged");
+    tx_ready_in_net_reset = 1'b0;
+  endtask
+
+  // Case 1: spectra valid in every cycle starve the frame in flight, which waits for data with
+  // tx_axis_tvalid low and the TX FIFO empty, and net_rst_n falls 16 cycles into the wait
+  task automatic close_while_waiting(bit ready_high);
+    int limit;
+    int waited;
+    string name;
+    limit = 16 * SPECTRUM_CYCLES;
+    waited = 0;
+    stream_next_full = 1'b1;
+    while (waited < 16 && limit > 0) begin
+      @(posedge net_clk);
+      limit--;
+      waited = (tx_in_frame && !tx_prev_valid && !net_pin_low) ? waited + 1 : 0;
+    end
+    if (limit == 0) begin
+      fail("bench: no frame waited for data under spectra valid in every cycle");
+      stream_next_full = 1'b0;
+      return;
+    end
+    name = $sformatf("case 1 (frame waiting for data after %0d beats of packet %0d, %s)",
+                     tx_beats, packet_in_flight(), ready_text(ready_high));
+    start_close_case(name, ready_high);
+    if (close_fall_valid) fail($sformatf("bench: %s: tx_axis_tvalid high at the fall, the frame no longer waited", name));
+    stream_next_full = 1'b0;
+    wait_close_judged();
+    wait_next_frame_after_reset();
+  endtask
+
+  // Case 2: core_rst_n falls while a frame is open, and net_rst_n falls 18 to 27 ns later, within 0.6 ns of
+  // target_ns, while the net side ends the frame for the core reset. The core reset falls at the first
+  // core_clk edge that puts a falling edge of net_clk there.
+  task automatic close_after_core_reset(real target_ns, bit ready_high);
+    real net_ref;
+    real period;
+    real last_fall;
+    real next_fall;
+    real first_net;
+    real best;
+    real target_fall;
+    int limit;
+    string name;
+    limit = 20000;
+    while (!(tx_in_frame && tx_beats >= 20 && tx_beats < 200) && limit > 0) begin
+      @(posedge net_clk);
+      limit--;
+    end
+    if (limit == 0) fail("bench: no frame open for the core reset");
+    @(negedge net_clk);
+    net_ref = $realtime;
+    @(negedge core_clk);
+    last_fall = $realtime;
+    @(negedge core_clk);
+    period = $realtime - last_fall;
+    last_fall = $realtime;
+    best = -1.0;
+    limit = 64;
+    while (limit > 0) begin
+      @(posedge core_clk);
+      next_fall = last_fall + period;
+      first_net = net_ref + $ceil((next_fall + 18.0 - net_ref) / NET_PERIOD) * NET_PERIOD;
+      best = first_net - next_fall;
+      if (first_net + NET_PERIOD - next_fall <= 27.0
+          && distance_ns(first_net + NET_PERIOD - next_fall, target_ns) < distance_ns(best, target_ns))
+        best = first_net + NET_PERIOD - next_fall;
+      if (distance_ns(best, target_ns) <= 0.6 && tx_in_frame && tx_beats < 300) break;
+      @(negedge core_clk);
+      last_fall = $realtime;
+      limit--;
+    end
+    if (limit == 0) fail($sformatf("bench: no core_clk edge found %0.1f ns before a net_clk edge", target_ns));
+    core_reset_hold = CORE_RESET_CYCLES;
+    while (!core_pin_low) @(posedge core_clk);
+    target_fall = core_fall_ns + best;
+    next_fall = $realtime;
+    while (next_fall + NET_PERIOD / 2.0 < target_fall - 0.05) begin
+      @(posedge net_clk);
+      next_fall = $realtime;
+    end
+    if (distance_ns(next_fall + NET_PERIOD / 2.0, target_fall) > 0.05)
+      fail("bench: missed the net_clk edge planned for net_rst_n");
+    name = $sformatf("case 2 (net_rst_n %0.1f ns after core_rst_n, frame open after %0d beats, %s)",
+                     target_fall - core_fall_ns, tx_beats, ready_text(ready_high));
+    start_close_case(name, ready_high);
+    if (close_fall_ns - core_fall_ns < 18.0 || close_fall_ns - core_fall_ns > 27.0)
+      fail($sformatf("bench: %s: net_rst_n fell %0.1f ns after core_rst_n", name, close_fall_ns - core_fall_ns));
+    wait_close_judged();
+    while (core_reset_hold > 0 || core_pin_low || net_reset_hold > 0 || net_pin_low) @(posedge core_clk);
+  endtask
+
+  // The frame in flight at a net reset during the last beats of packet 31 is lost, and the packetizer has
+  // taken every word of the offload, so no candidate may wait for packet 31 any longer
+  function automatic void lose_last_packet();
+    sst_model model;
+    foreach (scoreboard.candidates[i]) begin
+      model = scoreboard.candidates[i];
+      if (model.expected.size() > 0)
+        if (model.expected[0].packet == PACKETS - 1) model.pop_frames(1);
+    end
+  endfunction
+
+  // Case 3: net_rst_n falls while one of the last beats of packet 31 is presented, after the packetizer has
+  // written every word of the offload
+  task automatic close_at_end(int beat);
+    int limit;
+    string name;
+    limit = 40000;
+    while (!(tx_in_frame && tx_beats == beat && packet_in_flight() == PACKETS - 1) && limit > 0) begin
+      @(posedge net_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("bench: beat %0d of packet 31 never came", beat));
+      return;
+    end
+    name = $sformatf("case 3 (beat %0d of packet 31 presented, %s)", beat, ready_text(1'b1));
+    start_close_case(name, 1'b1);
+    if (!close_fall_valid) fail($sformatf("bench: %s: no beat presented at the fall", name));
+    lose_last_packet();
+    wait_close_judged();
+  endtask
+
+  task automatic run_net_reset_tx();
+    real targets [7];
+    bit ready [7];
+    int cases;
+    targets = '{18.5, 20.5, 22.5, 24.5, 26.5, 21.0, 24.0};
+    ready = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    begin_run(5'd26, 30, 40, STREAM_NOSYNC);
+    configure(make_config(4'hf, 16'h1a01), "all lanes");
+    start_spectra(1);
+    wait_sync(interval_sync(1));
+    note("interval 0 ended, offload running");
+
+    // Case 2, each followed by a new configuration and the offload of a new interval
+    foreach (targets[i]) begin
+      close_after_core_reset(targets[i], ready[i]);
+      default_address();
+      wait_port_open();
+      configure(make_config(4'hf, 16'h1a02 + 16'(i)), "after the core and net resets");
+      start_spectra(i % 5);
+      wait_sync(interval_sync(1));
+      note("interval 0 ended, offload running");
+    end
+
+    // Cases 1 and 3 in three offloads
+    for (int k = 0; k < 3; k++) begin
+      close_while_waiting(1'b0);
+      close_while_waiting(1'b1);
+      close_at_end(FRAME_BEATS - 7 + k);
+      wait_sync(interval_sync(k + 2));
+      note($sformatf("interval %0d ended, offload running", k + 1));
+    end
+    wait_frames_done(9000);
+
+    cases = $size(targets) + 9;
+    note($sformatf("%0d net reset cases judged, %0d failed", close_cases_judged, close_cases_failed));
+    foreach (close_results[i]) note(close_results[i]);
+    if (close_cases_judged != cases)
+      fail($sformatf("bench: %0d net reset cases judged, %0d planned", close_cases_judged, cases));
+  endtask
+
   task automatic run_resets_random();
     bit [4:0] chip_value;
     chip_value = 5'($urandom_range(31));
@@ -1992,6 +2295,7 @@ module tb_ullapool_sst;
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "net_reset") run_net_reset();
     else if (test_name == "resets_random") run_resets_random();
+    else if (test_name == "net_reset_tx") run_net_reset_tx();
     else begin
       scoreboard = new(5'd0, core_period);
       fail($sformatf("unknown run %s", test_name));

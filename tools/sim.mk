@@ -11,7 +11,7 @@ SIM_PERIOD_NS ?= 10
 SIM_TIMEOUT ?= 300
 
 BENCH_TOP = tb_ullapool_sst
-BENCH_RUNS = workload idle config lanes bypass overrun stalls phases rx_traffic core_reset net_reset resets_random
+BENCH_RUNS = workload idle config lanes bypass overrun stalls phases rx_traffic core_reset net_reset resets_random net_reset_tx
 
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
