@@ -491,6 +491,25 @@ no control output is unknown after reset (R1, R9).
        reset must be taken, and the last offload must be complete.
      - Resets
      - R4, R5, R9
+   * - ``net_reset_tx``
+     - 16 net resets of 32 cycles, each judged on its own: from the fourth
+       net_clk edge after ``net_rst_n`` falls until the reset ends,
+       ``tx_axis_tvalid`` and ``rx_axis_tready`` must be low, so no beat is
+       presented. An error names the case, the edge and the beat seen, and
+       the run ends with a verdict line for each reset. Seven core resets
+       while a frame is open, each followed 18 to 27 ns later by a net reset
+       while the frame is being ended for the core reset, at offsets near
+       18.5, 20.5, 22.5, 24.5 and 26.5 ns with ``tx_axis_tready`` high, and
+       near 21 and 24 ns with ``tx_axis_tready`` low from the net reset on;
+       a configuration and a new offload follow each. Then, in each of three
+       offloads, two net resets while a frame waits for data under spectra
+       valid in every cycle, with ``tx_axis_tready`` low from the net reset
+       on and then high throughout, and one while beat 329, 330 or 331 of
+       packet 31 is presented, when the frame is lost and the offload is
+       complete. Every frame after each reset must be whole and expected,
+       and the last offload must be complete.
+     - Resets, Transmit stream, Offload
+     - R4, R5
 
 The two ``config`` cases at the interval bound were seen to fail in Verilator
 on copies of the RTL that differ only in the parser's upper bound, built with
