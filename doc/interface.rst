@@ -139,8 +139,8 @@ Pass-through
 Whatever is presented on ``fb_*`` in cycle t appears on ``bf_*`` in cycle t+2,
 all 203 bits, whatever the lanes or the configuration do. The latency is
 exactly 2 core_clk cycles and never changes. ``bf_valid`` and ``bf_sync`` are
-0 from at most 12 cycles after ``core_rst_n`` falls until 2 cycles after the
-core logic leaves reset. ``bf_data`` and ``bf_subband`` are not reset and, in
+0 from at most 12 cycles after ``core_rst_n`` falls through the second cycle
+after it is sampled high. ``bf_data`` and ``bf_subband`` are not reset and, in
 functional mode, follow the input with the same latency at all times, so they
 can be unknown in the first two cycles after power-up.
 
@@ -251,9 +251,10 @@ moves its 64 words in 128 cycles, while the MAC takes about 215 cycles to send
 it. When
 ``tx_axis_tready`` stays high, the last beat of packet 31 is accepted within
 8,000 core_clk cycles of the cycle in which the sync that ended the interval
-was on ``fb_sync``, whichever of the five positions the idle cycle takes
-relative to the sync. If ``fb_valid`` is high in every cycle, no read slot of
-an enabled lane is idle and the offload waits until one is.
+was on ``fb_sync``, whichever of the four positions the idle cycle takes
+relative to the sync. This holds for any pattern in which ``fb_valid`` is low
+at least once in every five cycles. If ``fb_valid`` is high in every cycle, no
+read slot of an enabled lane is idle and the offload waits until one is.
 
 The filterbank leaves ``fb_valid`` low at least once in every five cycles.
 Only then are frames sent without gaps. Under longer runs of valid sample sets
@@ -615,9 +616,10 @@ Drain against the last writes of an interval
 Configuration commit against the interval start
   A configuration packet whose last beat is accepted at least 64 core_clk
   cycles before a starting sync is on ``fb_sync`` applies at that start. One
-  whose last beat is accepted after it applies at the next start. In between,
-  the packet applies whole at one of the two, which one is not specified. Of
-  several packets committed before one start, the last one applies.
+  whose last beat is accepted after the core_clk edge that samples that sync
+  applies at the next start. In between, the packet applies whole at one of
+  the two, which one is not specified. Of several packets committed before one
+  start, the last one applies.
 
 Overrun
   See `Overrun`_. The offload in progress wins, and the ended interval is lost.
@@ -658,18 +660,22 @@ Core reset
   then holds ``tx_axis_tvalid`` low. If that extra beat is the frame's beat
   335, it carries its true data and the frame is complete and correct.
   Otherwise its data is not specified, and the frame is shorter than its IPv4
-  length, so receivers drop it. Sample sets on ``fb_*`` from the fourth cycle
-  after ``core_rst_n`` is sampled high are passed through and, once the block
-  is configured, integrated.
+  length, so receivers drop it. From 60 ns after ``core_rst_n`` falls the net
+  side sends at most the beat that it presents and one beat with
+  ``tx_axis_tlast``, and starts no frame. Sample sets on ``fb_*`` from the
+  fourth cycle after ``core_rst_n`` is sampled high are passed through and,
+  once the block is configured, integrated.
 
 Net reset
   Closes both AXI4-Stream ports at once (``rx_axis_tready`` and
   ``tx_axis_tvalid`` low). ``net_rst_n`` is taken to reset the MAC's stream
   interface too, so a frame open at a net reset is abandoned by both. The core
-  side drops a configuration frame that was open, and the packetizer discards
-  its data up to the next packet boundary, so every frame sent after the reset
-  is whole. The offload continues, the lanes' drains complete, and the
-  configuration is kept.
+  side drops a configuration frame that was open. A configuration packet whose
+  last beat is accepted less than 4 net_clk cycles before ``net_rst_n`` falls
+  may be lost. While the net side is in reset the packetizer discards every
+  packet that it makes, and after it up to the next packet boundary, so every
+  frame sent after the reset is whole. The offload continues, the lanes'
+  drains complete, and the configuration is kept.
 
 The ports close within these bounds, and the logic behind them enters reset
 only later:
@@ -687,8 +693,10 @@ only later:
 ``rx_axis_tready`` is high again within 8 net_clk cycles after the later of
 the two resets ends. A net reset ends at the net_clk edge that samples
 ``net_rst_n`` high. A core reset ends at the core_clk edge that samples
-``core_rst_n`` high, and counts 8 net_clk cycles later. A beat offered in the
-first cycle that ``rx_axis_tready`` is high is taken.
+``core_rst_n`` high, and counts 8 net_clk cycles later. Cycles after
+``core_rst_n`` is sampled high count from the cycle that begins at the sampling
+edge, which is the first. A beat offered in the first cycle that
+``rx_axis_tready`` is high is taken.
 
 A side of a crossing that is flushed stays flushed until the other side has
 left reset and its pointer has crossed at zero, so a flush never reads a
@@ -730,7 +738,9 @@ output comes straight from a register.
    * - ``rst_n``
      - in
      - 1
-     - synchronous active-low reset from a register of the top
+     - synchronous active-low reset from a register of the top, registered
+       like the other inputs, so the lane ignores its inputs in the first
+       cycle with ``rst_n`` high. It is low for at least 16 cycles.
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -839,9 +849,9 @@ sends the head word in the two cycles that follow:
      - high only if a further word can be popped
 
 The top raises ``ro_pop`` only for a word it has seen with ``ro_valid`` high,
-and pops at most one word every three cycles from one lane. For the drain, the
-popped word's place is free from cycle t+1, because the word has left the FIFO
-before a read made then reaches it.
+and pops at most one word every three cycles from one lane. The drain can
+refill the popped word's place with a read latched at the end of cycle t+2 or
+later.
 
 At the top, the merge register takes one beat from the lanes' readout buses in
 every cycle and passes it to a landing buffer of two 160-bit words in front of
