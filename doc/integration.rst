@@ -32,7 +32,7 @@ and own checks of runs/grade-r05.rst:
      - Release 1.6
    * - core_clk period
      - 10.0 ns
-     - 9.091 ns at most, 10.0 ns signed off too
+     - 9.091 ns or longer (110 MHz at most), signed off at 9.091 and 10.0 ns
    * - Die
      - 3,269.76 x 2,457.00 um
      - 3,269.76 x 2,422.98 um; every pin of the west, south and east edges
