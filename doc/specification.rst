@@ -148,10 +148,11 @@ in flight. The readout therefore moves 80 bits a cycle, and a stalled
 transmit stream loses no beat.
 
 The packetizer takes 64 bits a cycle into the asynchronous TX FIFO, and the
-net side reads 64 bits every 1.56 core cycles (5 Gb/s) and sends them as
-32-bit beats. An interval is 10,752 beats, 68.8 us or 6,881 core_clk cycles
-at full MAC rate. That leaves 1,119 cycles of the 8,000-cycle target for
-start-up and gaps, so packets leave back to back. In simulation the first
+net side reads 64 bits every 2 net_clk cycles (12.8 ns, 5 Gb/s) and sends
+them as 32-bit beats. An interval is 10,752 beats at full MAC rate, 68.8 us or
+6,881 core_clk cycles at 100 MHz and 7,569 at 110 MHz. That leaves 1,119
+cycles at 100 MHz and 431 at 110 MHz of the 8,000-cycle target for start-up
+and gaps, so packets leave back to back. In simulation the first
 payload word is written to the TX FIFO 17 to 20 cycles after the edge that
 swaps the banks, depending on the phase of the idle slot. The net side starts
 a frame only when the header and two payload words are in the FIFO.
@@ -202,7 +203,7 @@ during reset and for 4 cycles after it, which every synchronous reset needs
 to reach the lanes. The lookahead for a lane is ``fb_valid`` at the pin,
 sampled at the same edge as S1. Because an enable is launched at a leaf and
 ends at a gate near the root, its path loses most of the insertion delay.
-It is budgeted at 10 - 3 - 0.3 ns and its logic is kept to one or two
+It is budgeted at 9.091 - 3 - 0.3 ns and its logic is kept to one or two
 levels.
 
 Local gating
@@ -241,12 +242,12 @@ stay on the lane clock. You find the five gates of a lane as the
      - ``u_fifo.g_entry[0].g_head.u_gate_low``
      - 80
      - push into entry 0 or shift
-   * - readout FIFO entries 1 to 3
+   * - readout FIFO entries 1 and 2
      - ``u_fifo.g_entry[n].g_shift.u_gate``
      - 160 each
      - push into the entry or shift
-   * - readout FIFO entry 4
-     - ``u_fifo.g_entry[4].g_last.u_gate``
+   * - readout FIFO entry 3
+     - ``u_fifo.g_entry[3].g_last.u_gate``
      - 160
      - push into the entry
    * - TX FIFO rows 0 to 15
@@ -341,9 +342,9 @@ lane's ports are all on its south edge, facing the top band.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3 to 1, 3,269.76 by 2,457.00 um. A top band
+The die is a rectangle of about 1.35 to 1, 3,269.76 by 2,422.98 um. A top band
 of 56 rows runs along the whole south edge, and the four lanes stand above it
-side by side, lane 0 in the west, each 779.52 by 2,211.30 um, with plain
+side by side, lane 0 in the west, each 779.52 by 2,177.28 um, with plain
 channels of 40.32 um between them and a halo of 4 rows over the band.
 
 In each lane the five macros form one column with orientations N and FS
@@ -355,8 +356,8 @@ macro's read registers, select, adders and history registers are placed in
 the region that its pins face, so the spine carries the products, addresses,
 controls, carries and drained words, about 290 nets beside macros 0 and 1.
 Utilization is 52% of the lane outside the macro footprints, and no region
-is placed above 70% but band 2's rows between macros 3 and 4, at 75.4% in
-release 1.4, which stands open in ``signoff/pending``.
+is placed above 70% but band 2's rows between macros 3 and 4, at 74.3%,
+which stands open in ``signoff/pending``.
 
 The top band holds seven regions that fill it without channels, ordered by
 the buses between them: the S1 stage at the west pins, the root logic, the
@@ -388,17 +389,17 @@ The flow guides give every size in detail.
      - Size
      - Derivation
    * - Lane
-     - 779.52 x 2,211.30 um (1,723,752 um2)
+     - 779.52 x 2,177.28 um (1,697,233 um2)
      - macro width 685.49 um, 5 um halos, a 90 um spine and 1.92 um edges
        across; five macro slots of 102 rows, one row between each
-       back-to-back pair, 26 rows of main region, 29 of band 1 and 16 of
+       back-to-back pair, 18 rows of main region, 27 of band 1 and 17 of
        band 2, in rows of 3.78 um
    * - Top band
      - 56 rows (211.68 um)
      - the cut budget on the synthesized netlist and the window of 58%: 56
        rows route and hold the placed cells at 57.9%
    * - Die
-     - 3,269.76 x 2,457.00 um (8,033,800 um2, 1.33 to 1)
+     - 3,269.76 x 2,422.98 um (7,922,563 um2, 1.35 to 1)
      - four lanes at a pitch of 819.84 um (40.32 um channels) and 15.36 um
        edges across; band, a 4-row halo under the lanes, the lane and a
        15 um margin up
@@ -411,7 +412,7 @@ band across the die, the 40 um channels, an 8-row halo and the edges give
 about 3,310 by 2,491 um, at most 8,250,000 um2. Both outlines meet their
 goals (runs/lane-r10.rst, runs/top-r10.rst).
 
-The lane places at 51.71% of its rows outside the macros. The spine's width is
+The lane places at 51.57% of its rows outside the macros. The spine's width is
 set by the signals between the regions: with each slice in its own region
 about 290 nets cross beside macros 0 and 1, and spines of 85 to 88 um
 overflowed the global route. Release 1.3 ordered the band's regions by the
