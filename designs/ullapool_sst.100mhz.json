@@ -76,7 +76,8 @@
       "+test=rx_traffic",
       "+test=core_reset",
       "+test=net_reset",
-      "+test=resets_random +verilator+rand+reset+2"
+      "+test=resets_random +verilator+rand+reset+2",
+      "+test=net_reset_tx"
     ]
   },
   "spec": "doc/interface.rst",

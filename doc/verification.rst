@@ -20,7 +20,7 @@ enables and the memory enables inside the design in every cycle (see
    * - ``tb/sst_model_pkg.sv``
      - reference model, candidate histories, frame comparison, packet builder
    * - ``tb/tb_ullapool_sst.sv``
-     - clocks, drivers, monitors and the twelve runs
+     - clocks, drivers, monitors and the thirteen runs
    * - ``tb/sst_power_checks.sv``
      - clock gate and memory enable checks, bound into the bench
    * - ``tools/sim.mk``
