@@ -60,8 +60,7 @@
       "+test=rx_traffic",
       "+test=core_reset",
       "+test=net_reset",
-      "+test=resets_random +verilator+rand+reset+2",
-      "+test=net_reset_tx"
+      "+test=resets_random +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -507,7 +507,9 @@ no control output is unknown after reset (R1, R9).
        on and then high throughout, and one while beat 329, 330 or 331 of
        packet 31 is presented, when the frame is lost and the offload is
        complete. Every frame after each reset must be whole and expected,
-       and the last offload must be complete.
+       and the last offload must be complete. The project's simulations and
+       ``make ci`` run it; sign-off's bench takes the other twelve runs,
+       because it takes twelve at most.
      - Resets, Transmit stream, Offload
      - R4, R5
 
@@ -647,7 +649,8 @@ Showing the checks fail
 Each check was seen to fail on a copy of the RTL with one fault, built with
 the make include and a changed file list (``DESIGN_LISTS=``). The copies are
 not kept in the repository. Every copy below fails in both simulators, and the
-unchanged RTL passes every run in both.
+unchanged RTL passes every run in both. The copies before the last were run
+when the bench had twelve runs, without ``net_reset_tx``.
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +679,12 @@ unchanged RTL passes every run in both.
      - all but ``workload``, ``idle``, ``config`` and ``bypass``
      - ``lane 0 drain read latched at edge 3 after the registered drain_start
        rose, before edge 4``
+   * - transmit stream dropping ``tx_axis_tvalid`` on a close only while
+       the TX FIFO holds words (release 1.6's RTL)
+     - ``net_reset_tx``, 13 of its 16 resets
+     - ``net reset case 2 (net_rst_n 20.0 ns after core_rst_n, frame open
+       after 27 beats, tx_axis_tready high throughout): tx_axis_tvalid high
+       after edge 4``
 
 Receive FIFO sweeps
 ~~~~~~~~~~~~~~~~~~~
