@@ -44,11 +44,11 @@ ullapool_sst,core_area_um2,690111
 ullapool_sst,die_area_um2,7.92256e+06
 ullapool_sst,excepted_endpoints,326
 ullapool_sst,exceptions,12
-ullapool_sst,hold_slack_ns,0.115877
+ullapool_sst,hold_slack_ns,0.121122
 ullapool_sst,max_delays_ns,5
 ullapool_sst,period_ns,9.091
 ullapool_sst,power_mw,229.214
-ullapool_sst,setup_slack_ns,0.41473
+ullapool_sst,setup_slack_ns,0.515479
 ullapool_sst,synth_cells,13088
 ullapool_sst,timed_endpoints,18796
 ullapool_sst,wire_length_um,2.64531e+06
@@ -58,11 +58,11 @@ ullapool_sst-100mhz,core_area_um2,690111
 ullapool_sst-100mhz,die_area_um2,7.92256e+06
 ullapool_sst-100mhz,excepted_endpoints,326
 ullapool_sst-100mhz,exceptions,12
-ullapool_sst-100mhz,hold_slack_ns,0.115877
+ullapool_sst-100mhz,hold_slack_ns,0.121122
 ullapool_sst-100mhz,max_delays_ns,5
 ullapool_sst-100mhz,period_ns,10
 ullapool_sst-100mhz,power_mw,226.947
-ullapool_sst-100mhz,setup_slack_ns,0.41473
+ullapool_sst-100mhz,setup_slack_ns,0.64437
 ullapool_sst-100mhz,synth_cells,13088
 ullapool_sst-100mhz,timed_endpoints,18796
 ullapool_sst-100mhz,wire_length_um,2.64531e+06
