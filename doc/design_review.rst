@@ -53,7 +53,9 @@ Serious findings
        later. The minimum reset lengths allow for it.
      - ``core_reset``, ``net_reset``, ``resets_random`` (pin-level bounds on
        ``rx_axis_tready`` and ``tx_axis_tvalid``, an access in the first cycle
-       after each reset)
+       after each reset), ``net_reset_tx`` (the transmit port closed within
+       4 net_clk cycles of every net reset, also with the TX FIFO empty or
+       just after a core reset, runs/reset-r01.rst)
    * - R5
      - A core reset in mid-packet left a frame open without ``tlast``, and a
        net reset let the packetizer finish a packet whose header was lost.

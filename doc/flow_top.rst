@@ -23,14 +23,14 @@ Outline
      - Size
      - Derivation
    * - Lane
-     - 779.52 x 2211.30 um
+     - 779.52 x 2177.28 um
      - the lane's own outline, read from its abstract
    * - Lane pitch
      - 819.84 um
      - lane width and a 40 um channel, rounded up to the 0.48 um site grid,
        which leaves channels of 40.32 um
    * - Die
-     - 3269.76 x 2457.00 um (8,033,800 um2, 1.33 to 1)
+     - 3269.76 x 2422.98 um (7,922,563 um2, 1.35 to 1)
      - four lanes, three channels and 15.36 um on the west and east; band,
        halo, lane and at least 15 um on the north, rounded up to a row
    * - Band

@@ -9,9 +9,32 @@ AXI4-Stream interfaces are on the east edge too, and the clock, reset, strap
 and scan pins on the south edge. The ports and their behaviour are specified
 in the interface specification.
 
-Figures come from the layouts of release 1.5 and from the project's own
-checks on them, in the release run (runs/release-1.5.rst), where not named
-as release 1.4's or release 1.6's.
+Figures come from the layouts of release 1.7 and from the project's own
+checks on them (runs/release-1.7.rst), where not named as an earlier
+release's.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's function, outline, pins, pin order and
+clocks, and changes one behaviour at the MAC's port. A net reset now closes
+the transmit port within 4 net_clk cycles of ``net_rst_n`` falling in every
+case, as section `Resets`_ states. Release 1.6 kept ``tx_axis_tvalid`` high
+up to 14 net_clk cycles when the reset met an empty TX FIFO: while a frame
+waited for data, at the end of an offload, or just after a core reset. It
+then presented one beat with ``tx_axis_tlast`` and zero data, which a MAC
+that holds ``tx_axis_tready`` high in its reset could take.
+
+The lanes are release 1.6's layouts, and the top was laid out again with the
+same floorplan. Take the hand-off views and numbered constraints of release
+1.7 with its layout, because their numbers moved (section `Port budgets`_).
+
+The standard cells' idle power, measured with the filterbank's data
+changing while ``fb_valid`` is low, is 22.13 mW at 110 MHz and 20.30 mW at
+100 MHz, 30.1% and 30.3% of full load. This misses the requirements' 15%.
+The pass-through switches with the filterbank's data on every cycle,
+valid or not, and draws most of it (runs/power-r02.rst). With the data held
+still, release 1.6's layouts drew 8.90 mW idle at 110 MHz (12.1%).
 
 Release 1.6
 -----------
@@ -192,8 +215,8 @@ Outline and pins
      - Value
      - Source
    * - Outline
-     - 3,269.76 x 2,457.00 um, 1.33 to 1 (width to height)
-     - top-r12
+     - 3,269.76 x 2,422.98 um, 1.35 to 1 (width to height)
+     - grade-r05
    * - Cell rows
      - start 4.80 um inside the west and east edges and 3.78 um above the
        south edge
@@ -272,10 +295,10 @@ block.
      - Measured (sign-off)
    * - Top's grid, from the TopMetal1 straps
      - 1.0%
-     - 0.325% (release 1.4)
+     - 0.280% at 9.091 ns
    * - Each lane's grid
      - 2.0%
-     - 0.069% (lane-r13)
+     - 0.069% at 9.091 ns
 
 The chip's own grid and bumps come on top of these figures.
 
@@ -291,21 +314,21 @@ Clocks
      - Insertion delay, slow / fast
      - Mean register arrival, slow / fast (check-handoff)
    * - ``core_clk``
-     - 10.0 ns
+     - 9.091 ns or longer (110 MHz at most)
      - south edge, middle
-     - at most 3.719 / 1.569 ns (clock-report)
-     - 3.256 / 1.362 ns
+     - at most 3.731 / 1.595 ns (clock-report)
+     - 3.319 / 1.389 ns
    * - ``net_clk``
      - 6.4 ns
      - east edge
-     - at most 2.009 / 0.849 ns (clock-report)
-     - 1.768 / 0.737 ns
+     - at most 2.002 / 0.842 ns (clock-report)
+     - 1.781 / 0.742 ns
    * - ``scan_clk``
      - 40.0 ns
      - south edge
-     - 3.263 to 4.312 / 1.250 to 1.833 ns (timing views, from the least
+     - 2.957 to 4.121 / 1.188 to 1.790 ns (timing views, from the least
        to the most of their clock tree arcs)
-     - 3.621 / 1.466 ns
+     - 3.493 / 1.433 ns
 
 The insertion delay counts from the clock pin to the latest register clock
 pin, with the block's 5% late derate and the input buffer that the
@@ -382,19 +405,19 @@ It depends on the launching register, so the output numbers differ from port
 to port. Where a port has several registers, the credit folded in is the
 port's worst slack with the credit less its worst slack without it, so that
 the number gives the port its sign-off slack whichever register arrives
-latest. On release 1.6's layouts the credits range from 0.036 to 0.190 ns at
-the slow corner and from 0.013 to 0.166 ns at the fast corner. Inputs, and ports that have no path in a mode,
-get no credit.
+latest. On release 1.7's layouts the credits range from 0.023 to 0.338 ns at
+the slow corner and from 0.010 to 0.122 ns at the fast corner. Inputs, and
+ports that have no path in a mode, get no credit.
 ``ullapool_sst.budgets.tsv`` lists for every port, mode and corner the
 reference register, its early and late arrival, the budget, the credit and
 the number.
 
 One arrival per clock and corner, such as the mean, cannot stand for both
 sides, because the early and late arrivals of the reference register lie
-0.098 to 0.433 ns apart. A budget at the mean would be optimistic by half of
-that, up to 0.217 ns at the slow corner, about half of the top's setup margin
-of +0.454 ns, and 0.091 ns at the fast corner, most of its hold margin of
-+0.117 ns.
+0.100 to 0.416 ns apart. A budget at the mean would be optimistic by half of
+that, up to 0.208 ns at the slow corner, against the top's sign-off setup
+margin of +0.515 ns, and 0.093 ns at the fast corner, against its hold
+margin of +0.121 ns.
 
 .. list-table::
    :header-rows: 1
@@ -405,37 +428,37 @@ of +0.454 ns, and 0.091 ns at the fast corner, most of its hold margin of
      - Input delay of every input of the clock, max / min (ns)
    * - func, slow
      - core_clk
-     - 3.129 / 3.529
-     - 8.029 / 3.129
+     - 3.169 / 3.578
+     - 8.078 / 3.169
    * - func, fast
      - core_clk
-     - 1.286 / 1.469
-     - 5.969 / 1.286
+     - 1.301 / 1.479
+     - 5.979 / 1.301
    * - func, slow
      - net_clk
-     - 1.696 / 1.919
-     - 5.419 / 1.696
+     - 1.710 / 1.932
+     - 5.432 / 1.710
    * - func, fast
      - net_clk
-     - 0.701 / 0.799
-     - 4.299 / 0.701
+     - 0.706 / 0.806
+     - 4.306 / 0.706
    * - shift, slow
      - scan_clk
-     - 3.438 / 3.871
-     - 13.871 / 3.438
+     - 3.337 / 3.753
+     - 13.753 / 3.337
    * - shift, fast
      - scan_clk
-     - 1.349 / 1.548
-     - 11.548 / 1.349
+     - 1.329 / 1.514
+     - 11.514 / 1.329
 
-The figures come from ``make handoff`` on the layouts of release 1.5. The typical
-corner, the outputs and the reference register of each clock are in the
-table file. Against release 1.4's files the core_clk and scan_clk numbers
-moved by 1 to 5 ps, because the patch's wires and fill changed the clock
-arrivals in the config region a little and sign-off's constraints then pick
-another reference register (``cfg_station_id[0]`` for ``cfg_dst_port[1]``
-in func at the slow corner). The net_clk numbers and the shift numbers at
-the fast corner are unchanged. Use release 1.5's files with its layout.
+The figures come from ``make handoff`` on the layouts of release 1.7. The
+typical corner, the outputs and the reference register of each clock are in
+the table file. Against release 1.6's files the func numbers of the stream
+and AXI ports moved by up to 28 ps. The scan ports' func numbers moved by up
+to 282 ps, because the chains were stitched again and end on other registers
+with other credits, and the shift numbers by up to 410 ps, because sign-off's
+constraints pick another scan_clk reference register. Use release 1.7's
+files with its layout.
 
 ``make handoff`` writes the constraints with ``scripts/handoff_sdc.tcl``.
 For each mode and corner the layout tool reads the top's final netlist with
@@ -446,7 +469,8 @@ register of each clock and times every budgeted port at its worst path for
 the credit. ``check-handoff`` times the top in the same way once with the
 sign-off constraints and once with the numbered ones, and every port's worst
 setup and hold slack must agree within 10 ps in both modes at every corner.
-On the layouts of release 1.5 the largest gap was 0.1 ps.
+On the layouts of release 1.7 the largest gap was 0.1 ps, and the views
+agreed with flat timing within 6.6 ps.
 
 The sign-off extracts parasitics of its own, which count no metal fill, so it
 picks other registers near the same mean, and reads the vias, the cell views
@@ -562,8 +586,8 @@ clock pins of the flops stay where they are, and a flop that is used keeps
 its place in its chain.
 
 The hand-off list gives each spare's use in its last column: ``used``,
-``free`` or ``tie``. In release 1.6 every spare is free: the interval bound
-is in the RTL, and the layouts are new. Release 1.5 uses 15 logic cells of the top for the
+``free`` or ``tie``. In releases 1.6 and 1.7 every spare is free, because
+the interval bound is in the RTL and the layouts are new. Release 1.5 uses 15 logic cells of the top for the
 interval bound, in ``spare_config_0`` (six), ``spare_config_1`` (eight) and
 ``spare_config_2`` (one), so 232 of the top's 247 logic cells and flops and
 all 104 of each lane are free. The config region's three clusters keep 3
@@ -606,11 +630,11 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - Chains
      - Registers
      - Domain in functional mode
-     - Length (scan-shift, release 1.4)
+     - Length (scan-shift, release 1.7)
    * - 0 to 15, four in lane a (``scan_in[4a+3:4a]``)
      - the lanes' registers
      - core_clk
-     - 417 or 418
+     - 377 or 378
    * - 16 to 21
      - the top's core_clk registers
      - core_clk
@@ -618,7 +642,7 @@ functional mode tie ``test_mode`` and ``scan_en`` to 0.
    * - 22 to 24
      - the top's net_clk registers
      - net_clk
-     - 316 or 317
+     - 317
 
 No chain holds more than 650 registers or mixes the two clock trees. The
 spare flops are among them: 16 in each lane's four chains, 30 in chains 16 to

@@ -720,12 +720,12 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs the sign-off bench on each, that is
 the port checks without the power checks. The rows below are the results on
-release 1.4's RTL, with the local gates, in each level's sign-off under its
-main configuration. In the lane's draws four mutants of the whole draw and
-one of the control draw were proved equivalent and one of each set aside by
-rule, and in the top's control draw one was proved equivalent and one set
-aside. A mutant's number names a draw of one run, so the same number can
-name another change in another release.
+release 1.7's RTL in each level's sign-off under its main configuration
+(runs/release-1.7.rst). In the lane's draws four mutants of the whole draw and
+one of the control draw were proved equivalent, and one and two set aside by
+rule. In the top's whole draw one was set aside, and in its control draw one
+was proved equivalent and one set aside. A mutant's number names a draw of one
+run, so the same number can name another change in another release.
 
 .. list-table::
    :header-rows: 1
@@ -736,8 +736,8 @@ name another change in another release.
      - Survivors
    * - ``ullapool_sst``
      - all
-     - 26 of 30
-     - 10, 21, 24, 26
+     - 27 of 30
+     - 10, 25, 27
    * - ``ullapool_sst``
      - control
      - 19 of 20
@@ -749,37 +749,34 @@ name another change in another release.
    * - ``sst_lane``
      - control
      - 18 of 20
-     - 105, 110
+     - 97, 105
 
-Three survivors break a rule of the interface specification that no port
-shows, and the power checks catch each of them on a copy of the RTL with the
+Four survivors break a rule of the interface specification that no port
+shows. The power checks catch the top's three on copies of the RTL with the
 same fault (see `Showing the checks fail`_). Those copies were made before the
 readout was narrowed, in files that the change left as they were.
 
 - Top 10 holds bit 2 of the transmit FIFO count at 1 in the packetizer gate's
-  term, and top 24 holds it at 1 in the FIFO's write-side count. Both keep the
+  term, and top 25 holds it at 1 in the FIFO's write-side count. Both keep the
   packetizer's gate open when nothing is pending (section Clock gating).
-  Top 24 also fills the FIFO less deep, which costs an offload time but keeps
+  Top 25 also fills the FIFO less deep, which costs an offload time but keeps
   it within its limit.
-- Top 26 holds lane 0's drain wait at 0, so its first drain read is latched at
-  the third edge after the registered ``drain_start`` instead of the fourth
-  (section Drain and readout). The read still follows the last write, so the
-  sums are right.
+- Top 27 inverts lane 0's reset in the drain wait, so the counter stays at its
+  reset value and the first drain read is latched at the third edge after the
+  registered ``drain_start`` instead of the fourth (section Drain and
+  readout). The read still follows the last write, so the sums are right.
 - Lane 105 lets the drained-bank register follow ``drain_bank`` during the
   whole drain, although ``drain_bank`` need only be stable while
   ``drain_start`` is high. The top holds ``drain_bank`` for the whole drain,
   so the lane reads the same bank, and only a bench of the lane alone could
   tell.
 
-Two break no rule that the specification states:
+One breaks no rule that the specification states:
 
-- Top 21 starts lane 0 with one read credit instead of five. The drain then
-  keeps one read in flight, which the specification allows, and every offload
-  still completes within 8,000 cycles.
-- Lane 110 makes the readout FIFO's last entry load on every push. That entry
-  holds a word only when the FIFO is full, and a push is then taken only
-  together with the shift, when it writes that entry anyway, so no output can
-  change.
+- Lane 97 makes the readout FIFO's last entry (entry 3) load on every push.
+  That entry holds a word only when the FIFO is full, and a push is then
+  taken only together with the shift, when it writes that entry anyway, so
+  no output can change.
 
 One breaks a rule that no run of this bench can reach:
 
