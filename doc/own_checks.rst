@@ -293,6 +293,10 @@ pins got activity from the dump, because the timer would give the rest a
 default activity. On the first routed views of both levels every connected
 cell pin matched a net of the dump, and the timer annotated every pin.
 
+The idle run drives random filterbank data with ``fb_valid`` low. On release
+1.7's layouts the check fails on it, at 30.1% (22.13 mW of 73.44 mW) at
+9.091 ns and 30.3% at 10.0 ns (runs/power-r02.rst).
+
 The damaged twin ``power-ratio-bad`` reports two damaged activities of the idle
 run. The workload's activity in its place must fail on the ratio, which comes
 out near 100%, and the simulator's own dump, with nets only, must fail on the

@@ -117,3 +117,6 @@ grade-r05,2026-12-27,sst_lane,final,0.159,0.000,0.116,,0,12487,199139,READOUT_DE
 grade-r05,2026-12-27,ullapool_sst,final,0.43,0.000,0.11,,0,22866,452324,on the lane of rows 18/27/17: die 3269.76 x 2422.98 um
 grade-r05,2026-12-27,sst_lane,signoff,0.234,,0.139,,0,12487,199139,SIGNOFF PASS at 9.091 ns (29 checks)
 release-1.6,2026-12-27,both,signoff,0.415,,0.116,,0,72814,452324,make signoff from a clean checkout of 027bf4f in 77 min 4 s: every step passed but the record of ullapool_sst-100mhz (lane power from a 9.091 ns lane release run started beside it); run again after the lane's 10.0 ns run it passed; --release PASS at both levels
+reset-r01,2026-12-27,ullapool_sst,final,0.35,0.000,0.11,,0,22983,454112,tvalid dropped on the net reset request; lane unchanged (DEF equal to release 1.6's); net_clk setup +0.47 ns
+power-r02,2026-12-27,both,power,,,,,,72931,,idle run with changing filterbank data: 22.13 of 73.44 mW at 9.091 ns (30.1%); 30.3% at 10.0 ns; release 1.6's layouts 29.9%
+release-1.7,2026-12-28,both,signoff,0.515,,0.121,,0,72931,454112,make signoff in a clone of 3e7c193 in 121 min 54 s: lane PASS at both periods; top PASS at 9.091 ns; top 10.0 ns record failed on setup (+0.644 against +0.415) and was re-recorded; own checks failed in power-ratio alone; --release at cd0d743 PASS at both levels at 9.091 and 10.0 ns
