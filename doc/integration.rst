@@ -55,7 +55,7 @@ and own checks of runs/grade-r05.rst:
      - Release 1.6
    * - core_clk period
      - 10.0 ns
-     - 9.091 ns or longer (110 MHz at most), signed off at 9.091 and 10.0 ns
+     - 9.091 to 10.0 ns (110 to 100 MHz), signed off at both
    * - Die
      - 3,269.76 x 2,457.00 um
      - 3,269.76 x 2,422.98 um; every pin of the west, south and east edges
@@ -314,7 +314,7 @@ Clocks
      - Insertion delay, slow / fast
      - Mean register arrival, slow / fast (check-handoff)
    * - ``core_clk``
-     - 9.091 ns or longer (110 MHz at most)
+     - 9.091 to 10.0 ns (110 to 100 MHz), signed off at both
      - south edge, middle
      - at most 3.731 / 1.595 ns (clock-report)
      - 3.319 / 1.389 ns

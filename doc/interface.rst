@@ -20,7 +20,7 @@ Clocks and modes
      - Period
      - Drives
    * - ``core_clk``
-     - 9.091 ns or longer (110 MHz at most), signed off at 9.091 and 10.0 ns
+     - 9.091 to 10.0 ns (110 to 100 MHz), signed off at both
      - sample stream, lanes, statistics memories, packetizer, configuration
    * - ``net_clk``
      - 6.4 ns
